@@ -1,0 +1,480 @@
+Nyasa-CDR specification
+=======================
+
+Nyasa-CDR is a four-lane clock and data recovery (CDR) emulation and deskew
+engine for the acquisition ASIC of a serial-data oscilloscope. Each lane takes
+32 eight-bit samples per lane clock from its digitizer link PHY, recovers the
+data clock of the device under test and decides up to ``DECISION_SLOTS`` unit
+intervals (UI) per word. The top shares one frequency integrator between the
+four loops, maps and deskews the lanes, triggers on a multi-lane pattern, and
+keeps the last 1,024 cycles of aligned bits and phase in a capture ring that
+you read out on a 128-bit stream. The block is built in ASAP7 for a 1.0 GHz
+core clock.
+
+This document is the specification. The ports, registers, packets and the
+behaviour seen at them are in the interface description, and the findings of
+the design review with their covering tests are in the review table.
+
+Levels and clocks
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - instances
+     - planned cells
+   * - ``cdr_lane``
+     - one lane, hardened once
+     - ``u_lane0`` to ``u_lane3``
+     - 26,000
+   * - ``cdr_top``
+     - shared loop, crossbar, trigger, capture ring
+     - one
+     - 15,000 of its own
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - level
+     - period timed
+     - source
+   * - ``core_clk``
+     - both
+     - 1.000 ns
+     - acquisition PLL, north center of the top
+   * - ``lane_clk0`` to ``lane_clk3``
+     - top
+     - 1.0663 ns (937.5 MHz + 300 ppm)
+     - the lane's PHY, south edge under its partition
+   * - ``lane_clk``
+     - ``cdr_lane``
+     - 1.0663 ns
+     - its PHY
+
+There are two modes. In ``func`` the clocks run as above. In ``shift`` all
+five clock pins run at 10 ns and ``scan_en`` is 1. The lane clocks are
+asynchronous to ``core_clk`` and to one another.
+
+``DECISION_SLOTS`` in ``cdr_pkg`` sets the number of decision slots per lane
+word. It may be 9 to 12 and is 10. One slot carries one UI per word, so a lane
+is rated at ``DECISION_SLOTS`` x 0.9372 Gb/s, which is the slot count times
+the slowest lane clock (937.5 MHz - 300 ppm). At ten slots the rating is
+9.37 Gb/s.
+
+Number formats
+--------------
+
+All lane arithmetic is in two's complement. A sample is unsigned, 0 to 255.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - symbol
+     - format
+   * - accumulator, position of the next center in samples from sample 0 of
+       the word
+     - A
+     - signed, 32 bits, 24 fraction bits
+   * - UI period in samples (``freq_word``)
+     - P
+     - unsigned, 32 bits, 24 fraction bits
+   * - crossing time, in 1/16 sample from sample 0
+     - T
+     - signed, 10 bits
+   * - center or edge position truncated to 1/16 sample, floor(16 x)
+     - G
+     - signed, 12 bits
+   * - mean phase error in 1/256 sample (``perr_value``)
+     - M
+     - signed, 16 bits
+   * - frequency integrator
+     - F
+     - unsigned, 36 bits, 28 fraction bits; P = F >> 4
+
+Lane datapath
+-------------
+
+The lane datapath is defined word by word below. Every rule is exact integer
+arithmetic, and the Python reference model under ``model/`` follows it bit for
+bit. In the rules, ``s[i]`` for i = 0 to 31 are the samples of the current word
+(``lane_data[8i+7:8i]``, sample 0 earliest), and ``s[-4]`` to ``s[-1]`` are
+samples 28 to 31 of the previous word. They are held from the last word that
+the datapath processed, and are 0 after a core reset and while the elastic
+buffer is halted.
+
+Crossing detection
+~~~~~~~~~~~~~~~~~~
+
+With the threshold ``thr`` (lane register ``THRESHOLD``), a sample is high if
+``s[i] >= thr``. A crossing lies in interval i (i = 0 to 31) when ``s[i-1]``
+and ``s[i]`` differ in level. Its time is interpolated to 1/16 sample:
+
+* num = \|thr - s[i-1]\|, den = \|s[i] - s[i-1]\|, both 0 to 255, den > 0;
+* q = min(15, floor(16 num / den));
+* T = 16 (i - 1) + q, from -16 to 495.
+
+The word has C crossings (0 to 32).
+
+Centers and the accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accumulator A holds the position of the word's first center. The centers
+of the word are the grid points g(j) = A + j P. The word holds ``count``
+centers below 31.0, the smallest k >= 0 with A + k P >= 31. The lane decides
+n = min(count, ``DECISION_SLOTS``) of them, the centers g(0) to g(n-1).
+
+When the word is stepped, the accumulator takes
+
+* S(k) = A + k P - 32 + corr, for k = n to ``DECISION_SLOTS`` + 2;
+* k* = the smallest such k with S(k) >= -4, or ``DECISION_SLOTS`` + 2 if none;
+* A becomes S(k*), and the word has k* - n slips.
+
+corr is the proportional correction that arrives in that cycle (0 if none).
+In a cycle with a correction and no word, A becomes A + corr.
+
+A word with more centers than slots therefore carries its remaining centers
+into the next word, whose first center then lies below -1. Centers down to
+-4.0 can be decided, because four samples of the previous word are held. A UI
+is dropped (a slip) only when a carried center would lie below -4.0. A lane
+that receives up to ``DECISION_SLOTS`` x 0.9372 Gb/s never slips, even when
+jitter moves one center across a word boundary, because one extra center is
+carried with at least 3 samples of margin.
+
+The window for decided centers is thus [-4, 31). The lower edge at -4 is
+reached only by carried centers. In steady state at the rating the first
+center lies in about [-1.1, P - 1).
+
+Decisions
+~~~~~~~~~
+
+For a center x = g(j), let xi = max(-4, floor(x)) and f = floor(16 (x - xi))
+limited to 15. The center amplitude, in 1/16 of a sample step, is
+
+    amp = 16 s[xi] + f (s[xi + 1] - s[xi])
+
+and the decided bit is 1 if amp >= 16 thr. Bit j of ``dec_bits`` is the
+decision for g(j), so bit 0 is the earliest. ``dec_phase`` is floor(16 A),
+the first center in 1/16 sample, as a 10-bit signed value. ``dec_slip`` is 1
+for a word with slips.
+
+Phase error
+~~~~~~~~~~~
+
+Each crossing is measured against the nearest edge of the center grid. The
+edges lie halfway between centers. With G(j) = floor(16 g(j)) for j = -1 to
+``DECISION_SLOTS`` + 2 and H = floor(8 P):
+
+* m = the smallest j in that range with G(j) > T, or ``DECISION_SLOTS`` + 2
+  if none;
+* e = T - G(m) + H, limited to -32 to 31.
+
+e is positive when the crossing comes later than the grid expects. The word's
+errors are summed, E = sum of e (-1,024 to 992), and normalized by the number
+of crossings:
+
+* R(C) = floor(1024 / C) for C = 1 to 32, R(0) = 0;
+* M = (E x R(C)) >> 6, an arithmetic shift, so M is the mean error in
+  1/256 sample;
+* corr = (kp x M) << 8, in the accumulator's format, with kp the lane
+  register ``KP``. The proportional gain is kp / 256 per word.
+
+M leaves the lane as ``perr_value`` with ``perr_valid`` for every word.
+
+The mean, rather than the sum, keeps the loop gain independent of the
+transition density. The proportional path must hold a static phase offset of
+up to 450 ppm, which is one lane at -300 ppm while three lanes at +300 ppm set
+the shared frequency. That is 450e-6 x 32 = 0.0144 sample per word, and the
+static error is 0.0144 / (kp / 256). At the default kp = 32 this is
+0.115 sample, 0.036 UI, within the limit of 1/16 UI. With the loop delay of
+about 8 words, a loop x(n+1) = x(n) - K x(n-8) is stable for K below
+2 sin(pi / 34) = 0.18, so kp = 32 (0.125) leaves a margin of 1.5. A sum over
+the word would make the gain ten times higher for alternating data than for
+runs of ten equal bits, and no single kp would meet both bounds.
+
+Frequency integrator
+~~~~~~~~~~~~~~~~~~~~
+
+The top adds ``perr_value`` of every running lane whose ``perr_valid`` is set
+in a cycle, Sigma (18 bits), and integrates F = F + ki x Sigma, with ki the
+top register ``KI`` (default 16). F is limited to P from 2.5 to 4.0 samples.
+``freq_word`` is F >> 4 and goes to all four lanes alike. With ki = 16 the
+integral gain is 1.5e-5 per word and lane, far below kp squared over four.
+F is loaded from ``FREQ_INIT`` after a core reset and on each write of that
+register, and holds its value while ``CONTROL`` bit 0 is set.
+
+Eye monitor
+~~~~~~~~~~~
+
+For each decided center the margin is \|amp - 16 thr\|. The monitor keeps the
+smallest margin over a window of 2^w words (w from the lane register
+``EYE_WINDOW``, 0 to 20), and at the end of each window copies it to
+``EYE_MARGIN`` and starts again.
+
+Pipeline and loop latencies
+---------------------------
+
+Edge 0 is the ``core_clk`` edge at which the elastic buffer's register file
+is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - proportional path
+     - decision path
+   * - 1
+     - read word registered
+     -
+   * - 2
+     - levels, num and den; the accumulator steps with this word
+     - A of the word registered
+   * - 3
+     - quotient bits 3 and 2
+     - centers g(j) and G(j)
+   * - 4
+     - quotient bits 1 and 0, times T
+     - samples selected for each slot
+   * - 5
+     - per-crossing error e
+     - amplitudes
+   * - 6
+     - E, C and R(C)
+     - decisions, eye margins
+   * - 7
+     - M = E x R(C) >> 6
+     - ``dec_`` assembled
+   * - 8
+     - corr = kp x M << 8; ``perr_value`` port register
+     - ``dec_`` port registers
+   * - 9
+     - accumulator updated with corr
+     -
+
+The proportional path takes 9 cycles against its limit of 10. The frequency
+path counts from the partition's ``perr_value`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - frequency path
+   * - 0
+     - ``perr_value`` port register in the partition
+   * - 1
+     - top register beside the partition
+   * - 2
+     - sum of the running lanes
+   * - 3
+     - product ki x Sigma
+   * - 4
+     - integrator F
+   * - 5
+     - ``freq_word`` register toward the partitions
+   * - 6
+     - partition input register
+   * - 7
+     - multiples k P - 32, k P - 28 and k P - 31 for k = -1 to
+       ``DECISION_SLOTS`` + 2
+   * - 8
+     - accumulator update
+
+The frequency path takes 8 cycles against its limit of 12, and the four lanes
+see the same latency. The accumulator update forms S(k) for every k in
+parallel from precomputed multiples and selects by sign, so that its own
+arithmetic stays in one cycle.
+
+Elastic buffer and resets
+-------------------------
+
+Four ``fakeregfile_64x64`` register files side by side form a 64-entry,
+256-bit buffer, written on ``lane_clk`` and read on ``core_clk``. Bank b holds
+``lane_data[64b+63:64b]``. The 7-bit pointers are Gray coded. Each side
+synchronizes the other's pointer through a ``sync_2ff`` and one more register.
+A side writes or reads only when the buffer is not halted. A word that
+arrives when the buffer is full is dropped, and the lane side sets its sticky
+overflow flag. A word that arrives while the buffer is halted or the lane is
+disabled is dropped without a flag. The core reads whenever the buffer is not
+empty. The core reads faster than a lane writes, so the buffer runs nearly
+empty and the datapath sees about one idle cycle in 16.
+
+Each side X (lane or core) has a request ``req_X`` and an acknowledge
+``ack_X`` that cross to the other side through ``sync_2ff``:
+
+* ``req_X`` is set while X is in reset, and on the core side also while the
+  lane is disabled. Once that ends it is cleared when the synchronized
+  ``ack_Y`` is seen.
+* While the synchronized ``req_Y`` is high, X holds its own pointer and its
+  copy of Y's pointer at 0, and sets ``ack_X`` in the next cycle. ``ack_X``
+  falls in the cycle after the synchronized ``req_Y`` falls.
+* X is halted while it is in reset, or ``req_X``, ``ack_X``, the
+  synchronized ``req_Y`` or the synchronized ``ack_Y`` is high. The
+  synchronized ``req_Y`` blocks reads and writes in the cycle in which it
+  rises.
+
+A reset of either side alone, of any length from one cycle, therefore empties
+the buffer, and neither side reads or writes against a stale pointer. The
+pointer synchronizer has one stage more than the request synchronizer, so a
+pointer that was cleared together with a rising request never reaches the
+other side before the request. While the core side is halted, the datapath
+receives no words, A is set to 0 and the held samples to 0.
+
+Reset behaviour of each domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All resets are synchronous. ``core_rst_n`` passes the top's ``reset_sync`` and
+reaches the partitions from there. Each ``lane_rst_n`` passes the partition's
+own ``reset_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what is reset
+     - what keeps running
+   * - ``core_rst_n``
+     - all ``core_clk`` logic: registers to their defaults, the capture ring
+       to idle, the integrator to ``FREQ_INIT``, the crossbar empty
+     - each lane's write side, which sees the core's request, empties its
+       buffer and waits
+   * - ``lane_rst_nK``
+     - lane K's write side: input registers, write pointer, overflow flag
+     - the core side of lane K halts and empties the buffer;
+       ``dec_running`` of lane K falls, so the crossbar leaves lane K out and
+       marks it, and refills it on return; all other lanes run on, aligned
+
+While ``core_rst_n`` is low ``cmd_ready`` and ``cap_valid`` are 0. A command
+in the first cycle after the reset ends is accepted. A lane word in the first
+``lane_clk`` cycle after ``lane_rst_nK`` ends is dropped, because the buffer is
+still halted by the handshake, which takes about six cycles of each clock.
+
+Clock gates
+-----------
+
+Every gate is an ``ICGx2_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, whose
+enable is the OR of its own enable, its domain's synchronized reset and
+``scan_en``, so that a synchronous reset reaches the flops behind a closed
+gate. Synchronizers, pointers and the handshake flops are on ungated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock
+     - enable
+     - flops behind it
+   * - lane datapath, four clones
+     - ``core_clk``
+     - lane enabled
+     - crossing detector to decision slots, one clone per placement cluster
+   * - lane write side
+     - ``lane_clk``
+     - synchronized lane enable
+     - input registers and the register files' write clock
+   * - capture bank, four
+     - ``core_clk``
+     - bank accessed in this cycle
+     - one ``fakeram_256x128``
+   * - capture path
+     - ``core_clk``
+     - capture not idle
+     - entry pipeline and readout registers
+
+Top units
+---------
+
+Lane crossbar
+~~~~~~~~~~~~~
+
+``LANE_MAP`` maps each logical lane L to a physical lane. Each logical lane
+writes its decided bits in order into a circular bit buffer of 128 bits. Its
+fill is the number of bits written and not yet read, and its available count
+is the fill less its deskew d(L) (``DESKEWL``, 0 to 64). A lane is included
+in the common advance, or it is filling.
+
+* In each cycle the common count c is the smallest available count of the
+  included lanes, at most 12 (0 when no lane is included). Every included
+  lane outputs its next c bits and advances by c.
+* A filling lane joins when its available count reaches the smallest
+  available count m of the included lanes (0 if none). Its oldest bits
+  beyond m are discarded, so that its newest bit lines up with the others'.
+  It then sets its sticky realign bit and marks the entry.
+* A lane whose ``dec_running`` is low is left out: its buffer is emptied and
+  it is filling.
+* When an included lane's fill exceeds 104, an overflow is near. The starved
+  lanes are those with an available count below 12. If they are no more than
+  half of the included lanes, they are left out. Otherwise the lanes with a
+  fill above 104 are left out. Either way the rest go on, aligned, and a lane
+  that is left out refills as above.
+
+Because d(L) can be 64, a lane with d(L) = 64 that is included holds 64 to
+104 bits. A lane whose clock or valid stops starves; a lane that runs ahead
+fills. Both are left out before any bit is overwritten.
+
+The phase travels with the word's first bit. For each word with n > 0, the
+lane queues the index of its first bit, ``dec_phase`` and ``dec_slip``. An
+entry reports for each lane the first word that starts within its c bits,
+with the bit's offset in the entry, and the OR of the slip marks of the words
+that start there.
+
+Pattern trigger
+~~~~~~~~~~~~~~~
+
+Each logical lane L has a 16-bit pattern and mask (``PATTERN`` and ``MASK``
+bits 16L+15 to 16L). For each new aligned bit of an entry, the window of
+that bit and the 15 before it is compared, bit 15 being the newest. The
+trigger fires in the entry where, for some new bit, every lane's window
+equals its pattern wherever its mask is 1. A lane that is left out contributes
+0 bits while the others advance.
+
+Capture ring
+~~~~~~~~~~~~
+
+Four ``fakeram_256x128`` banks form 1,024 entries, bank = address bits 9:8.
+While armed, one entry is written in every cycle. A trigger, from the pattern
+or forced, is taken once ``PRE_TRIGGER`` entries have been written since
+arming. The trigger entry is at ``TRIGGER_ADDRESS``, 1,023 - ``PRE_TRIGGER``
+entries follow, and capture stops. The 1,024 entries are then read out in
+order from ``TRIGGER_ADDRESS`` - ``PRE_TRIGGER`` on the ``cap_`` stream.
+Status replies share the stream and take the next beat.
+
+Floorplan
+---------
+
+The die is about 380 x 190 um with the four partitions in a row flush with the
+south edge, each under its PHY's pins, and plain channels of 10 um between
+them. The north strip of about 90 um holds the rest. The capture SRAMs stand
+upright, two on each side of center, mirrored so that their pins face the
+center. The command parser, capture control and stream registers sit at north
+center by their ports, the integrator, crossbar and trigger between the SRAM
+pairs, and each partition's interface registers just above that partition.
+The sizes are derived again from the first synthesis in the run records.
+
+Inside a partition of about 85 x 100 um, the lane word enters on the south
+edge. The register files stand in two stacks of two, the west stack mirrored,
+with all pins facing the lane input registers between them, and the datapath
+runs north of y = 60 um to the ports on the north edge. Partitions route on M1
+to M6 and the top on M1 to M7, where a third of the tracks over the whole
+outline are reserved for the chip's buses.
+
+Power
+-----
+
+The 2% static IR drop per rail is shared as 0.7% inside a partition and 1.3%
+at the top. The register file's Liberty charges 1.345 pJ on each clock edge,
+about 5 mW each at the workload, which stands in place of the 2 mW assumed.
+Each ``fakeram_256x128`` is charged 4 mW on top of its Liberty power. Both
+macros have typical timing only, so every figure that rests on them is an
+estimate.
+
+Scan
+----
+
+Full scan with synchronous resets. Each partition has four ``core_clk`` chains
+and one ``lane_clk`` chain, and the top has four ``core_clk`` chains, 24 at
+the top's ports. Chains never mix clock domains and never end on a
+synchronizer's first stage. Flops are swapped for scan flops and stitched by
+location by the project's own database script.
