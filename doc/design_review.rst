@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again later from the plan alone. Each finding below gives the failing case,
+its severity, the fix that the specification now holds, and the test or run
+that covers it. Bench runs are named by their ``+test=`` argument. Findings
+S1 to S5 come from the second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At 9.35 Gb/s the first center sweeps all of [0, P). With x = 2.6 the
+       tenth center needs the next word's sample 0, and after a correction
+       of -0.02 at x = 0.01 the first center lies before sample 0. A window
+       of [0, 32) fails about a third of all words.
+     - serious
+     - Centers are decided in [-4, 31) with four samples of the previous word
+       held.
+     - bench run ``workload`` (x sweeps [0, P) many times, every bit checked)
+   * - R2
+     - Lanes idle on different core cycles. A fixed deskew delay then pairs
+       lane 0's bits 1000 to 1009 with lane 1's bits 990 to 999 for up to 15
+       cycles.
+     - serious
+     - The crossbar aligns by bit index: a 128-bit buffer per lane, read at
+       its deskew, with one common advance.
+     - bench run ``ppm`` (deskew 0 and 64, alignment checked in every entry)
+   * - R3
+     - A 9.375 Gb/s source on a lane at -300 ppm needs 11 centers in one
+       word in 333, and the eleventh UI was lost silently.
+     - serious
+     - The first ``DECISION_SLOTS`` centers are decided, the rest are carried
+       into the next word, and a UI that cannot be carried is counted as a
+       slip with a sticky bit and an entry mark. The rating is
+       ``DECISION_SLOTS`` x 0.9372 Gb/s.
+     - bench runs ``workload``, ``ssc`` (no slip) and ``overrate`` (slips
+       counted)
+   * - R4
+     - Four 32-bit phases do not fit a 128-bit entry, and a phase that
+       bypasses the deskew is four words older than its bits at d = 40.
+     - serious
+     - The phase travels through the crossbar with the word's first bit. An
+       entry keeps a 10-bit phase and a 4-bit offset per lane.
+     - bench run ``ppm`` (stored phases and offsets checked)
+   * - R5
+     - A status read during a 1,024-entry readout had no port.
+     - serious
+     - Replies share the capture stream, marked by ``cap_data[127]``, take the
+       next beat and keep command order.
+     - bench run ``readout`` (read in mid-readout and at the last beat)
+   * - R6
+     - A 3-cycle core reset with wp = 42 and rp = 41 left the core reading
+       stale entry 0 and then counting 125 entries.
+     - serious
+     - Four-phase request and acknowledge, pointers and copies held at 0,
+       no access until both have fallen.
+     - bench run ``reset``; unit test of the elastic buffer (1, 3 and 20
+       cycles, 1 and 63 entries)
+   * - R7
+     - A reset of a disabled lane zeroed rp behind an open gate but left wp
+       at 45 behind a closed one.
+     - serious
+     - Every gate opens for its domain's reset and for ``scan_en``, and the
+       pointers and handshake sit on ungated clocks.
+     - bench run ``disable``; four-state simulation with all lanes disabled
+   * - R8
+     - One lane held in reset stopped the crossbar, and the other lanes
+       overflowed and lost alignment.
+     - serious
+     - ``dec_running`` leaves the lane out of the common advance, which goes
+       on; the lane refills on return and sets its realign bit.
+     - bench runs ``reset`` and ``disable``
+   * - R9
+     - The sticky overflow flag could not be cleared.
+     - minor
+     - A clear request crosses from core to lane through ``sync_2ff``.
+     - bench run ``disable``
+   * - R10
+     - Forming n x P, choosing n and adding took about 950 ps against
+       865 ps, and one-stage Kp and Ki products missed the same way.
+     - serious
+     - Multiples of P a stage ahead, every S(k) in parallel with selection by
+       sign, one stage per product.
+     - placed timing at SS (run records of both levels)
+   * - R11
+     - The IR split assumed 2 mW per register file, while its Liberty
+       charges about 5 mW at the workload.
+     - serious
+     - Liberty power stands, 4 mW is added to each 256x128, and the split is
+       0.7% in a partition and 1.3% at the top.
+     - ir check of each level with feed points at the bump pitch
+   * - R12
+     - A tuned tree at this size takes about 300 ps plus a cluster gate,
+       against 250 ps planned in a partition.
+     - minor
+     - 320 ps in a partition, 270 ps from the port to a partition pin, M5
+       wire resistance, BUFx12 trunks.
+     - flat skew and insertion script
+   * - R13
+     - Two stacked 28 um register files and 256 read bits overflowed the
+       south half of the partition.
+     - minor
+     - Columns of about 34 x 60 um with a 17 um channel, datapath above
+       60 um, half of the read bits over the stacks on M6.
+     - global route of ``cdr_lane`` with no overflow
+   * - R14
+     - Paths across the partition boundary shared only the clock root and
+       paid 58 ps of OCV.
+     - minor
+     - The top's interface registers hang on the trunk buffer that feeds
+       their partition.
+     - flat timing at FF with the hold buffer count
+   * - S1
+     - A lane whose clock or valid stops keeps ``dec_running`` high. The
+       common advance stops, and a lane with a deskew of 64 overwrites
+       unread bits after about 7 cycles.
+     - serious
+     - Before any fill passes 104 bits, the starved lanes are left out when
+       they are no majority, else the lanes that run ahead. They refill with
+       the realign bit set.
+     - bench run ``stop``
+   * - S2
+     - At the rated speed, jitter at a word boundary selects an eleventh
+       center that ten slots cannot decide.
+     - serious
+     - The center is carried into the next word, whose held samples reach
+       down to -4.0. Only a center below -4.0 is a slip.
+     - bench run ``jitter``
+   * - S3
+     - Errors summed over the word give a loop gain that follows the
+       transition density, so no single Kp keeps a 450 ppm offset under
+       1/16 UI and the loop stable.
+     - serious
+     - The word's error is the mean over its crossings, so the gain is kp /
+       256 for any data. kp = 32 gives 0.036 UI against the limit.
+     - bench run ``static`` (runs of ten equal bits and alternating bits)
+   * - S4
+     - A cleared pointer can reach the other side one cycle before the
+       request that comes with it, and one stale word is read.
+     - serious
+     - The pointer synchronizer has one stage more than the request's, and
+       the synchronized request blocks access in the cycle it rises.
+     - unit test of the elastic buffer with a random extra cycle on each
+       synchronized bit
+   * - S5
+     - Interface registers clocked at the partition pin's latency see about
+       290 ps of skew against the partition's port registers.
+     - serious
+     - The top's interface registers branch at the trunk buffer and are
+       balanced to the partition's port registers, not its pin. About 30 ps
+       of variation between the two branches is part of the boundary budget.
+     - flat skew and insertion script, flat timing at SS and FF

@@ -1,0 +1,36 @@
+include = "signoff/cdr_top.limits.toml"
+design = "designs/cdr_top.json"
+patience = 8
+
+[files]
+synth = "build/cdr_top/synth.v"
+odb = "build/cdr_top/final.odb"
+gds = "build/cdr_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cdr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cdr_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "cdr_lane"
+lef = "build/cdr_lane/views/cdr_lane.lef"
+gds = "build/cdr_lane/final.gds"
+lib = { slow = "build/cdr_lane/views/cdr_lane_slow.lib", fast = "build/cdr_lane/views/cdr_lane_fast.lib", typical = "build/cdr_lane/views/cdr_lane_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by location after placement"
