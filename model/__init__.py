@@ -1,0 +1,1 @@
+# Nyasa-CDR reference model
