@@ -9,7 +9,11 @@ if __package__ in (None, ""):
 from model.lane import (ONE, Lane, amplitude, correction, crossings, decide, dec_phase,
                         decided_count, fixed, grid, half_period, mean_error, normalizer,
                         pack_bits, phase_error, phase_errors, step)
+from model.entry import (Entry, LaneField, decode_command, design_id, pack_reply, read_lane,
+                         read_top, unpack_reply, write_lane)
 from model.stimulus import nrz_words, random_bits
+from model.top import (ARMED, F_MAX, F_MIN, IDLE, READOUT, CaptureRing, Crossbar, Decision,
+                       FrequencyIntegrator, PatternTrigger, System, Top)
 
 
 def contains(sequence, part):
@@ -291,6 +295,312 @@ def test_over_rate_stream_slips():
     assert counts == {10}
     decided = 10 * len(words)
     assert abs(decided + lane.slip_count - len(words) * 32 / period) < 15
+
+
+# Frequency integrator
+
+def test_integrator_latency_and_gain():
+    integrator = FrequencyIntegrator(freq_init=0x0334_8348, ki=16)
+    F0 = 0x0334_8348 << 4
+    words = []
+    for edge in range(8):
+        lanes = [Decision(dec_running=1) for _ in range(4)]
+        if edge == 0:
+            lanes[0].perr_valid, lanes[0].perr_value = 1, 100
+            lanes[3].perr_valid, lanes[3].perr_value = 1, -30
+            lanes[2].perr_value = 500
+        words.append(integrator.clock(lanes))
+
+    # perr at the port before edge 0: top register 0, sum 1, product 2, F 3, freq_word 4
+    assert integrator.F == F0 + 16 * 70
+    assert words[:4] == [F0 >> 4] * 4
+    assert words[4:] == [(F0 + 16 * 70) >> 4] * 4
+
+
+def test_integrator_limits_hold_and_load():
+    integrator = FrequencyIntegrator(freq_init=fixed(3.999), ki=255)
+    push = [Decision(1, 0, 0, 0, 0, 1, 1, 512) for _ in range(4)]
+    for _ in range(20):
+        integrator.clock(push)
+    assert integrator.F == F_MAX
+    assert integrator.clock(push) == fixed(4.0)
+
+    # a lane that is not running is left out of the sum
+    integrator = FrequencyIntegrator(freq_init=fixed(3.2), ki=1)
+    quiet = [Decision(1, 0, 0, 0, 0, 0, 1, 512)] + [Decision(dec_running=1)] * 3
+    for _ in range(10):
+        integrator.clock(quiet)
+    assert integrator.F == fixed(3.2) << 4
+
+    # hold, then load FREQ_INIT
+    integrator = FrequencyIntegrator(freq_init=fixed(3.2), ki=1)
+    integrator.hold = True
+    for _ in range(10):
+        integrator.clock(push)
+    assert integrator.F == fixed(3.2) << 4
+    integrator.write_freq_init(fixed(2.5) - 1)
+    integrator.clock(push)
+    assert integrator.F == (fixed(2.5) - 1) << 4
+
+    # a load below the limit is taken as written, and the next sum brings it back
+    integrator = FrequencyIntegrator(freq_init=fixed(2.5) - 1, ki=1)
+    assert integrator.clock([Decision(dec_running=1)] * 4) == fixed(2.5) - 1
+    integrator.clock([Decision(dec_running=1)] * 4)
+    assert integrator.F == F_MIN
+
+
+# Lane crossbar
+
+def lane_stream(bits, start, idle_phase, cycles, slots=10, stop=None):
+    """Decisions of one lane for each cycle, ten bits a word, idle one cycle in 16."""
+    decisions = []
+    position = start
+    for cycle in range(cycles):
+        if cycle % 16 == idle_phase or (stop and stop[0] <= cycle < stop[1]):
+            decisions.append(Decision(dec_running=1))
+            continue
+        chunk = bits[position:position + slots]
+        decisions.append(Decision(1, slots, pack_bits(chunk), position & 0x1FF, 0, 1))
+        position += slots
+    return decisions
+
+
+def entry_bits(entries, lane):
+    result = []
+    for item in entries:
+        if item.lanes[lane].included:
+            result += item.lane_bits(lane)
+    return result
+
+
+def test_crossbar_aligns_lanes_idling_on_different_cycles():
+    bits = random_bits(12000, seed=11)
+    cycles = 1000
+    streams = [lane_stream(bits, 0, phase, cycles) for phase in (3, 11, 7, 0)]
+    crossbar = Crossbar()
+    entries = [crossbar.clock([s[cycle] for s in streams]) for cycle in range(cycles)]
+
+    # every lane joined at the first cycle and never left
+    assert all(item.lanes[lane].included for item in entries for lane in range(4))
+    assert [entries[0].lanes[lane].joined for lane in range(4)] == [1, 1, 1, 1]
+    assert crossbar.realign == 0xF
+    assert crossbar.overwrites == 0
+
+    # all four lanes carry the same bit index in every entry
+    for item in entries:
+        assert item.lanes[0].bits == item.lanes[1].bits == item.lanes[2].bits == item.lanes[3].bits
+    decided = entry_bits(entries, 0)
+    assert decided == bits[:len(decided)]
+    assert len(decided) > 0.9 * 10 * cycles * 15 / 16
+
+    # the phase travels with the first bit of its word
+    for item in entries:
+        for lane in range(4):
+            content = item.lanes[lane]
+            if content.started:
+                index = sum(e.count for e in entries[:entries.index(item)]) + content.offset
+                assert index % 10 == 0 and content.phase == index & 0x1FF
+
+
+def test_crossbar_deskew():
+    bits = random_bits(6000, seed=12)
+    cycles = 400
+    late = [1] * 40 + bits
+    streams = [lane_stream(bits, 0, 5, cycles), lane_stream(late, 0, 13, cycles),
+               lane_stream(bits, 0, 9, cycles), lane_stream(bits, 0, 1, cycles)]
+    crossbar = Crossbar(deskew=(40, 0, 40, 40))
+    entries = [crossbar.clock([s[cycle] for s in streams]) for cycle in range(cycles)]
+    steady = entries[40:]
+    assert all(item.lanes[lane].included for item in steady for lane in range(4))
+    for item in steady:
+        assert item.lanes[0].bits == item.lanes[1].bits == item.lanes[2].bits == item.lanes[3].bits
+    assert crossbar.overwrites == 0
+
+
+def test_crossbar_leaves_out_stopped_lane_before_overflow():
+    bits = random_bits(8000, seed=13)
+    cycles = 500
+    streams = [lane_stream(bits, 0, phase, cycles) for phase in (2, 6, 10, 14)]
+    streams[2] = lane_stream(bits, 0, 10, cycles, stop=(100, 200))
+    crossbar = Crossbar()
+    entries = []
+    fills = []
+    for cycle in range(cycles):
+        entries.append(crossbar.clock([s[cycle] for s in streams]))
+        fills.append([buffer.fill for buffer in crossbar.buffers])
+
+    # the stalled lane holds the others back until the fill passes 104
+    stalled = [cycle for cycle in range(100, 200) if not entries[cycle].lanes[2].included]
+    out = stalled[0]
+    assert all(entries[cycle].count == 0 for cycle in range(102, out))
+    assert max(fills[out - 1][lane] for lane in (0, 1, 3)) > 104
+    assert max(max(f) for f in fills) <= 116
+    assert crossbar.overwrites == 0
+
+    # the others go on aligned, and the lane rejoins after it restarts
+    for item in entries[out:]:
+        assert item.lanes[0].bits == item.lanes[1].bits == item.lanes[3].bits
+        assert item.lanes[0].included and item.lanes[1].included and item.lanes[3].included
+    rejoined = [cycle for cycle in range(200, cycles) if entries[cycle].lanes[2].joined]
+    assert len(rejoined) == 1
+    assert all(entries[cycle].lanes[2].included for cycle in range(rejoined[0], cycles))
+    assert crossbar.realign & 0x4
+    decided = entry_bits(entries, 0)
+    assert decided == bits[:len(decided)]
+
+
+def test_crossbar_leaves_out_lane_that_runs_ahead():
+    bits = random_bits(8000, seed=14)
+    cycles = 300
+    # lanes 0 to 2 idle together, and lane 3 never idles, so it gains ten bits every 16 cycles
+    streams = [lane_stream(bits, 0, 5, cycles) for _ in range(3)]
+    streams.append(lane_stream(bits, 0, -1, cycles))
+    crossbar = Crossbar()
+    entries = []
+    fills = []
+    for cycle in range(cycles):
+        entries.append(crossbar.clock([s[cycle] for s in streams]))
+        fills.append(crossbar.buffers[3].fill)
+        assert max(buffer.fill for buffer in crossbar.buffers) <= 116
+    left = [cycle for cycle in range(1, cycles)
+            if entries[cycle - 1].lanes[3].included and not entries[cycle].lanes[3].included]
+    assert left
+    assert fills[left[0] - 1] > 104
+    assert all(item.lanes[lane].included for item in entries for lane in range(3))
+    assert crossbar.overwrites == 0
+    for item in entries:
+        assert item.lanes[0].bits == item.lanes[1].bits == item.lanes[2].bits
+
+
+def test_crossbar_not_running_and_map():
+    bits = random_bits(3000, seed=15)
+    streams = [lane_stream(bits, 0, phase, 60) for phase in (0, 4, 8, 12)]
+    crossbar = Crossbar()
+    for cycle in range(30):
+        crossbar.clock([s[cycle] for s in streams])
+    assert crossbar.included == 0xF
+
+    # physical lane 1 stops running, and logical lane 1 is emptied at once
+    inputs = [s[30] for s in streams]
+    inputs[1] = Decision(dec_running=0)
+    item = crossbar.clock(inputs)
+    assert not item.lanes[1].included and item.lanes[1].bits == 0
+    assert crossbar.buffers[1].fill == 0
+    assert crossbar.running == 0b1101
+
+    # a new map empties only the logical lanes it changes
+    crossbar.realign = 0
+    crossbar.set_lane_map(0b11100001)
+    assert crossbar.buffers[0].fill == 0 and crossbar.buffers[1].fill == 0
+    assert crossbar.buffers[2].included and crossbar.buffers[3].included
+
+
+# Pattern trigger and capture ring
+
+def test_pattern_trigger():
+    item = Entry(4, [LaneField(bits=0b0101, included=1)] + [LaneField() for _ in range(3)])
+    # windows 0x8000, 0x4000, 0xA000 and 0x5000 after each new bit, newest in bit 15
+    assert PatternTrigger(pattern=0x3000, mask=0xF000).clock(item) is False
+    assert PatternTrigger(pattern=0xA000, mask=0xF000).clock(item) is True
+    assert PatternTrigger(pattern=0x5000, mask=0xF000).clock(item) is True
+    trigger = PatternTrigger(pattern=0x5000, mask=0xF000)
+
+    # a masked lane must match too, and a left-out lane gives zeros
+    trigger = PatternTrigger(pattern=0x5000 | 0x8000 << 16, mask=0xF000 | 0x8000 << 16)
+    assert trigger.clock(item) is False
+    assert PatternTrigger(mask=0).clock(Entry(0)) is False
+    assert PatternTrigger(mask=0).clock(Entry(1)) is True
+
+
+def test_capture_ring_force_held_and_readout():
+    ring = CaptureRing(pre_trigger=5)
+    ring.arm()
+    ring.force()
+    taken = [ring.clock(index, False) for index in range(1024)]
+    assert taken.index(True) == 5
+    assert ring.trigger_address == 5
+    assert ring.state == READOUT
+    assert ring.readout() == list(range(1024))
+
+    # a pattern before the pre-trigger count is not held
+    ring = CaptureRing(pre_trigger=3)
+    ring.arm()
+    taken = [ring.clock(index, index in (1, 7)) for index in range(1030)]
+    assert taken.index(True) == 7 and sum(taken) == 1
+    assert ring.readout() == list(range(4, 1028))
+
+    # arm during readout is ignored, abort ends it
+    ring.arm()
+    assert ring.state == READOUT
+    ring.abort()
+    assert ring.state == IDLE
+
+
+# Packing
+
+def test_entry_packing():
+    item = Entry(10)
+    item.lanes[0] = LaneField(bits=0x3FF, phase=-9, offset=3, started=1, slip=1, joined=0, included=1)
+    item.lanes[3] = LaneField(bits=0x001, phase=100, offset=0, started=1, included=1, joined=1)
+    value = item.pack()
+    assert value >> 127 == 0
+    assert (value >> 120) & 0xF == 10
+    assert value & 0xFFF == 0x3FF
+    assert (value >> 12) & 0x3FF == 0x3F7
+    assert (value >> 22) & 0xF == 3
+    assert (value >> 26) & 0xF == 0b1011
+    assert (value >> 90) & ((1 << 30) - 1) == 1 | 100 << 12 | 1 << 26 | 1 << 28 | 1 << 29
+    assert Entry.unpack(value) == item
+
+
+def test_reply_and_commands():
+    word = write_lane(2, 0x2, 64, tag=0x1234)
+    assert word == 0x2202_1234_0000_0040
+    assert read_top(0x1F, tag=7) == 0x301F_0007_0000_0000
+    assert decode_command(word)["lane"] == 2
+    reply = pack_reply(read_lane(3, 0x5, tag=0xBEEF), 0x1234_5678)
+    assert reply == (1 << 127) | (0x4305_BEEF << 64) | 0x1234_5678
+    assert unpack_reply(reply)["value"] == 0x1234_5678
+    assert design_id(10) == 0x4344_520A
+
+
+def test_top_registers():
+    top = Top()
+    assert top.read(0x1F) == 0x4344_520A
+    assert top.read(0x01) == 0x0334_8348
+    top.write(0x07, 100)
+    assert top.read(0x07) == 64
+    top.write(0x0D, 0)
+    assert top.read(0x10) & 3 == ARMED
+    assert top.read(0x40) == 0
+
+
+def test_system_closed_loop():
+    period = 32 * 0.9375 / 9.36 * (1 + 200e-6)
+    bits = random_bits(16000, seed=21)
+    system = System()
+    streams = [nrz_words(bits, period, phase=0.5 + lane * 0.7, seed=lane) for lane in range(4)]
+    for lane in system.lanes:
+        lane.kp = 32
+    entries = []
+    positions = [0] * 4
+    for cycle in range(len(streams[0])):
+        words = []
+        for lane in range(4):
+            if cycle % 16 == 4 * lane + 1:
+                words.append(None)
+            else:
+                words.append(streams[lane][positions[lane]])
+                positions[lane] += 1
+        entries.append(system.clock(words))
+    for lane in system.lanes:
+        assert lane.slip_count == 0
+    P = system.top.integrator.freq_word / ONE
+    assert abs(P / period - 1) < 100e-6
+    decided = entry_bits(entries[-600:], 0)
+    assert contains(bits, decided)
+    for item in entries[-600:]:
+        assert item.lanes[0].bits == item.lanes[1].bits == item.lanes[2].bits == item.lanes[3].bits
 
 
 def run_all():
