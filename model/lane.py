@@ -329,5 +329,18 @@ class Lane:
         self.slip_count = 0
         self.slip_sticky = 0
 
-    def run(self, words, freq_word=None):
-        return [self.clock(word, freq_word) for word in words]
+    def set_eye_window(self, window):
+        self.eye.window = window & 0x1F
+
+    def read(self, address, enable=1, running=1, overflow=0, halted=0):
+        status = {
+            0x0: enable | running << 1 | self.slip_sticky << 2 | overflow << 3 | halted << 4,
+            0x1: self.slip_count,
+            0x3: self.eye.margin,
+            0x4: self.word_count,
+            0x5: self.A & 0xFFFF_FFFF,
+            0x8: self.threshold,
+            0x9: self.kp,
+            0xA: self.eye.window,
+        }
+        return status.get(address, 0)

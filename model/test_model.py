@@ -6,11 +6,11 @@ from pathlib import Path
 if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model.lane import (ONE, Lane, amplitude, correction, crossings, decide, dec_phase,
-                        decided_count, fixed, grid, half_period, mean_error, normalizer,
+from model.lane import (ONE, Lane, amplitude, center_count, correction, crossings, decide,
+                        dec_phase, decided_count, fixed, grid, half_period, mean_error, normalizer,
                         pack_bits, phase_error, phase_errors, step)
-from model.entry import (Entry, LaneField, decode_command, design_id, pack_reply, read_lane,
-                         read_top, unpack_reply, write_lane)
+from model.entry import (Entry, LaneField, decode_command, design_id, is_reply, pack_entry,
+                         pack_reply, read_lane, read_top, unpack_entry, unpack_reply, write_lane)
 from model.stimulus import nrz_words, random_bits
 from model.top import (ARMED, F_MAX, F_MIN, IDLE, READOUT, CaptureRing, Crossbar, Decision,
                        FrequencyIntegrator, PatternTrigger, System, Top)
@@ -128,6 +128,8 @@ def test_decided_count_limits():
     assert decided_count(fixed(31.0), fixed(3.0)) == 0
     assert decided_count(fixed(30.99), fixed(3.0)) == 1
     assert decided_count(fixed(-1.0), fixed(2.0)) == 10
+    assert center_count(fixed(-1.0), fixed(2.0)) == 16
+    assert center_count(fixed(2.6), fixed(3.2085)) == 9
 
 
 # Decisions
@@ -296,6 +298,53 @@ def test_over_rate_stream_slips():
     decided = 10 * len(words)
     assert abs(decided + lane.slip_count - len(words) * 32 / period) < 15
 
+
+def test_lane_halt_clears_phase_and_held_samples():
+    P = fixed(3.2)
+    lane = Lane(freq_word=P, kp=32)
+    word = [220] * 32
+    for _ in range(12):
+        lane.clock(word)
+    for _ in range(9):
+        lane.clock()
+    assert lane.A != 0 and lane.held == [220] * 4
+    lane.clock(halted=True)
+    assert lane.A == 0 and lane.held == [0] * 4
+
+    # after the halt the first word sees a rising crossing from the zero samples
+    outputs = [lane.clock(word)] + [lane.clock() for _ in range(8)]
+    first = [o for o in outputs if o.dec_valid][0]
+    expected = phase_errors(0, P, [(0, 16 * -1 + min(15, 16 * 128 // 220))])[2]
+    assert first.perr_value == expected
+    assert first.dec_phase == 0
+
+
+def test_eye_monitor_window():
+    P = fixed(3.25)
+    lane = Lane(freq_word=P, kp=0, eye_window=1)
+    margins = []
+    for word in ([200] * 32, [150] * 32, [60] * 32, [60] * 32):
+        lane.clock(word)
+    for _ in range(10):
+        lane.clock()
+        margins.append(lane.read(0x3))
+
+    # windows of two words: margins 72 and 22, then 68 and 68, in 1/16 sample step
+    assert margins[2] == 0 and margins[3] == 22 * 16
+    assert margins[-1] == 68 * 16
+    assert lane.read(0x4) == 4
+    lane.set_eye_window(25)
+    assert lane.read(0xA) == 25
+
+
+def test_lane_slip_count_and_clear():
+    lane = Lane(freq_word=fixed(2.9), kp=0)
+    for _ in range(6):
+        lane.clock([0] * 32)
+    assert lane.read(0x1) == lane.slip_count > 0
+    assert lane.read(0x0) & 0x4
+    lane.clear_slips()
+    assert lane.read(0x1) == 0 and not lane.read(0x0) & 0x4
 
 # Frequency integrator
 
@@ -540,7 +589,8 @@ def test_capture_ring_force_held_and_readout():
 
 def test_entry_packing():
     item = Entry(10)
-    item.lanes[0] = LaneField(bits=0x3FF, phase=-9, offset=3, started=1, slip=1, joined=0, included=1)
+    item.lanes[0] = LaneField(bits=0x3FF, phase=-9, offset=3, started=1, slip=1, joined=0,
+                              included=1)
     item.lanes[3] = LaneField(bits=0x001, phase=100, offset=0, started=1, included=1, joined=1)
     value = item.pack()
     assert value >> 127 == 0
@@ -551,6 +601,8 @@ def test_entry_packing():
     assert (value >> 26) & 0xF == 0b1011
     assert (value >> 90) & ((1 << 30) - 1) == 1 | 100 << 12 | 1 << 26 | 1 << 28 | 1 << 29
     assert Entry.unpack(value) == item
+    assert unpack_entry(pack_entry(item)) == item
+    assert not is_reply(value)
 
 
 def test_reply_and_commands():
@@ -574,6 +626,37 @@ def test_top_registers():
     assert top.read(0x10) & 3 == ARMED
     assert top.read(0x40) == 0
 
+
+def test_top_capture_with_force():
+    top = Top()
+    top.write(0x0C, 3)
+    top.write(0x0D, 0)
+    top.write(0x0D, 1)
+    quiet = [Decision(dec_running=1)] * 4
+    for _ in range(1030):
+        top.clock(quiet)
+    assert top.triggers == [3]
+    assert top.read(0x10) & 3 == READOUT
+    assert top.read(0x12) == 3
+    readout = top.capture.readout()
+    assert len(readout) == 1024
+    assert [Entry.unpack(readout[i]).lanes[0].included for i in range(3)] == [0, 1, 1]
+    assert top.read(0x10) >> 8 & 0xF == 0xF
+
+def test_system_frequency_path_latency():
+    system = System()
+    start = system.lanes[1].freq_multiples
+    word = [200] * 3 + [50] * 29
+    multiples = []
+    for edge in range(20):
+        system.clock([word if edge == 0 else None, None, None, None])
+        multiples.append(system.lanes[1].freq_multiples)
+
+    # perr leaves lane 0 at edge 8, and the step at edge 16 is the first with the new P
+    assert multiples[14] == start
+    assert multiples[15] != start
+    changed = system.top.integrator.F >> 4
+    assert multiples[15] == changed
 
 def test_system_closed_loop():
     period = 32 * 0.9375 / 9.36 * (1 + 200e-6)
