@@ -465,7 +465,9 @@ Requests that meet
        ``LANE_MAP`` or ``DESKEW`` write empties and refills the lanes that it
        changes, which set their realign bits
    * - ``FREQ_INIT`` write while the loops run
-     - the integrator is loaded; the lanes take the new P six cycles later
+     - the integrator is loaded, as written, and limited at its next
+       update; the lanes step with the new P within ten cycles of the
+       command's acceptance
    * - lane reset in mid-traffic
      - the lane leaves the common advance at once and refills after the
        handshake; the other lanes stay aligned

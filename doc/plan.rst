@@ -127,7 +127,9 @@ of the word are the grid points g(j) = A + j P. The word holds ``count``
 centers below 31.0, the smallest k >= 0 with A + k P >= 31. The lane decides
 n = min(count, ``DECISION_SLOTS``) of them, the centers g(0) to g(n-1).
 
-When the word is stepped, the accumulator takes
+Every step of a word (its centers, decisions and edges G(j)) uses the P
+with which the word is stepped. When the word is stepped, the accumulator
+takes
 
 * S(k) = A + k P - 32 + corr, for k = n to ``DECISION_SLOTS`` + 2;
 * k* = the smallest such k with S(k) >= -4, or ``DECISION_SLOTS`` + 2 if none;
@@ -404,15 +406,27 @@ in the common advance, or it is filling.
   It then sets its sticky realign bit and marks the entry.
 * A lane whose ``dec_running`` is low is left out: its buffer is emptied and
   it is filling.
-* When an included lane's fill exceeds 104, an overflow is near. The starved
-  lanes are those with an available count below 12. If they are no more than
-  half of the included lanes, they are left out. Otherwise the lanes with a
-  fill above 104 are left out. Either way the rest go on, aligned, and a lane
-  that is left out refills as above.
+* When an included lane's fill exceeds 104, an overflow is near. The lanes
+  ahead are the included lanes with an available count of 40 or more. If they
+  are at least as many as the other included lanes, the others are left out.
+  Otherwise the lanes ahead are left out. Either way the rest go on, aligned,
+  and a lane that is left out refills as above.
 
-Because d(L) can be 64, a lane with d(L) = 64 that is included holds 64 to
-104 bits. A lane whose clock or valid stops starves; a lane that runs ahead
-fills. Both are left out before any bit is overwritten.
+A lane in step never reaches an available count of 40, because its count
+swings by about two words with its idle cycles. A lane with a fill above 104
+always has a count above 40, because d(L) is at most 64, so at least one lane
+is ahead when an overflow is near. A lane whose clock or valid stops starves
+while the others fill, and a lane that runs ahead fills alone, so both are
+left out before any bit is overwritten. With two included lanes the tie
+leaves out the starved one, because a stopped lane is the likelier fault.
+
+Within a cycle the crossbar works on the fills at the start of the cycle in
+this order: lanes that are not running are left out, the overflow rule is
+applied, filling lanes join, the included lanes advance by c, and the new
+bits are written. A lane that is left out is emptied and cannot join in the
+same cycle. A filling lane keeps only its newest 128 bits. Every join,
+including the first after a reset, sets the realign bit, because a lane that
+joins is aligned only to within one word.
 
 The phase travels with the word's first bit. For each word with n > 0, the
 lane queues the index of its first bit, ``dec_phase`` and ``dec_slip``. An
@@ -434,9 +448,10 @@ Capture ring
 ~~~~~~~~~~~~
 
 Four ``fakeram_256x128`` banks form 1,024 entries, bank = address bits 9:8.
-While armed, one entry is written in every cycle. A trigger, from the pattern
-or forced, is taken once ``PRE_TRIGGER`` entries have been written since
-arming. The trigger entry is at ``TRIGGER_ADDRESS``, 1,023 - ``PRE_TRIGGER``
+Arming restarts the write address at 0 and samples ``PRE_TRIGGER``. While
+armed, one entry is written in every cycle. A trigger is taken once
+``PRE_TRIGGER`` entries have been written since arming. A pattern match before
+then is ignored, and a forced trigger is held until then. The trigger entry is at ``TRIGGER_ADDRESS``, 1,023 - ``PRE_TRIGGER``
 entries follow, and capture stops. The 1,024 entries are then read out in
 order from ``TRIGGER_ADDRESS`` - ``PRE_TRIGGER`` on the ``cap_`` stream.
 Status replies share the stream and take the next beat.
