@@ -11,6 +11,7 @@ LANES = 4
 BUFFER_BITS = 128
 DESKEW_MAX = 64
 OVERFLOW_NEAR = 104
+AHEAD = 40
 COUNT_MAX = 12
 CAPTURE_DEPTH = 1024
 F_MIN = 5 << 27
@@ -178,14 +179,12 @@ class Crossbar:
                 buffers[lane].empty()
                 left_out[lane] = True
 
-        # leave out the starved or the full lanes when an overflow is near
+        # leave out the lanes ahead, or the others, when an overflow is near
         included = [lane for lane in range(LANES) if buffers[lane].included]
         if any(buffers[lane].fill > OVERFLOW_NEAR for lane in included):
-            starved = [lane for lane in included if self.available(lane) < COUNT_MAX]
-            if 2 * len(starved) <= len(included):
-                removed = starved
-            else:
-                removed = [lane for lane in included if buffers[lane].fill > OVERFLOW_NEAR]
+            ahead = [lane for lane in included if self.available(lane) >= AHEAD]
+            others = [lane for lane in included if lane not in ahead]
+            removed = others if len(ahead) >= len(others) else ahead
             for lane in removed:
                 buffers[lane].empty()
                 left_out[lane] = True
