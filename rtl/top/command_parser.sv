@@ -1,0 +1,308 @@
+// Command parser and top registers
+
+module command_parser
+  import cdr_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // command stream pins
+  input  logic                                cmd_valid,
+  input  logic [63:0]                         cmd_data,
+  output logic                                cmd_ready,
+
+  // top registers
+  output logic                                hold,
+  output logic [ACC_BITS-1:0]                 freq_init,
+  output logic                                freq_load,
+  output logic [7:0]                          ki,
+  output logic [7:0]                          lane_map,
+  output logic [LANES-1:0][6:0]               deskew,
+  output logic [63:0]                         pattern,
+  output logic [63:0]                         mask,
+  output logic [9:0]                          pre_trigger,
+  output logic                                capture_arm,
+  output logic                                capture_force,
+  output logic                                capture_abort,
+  output logic [LANES-1:0]                    realign_clear,
+
+  // status sources
+  input  logic [1:0]                          capture_state,
+  input  logic [9:0]                          trigger_address,
+  input  logic [LANES-1:0]                    running,
+  input  logic [LANES-1:0]                    included,
+  input  logic [LANES-1:0]                    realign,
+  input  logic [ACC_BITS-1:0]                 freq_word,
+
+  // lane configuration bus
+  output logic [LANES-1:0]                    cfg_valid,
+  output logic [CFG_ADDR_BITS-1:0]            cfg_addr,
+  output logic [CFG_DATA_BITS-1:0]            cfg_data,
+  output logic [CFG_ADDR_BITS-1:0]            stat_addr,
+  input  logic [LANES-1:0][CFG_DATA_BITS-1:0] stat_data,
+
+  // replies
+  output logic                                reply_valid,
+  output logic [31:0]                         reply_tag,
+  output logic [31:0]                         reply_value,
+  input  logic                                reply_ready
+);
+
+  localparam int READ_DELAY = 6;
+  localparam int REPLY_DEPTH = 4;
+
+  logic                   pin_valid;
+  logic [63:0]            pin_word;
+  logic                   pin_ready;
+  logic                   beat;
+  logic [1:0][63:0]       queue_word;
+  logic [1:0]             queue_count;
+  logic [1:0]             queue_count_next;
+  logic                   queue_read;
+  logic                   queue_write;
+  logic                   head_valid;
+  logic [63:0]            head;
+  logic [3:0]             opcode;
+  logic [1:0]             lane;
+  logic [7:0]             address;
+  logic [31:0]            data;
+  logic                   is_read;
+  logic                   stall;
+  logic                   consume;
+  logic                   push;
+  logic                   pop;
+  logic                   write_top;
+  logic                   write_lane;
+  logic                   issue;
+  logic [2:0]             outstanding;
+  logic [2:0]             outstanding_next;
+  logic                   reply_pop;
+
+  logic [READ_DELAY:1]    read_valid;
+  logic [READ_DELAY:1]    read_lane;
+  logic [READ_DELAY:1][1:0] read_physical;
+  logic [READ_DELAY:1][7:0] read_address;
+  logic [31:0]            top_value;
+  logic [31:0]            read_value;
+
+  logic [REPLY_DEPTH-1:0][31:0] reply_tags;
+  logic [REPLY_DEPTH-1:0][31:0] reply_values;
+  logic [REPLY_DEPTH-1:0] reply_done;
+  logic [1:0]             alloc_pointer;
+  logic [1:0]             fill_pointer;
+  logic [1:0]             head_pointer;
+
+  // register the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+      pin_ready <= 1'b0;
+    end else begin
+      pin_valid <= cmd_valid;
+      pin_ready <= cmd_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_word <= cmd_data;
+  end
+
+  assign beat = pin_valid && pin_ready;
+
+  // pick the oldest command, the queue ahead of the pin register
+  assign head_valid = (queue_count != 2'd0) || beat;
+  assign head = (queue_count != 2'd0) ? queue_word[queue_read] : pin_word;
+  assign opcode = head[63:60];
+  assign lane = head[57:56];
+  assign address = head[55:48];
+  assign data = head[31:0];
+  assign is_read = (opcode == OP_READ_TOP) || (opcode == OP_READ_LANE);
+  assign stall = is_read && (outstanding == 3'(REPLY_DEPTH));
+  assign consume = head_valid && !stall;
+  assign push = beat && !((queue_count == 2'd0) && consume);
+  assign pop = consume && (queue_count != 2'd0);
+  assign queue_count_next = queue_count + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+      queue_read <= 1'b0;
+      queue_write <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      queue_read <= queue_read ^ pop;
+      queue_write <= queue_write ^ push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      queue_word[queue_write] <= pin_word;
+    end
+  end
+
+  // Ready is registered, so one more command can reach the pin register after the queue
+  // stops taking them. The queue keeps room for it.
+  assign outstanding_next = outstanding + 3'(issue) - 3'(reply_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+      outstanding <= 3'd0;
+    end else begin
+      cmd_ready <= (3'(queue_count_next) + 3'(cmd_ready) <= 3'd1)
+                   && (outstanding_next != 3'(REPLY_DEPTH));
+      outstanding <= outstanding_next;
+    end
+  end
+
+  // decode
+  assign write_top = consume && (opcode == OP_WRITE_TOP);
+  assign write_lane = consume && (opcode == OP_WRITE_LANE);
+  assign issue = consume && is_read;
+
+  // write the top registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+      freq_init <= 32'h0334_8348;
+      ki <= 8'd16;
+      lane_map <= 8'hE4;
+      deskew <= '0;
+      pattern <= '0;
+      mask <= '0;
+      pre_trigger <= 10'd512;
+    end else if (write_top) begin
+      case (address)
+        TOP_CONTROL: hold <= data[0];
+        TOP_FREQ_INIT: freq_init <= data;
+        TOP_KI: ki <= data[7:0];
+        TOP_LANE_MAP: lane_map <= data[7:0];
+        TOP_DESKEW0, TOP_DESKEW1, TOP_DESKEW2, TOP_DESKEW3: begin
+          deskew[address[1:0]] <= (data[6:0] > 7'd64) ? 7'd64 : data[6:0];
+        end
+        TOP_PATTERN_LOW: pattern[31:0] <= data;
+        TOP_PATTERN_HIGH: pattern[63:32] <= data;
+        TOP_MASK_LOW: mask[31:0] <= data;
+        TOP_MASK_HIGH: mask[63:32] <= data;
+        TOP_PRE_TRIGGER: pre_trigger <= data[9:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // raise the one-cycle requests
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freq_load <= 1'b0;
+      capture_arm <= 1'b0;
+      capture_force <= 1'b0;
+      capture_abort <= 1'b0;
+      realign_clear <= '0;
+      cfg_valid <= '0;
+    end else begin
+      freq_load <= write_top && (address == TOP_FREQ_INIT);
+      capture_arm <= write_top && (address == TOP_CAPTURE) && (data == 32'd0);
+      capture_force <= write_top && (address == TOP_CAPTURE) && (data == 32'd1);
+      capture_abort <= write_top && (address == TOP_CAPTURE) && (data == 32'd2);
+      realign_clear <= (write_top && (address == TOP_REALIGN)) ? data[LANES-1:0] : '0;
+      for (int index = 0; index < LANES; index++) begin
+        cfg_valid[index] <= write_lane && (lane == 2'(index));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_lane) begin
+      cfg_addr <= head[51:48];
+      cfg_data <= data;
+    end
+  end
+
+  // Reads travel a fixed delay, so that top and lane replies return in command order. The
+  // lane address leaves a cycle after a lane write would, and the top value is sampled last,
+  // so a read sees every earlier write.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[READ_DELAY-1:1], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_lane <= {read_lane[READ_DELAY-1:1], opcode == OP_READ_LANE};
+    read_physical <= {read_physical[READ_DELAY-1:1], lane};
+    read_address <= {read_address[READ_DELAY-1:1], address};
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid[1] && read_lane[1]) begin
+      stat_addr <= read_address[1][3:0];
+    end
+  end
+
+  // select a top register
+  always_comb begin
+    case (read_address[READ_DELAY])
+      TOP_CONTROL: top_value = {31'd0, hold};
+      TOP_FREQ_INIT: top_value = freq_init;
+      TOP_KI: top_value = {24'd0, ki};
+      TOP_LANE_MAP: top_value = {24'd0, lane_map};
+      TOP_DESKEW0, TOP_DESKEW1, TOP_DESKEW2, TOP_DESKEW3: begin
+        top_value = {25'd0, deskew[read_address[READ_DELAY][1:0]]};
+      end
+      TOP_PATTERN_LOW: top_value = pattern[31:0];
+      TOP_PATTERN_HIGH: top_value = pattern[63:32];
+      TOP_MASK_LOW: top_value = mask[31:0];
+      TOP_MASK_HIGH: top_value = mask[63:32];
+      TOP_PRE_TRIGGER: top_value = {22'd0, pre_trigger};
+      TOP_STATUS: top_value = {16'd0, realign, included, running, 2'd0, capture_state};
+      TOP_FREQ_WORD: top_value = freq_word;
+      TOP_TRIGGER_ADDRESS: top_value = {22'd0, trigger_address};
+      TOP_REALIGN: top_value = {28'd0, realign};
+      TOP_ID: top_value = {DESIGN_ID[31:8], 8'(DECISION_SLOTS)};
+      default: top_value = 32'd0;
+    endcase
+  end
+
+  assign read_value = read_lane[READ_DELAY] ? stat_data[read_physical[READ_DELAY]] : top_value;
+
+  // Reply slots are taken in command order when a read issues and filled when its value
+  // arrives, so the tag need not travel with the read.
+  assign reply_valid = reply_done[head_pointer];
+  assign reply_tag = reply_tags[head_pointer];
+  assign reply_value = reply_values[head_pointer];
+  assign reply_pop = reply_valid && reply_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_done <= '0;
+      alloc_pointer <= 2'd0;
+      fill_pointer <= 2'd0;
+      head_pointer <= 2'd0;
+    end else begin
+      if (issue) begin
+        alloc_pointer <= alloc_pointer + 2'd1;
+      end
+      if (read_valid[READ_DELAY]) begin
+        reply_done[fill_pointer] <= 1'b1;
+        fill_pointer <= fill_pointer + 2'd1;
+      end
+      if (reply_pop) begin
+        reply_done[head_pointer] <= 1'b0;
+        head_pointer <= head_pointer + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      reply_tags[alloc_pointer] <= head[63:32];
+    end
+    if (read_valid[READ_DELAY]) begin
+      reply_values[fill_pointer] <= read_value;
+    end
+  end
+
+endmodule
