@@ -63,22 +63,26 @@ module crossing_detector
     word <= word_data;
   end
 
-  // Keep samples 28 to 31 of the last word taken, cleared on reset and
-  // while the buffer is halted.
   always_ff @(posedge clk) begin
-    if (!rst_n || halted) begin
+    if (!rst_n) begin
       valid_1 <= 1'b0;
-      last_tail <= '0;
     end else begin
       valid_1 <= word_valid;
+    end
+  end
+
+  // Keep samples 28 to 31 of the last word taken. A halt clears them, and
+  // words already read go on through the pipeline.
+  always_ff @(posedge clk) begin
+    if (!rst_n || halted) begin
+      last_tail <= '0;
+      held <= '0;
+    end else begin
+      held <= valid_1 ? word[WORD_BITS-1 -: TAIL_BITS] : last_tail;
       if (valid_1) begin
         last_tail <= word[WORD_BITS-1 -: TAIL_BITS];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    held <= valid_1 ? word[WORD_BITS-1 -: TAIL_BITS] : last_tail;
   end
 
   assign sample_valid = valid_1;
@@ -132,7 +136,7 @@ module crossing_detector
 
   // valid pipeline
   always_ff @(posedge clk) begin
-    if (!rst_n || halted) begin
+    if (!rst_n) begin
       valid_2 <= 1'b0;
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;

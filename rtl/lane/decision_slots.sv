@@ -5,7 +5,6 @@ module decision_slots
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                halted,
   input  logic [WORD_BITS+31:0]               samples,
   input  logic                                grid_valid,
   input  logic [DECISION_SLOTS+3:0][11:0]     grid,
@@ -148,7 +147,7 @@ module decision_slots
 
   // valid pipeline
   always_ff @(posedge clk) begin
-    if (!rst_n || halted) begin
+    if (!rst_n) begin
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
       valid_5 <= 1'b0;

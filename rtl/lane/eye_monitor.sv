@@ -5,7 +5,6 @@ module eye_monitor
 (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic                              halted,
   input  logic                              margin_valid,
   input  logic [DECISION_SLOTS-1:0][11:0]   margin,
   input  logic [4:0]                        eye_window,
@@ -14,7 +13,7 @@ module eye_monitor
 );
 
   localparam int GROUPS = (DECISION_SLOTS + 3) / 4;
-  localparam int WINDOW_BITS = 20;
+  localparam int WINDOW_BITS = 31;
 
   logic [4*GROUPS-1:0][11:0]     padded;
   logic                          group_valid;
@@ -44,7 +43,7 @@ module eye_monitor
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || halted) begin
+    if (!rst_n) begin
       group_valid <= 1'b0;
     end else begin
       group_valid <= margin_valid;
@@ -61,8 +60,8 @@ module eye_monitor
   end
 
   // Close the window once 2^w words are taken. A window already past a
-  // smaller w closes with its next word, and w above 20 acts as 20.
-  assign last_word = (eye_window >= 5'd20) ? {WINDOW_BITS{1'b1}} : WINDOW_BITS'((1 << eye_window) - 1);
+  // smaller w closes with its next word.
+  assign last_word = WINDOW_BITS'((32'd1 << eye_window) - 32'd1);
   assign window_end = words >= last_word;
 
   always_ff @(posedge clk) begin

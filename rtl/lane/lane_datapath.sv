@@ -76,7 +76,6 @@ module lane_datapath
   phase_detector u_phase_detector (
     .clk            (clk_error),
     .rst_n          (rst_n),
-    .halted         (halted),
     .grid           (grid),
     .half_period    (half_period),
     .crossing_valid (crossing_valid),
@@ -91,7 +90,6 @@ module lane_datapath
   decision_slots u_decision_slots (
     .clk          (clk_decide),
     .rst_n        (rst_n),
-    .halted       (halted),
     .samples      (samples),
     .grid_valid   (grid_valid),
     .grid         (grid),
@@ -111,7 +109,6 @@ module lane_datapath
   eye_monitor u_eye_monitor (
     .clk          (clk_decide),
     .rst_n        (rst_n),
-    .halted       (halted),
     .margin_valid (margin_valid),
     .margin       (margin),
     .eye_window   (eye_window),

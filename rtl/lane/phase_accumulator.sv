@@ -34,9 +34,9 @@ module phase_accumulator
   logic [ACC_BITS-1:0]             accumulator;
   logic [ACC_BITS-1:0]             accumulator_next;
 
-  logic [POINTS-1:0][ACC_BITS-1:0] early_sum;
+  logic [POINTS-1:0][ACC_BITS:0]   early_sum;
   logic [SLOTS+2:0][ACC_BITS-1:0]  step_sum;
-  logic [1:0][ACC_BITS-1:0]        limit_sum;
+  logic [1:0][ACC_BITS:0]          limit_sum;
   logic [SLOTS-1:0]                reached;
   logic [SLOTS+2:0]                select;
   logic                            carried;
@@ -66,16 +66,21 @@ module phase_accumulator
   end
 
   // Form A + k P - 31 for every point, A + k P - 32 + corr for every step
-  // length and A + k P - 28 + corr for the two lengths that can carry.
+  // length and A + k P - 28 + corr for the two lengths that can carry. The
+  // compared sums have one bit more than A, so that their signs stay exact
+  // when A itself is near the end of its range.
   always_comb begin
     for (int u = 0; u < POINTS; u++) begin
-      early_sum[u] = accumulator + {multiple_31[u], multiple_fraction[u]};
+      early_sum[u] = {accumulator[ACC_BITS-1], accumulator}
+                   + {multiple_31[u][INT_BITS-1], multiple_31[u], multiple_fraction[u]};
     end
     for (int k = 0; k <= SLOTS + 2; k++) begin
       step_sum[k] = accumulator + correction + {multiple_32[k+1], multiple_fraction[k+1]};
     end
     for (int k = 0; k < 2; k++) begin
-      limit_sum[k] = accumulator + correction + {multiple_28[k], multiple_fraction[SLOTS+k+1]};
+      limit_sum[k] = {accumulator[ACC_BITS-1], accumulator}
+                   + {correction[ACC_BITS-1], correction}
+                   + {multiple_28[k][INT_BITS-1], multiple_28[k], multiple_fraction[SLOTS+k+1]};
     end
   end
 
@@ -84,7 +89,7 @@ module phase_accumulator
   // searches S(SLOTS) to S(SLOTS + 2).
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      reached[k] = !early_sum[k+1][ACC_BITS-1];
+      reached[k] = !early_sum[k+1][ACC_BITS];
     end
     carried = !(|reached);
     select = '0;
@@ -96,9 +101,9 @@ module phase_accumulator
         count = COUNT_BITS'(k);
       end
     end
-    select[SLOTS] = carried && !limit_sum[0][ACC_BITS-1];
-    select[SLOTS+1] = carried && limit_sum[0][ACC_BITS-1] && !limit_sum[1][ACC_BITS-1];
-    select[SLOTS+2] = carried && limit_sum[0][ACC_BITS-1] && limit_sum[1][ACC_BITS-1];
+    select[SLOTS] = carried && !limit_sum[0][ACC_BITS];
+    select[SLOTS+1] = carried && limit_sum[0][ACC_BITS] && !limit_sum[1][ACC_BITS];
+    select[SLOTS+2] = carried && limit_sum[0][ACC_BITS] && limit_sum[1][ACC_BITS];
     slips = {select[SLOTS+2], select[SLOTS+1]};
     stepped = '0;
     for (int k = 0; k <= SLOTS + 2; k++) begin
@@ -120,7 +125,7 @@ module phase_accumulator
 
   // grid of the word, edge 2
   always_ff @(posedge clk) begin
-    if (!rst_n || halted) begin
+    if (!rst_n) begin
       grid_valid <= 1'b0;
     end else begin
       grid_valid <= step;

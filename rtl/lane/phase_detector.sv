@@ -5,7 +5,6 @@ module phase_detector
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                halted,
   input  logic [DECISION_SLOTS+3:0][11:0]     grid,
   input  logic [10:0]                         half_period,
   input  logic                                crossing_valid,
@@ -124,7 +123,7 @@ module phase_detector
   assign gain_product = $signed({1'b0, kp}) * $signed(mean_7);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || halted) begin
+    if (!rst_n) begin
       correction_8 <= '0;
     end else begin
       correction_8 <= valid_7 ? gain_product : '0;
@@ -135,7 +134,7 @@ module phase_detector
 
   // valid pipeline
   always_ff @(posedge clk) begin
-    if (!rst_n || halted) begin
+    if (!rst_n) begin
       valid_5 <= 1'b0;
       valid_6 <= 1'b0;
       valid_7 <= 1'b0;

@@ -57,14 +57,12 @@ class Model:
         p = word.freq
         n = slots
         for k in range(slots):
-            if wrap(a + wrap(k * p, 32) - 31 * ONE, 32) >= 0:
+            if a + k * p - 31 * ONE >= 0:
                 n = k
                 break
-            if a + k * p - 31 * ONE >= 0:
-                self.wrap_events += 1
         chosen = slots + 2
         for k in range(n, slots + 3):
-            if wrap(a + k * p - 32 * ONE + corr, 32) >= -4 * ONE:
+            if a + k * p - 32 * ONE + corr >= -4 * ONE:
                 chosen = k
                 break
         if a + chosen * p - 32 * ONE + corr != wrap(a + chosen * p - 32 * ONE + corr, 32):
@@ -120,28 +118,31 @@ class Model:
         word.word_minimum = min(margins) if margins else 4095
 
     def edge(self, e, vec):
-        clear = (not vec["rst_n"]) or vec["halted"]
+        reset = not vec["rst_n"]
+        halted = vec["halted"]
         out = {"perr_valid": 0, "dec_valid": 0, "eye_update": 0}
-        if clear:
+        if reset:
             for w in self.words.values():
-                if w.edge + 7 >= e:
-                    w.alive = False
+                w.alive = False
         # correction from the word sampled eight edges ago
         corr = 0
         w = self.words.get(e - 8)
         if w is not None and w.alive:
             corr = (w.kp * w.mean) << 8
         stepping = self.words.get(e - 1)
-        if clear:
+        if reset or halted:
+            if stepping is not None and stepping.alive and not reset:
+                self.step(stepping, corr, vec["threshold"])
             self.accumulator = 0
         elif stepping is not None and stepping.alive:
             self.step(stepping, corr, vec["threshold"])
         else:
             self.accumulator = wrap(self.accumulator + corr, 32)
-        # words taken at this edge, with the samples held from the last one
-        if clear:
+        # A halt clears the held samples, and a word taken in that cycle
+        # still goes on with zeros before it.
+        if reset or halted:
             self.tail = [0, 0, 0, 0]
-        elif vec["word_valid"]:
+        if vec["word_valid"] and not reset:
             samples = self.tail + vec["samples"]
             self.words[e] = Word(e, samples, vec["freq_word"])
             self.tail = vec["samples"][28:32]
@@ -168,9 +169,8 @@ class Model:
             self.running = 4095
         else:
             w = self.words.get(e - 7)
-            if w is not None and w.eye_alive:
-                window = vec["eye_window"]
-                last = (1 << 20) - 1 if window >= 20 else (1 << window) - 1
+            if w is not None and w.alive:
+                last = (1 << vec["eye_window"]) - 1
                 smallest = min(self.running, w.word_minimum)
                 if self.words_in_window >= last:
                     out["eye_update"] = 1
@@ -183,10 +183,6 @@ class Model:
         if self.eye_margin is not None:
             out["eye_margin"] = self.eye_margin
         out["phase"] = self.accumulator & 0xFFFFFFFF
-        # the eye stage outlives a halt at its own edge
-        w = self.words.get(e - 6)
-        if w is not None:
-            w.eye_alive = w.alive
         self.words.pop(e - 9, None)
         return out
 
@@ -213,7 +209,7 @@ def nrz_stream(rng, period, count, amplitude, noise):
     return samples
 
 
-def make_stimulus(rng, cycles, slots):
+def make_stimulus(rng, cycles, slots, shell_like=False):
     vectors = []
     period = 32.0 / (slots - 0.2)
     freq = int(period * ONE)
@@ -221,6 +217,7 @@ def make_stimulus(rng, cycles, slots):
     threshold = 128
     kp = 32
     window = 2
+    halt = 0
     e = 0
     while e < cycles:
         mode = rng.random()
@@ -237,8 +234,8 @@ def make_stimulus(rng, cycles, slots):
             threshold = rng.choice([128, 128, 100, 160, rng.randrange(256)])
         if rng.random() < 0.1:
             kp = rng.choice([32, 32, 0, 255, rng.randrange(256)])
-        if rng.random() < 0.1:
-            window = rng.choice([0, 1, 2, 3, 4, 20, 25])
+        if rng.random() < 0.1 and not shell_like:
+            window = rng.choice([0, 1, 2, 3, 4, 20, 21])
         burst = rng.randrange(20, 200)
         random_words = rng.random() < 0.15
         amplitude = rng.choice([40, 100, 127])
@@ -250,11 +247,15 @@ def make_stimulus(rng, cycles, slots):
                    "freq_word": freq, "threshold": threshold, "kp": kp, "eye_window": window}
             freq = max(0, freq + rng.randrange(-2000, 2001))
             vec["freq_word"] = freq
-            if e < 3 or rng.random() < 0.002:
+            if e < 3 or (rng.random() < 0.002 and not shell_like):
                 vec["rst_n"] = 0
-            elif rng.random() < 0.01:
+            elif shell_like and (halt > 0 or rng.random() < 0.002):
+                halt = halt - 1 if halt > 0 else rng.randrange(6, 14)
                 vec["halted"] = 1
-            if rng.random() > 1 / 16:
+            elif rng.random() < 0.01 and not shell_like:
+                vec["halted"] = 1
+            reading = not (shell_like and vectors and vectors[-1]["halted"])
+            if reading and rng.random() > 1 / 16:
                 vec["word_valid"] = 1
                 if random_words:
                     vec["samples"] = [rng.randrange(256) for _ in range(32)]
@@ -331,12 +332,70 @@ def compare(vectors, lines, slots):
     return mismatches, stats, model.wrap_events
 
 
+def compare_reference(vectors, lines, slots):
+    """Run the project's reference model on the same words. It names the edge
+    of the buffer read, one before the word register, and reports dec_ and
+    perr_ at the port registers, one edge after this block."""
+    sys.path.insert(0, str(ROOT))
+    from model import lane as reference
+    fields = ["perr_valid", "perr_value", "dec_valid", "dec_count", "dec_bits", "dec_phase",
+              "dec_slip", "slip_count", "eye_update", "eye_margin", "phase"]
+    got = [dict(zip(fields, (int(x, 16) for x in line.split()))) for line in lines]
+    start = max(e for e, vec in enumerate(vectors[:10]) if not vec["rst_n"]) + 1
+    first = vectors[start]
+    lane = reference.Lane(decision_slots=slots, freq_word=first["freq_word"],
+                          threshold=first["threshold"], kp=first["kp"],
+                          eye_window=first["eye_window"])
+    closed = []
+    add = lane.eye.add
+
+    def add_and_record(margins):
+        add(margins)
+        if lane.eye.words == 0:
+            closed.append(lane.eye.margin)
+
+    lane.eye.add = add_and_record
+    mismatches = 0
+    for x in range(start - 1, len(vectors) - 1):
+        vec = vectors[x]
+        following = vectors[x + 1]
+        lane.threshold = vec["threshold"]
+        lane.kp = vec["kp"]
+        word = following["samples"] if following["word_valid"] else None
+        out = lane.clock(word, following["freq_word"], bool(vec["halted"]))
+        if x < start:
+            continue
+        checks = [("phase", out.A & 0xFFFFFFFF, got[x]["phase"])]
+        if x > start + 12:
+            checks.append(("dec_valid", out.dec_valid, got[x - 1]["dec_valid"]))
+            checks.append(("perr_valid", out.perr_valid, got[x - 1]["perr_valid"]))
+        if out.dec_valid:
+            checks += [("dec_count", out.dec_count, got[x - 1]["dec_count"]),
+                       ("dec_bits", out.dec_bits, got[x - 1]["dec_bits"]),
+                       ("dec_phase", out.dec_phase & 0x3FF, got[x - 1]["dec_phase"]),
+                       ("dec_slip", out.dec_slip, got[x - 1]["dec_slip"]),
+                       ("perr_value", out.perr_value & 0xFFFF, got[x - 1]["perr_value"])]
+        for name, want, have in checks:
+            if want != have:
+                mismatches += 1
+                if mismatches <= 10:
+                    print(f"  edge {x}: {name} is {have:#x}, reference model {want:#x}")
+    updates = [g["eye_margin"] for g in got[start:] if g["eye_update"]]
+    count = min(len(updates), len(closed))
+    eye_mismatches = sum(1 for a, b in zip(updates[:count], closed[:count]) if a != b)
+    if eye_mismatches:
+        print(f"  {eye_mismatches} of {count} eye windows differ from the reference model")
+    return mismatches + eye_mismatches, count
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slots", type=int, nargs="+", default=[9, 10, 11, 12])
     parser.add_argument("--cycles", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", type=Path, default=ROOT / "build/lane_datapath/unit")
+    parser.add_argument("--reference", action="store_true",
+                        help="also compare with the reference model under model/")
     parser.add_argument("--rtl", type=Path, default=ROOT / "rtl/lane",
                         help="folder with the datapath sources, for checking a modified copy")
     args = parser.parse_args()
@@ -361,6 +420,20 @@ def main():
             failed = True
             continue
         mismatches, stats, wraps = compare(vectors, lines, slots)
+        if args.reference:
+            shell = make_stimulus(random.Random(args.seed * 100 + slots + 50), args.cycles, slots, True)
+            write_stimulus(shell, build_dir / "stimulus.hex")
+            print(f"DECISION_SLOTS={slots}: simulating {len(shell)} cycles against the reference model")
+            subprocess.run([str(binary)], cwd=build_dir, capture_output=True, text=True)
+            shell_lines = (build_dir / "response.hex").read_text().splitlines()
+            if len(shell_lines) != len(shell):
+                print(f"DECISION_SLOTS={slots}: FAIL, simulation ended early")
+                failed = True
+                continue
+            reference_mismatches, windows = compare_reference(shell, shell_lines, slots)
+            print(f"DECISION_SLOTS={slots}: reference model, {reference_mismatches} mismatches, "
+                  f"{windows} eye windows")
+            mismatches += reference_mismatches
         verdict = "FAIL" if mismatches else "pass"
         print(f"DECISION_SLOTS={slots}: {verdict}, {mismatches} mismatches, {stats['words']} words, "
               f"{stats['slips']} slips, {stats['eye']} eye updates, "
