@@ -80,7 +80,8 @@ for variant in plain random; do
       --top-module tb_lane > "$build/build_$variant.log" 2>&1; then
     for seed in ${SEEDS:-1 2 3}; do
       note "run tb_lane ($variant synchronizer, seed $seed)"
-      "$build/obj_$variant/Vtb_lane" +seed=$seed +events=${EVENTS:-60} > "$build/tb_lane_${variant}_$seed.log" 2>&1
+      if [ $variant = random ]; then race=+expect_race; else race=; fi
+      "$build/obj_$variant/Vtb_lane" +seed=$seed +events=${EVENTS:-60} $race > "$build/tb_lane_${variant}_$seed.log" 2>&1
       grep -e '^step' -e '^  ' -e '^ERROR' -e '^PASS' -e '^FAIL' "$build/tb_lane_${variant}_$seed.log" | head -60
       grep -q '^PASS' "$build/tb_lane_${variant}_$seed.log" || failed "tb_lane $variant seed $seed"
     done

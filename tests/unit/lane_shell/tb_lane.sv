@@ -129,15 +129,18 @@ module tb_lane;
   int          marked_written = 0;
   int          race_cycles = 0;
   bit          request_sync_before = 1'b0;
-  logic [EB_PTR_BITS-1:0] live_pointer = '0;
-  logic [EB_PTR_BITS-1:0] pointer_lag;
+  logic [EB_PTR_BITS-1:0] live_pointer [6] = '{default: '0};
+  bit          recent;
   bit          running_expected = 1'b0;
 
   // writes, checked against unread entries
   always @(posedge lane_clk) begin
     int unsigned seq;
     int address;
-    if (!dut.u_buffer.lane_clear) live_pointer = dut.u_buffer.write_pointer;
+    if (!dut.u_buffer.lane_clear) begin
+      for (int i = 5; i > 0; i--) live_pointer[i] = live_pointer[i - 1];
+      live_pointer[0] = dut.u_buffer.write_pointer;
+    end
     if (dut.u_buffer.write_enable) begin
       address = int'(dut.u_buffer.write_pointer[EB_ADDR_BITS-1:0]);
       if (!word_ok(dut.u_buffer.write_data, seq)) fail("corrupt word at the write port");
@@ -190,8 +193,11 @@ module tb_lane;
     end
 
     // cleared write pointer already in the copy when the lane request arrives
-    pointer_lag = live_pointer - dut.u_buffer.write_pointer_copy;
-    if (dut.u_buffer.lane_request_sync && !request_sync_before && pointer_lag > 7'd8 &&
+    recent = dut.u_buffer.write_pointer_copy == live_pointer[0] + 7'd1;
+    for (int i = 0; i < 6; i++) begin
+      if (live_pointer[i] == dut.u_buffer.write_pointer_copy) recent = 1'b1;
+    end
+    if (dut.u_buffer.lane_request_sync && !request_sync_before && !recent &&
         !dut.u_buffer.core_hold && !dut.u_buffer.core_pending && !dut.u_buffer.core_request &&
         !dut.u_buffer.core_acknowledge) begin
       race_cycles++;
@@ -428,6 +434,30 @@ module tb_lane;
     wait_running(200);
     clean_traffic(200, "traffic after enable");
 
+    // second reset of one side just as the request of its first falls
+    $display("step: back-to-back resets");
+    density = 80;
+    for (int offset = 0; offset < 9; offset++) begin
+      for (int side = 0; side < 2; side++) begin
+        repeat (30) @(posedge core_clk);
+        if (side == 0) begin
+          core_reset(2, 1'b1);
+          wait (dut.u_buffer.core_request == 1'b1);
+          wait (dut.u_buffer.core_request == 1'b0);
+          repeat (offset) @(posedge core_clk);
+          core_reset(1, 1'b1);
+        end else begin
+          lane_reset(2, 1'b0);
+          wait (dut.u_buffer.lane_request == 1'b1);
+          wait (dut.u_buffer.lane_request == 1'b0);
+          repeat (offset) @(posedge lane_clk);
+          lane_reset(1, 1'b0);
+        end
+      end
+    end
+    wait_running(400);
+    clean_traffic(200, "traffic after back-to-back resets");
+
     // random resets and disables in mid-traffic
     $display("step: %0d random events in mid-traffic", stress_events);
     density = 80;
@@ -474,6 +504,7 @@ module tb_lane;
 
     $display("  cleared write pointer in the copy as the lane request arrives: %0d times", race_cycles);
     $display("  %0d writes, %0d reads checked", writes, reads);
+    if ($test$plusargs("expect_race") && race_cycles == 0) fail("cleared pointer never arrived with the request");
     if (errors == 0) begin
       $display("PASS tb_lane");
     end else begin
