@@ -81,15 +81,17 @@ module command_parser
   logic [READ_DELAY:1]    read_valid;
   logic [READ_DELAY:1]    read_lane;
   logic [READ_DELAY:1][1:0] read_physical;
-  logic [READ_DELAY:1][7:0] read_address;
-  logic [31:0]            top_value;
+  logic [READ_DELAY:1][3:0] read_address;
+  logic [READ_DELAY:1][1:0] read_slot;
+  logic                   late_read;
+  logic [31:0]            register_value;
+  logic [31:0]            status_value;
   logic [31:0]            read_value;
 
   logic [REPLY_DEPTH-1:0][31:0] reply_tags;
   logic [REPLY_DEPTH-1:0][31:0] reply_values;
   logic [REPLY_DEPTH-1:0] reply_done;
   logic [1:0]             alloc_pointer;
-  logic [1:0]             fill_pointer;
   logic [1:0]             head_pointer;
 
   // register the pins
@@ -219,57 +221,68 @@ module command_parser
     end
   end
 
-  // Reads travel a fixed delay, so that top and lane replies return in command order. The
-  // lane address leaves a cycle after a lane write would, and the top value is sampled last,
-  // so a read sees every earlier write.
+  // Reads travel a fixed delay, so that top and lane replies return in command order. A
+  // register value is taken when the read issues, so no later write reaches it. Status values
+  // and lane reads are taken at the end of the delay, after every earlier write has acted. The
+  // lane address leaves a cycle after a lane write would, for the same reason.
+  assign late_read = (opcode == OP_READ_LANE) || (address[7:2] == TOP_STATUS[7:2]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= '0;
     end else begin
-      read_valid <= {read_valid[READ_DELAY-1:1], issue};
+      read_valid <= {read_valid[READ_DELAY-1:1], issue && late_read};
     end
   end
 
   always_ff @(posedge clk) begin
     read_lane <= {read_lane[READ_DELAY-1:1], opcode == OP_READ_LANE};
     read_physical <= {read_physical[READ_DELAY-1:1], lane};
-    read_address <= {read_address[READ_DELAY-1:1], address};
+    read_address <= {read_address[READ_DELAY-1:1], address[3:0]};
+    read_slot <= {read_slot[READ_DELAY-1:1], alloc_pointer};
   end
 
   always_ff @(posedge clk) begin
     if (read_valid[1] && read_lane[1]) begin
-      stat_addr <= read_address[1][3:0];
+      stat_addr <= read_address[1];
     end
   end
 
   // select a top register
   always_comb begin
-    case (read_address[READ_DELAY])
-      TOP_CONTROL: top_value = {31'd0, hold};
-      TOP_FREQ_INIT: top_value = freq_init;
-      TOP_KI: top_value = {24'd0, ki};
-      TOP_LANE_MAP: top_value = {24'd0, lane_map};
+    case (address)
+      TOP_CONTROL: register_value = {31'd0, hold};
+      TOP_FREQ_INIT: register_value = freq_init;
+      TOP_KI: register_value = {24'd0, ki};
+      TOP_LANE_MAP: register_value = {24'd0, lane_map};
       TOP_DESKEW0, TOP_DESKEW1, TOP_DESKEW2, TOP_DESKEW3: begin
-        top_value = {25'd0, deskew[read_address[READ_DELAY][1:0]]};
+        register_value = {25'd0, deskew[address[1:0]]};
       end
-      TOP_PATTERN_LOW: top_value = pattern[31:0];
-      TOP_PATTERN_HIGH: top_value = pattern[63:32];
-      TOP_MASK_LOW: top_value = mask[31:0];
-      TOP_MASK_HIGH: top_value = mask[63:32];
-      TOP_PRE_TRIGGER: top_value = {22'd0, pre_trigger};
-      TOP_STATUS: top_value = {16'd0, realign, included, running, 2'd0, capture_state};
-      TOP_FREQ_WORD: top_value = freq_word;
-      TOP_TRIGGER_ADDRESS: top_value = {22'd0, trigger_address};
-      TOP_REALIGN: top_value = {28'd0, realign};
-      TOP_ID: top_value = {DESIGN_ID[31:8], 8'(DECISION_SLOTS)};
-      default: top_value = 32'd0;
+      TOP_PATTERN_LOW: register_value = pattern[31:0];
+      TOP_PATTERN_HIGH: register_value = pattern[63:32];
+      TOP_MASK_LOW: register_value = mask[31:0];
+      TOP_MASK_HIGH: register_value = mask[63:32];
+      TOP_PRE_TRIGGER: register_value = {22'd0, pre_trigger};
+      TOP_ID: register_value = {DESIGN_ID[31:8], 8'(DECISION_SLOTS)};
+      default: register_value = 32'd0;
     endcase
   end
 
-  assign read_value = read_lane[READ_DELAY] ? stat_data[read_physical[READ_DELAY]] : top_value;
+  // select a status value
+  always_comb begin
+    case (read_address[READ_DELAY])
+      TOP_STATUS[3:0]: status_value = {16'd0, realign, included, running, 2'd0, capture_state};
+      TOP_FREQ_WORD[3:0]: status_value = freq_word;
+      TOP_TRIGGER_ADDRESS[3:0]: status_value = {22'd0, trigger_address};
+      TOP_REALIGN[3:0]: status_value = {28'd0, realign};
+      default: status_value = 32'd0;
+    endcase
+  end
 
-  // Reply slots are taken in command order when a read issues and filled when its value
-  // arrives, so the tag need not travel with the read.
+  assign read_value = read_lane[READ_DELAY] ? stat_data[read_physical[READ_DELAY]] : status_value;
+
+  // Reply slots are taken in command order when a read issues, and a late read fills its
+  // slot when its value arrives, so the tag need not travel with the read.
   assign reply_valid = reply_done[head_pointer];
   assign reply_tag = reply_tags[head_pointer];
   assign reply_value = reply_values[head_pointer];
@@ -279,15 +292,14 @@ module command_parser
     if (!rst_n) begin
       reply_done <= '0;
       alloc_pointer <= 2'd0;
-      fill_pointer <= 2'd0;
       head_pointer <= 2'd0;
     end else begin
       if (issue) begin
         alloc_pointer <= alloc_pointer + 2'd1;
+        reply_done[alloc_pointer] <= !late_read;
       end
       if (read_valid[READ_DELAY]) begin
-        reply_done[fill_pointer] <= 1'b1;
-        fill_pointer <= fill_pointer + 2'd1;
+        reply_done[read_slot[READ_DELAY]] <= 1'b1;
       end
       if (reply_pop) begin
         reply_done[head_pointer] <= 1'b0;
@@ -299,9 +311,10 @@ module command_parser
   always_ff @(posedge clk) begin
     if (issue) begin
       reply_tags[alloc_pointer] <= head[63:32];
+      reply_values[alloc_pointer] <= register_value;
     end
     if (read_valid[READ_DELAY]) begin
-      reply_values[fill_pointer] <= read_value;
+      reply_values[read_slot[READ_DELAY]] <= read_value;
     end
   end
 

@@ -18,8 +18,8 @@ module freq_integrator
   localparam int SUM_BITS = PERR_BITS + 2;
   localparam int PRODUCT_BITS = SUM_BITS + 9;
   localparam int F_BITS = ACC_BITS + 4;
-  localparam logic [F_BITS-1:0] F_MIN = 36'h2_8000_0000;
-  localparam logic [F_BITS-1:0] F_MAX = 36'h4_0000_0000;
+  localparam logic [F_BITS-1:0] F_MIN = 36'h0_2800_0000;
+  localparam logic [F_BITS-1:0] F_MAX = 36'h0_4000_0000;
   localparam logic [F_BITS-1:0] F_RESET = {32'h0334_8348, 4'h0};
 
   logic                           sum_valid;
