@@ -34,7 +34,7 @@ module lane_datapath
   logic [SAMPLES-1:0]                  crossing;
   logic [SAMPLES-1:0][3:0]             fraction;
 
-  logic [ACC_BITS-1:0]                 correction;
+  logic [17:0]                         correction;
   logic                                grid_valid;
   logic [DECISION_SLOTS+3:0][11:0]     grid;
   logic [COUNT_BITS-1:0]               grid_count;

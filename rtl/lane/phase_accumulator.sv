@@ -8,7 +8,7 @@ module phase_accumulator
   input  logic                                halted,
   input  logic [ACC_BITS-1:0]                 freq_word,
   input  logic                                step,
-  input  logic [ACC_BITS-1:0]                 correction,
+  input  logic [17:0]                         correction,
   output logic [ACC_BITS-1:0]                 phase,
   output logic                                grid_valid,
   output logic [DECISION_SLOTS+3:0][11:0]     grid,
@@ -33,22 +33,31 @@ module phase_accumulator
 
   logic [ACC_BITS-1:0]             accumulator;
   logic [ACC_BITS-1:0]             accumulator_next;
+  logic [ACC_BITS-1:0]             corr;
 
   logic [POINTS-1:0][ACC_BITS:0]   early_sum;
   logic [SLOTS+2:0][ACC_BITS-1:0]  step_sum;
   logic [1:0][ACC_BITS:0]          limit_sum;
   logic [SLOTS-1:0]                reached;
-  logic [SLOTS+2:0]                select;
+  logic [SLOTS-1:0]                first;
   logic                            carried;
   logic [COUNT_BITS-1:0]           count;
   logic [1:0]                      slips;
-  logic [ACC_BITS-1:0]             stepped;
+  logic [ACC_BITS-1:0]             short_step;
+  logic [ACC_BITS-1:0]             long_step;
 
-  // form the multiples of P
+  // Form the multiples of P from at most three shifted copies, one per set
+  // bit of k, so that each is a short carry-save sum and not a multiplier.
+  // The offsets join the same sum rather than following it.
   always_comb begin
     multiple[0] = '0 - freq_word;
     for (int u = 1; u < POINTS; u++) begin
-      multiple[u] = freq_word * ACC_BITS'(u - 1);
+      multiple[u] = '0;
+      for (int b = 0; b < 4; b++) begin
+        if (((u - 1) >> b) % 2 == 1) begin
+          multiple[u] = multiple[u] + (freq_word << b);
+        end
+      end
     end
   end
 
@@ -56,14 +65,17 @@ module phase_accumulator
   always_ff @(posedge clk) begin
     for (int u = 0; u < POINTS; u++) begin
       multiple_fraction[u] <= multiple[u][ACC_FRAC-1:0];
-      multiple_31[u] <= multiple[u][ACC_BITS-1:ACC_FRAC] - INT_BITS'(31);
-      multiple_32[u] <= multiple[u][ACC_BITS-1:ACC_FRAC] - INT_BITS'(32);
+      multiple_31[u] <= INT_BITS'((multiple[u] - {INT_BITS'(31), ACC_FRAC'(0)}) >> ACC_FRAC);
+      multiple_32[u] <= INT_BITS'((multiple[u] - {INT_BITS'(32), ACC_FRAC'(0)}) >> ACC_FRAC);
     end
     for (int k = 0; k < 2; k++) begin
-      multiple_28[k] <= multiple[SLOTS+k+1][ACC_BITS-1:ACC_FRAC] - INT_BITS'(28);
+      multiple_28[k] <= INT_BITS'((multiple[SLOTS+k+1] - {INT_BITS'(28), ACC_FRAC'(0)}) >> ACC_FRAC);
     end
     period_half <= freq_word[ACC_BITS-1:ACC_FRAC-3];
   end
+
+  // corr = kp x M << 8
+  assign corr = {{(ACC_BITS - 26){correction[17]}}, correction, 8'h00};
 
   // Form A + k P - 31 for every point, A + k P - 32 + corr for every step
   // length and A + k P - 28 + corr for the two lengths that can carry. The
@@ -75,41 +87,39 @@ module phase_accumulator
                    + {multiple_31[u][INT_BITS-1], multiple_31[u], multiple_fraction[u]};
     end
     for (int k = 0; k <= SLOTS + 2; k++) begin
-      step_sum[k] = accumulator + correction + {multiple_32[k+1], multiple_fraction[k+1]};
+      step_sum[k] = accumulator + corr + {multiple_32[k+1], multiple_fraction[k+1]};
     end
     for (int k = 0; k < 2; k++) begin
       limit_sum[k] = {accumulator[ACC_BITS-1], accumulator}
-                   + {correction[ACC_BITS-1], correction}
+                   + {corr[ACC_BITS-1], corr}
                    + {multiple_28[k][INT_BITS-1], multiple_28[k], multiple_fraction[SLOTS+k+1]};
     end
   end
 
   // Select the step by sign. A word with fewer centers than slots always
   // lands at -3 or above, because corr is above -2, so only a full word
-  // searches S(SLOTS) to S(SLOTS + 2).
+  // searches S(SLOTS) to S(SLOTS + 2). The long steps depend on corr and
+  // come last, so they are picked in the final mux.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       reached[k] = !early_sum[k+1][ACC_BITS];
     end
     carried = !(|reached);
-    select = '0;
+    first = reached & ~(reached - 1'b1);
     count = COUNT_BITS'(SLOTS);
     for (int k = SLOTS - 1; k >= 0; k--) begin
       if (reached[k]) begin
-        select = '0;
-        select[k] = 1'b1;
         count = COUNT_BITS'(k);
       end
     end
-    select[SLOTS] = carried && !limit_sum[0][ACC_BITS];
-    select[SLOTS+1] = carried && limit_sum[0][ACC_BITS] && !limit_sum[1][ACC_BITS];
-    select[SLOTS+2] = carried && limit_sum[0][ACC_BITS] && limit_sum[1][ACC_BITS];
-    slips = {select[SLOTS+2], select[SLOTS+1]};
-    stepped = '0;
-    for (int k = 0; k <= SLOTS + 2; k++) begin
-      stepped = stepped | ({ACC_BITS{select[k]}} & step_sum[k]);
+    short_step = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      short_step = short_step | ({ACC_BITS{first[k]}} & step_sum[k]);
     end
-    accumulator_next = step ? stepped : accumulator + correction;
+    slips[0] = limit_sum[0][ACC_BITS] && !limit_sum[1][ACC_BITS];
+    slips[1] = limit_sum[0][ACC_BITS] && limit_sum[1][ACC_BITS];
+    long_step = slips[1] ? step_sum[SLOTS+2] : slips[0] ? step_sum[SLOTS+1] : step_sum[SLOTS];
+    accumulator_next = !step ? accumulator + corr : carried ? long_step : short_step;
   end
 
   // accumulator
@@ -137,7 +147,7 @@ module phase_accumulator
       grid[u] <= early_sum[u][ACC_BITS-1 -: 12] + 12'd496;
     end
     grid_count <= count;
-    grid_slips <= slips;
+    grid_slips <= carried ? slips : 2'd0;
     half_period <= period_half;
   end
 

@@ -13,7 +13,7 @@ module phase_detector
   input  logic [7:0]                          kp,
   output logic                                perr_valid,
   output logic [PERR_BITS-1:0]                perr_value,
-  output logic [ACC_BITS-1:0]                 correction
+  output logic [17:0]                         correction
 );
 
   localparam int POINTS = DECISION_SLOTS + 4;
@@ -130,7 +130,7 @@ module phase_detector
     end
   end
 
-  assign correction = {{(ACC_BITS - PRODUCT_BITS - 8){correction_8[PRODUCT_BITS-1]}}, correction_8, 8'h00};
+  assign correction = correction_8;
 
   // valid pipeline
   always_ff @(posedge clk) begin
