@@ -71,10 +71,12 @@ module decision_slots
   // 32 / (DECISION_SLOTS + 2) long enough to pull A under -4.
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
-      logic below;
-      below = $signed(grid[j+1]) < -12'sd64;
-      index_3[j] <= below ? 8'd0 : grid[j+1][11:4] + 8'd4;
-      weight_3[j] <= below ? 4'd0 : grid[j+1][3:0];
+      logic [11:0] center;
+      logic        below;
+      center = grid[j+1];
+      below = $signed(center) < -12'sd64;
+      index_3[j] <= below ? 8'd0 : center[11:4] + 8'd4;
+      weight_3[j] <= below ? 4'd0 : center[3:0];
     end
     count_3 <= grid_count;
     slips_3 <= grid_slips;

@@ -24,18 +24,18 @@ module phase_accumulator
   // Point u stands for the multiple k = u - 1 of P, k = -1 to SLOTS + 2.
   // The offsets -31, -32 and -28 touch only the integer bits, so the
   // fraction of k P is kept once for all three.
-  logic [POINTS-1:0][ACC_BITS-1:0] multiple;
+  logic [ACC_BITS-1:0]             multiple [POINTS];
   logic [POINTS-1:0][ACC_FRAC-1:0] multiple_fraction;
-  logic [POINTS-1:0][INT_BITS-1:0] multiple_31;
+  logic [INT_BITS-1:0]             multiple_31 [POINTS];
   logic [POINTS-1:0][INT_BITS-1:0] multiple_32;
-  logic [1:0][INT_BITS-1:0]        multiple_28;
+  logic [INT_BITS-1:0]             multiple_28 [2];
   logic [10:0]                     period_half;
 
   logic [ACC_BITS-1:0]             accumulator;
   logic [ACC_BITS-1:0]             accumulator_next;
   logic [ACC_BITS-1:0]             corr;
 
-  logic [POINTS-1:0][ACC_BITS:0]   early_sum;
+  logic [ACC_BITS:0]               early_sum [POINTS];
   logic [SLOTS+2:0][ACC_BITS-1:0]  step_sum;
   logic [1:0][ACC_BITS:0]          limit_sum;
   logic [SLOTS-1:0]                reached;

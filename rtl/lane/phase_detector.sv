@@ -21,14 +21,14 @@ module phase_detector
   localparam int PRODUCT_BITS = MEAN_BITS + 8;
 
   // floor(1024 / C) for C = 1 to 32, and 0 for no crossing
-  function automatic logic [32:0][10:0] reciprocal_table();
-    reciprocal_table[0] = '0;
+  function automatic logic [33*11-1:0] reciprocal_table();
+    reciprocal_table = '0;
     for (int c = 1; c <= 32; c++) begin
-      reciprocal_table[c] = 11'(1024 / c);
+      reciprocal_table[11*c +: 11] = 11'(1024 / c);
     end
   endfunction
 
-  localparam logic [32:0][10:0] RECIPROCAL = reciprocal_table();
+  localparam logic [33*11-1:0] RECIPROCAL = reciprocal_table();
 
   logic [POINTS-1:0][11:0]      grid_3;
   logic [POINTS-1:0][11:0]      grid_4;
@@ -105,7 +105,7 @@ module phase_detector
 
   always_ff @(posedge clk) begin
     error_sum_6 <= error_sum;
-    reciprocal_6 <= RECIPROCAL[crossings_5];
+    reciprocal_6 <= RECIPROCAL[11*crossings_5 +: 11];
   end
 
   // Scale to the mean error M, edge 7. M lies within -512 to 496 because
