@@ -1,0 +1,81 @@
+Integration notes
+=================
+
+The lane partition ``cdr_lane`` is hardened once and placed four times in
+``cdr_top``, in a row along the south edge. Each copy takes its lane word
+from the PHY that abuts it, and every other port faces the top's interface
+registers just above it. These notes give what you need to place and time a
+copy at the top.
+
+Partition port budgets
+----------------------
+
+The partition's port budgets come from the top floorplan. Every input leaves
+a top register beside the partition, and every output is captured by one.
+Both count from the mean clock arrival at the partition's registers, and the
+top's interface registers are clocked from the trunk buffer that feeds the
+partition's ``core_clk`` pin, within 30 ps of that mean. The figures below
+are for LVT cells at SS from the kit's Liberty, with the 5% late derate where
+a delay is derated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max (ps)
+     - min (ps)
+   * - ``lane_valid``, ``lane_data``
+     - ``lane_clk``
+     - input 430
+     - input 0
+   * - ``core_rst_n``, ``cfg_valid``, ``cfg_addr``, ``cfg_data``,
+       ``stat_addr``, ``freq_word``
+     - ``core_clk``
+     - input 150
+     - input 0
+   * - ``stat_data``, ``perr_valid``, ``perr_value``, ``dec_*``
+     - ``core_clk``
+     - output 100
+     - output -40
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - half the period
+     - 0
+   * - ``lane_rst_n``
+     - asynchronous
+     - 600 to the synchronizer's first stage
+     -
+
+The lane word keeps the top's own budget of 430 ps, because the PHY abuts the
+partition and the top adds no wire.
+
+An input from the top arrives at most 30 ps (clock offset) + 89 ps (clock to
+output of an SDFHx1 and a BUFx4 driving the wire, 85 ps at SS with the late
+derate) + 5 ps (about 15 um of M4 or M5) after the mean, which is 124 ps. The
+budget of 150 ps leaves 25 ps for a hold buffer that the top may insert. At
+FF the same launch takes 42 ps, less the 30 ps offset, so the earliest
+arrival is above 0 and the minimum is set to 0.
+
+An output must reach the top register 29 ps (SDFHx1 setup at SS) + 30 ps
+(clock offset) + 5 ps (wire) + 30 ps (one buffer) before the next edge, which
+is 94 ps and is rounded to 100 ps. The top register's hold time at FF (at
+most 8 ps) and its clock arriving up to 30 ps after the mean make the
+minimum -40 ps, so the partition must hold an output for 40 ps after the
+edge.
+
+Each input has its first register next to its pin and each output leaves a
+register through a buffer, so the partition spends little of the remaining
+820 ps (inputs) or 870 ps (outputs) of the cycle. The rest is margin for the
+top, whose own timing uses the partition's Liberty views below.
+
+Partition views
+---------------
+
+The top reads an abstract LEF and one Liberty view per corner of the placed
+partition (``make lane-views``, written to ``build/cdr_lane/views``). Each
+view is written in an OpenROAD session with only its own corner loaded,
+because with several corners loaded every view gets the slow
+clock-to-output. The constraints are read without their driving cells
+while the views are written, since ``write_timing_model`` would otherwise
+count the driving cell into every arc.
