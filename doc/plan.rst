@@ -308,10 +308,13 @@ Each side X (lane or core) has a request ``req_X`` and an acknowledge
 
 * ``req_X`` is set while X is in reset, and on the core side also while the
   lane is disabled. Once that ends it is cleared when the synchronized
-  ``ack_Y`` is seen.
-* While the synchronized ``req_Y`` is high, X holds its own pointer and its
-  copy of Y's pointer at 0, and sets ``ack_X`` in the next cycle. ``ack_X``
-  falls in the cycle after the synchronized ``req_Y`` falls.
+  ``ack_Y`` is seen. A new request waits until the synchronized ``ack_Y`` of
+  the previous one has fallen, because an old acknowledge would otherwise end
+  the new request before Y has cleared its pointer.
+* While its own reset, request or pending request is up, or the synchronized
+  ``req_Y`` is high, X holds its own pointer and its copy of Y's pointer
+  at 0. X sets ``ack_X`` in the cycle after the synchronized ``req_Y`` rises,
+  and clears it in the cycle after it falls.
 * X is halted while it is in reset, or ``req_X``, ``ack_X``, the
   synchronized ``req_Y`` or the synchronized ``ack_Y`` is high. The
   synchronized ``req_Y`` blocks reads and writes in the cycle in which it
@@ -322,7 +325,18 @@ the buffer, and neither side reads or writes against a stale pointer. The
 pointer synchronizer has one stage more than the request synchronizer, so a
 pointer that was cleared together with a rising request never reaches the
 other side before the request. While the core side is halted, the datapath
-receives no words, A is set to 0 and the held samples to 0.
+receives no words, A is set to 0 and the held samples to 0. Words already
+read finish their way through the pipeline. The datapath clock gates stay
+open for one cycle after a disable, so that the halt reaches the valid flops
+behind them.
+
+The sticky overflow flag is set by a dropped word on a full buffer and
+cleared by a clear request or by the core's request, which empties the
+buffer. A new overflow wins over a clear in the same cycle.
+
+P must lie above 32 / (``DECISION_SLOTS`` + 2) samples, 2.67 at ten slots.
+Below it a word drops more than two UI, A falls further with every word, and
+the lane is outside its range.
 
 Reset behaviour of each domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -181,13 +181,16 @@ module elastic_buffer
   end
 
   // sticky overflow flag
-  // A new overflow wins over a clear that arrives in the same cycle.
+  // A new overflow wins over a clear that arrives in the same cycle. The
+  // core's request also clears the flag, because it empties the buffer, and
+  // because a core reset returns the clear toggle to 0, which may look like
+  // a clear.
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       overflow_flag <= 1'b0;
     end else if (write_offered && full) begin
       overflow_flag <= 1'b1;
-    end else if (clear_toggle_sync != clear_toggle_seen) begin
+    end else if (core_request_sync || clear_toggle_sync != clear_toggle_seen) begin
       overflow_flag <= 1'b0;
     end
   end
