@@ -1,0 +1,115 @@
+# Nyasa-CDR build
+
+# Each step reruns only when the content of its inputs or its command
+# changes (scripts/stamp.py), whatever the files' dates.
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+STAMP = python3 scripts/stamp.py
+OPENROAD = openroad -no_splash -threads 8 -exit
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+LANE = build/cdr_lane
+TOP = build/cdr_top
+
+COMMON_RTL = rtl/common/cdr_pkg.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
+  rtl/common/clock_gate.sv rtl/common/sram_2clk_64x64.sv
+LANE_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL = $(COMMON_RTL) rtl/common/sram_1p_256x128.sv $(sort $(wildcard rtl/top/*.sv))
+
+# ORFS synthesis of one level into build/LEVEL/orfs, netlist copied to build/LEVEL/synth.v
+synthesize = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1)/orfs NUM_CORES=8 DONT_USE_CELLS="$(DONT_USE)" \
+  clean_synth synth > build/$(1)/synth.log 2>&1 && \
+  cp build/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v build/$(1)/synth.v && \
+  cp build/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt build/$(1)/synth_stat.txt
+
+# one OpenROAD stage of a level, logged in its build folder
+stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2>&1
+
+.PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-groute lane-views
+.PHONY: top-synth top-floorplan top-pdn top-scan top-place
+.PHONY: ci-flow check-floorplan test-check-floorplan clean-lane clean-top
+
+# lane partition
+lane-synth:
+	@mkdir -p $(LANE)
+	@$(STAMP) $(LANE)/synth.stamp $(LANE_RTL) flow/cdr_lane/config.mk constraints/cdr_lane_func.sdc -- \
+	  '$(call synthesize,cdr_lane)'
+
+lane-floorplan: lane-synth
+	@$(STAMP) $(LANE)/floorplan.stamp $(LANE)/synth.v flow/cdr_lane/floorplan.tcl flow/libraries.tcl \
+	  constraints/cdr_lane_func.sdc -- '$(call stage,cdr_lane,flow/cdr_lane/floorplan.tcl,floorplan)'
+
+lane-pdn: lane-floorplan
+	@$(STAMP) $(LANE)/pdn.stamp $(LANE)/floorplan.odb flow/cdr_lane/pdn.tcl -- \
+	  '$(call stage,cdr_lane,flow/cdr_lane/pdn.tcl,pdn)'
+
+lane-scan: lane-pdn
+	@$(STAMP) $(LANE)/scan.stamp $(LANE)/pdn.odb flow/scan.tcl -- \
+	  '$(call stage,cdr_lane,flow/scan.tcl,scan)'
+
+lane-place: lane-scan
+	@$(STAMP) $(LANE)/place.stamp $(LANE)/scan.odb flow/place.tcl flow/scan.tcl flow/libraries.tcl \
+	  constraints/cdr_lane_func.sdc -- '$(call stage,cdr_lane,flow/place.tcl,place)'
+
+lane-groute: lane-place
+	@$(STAMP) $(LANE)/groute.stamp $(LANE)/place.odb flow/groute.tcl flow/libraries.tcl \
+	  constraints/cdr_lane_func.sdc -- '$(call stage,cdr_lane,flow/groute.tcl,groute)'
+
+# abstract LEF and one Liberty view per corner, each in a session of its own
+lane-views: lane-place
+	@mkdir -p $(LANE)/views
+	@$(STAMP) $(LANE)/views.stamp $(LANE)/place.odb flow/views.tcl flow/libraries.tcl \
+	  constraints/cdr_lane_func.sdc -- \
+	  '$(foreach view,lef slow typical fast,VIEW=$(view) $(call stage,cdr_lane,flow/views.tcl,views_$(view)) && ) true'
+
+# top, with cdr_lane as a hardened macro
+top-synth: lane-views
+	@mkdir -p $(TOP)
+	@$(STAMP) $(TOP)/synth.stamp $(TOP_RTL) rtl/lane/cdr_lane.sv flow/cdr_top/config.mk \
+	  constraints/cdr_top_func.sdc $(LANE)/views/cdr_lane.lef $(LANE)/views/cdr_lane_slow.lib -- \
+	  '$(call synthesize,cdr_top)'
+
+top-floorplan: top-synth
+	@$(STAMP) $(TOP)/floorplan.stamp $(TOP)/synth.v $(LANE)/views/cdr_lane.lef \
+	  flow/cdr_top/floorplan.tcl flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  '$(call stage,cdr_top,flow/cdr_top/floorplan.tcl,floorplan)'
+
+top-pdn: top-floorplan
+	@$(STAMP) $(TOP)/pdn.stamp $(TOP)/floorplan.odb flow/cdr_top/pdn.tcl -- \
+	  '$(call stage,cdr_top,flow/cdr_top/pdn.tcl,pdn)'
+
+top-scan: top-pdn
+	@$(STAMP) $(TOP)/scan.stamp $(TOP)/pdn.odb flow/scan.tcl -- \
+	  '$(call stage,cdr_top,flow/scan.tcl,scan)'
+
+top-place: top-scan
+	@$(STAMP) $(TOP)/place.stamp $(TOP)/scan.odb flow/place.tcl flow/scan.tcl flow/libraries.tcl \
+	  constraints/cdr_top_func.sdc -- '$(call stage,cdr_top,flow/place.tcl,place)'
+
+# CI: the lane partition through placement. The stages stop on an
+# unconstrained endpoint, an illegal macro or an unconnected supply; a
+# constraint that matches nothing shows as an STA warning in their logs.
+ci-flow: lane-place
+	@if grep -H 'WARNING STA-[0-9]*\] .* not found' $(LANE)/floorplan.log $(LANE)/place.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@echo "ci-flow: passed"
+
+# floorplan and scan targets on the placed partition
+check-floorplan: lane-place
+	openroad -python -no_splash -exit scripts/check_floorplan.py cdr_lane $(LANE)/place.odb
+
+# the check must catch a broken floorplan: mirror lost and a lane pin moved north
+test-check-floorplan: lane-place
+	LEVEL=cdr_lane $(OPENROAD) tests/cases/floorplan_broken.tcl > $(LANE)/floorplan_broken.log 2>&1
+	@if openroad -python -no_splash -exit scripts/check_floorplan.py cdr_lane $(LANE)/floorplan_broken.odb; then \
+	  echo "test-check-floorplan: the broken floorplan passed"; exit 1; fi
+	@echo "test-check-floorplan: the broken floorplan was caught"
+
+clean-lane:
+	rm -rf $(LANE)/*
+
+clean-top:
+	rm -rf $(TOP)/*

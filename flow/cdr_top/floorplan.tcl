@@ -1,0 +1,158 @@
+# Top floorplan
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD_DIR)
+
+# read the kit, the partition's abstract and the netlist
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef build/cdr_lane/views/cdr_lane.lef
+set corners {slow}
+source flow/libraries.tcl
+read_verilog $build/synth.v
+link_design cdr_top
+read_sdc constraints/cdr_top_func.sdc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Size the outline from the partition: four in a row with 10 um channels and
+# 5 um at each end, and above them a band for the interface registers and a
+# strip for the upright capture SRAMs. Sizes stay on 2.16 um in y, where rows
+# and M4 tracks meet.
+set lane [$db findMaster cdr_lane]
+set ram [$db findMaster fakeram_256x128]
+set lane_width [expr {double([$lane getWidth]) / $dbu}]
+set lane_height [expr {double([$lane getHeight]) / $dbu}]
+set ram_width [expr {double([$ram getWidth]) / $dbu}]
+set ram_height [expr {double([$ram getHeight]) / $dbu}]
+set channel 10.0
+set end_margin 5.0
+set register_band 8.0
+set die_width [expr {0.432 * ceil((4 * $lane_width + 3 * $channel + 2 * $end_margin) / 0.432)}]
+set ram_y [expr {2.16 * ceil(($lane_height + $register_band) / 2.16)}]
+set die_height [expr {2.16 * ceil(($ram_y + $ram_height + 3.0) / 2.16)}]
+puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um" \
+  $lane_width $lane_height $die_width $die_height]
+
+# rows and tracks over the whole outline
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height]
+source $platform/openRoad/make_tracks.tcl
+
+# Put the partitions in a row, flush with the south edge under their PHY pins.
+set partition_x {}
+foreach index {0 1 2 3} {
+  set x [expr {0.432 * round(($end_margin + $index * ($lane_width + $channel)) / 0.432)}]
+  place_macro -macro_name u_lane$index -location [list $x 0] -orientation R0 -exact
+  lappend partition_x $x
+}
+
+# Stand the capture SRAMs upright, two on each side of the centre, mirrored
+# so that their pins face it. The outer SRAM of each pair keeps a 20 um
+# channel for its own pins. Banks 0 and 1 go west, 2 and 3 east.
+set middle [expr {$die_width / 2}]
+set centre_gap 30.0
+set pin_channel 20.0
+set inner_west [expr {0.432 * round(($middle - $centre_gap - $ram_width) / 0.432)}]
+set outer_west [expr {0.432 * round(($inner_west - $pin_channel - $ram_width) / 0.432)}]
+set inner_east [expr {0.432 * round(($middle + $centre_gap) / 0.432)}]
+set outer_east [expr {0.432 * round(($inner_east + $ram_width + $pin_channel) / 0.432)}]
+set banks [lsort -dictionary [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  $inst getName
+}]]
+if {[llength $banks] != 4} {
+  error "floorplan: expected four capture SRAMs, found [llength $banks]"
+}
+foreach name $banks x [list $outer_west $inner_west $inner_east $outer_east] \
+    orientation {MY MY R0 R0} {
+  place_macro -macro_name $name -location [list $x $ram_y] -orientation $orientation -exact
+  puts "floorplan: $name at $x $ram_y $orientation"
+}
+
+# taps, with rows cut around the macros
+set halo 2.0
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo -halo_width_y $halo
+
+# Put each lane's top pins right under its partition's own pins.
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_lane$index]
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![regexp {^lane_(clk|rst_n|valid|data)(\[\d+\])?$} $name -> signal bit]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name lane_$signal$index$bit -layer M5 -location [list $x 0] \
+      -pin_size {0.048 0.384} -force_to_die_boundary
+  }
+}
+
+# Pins snap to the nearest track without comment.
+suppress_message PPL 70
+
+# Spread pins evenly between two points of the north edge, in the order given.
+proc spread_pins {names x0 x1 y} {
+  set step [expr {($x1 - $x0) / [llength $names]}]
+  set x [expr {$x0 + $step / 2}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.048 0.384} -force_to_die_boundary
+    set x [expr {$x + $step}]
+  }
+}
+
+# Put the command stream west of core_clk and the capture stream east of it,
+# both over the centre, and reset and scan beyond them.
+proc bus_pins {block patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set group [lmap bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      $bterm getName
+    }]
+    lappend names {*}[lsort -dictionary $group]
+  }
+  return $names
+}
+set command [bus_pins $block {cmd_valid cmd_ready cmd_data*}]
+set capture [bus_pins $block {cap_valid cap_ready cap_data*}]
+set west_rest [bus_pins $block {core_rst_n scan_en scan_in*}]
+set east_rest [bus_pins $block {scan_out*}]
+spread_pins $command [expr {$middle - 60.0}] [expr {$middle - 1.0}] $die_height
+place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] \
+  -pin_size {0.048 0.384} -force_to_die_boundary
+spread_pins $capture [expr {$middle + 1.0}] [expr {$middle + 100.0}] $die_height
+spread_pins $west_rest [expr {$middle - 100.0}] [expr {$middle - 61.0}] $die_height
+spread_pins $east_rest [expr {$middle + 101.0}] [expr {$middle + 130.0}] $die_height
+
+# Stop on a pin left without a place.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: pin [$bterm getName] has no place"
+  }
+}
+
+# Reserve a third of the M7 tracks over the whole outline for the chip's
+# buses: 6.4 um bands every 19.2 um, which the top's own M7 straps avoid.
+set m7 [[$db getTech] findLayer M7]
+set band 6.4
+set period 19.2
+for {set x 0.0} {$x < $die_width} {set x [expr {$x + $period}]} {
+  set x1 [expr {min($x + $band, $die_width)}]
+  odb::dbObstruction_create $block $m7 [expr {round($x * $dbu)}] 0 \
+    [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
+# Record the floorplan's settings in the database for the floorplan check.
+odb::dbStringProperty_create $block flow_macro_halo $halo
+odb::dbStringProperty_create $block flow_m7_band "$band $period"
+
+write_db $build/floorplan.odb
