@@ -63,11 +63,11 @@ module capture_ring
   // memories and clocks
   logic                    capture_clock;
   logic [CAPTURE_BANKS-1:0] bank_clock;
-  logic [CAPTURE_BANKS-1:0][CAPTURE_BITS-1:0] read_data;
+  logic [CAPTURE_BITS-1:0] read_data [CAPTURE_BANKS];
   logic [CAPTURE_BITS-1:0] capture_entry;
 
   // readout buffer
-  logic [FIFO_DEPTH-1:0][STORED_BITS-1:0] fifo_data;
+  logic [STORED_BITS-1:0]  fifo_data [FIFO_DEPTH];
   logic [2:0]              fifo_count;
   logic [2:0]              fifo_count_next;
   logic [1:0]              fifo_read;

@@ -40,38 +40,38 @@ module lane_crossbar
   // mapped decisions
   logic [LANES-1:0]                     x_valid;
   logic [LANES-1:0]                     x_running;
-  logic [LANES-1:0][COUNT_BITS-1:0]     x_count;
-  logic [LANES-1:0][DECISION_SLOTS-1:0] x_bits;
-  logic [LANES-1:0][PHASE_BITS-1:0]     x_phase;
+  logic [COUNT_BITS-1:0]                x_count [LANES];
+  logic [DECISION_SLOTS-1:0]            x_bits [LANES];
+  logic [PHASE_BITS-1:0]                x_phase [LANES];
   logic [LANES-1:0]                     x_slip;
-  logic [LANES-1:0][1:0]                map_copy;
-  logic [LANES-1:0][6:0]                deskew_copy;
+  logic [1:0]                           map_copy [LANES];
+  logic [6:0]                           deskew_copy [LANES];
   logic [LANES-1:0]                     changed;
 
   // words on their way into the bit buffers
   logic [LANES-1:0]                     w_valid;
-  logic [LANES-1:0][COUNT_BITS-1:0]     w_count;
-  logic [LANES-1:0][POINTER_BITS-1:0]   w_position;
-  logic [LANES-1:0][PLACE_BITS-1:0]     w_bits;
-  logic [LANES-1:0][PLACE_BITS-1:0]     w_mask;
-  logic [LANES-1:0][SELECT_BITS-1:0]    w_bits_wide;
-  logic [LANES-1:0][SELECT_BITS-1:0]    w_mask_wide;
-  logic [LANES-1:0][PHASE_BITS-1:0]     w_phase;
+  logic [COUNT_BITS-1:0]                w_count [LANES];
+  logic [POINTER_BITS-1:0]              w_position [LANES];
+  logic [PLACE_BITS-1:0]                w_bits [LANES];
+  logic [PLACE_BITS-1:0]                w_mask [LANES];
+  logic [SELECT_BITS-1:0]               w_bits_wide [LANES];
+  logic [SELECT_BITS-1:0]               w_mask_wide [LANES];
+  logic [PHASE_BITS-1:0]                w_phase [LANES];
   logic [LANES-1:0]                     w_slip;
 
   // bit buffers
-  logic [LANES-1:0][BUFFER_BITS-1:0]    buffer_bits;
-  logic [LANES-1:0][BUFFER_BITS-1:0]    buffer_start;
-  logic [LANES-1:0][BUFFER_BITS-1:0]    buffer_slip;
-  logic [LANES-1:0][BLOCKS-1:0][PHASE_BITS-1:0] block_phase;
-  logic [LANES-1:0][BUFFER_BITS-1:0][3:0] byte_offset;
-  logic [LANES-1:0][BUFFER_BITS-1:0][4:0] place_select;
-  logic [LANES-1:0][BUFFER_BITS-1:0]    place_write;
-  logic [LANES-1:0][BUFFER_BITS-1:0]    place_bit;
-  logic [LANES-1:0][BUFFER_BITS-1:0]    place_start;
-  logic [LANES-1:0][POINTER_BITS-1:0]   write_pointer;
-  logic [LANES-1:0][POINTER_BITS-1:0]   read_pointer;
-  logic [LANES-1:0][FILL_BITS-1:0]      fill;
+  logic [BUFFER_BITS-1:0]               buffer_bits [LANES];
+  logic [BUFFER_BITS-1:0]               buffer_start [LANES];
+  logic [BUFFER_BITS-1:0]               buffer_slip [LANES];
+  logic [PHASE_BITS-1:0]                block_phase [LANES][BLOCKS];
+  logic [3:0]                           byte_offset [LANES][BUFFER_BITS];
+  logic [4:0]                           place_select [LANES][BUFFER_BITS];
+  logic [BUFFER_BITS-1:0]               place_write [LANES];
+  logic [BUFFER_BITS-1:0]               place_bit [LANES];
+  logic [BUFFER_BITS-1:0]               place_start [LANES];
+  logic [POINTER_BITS-1:0]              write_pointer [LANES];
+  logic [POINTER_BITS-1:0]              read_pointer [LANES];
+  logic [FILL_BITS-1:0]                 fill [LANES];
 
   // common advance
   logic signed [FILL_BITS:0]            available [LANES];
@@ -85,9 +85,9 @@ module lane_crossbar
   logic [LANES-1:0]                     joining;
   logic [LANES-1:0]                     trimming;
   logic [LANES-1:0]                     advancing;
-  logic [LANES-1:0][FILL_BITS-1:0]      landed;
-  logic [LANES-1:0][FILL_BITS-1:0]      discard;
-  logic [LANES-1:0][FILL_BITS-1:0]      step;
+  logic [FILL_BITS-1:0]                 landed [LANES];
+  logic [FILL_BITS-1:0]                 discard [LANES];
+  logic [FILL_BITS-1:0]                 step [LANES];
   logic [2:0]                           active_count;
   logic [2:0]                           ahead_count;
   logic                                 near;
@@ -95,23 +95,23 @@ module lane_crossbar
   logic [FILL_BITS-1:0]                 common;
 
   // reads
-  logic [LANES-1:0][POINTER_BITS-1:0]   r_position;
+  logic [POINTER_BITS-1:0]              r_position [LANES];
   logic [LANES-1:0]                     r_included;
   logic [LANES-1:0]                     r_joined;
   logic [3:0]                           r_count;
   logic [SLOT_MAX-1:0]                  r_mask;
-  logic [LANES-1:0][PLACE_BITS-1:0]     window_bits;
-  logic [LANES-1:0][PLACE_BITS-1:0]     window_start;
-  logic [LANES-1:0][PLACE_BITS-1:0]     window_slip;
-  logic [LANES-1:0][SLOT_MAX-1:0]       read_bits;
-  logic [LANES-1:0][SLOT_MAX-1:0]       read_starts;
-  logic [LANES-1:0][SLOT_MAX-1:0]       read_slips;
-  logic [LANES-1:0][3:0]                read_offset;
-  logic [LANES-1:0][POINTER_BITS-1:0]   start_position;
-  logic [LANES-1:0][PHASE_BITS-1:0]     read_phase;
-  logic [LANES-1:0][FIELD_BITS-1:0]     field;
+  logic [PLACE_BITS-1:0]                window_bits [LANES];
+  logic [PLACE_BITS-1:0]                window_start [LANES];
+  logic [PLACE_BITS-1:0]                window_slip [LANES];
+  logic [SLOT_MAX-1:0]                  read_bits [LANES];
+  logic [SLOT_MAX-1:0]                  read_starts [LANES];
+  logic [SLOT_MAX-1:0]                  read_slips [LANES];
+  logic [3:0]                           read_offset [LANES];
+  logic [POINTER_BITS-1:0]              start_position [LANES];
+  logic [PHASE_BITS-1:0]                read_phase [LANES];
+  logic [FIELD_BITS-1:0]                field [LANES];
   logic [3:0]                           entry_count;
-  logic [LANES-1:0][FIELD_BITS-1:0]     entry_field;
+  logic [FIELD_BITS-1:0]                entry_field [LANES];
 
   // map physical to logical lanes
   always_ff @(posedge clk) begin
@@ -139,11 +139,15 @@ module lane_crossbar
   // the pipeline belongs to the old setting and is dropped with the rest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      map_copy <= {2'd3, 2'd2, 2'd1, 2'd0};
-      deskew_copy <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        map_copy[lane] <= 2'(lane);
+        deskew_copy[lane] <= '0;
+      end
     end else begin
-      map_copy <= lane_map;
-      deskew_copy <= deskew;
+      for (int lane = 0; lane < LANES; lane++) begin
+        map_copy[lane] <= lane_map[2*lane+:2];
+        deskew_copy[lane] <= deskew[lane];
+      end
     end
   end
 
@@ -285,9 +289,11 @@ module lane_crossbar
   // advance the pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-      fill <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        write_pointer[lane] <= '0;
+        read_pointer[lane] <= '0;
+        fill[lane] <= '0;
+      end
       included <= '0;
       realign <= '0;
     end else begin
@@ -365,9 +371,11 @@ module lane_crossbar
   end
 
   always_ff @(posedge clk) begin
-    entry_field <= field;
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry_field[lane] <= field[lane];
+    end
   end
 
-  assign entry = {4'd0, entry_count, entry_field};
+  assign entry = {4'd0, entry_count, entry_field[3], entry_field[2], entry_field[1], entry_field[0]};
 
 endmodule

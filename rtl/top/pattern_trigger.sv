@@ -16,8 +16,8 @@ module pattern_trigger
   localparam int STREAM_BITS = HISTORY_BITS + SLOT_MAX;
 
   logic [3:0]                            count;
-  logic [LANES-1:0][HISTORY_BITS-1:0]    history;
-  logic [LANES-1:0][STREAM_BITS-1:0]     stream;
+  logic [HISTORY_BITS-1:0]               history [LANES];
+  logic [STREAM_BITS-1:0]                stream [LANES];
   logic [SLOT_MAX-1:0]                   match;
 
   assign count = entry[123:120];
@@ -44,7 +44,9 @@ module pattern_trigger
   // keep the newest 15 bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      history <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        history[lane] <= '0;
+      end
       fire <= 1'b0;
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin

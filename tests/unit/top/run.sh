@@ -69,6 +69,17 @@ else
   status=1
 fi
 
+# elaborate with Icarus, which runs the four-state simulation
+echo "icarus: elaborate cdr_top"
+if iverilog -g2012 -o "$build/cdr_top.vvp" -s cdr_top $files sim/models/*.sv "$build/ICGx2_ASAP7_75t_L.sv" \
+    > "$build/icarus.log" 2>&1; then
+  echo "icarus: elaborated"
+else
+  grep -v "sorry: constant selects" "$build/icarus.log" | head -20
+  echo "icarus: FAIL"
+  status=1
+fi
+
 # build and run one unit testbench
 run_test() {
   local name=$1
