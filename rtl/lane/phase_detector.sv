@@ -17,6 +17,7 @@ module phase_detector
 );
 
   localparam int POINTS = DECISION_SLOTS + 4;
+  localparam int BOUNDS = SAMPLES + 1;
   localparam int MEAN_BITS = 10;
   localparam int PRODUCT_BITS = MEAN_BITS + 8;
 
@@ -31,9 +32,9 @@ module phase_detector
   localparam logic [33*11-1:0] RECIPROCAL = reciprocal_table();
 
   logic [POINTS-1:0][11:0]      grid_3;
-  logic [POINTS-1:0][11:0]      grid_4;
   logic [10:0]                  half_3;
-  logic [10:0]                  half_4;
+  logic [BOUNDS-1:0][6:0]       base_4;
+  logic [SAMPLES-1:0][3:0]      lead_4;
 
   logic                         valid_5;
   logic                         valid_6;
@@ -46,41 +47,71 @@ module phase_detector
   logic [PRODUCT_BITS-1:0]      correction_8;
   logic signed [PRODUCT_BITS-1:0] gain_product;
 
+  logic [BOUNDS-1:0][6:0]       base;
+  logic [SAMPLES-1:0][3:0]      lead;
   logic [SAMPLES-1:0][5:0]      error;
   logic [5:0]                   crossings;
   logic [10:0]                  error_sum;
   logic signed [15:0]           scaled;
 
-  // center grid of the word, held to edge 4
+  // center grid of the word, edge 3
   always_ff @(posedge clk) begin
     grid_3 <= grid;
-    grid_4 <= grid_3;
     half_3 <= half_period;
-    half_4 <= half_3;
   end
 
-  // Measure each crossing against the first center after it, moved back
-  // by half a period to the edge before that center.
+  // Decode the grid once per interval boundary 16 (b - 1), b = 0 to 32.
+  // L(b) is the first grid point above the boundary, or the last point if
+  // none is. For P from 1 to 6 the points are more than 16 apart and span
+  // less than 1,552, so at most one lies inside an interval, and a grid
+  // that wraps past 2047 puts its first point above every boundary. A
+  // crossing in interval i thus meets L(i), or L(i + 1) when L(i) lies in
+  // the interval at or before it. base(b) = 16 (b - 1) + H - G(L(b)) is
+  // limited to -47 to 47, which still gives every limited error exactly.
+  always_comb begin
+    for (int b = 0; b < BOUNDS; b++) begin
+      logic [POINTS-1:0]  above;
+      logic [POINTS-1:0]  first;
+      logic [11:0]        edge_point;
+      logic signed [13:0] distance;
+      for (int u = 0; u < POINTS; u++) begin
+        above[u] = $signed(grid_3[u]) > $signed(12'(16 * (b - 1)));
+      end
+      first[0] = above[0];
+      for (int u = 1; u < POINTS - 1; u++) begin
+        first[u] = above[u] && !above[u-1];
+      end
+      first[POINTS-1] = !above[POINTS-2] && !above[0];
+      edge_point = '0;
+      for (int u = 0; u < POINTS; u++) begin
+        edge_point = edge_point | ({12{first[u]}} & grid_3[u]);
+      end
+      distance = 14'(16 * (b - 1)) + $signed({3'b000, half_3}) - 14'($signed(edge_point));
+      base[b] = (distance < -14'sd47) ? -7'sd47 : (distance > 14'sd47) ? 7'sd47 : distance[6:0];
+      if (b < SAMPLES) begin
+        lead[b] = (edge_point[11:4] == 8'(b - 1)) ? edge_point[3:0] : 4'd0;
+      end
+    end
+  end
+
+  // boundary terms, edge 4
+  always_ff @(posedge clk) begin
+    base_4 <= base;
+    lead_4 <= lead;
+  end
+
+  // Measure each crossing against the edge before the first center after
+  // it. Taking the later edge moves the boundary on by 16.
   always_comb begin
     for (int i = 0; i < SAMPLES; i++) begin
-      logic signed [9:0]  crossing_time;
-      logic [POINTS-1:0]  later;
-      logic [POINTS-1:0]  first;
-      logic [11:0]        center;
-      logic signed [13:0] distance;
+      logic               later;
+      logic signed [6:0]  offset;
+      logic signed [6:0]  distance;
       logic [5:0]         limited;
-      crossing_time = $signed({6'(i - 1), fraction[i]});
-      for (int u = 0; u < POINTS; u++) begin
-        later[u] = $signed(grid_4[u]) > 12'(crossing_time);
-      end
-      later[POINTS-1] = 1'b1;
-      first = later & ~(later - 1'b1);
-      center = '0;
-      for (int u = 0; u < POINTS; u++) begin
-        center = center | ({12{first[u]}} & grid_4[u]);
-      end
-      distance = 14'(crossing_time) - 14'($signed(center)) + $signed({3'b000, half_4});
-      limited = (distance < -14'sd32) ? 6'b100000 : (distance > 14'sd31) ? 6'b011111 : distance[5:0];
+      later = (lead_4[i] != 4'd0) && (lead_4[i] <= fraction[i]);
+      offset = later ? base_4[i+1] : base_4[i];
+      distance = offset + $signed({{2{later}}, later, fraction[i]});
+      limited = (distance < -7'sd32) ? 6'b100000 : (distance > 7'sd31) ? 6'b011111 : distance[5:0];
       error[i] = {6{crossing[i]}} & limited;
     end
     crossings = '0;

@@ -227,6 +227,10 @@ def make_stimulus(rng, cycles, slots, shell_like=False):
         elif mode < 0.06:
             period = rng.uniform(2.5, 4.0)
             freq = int(period * ONE)
+        elif mode < 0.08:
+            # the integrator's limits, reached from wherever A has drifted
+            period = rng.choice([2.5, 4.0])
+            freq = int(period * ONE)
         elif mode < 0.15:
             period = 32.0 / rng.uniform(slots - 1.5, slots + 2.2)
             freq = int(period * ONE * rng.uniform(0.995, 1.005))
