@@ -28,6 +28,7 @@ module crossing_detector
 
   logic [SAMPLES:0][SAMPLE_BITS-1:0] sample;
   logic [SAMPLES:0]                  level;
+  logic [SAMPLES:0][SAMPLE_BITS:0]   above;
 
   logic [SAMPLES-1:0]                  crossing_2;
   logic [SAMPLES-1:0][SAMPLE_BITS-1:0] numerator_2;
@@ -88,23 +89,28 @@ module crossing_detector
   assign sample_valid = valid_1;
   assign samples = {word, held};
 
-  // samples s[-1] to s[31] and their levels
+  // samples s[-1] to s[31], their levels and distances from the threshold
   always_comb begin
     sample[0] = held[TAIL_BITS-1 -: SAMPLE_BITS];
     for (int i = 0; i < SAMPLES; i++) begin
       sample[i+1] = word[SAMPLE_BITS*i +: SAMPLE_BITS];
     end
     for (int i = 0; i <= SAMPLES; i++) begin
-      level[i] = sample[i] >= threshold;
+      above[i] = {1'b0, sample[i]} - {1'b0, threshold};
+      level[i] = !above[i][SAMPLE_BITS];
     end
   end
 
-  // levels, numerators and denominators, edge 2
+  // Form num and den with one subtraction each and a conditional negate.
+  // Only intervals with a crossing use them, and there the step from
+  // s[i-1] to s[i] has the sign that level[i-1] gives.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SAMPLES; i++) begin
+      logic [SAMPLE_BITS-1:0] step;
+      step = sample[i+1] - sample[i];
       crossing_2[i] <= level[i] ^ level[i+1];
-      numerator_2[i] <= level[i] ? sample[i] - threshold : threshold - sample[i];
-      denominator_2[i] <= level[i] ? sample[i] - sample[i+1] : sample[i+1] - sample[i];
+      numerator_2[i] <= (above[i][SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{!level[i]}}) + SAMPLE_BITS'(!level[i]);
+      denominator_2[i] <= (step ^ {SAMPLE_BITS{level[i]}}) + SAMPLE_BITS'(level[i]);
     end
   end
 
