@@ -76,12 +76,14 @@ module capture_ring
   logic                    fifo_pop;
 
   // stream
-  logic                    upstream_valid;
-  logic [CAPTURE_BITS-1:0] upstream_data;
-  logic                    upstream_ready;
-  logic                    upstream_fire;
+  logic                    reply_fire;
+  logic [CAPTURE_BITS-1:0] reply_data;
+  logic                    reply_hold_valid;
+  logic [CAPTURE_BITS-1:0] reply_hold_data;
+  logic                    reply_next;
+  logic                    capture_fire;
   logic                    skid_valid;
-  logic [CAPTURE_BITS-1:0] skid_data;
+  logic [STORED_BITS-1:0]  skid_data;
   logic                    skid_keep;
   logic                    output_free;
 
@@ -278,7 +280,6 @@ module capture_ring
   // Buffer the read data. A read issues only when its slot is free, counting the two reads
   // in flight, and an abort drops whatever is buffered.
   assign fifo_push = returning && !abort;
-  assign fifo_pop = !abort && !reply_valid && (fifo_count != 3'd0) && upstream_ready;
   assign fifo_count_next = abort ? 3'd0 : fifo_count + 3'(fifo_push) - 3'(fifo_pop);
 
   always_ff @(posedge clk) begin
@@ -303,40 +304,52 @@ module capture_ring
     end
   end
 
-  // put a pending reply ahead of capture data
-  assign upstream_ready = !skid_valid;
-  assign reply_ready = upstream_ready;
-  assign upstream_valid = reply_valid || (!abort && (fifo_count != 3'd0));
-  assign upstream_data = reply_valid ? {1'b1, 31'd0, reply_tag, 32'd0, reply_value}
-                                     : {1'b0, fifo_data[fifo_read]};
-  assign upstream_fire = upstream_valid && upstream_ready;
-
-  // Hold the output register while the beat waits for cap_ready, with a skid register behind
-  // it so that the upstream ready is registered. An abort drops capture data in the skid
-  // register but never the beat already on the pins.
+  // Hold the output register while its beat waits for cap_ready. A reply and a capture beat
+  // that arrive meanwhile wait in their own registers, so that both ready signals stay
+  // registered and the reply still takes the next beat.
+  assign reply_ready = !reply_hold_valid;
+  assign reply_fire = reply_valid && !reply_hold_valid;
+  assign reply_data = {1'b1, 31'd0, reply_tag, 32'd0, reply_value};
+  assign capture_fire = !abort && (fifo_count != 3'd0) && !skid_valid;
+  assign fifo_pop = capture_fire;
   assign output_free = !cap_valid || cap_ready;
-  assign skid_keep = skid_valid && !(abort && !skid_data[CAPTURE_BITS-1]);
+  assign reply_next = reply_hold_valid || reply_fire;
+
+  // An abort drops capture data in the skid register but never the beat on the pins.
+  assign skid_keep = skid_valid && !abort;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cap_valid <= 1'b0;
+      reply_hold_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_free) begin
-      cap_valid <= skid_keep || upstream_fire;
-      skid_valid <= 1'b0;
+      cap_valid <= reply_next || skid_keep || capture_fire;
+      reply_hold_valid <= 1'b0;
+      skid_valid <= reply_next && (skid_keep || capture_fire);
     end else begin
-      skid_valid <= skid_keep || upstream_fire;
+      reply_hold_valid <= reply_next;
+      skid_valid <= skid_keep || capture_fire;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (output_free && skid_valid) begin
-      cap_data <= skid_data;
-    end else if (output_free) begin
-      cap_data <= upstream_data;
+    if (output_free) begin
+      if (reply_hold_valid) begin
+        cap_data <= reply_hold_data;
+      end else if (reply_fire) begin
+        cap_data <= reply_data;
+      end else if (skid_valid) begin
+        cap_data <= {1'b0, skid_data};
+      end else begin
+        cap_data <= {1'b0, fifo_data[fifo_read]};
+      end
     end
-    if (upstream_fire) begin
-      skid_data <= upstream_data;
+    if (reply_fire) begin
+      reply_hold_data <= reply_data;
+    end
+    if (capture_fire) begin
+      skid_data <= fifo_data[fifo_read];
     end
   end
 

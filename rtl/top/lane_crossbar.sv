@@ -264,12 +264,14 @@ module lane_crossbar
   assign common = (smallest > COMMON_MAX) ? COMMON_MAX : smallest;
 
   // Join a filling lane once it holds as many bits as the smallest kept lane, dropping its
-  // oldest bits beyond that. A filling lane keeps its newest 116 bits rather than 128, so
+  // oldest bits beyond that. An empty lane waits for its first word, because a lane that
+  // joined before its decisions arrive would stall the others by its pipeline delay. A filling lane keeps its newest 116 bits rather than 128, so
   // that the word landing in a join cycle never wraps onto the bits being read.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
-      joining[lane] = !included[lane] && !leave[lane] && (available[lane] >= signed'({1'b0, smallest}));
+      joining[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0)
+                      && (available[lane] >= signed'({1'b0, smallest}));
       trimming[lane] = !included[lane] && !leave[lane] && !joining[lane]
                        && (fill[lane] + landed[lane] > FILLING_MAX);
       advancing[lane] = kept[lane] || joining[lane];

@@ -297,7 +297,7 @@ module tb_lane_crossbar;
     lockstep = 1'b0;
     run(1000);
 
-    $display("step 4: lane 2 stops running");
+    $display("step 4: lane 2 stops running, then runs ten cycles before its first word");
     dec_running[2] = 1'b0;
     run(20);
     expect_included(4'hB, "lane 2 out");
@@ -305,9 +305,14 @@ module tb_lane_crossbar;
     lockstep = 1'b1;
     check_alignment = 1'b0;
     dec_running[2] = 1'b1;
+    starve[2] = 1'b1;
+    run(10);
+    starve[2] = 1'b0;
     position[2] = position[0];
     run(80);
     expect_included(4'hF, "lane 2 back");
+    check_alignment = 1'b1;
+    run(20);
     if (!realign[2]) begin
       error("lane 2 did not set its realign bit");
     end
@@ -340,7 +345,7 @@ module tb_lane_crossbar;
     run(200);
     expect_included(4'hF, "all back");
 
-    $display("step 7: all lanes stop, then remap and trigger on a pattern");
+    $display("step 7: all lanes stop, then remap, physical lane 1 late, and trigger on a pattern");
     dec_running = 4'h0;
     run(10);
     expect_included(4'h0, "all stopped");
@@ -350,6 +355,10 @@ module tb_lane_crossbar;
     deskew = '0;
     lane_map = 8'h1B;
     dec_running = 4'hF;
+    starve[1] = 1'b1;
+    run(6);
+    starve[1] = 1'b0;
+    position[1] = position[0];
     run(80);
     expect_included(4'hF, "after remap");
     check_alignment = 1'b1;

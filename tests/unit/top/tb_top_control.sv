@@ -138,6 +138,7 @@ module tb_top_control;
   logic [31:0] reply_values [$];
   logic [31:0] reply_tags [$];
   logic [31:0] beats [$];
+  int          reply_at_beat = 0;
   int          stall_percent = 0;
   logic        last_valid = 1'b0;
   logic [127:0] last_data;
@@ -156,6 +157,9 @@ module tb_top_control;
           error("reply with nonzero reserved bits");
         end
         reply_tags.push_back(cap_data[95:64]);
+        if (reply_at_beat < 0) begin
+          reply_at_beat = beats.size();
+        end
         reply_values.push_back(cap_data[31:0]);
       end else begin
         beats.push_back(cap_data[31:0]);
@@ -420,6 +424,26 @@ module tb_top_control;
     write_top(TOP_CAPTURE, 32'd0);
     check_readout(700, fire_at, "pattern");
     expect_top(TOP_STATUS, 32'h0000_9350, "STATUS idle");
+
+    $display("step 6b: a reply takes the beat after the one waiting on the pins");
+    write_top(TOP_PRE_TRIGGER, 32'd10);
+    write_top(TOP_CAPTURE, 32'd0);
+    write_top(TOP_CAPTURE, 32'd1);
+    wait_state(2'd3, 3000);
+    while (beats.size() < 300) @(posedge clk);
+    stall_percent = 100;
+    repeat (10) @(posedge clk);
+    base = beats.size();
+    send(OP_READ_TOP, 2'd0, TOP_KI, 32'd0);
+    repeat (30) @(posedge clk);
+    reply_at_beat = -1;
+    stall_percent = 0;
+    wait_state(2'd0, 3000);
+    repeat (10) @(posedge clk);
+    if (reply_at_beat != base + 1) begin
+      error($sformatf("reply after beat %0d, expected after beat %0d", reply_at_beat, base + 1));
+    end
+    beats.delete();
 
     $display("step 7: no pre-trigger entries, and none after the trigger");
     write_top(TOP_PRE_TRIGGER, 32'd0);
