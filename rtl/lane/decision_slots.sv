@@ -45,7 +45,7 @@ module decision_slots
   logic [PHASE_BITS-1:0]                phase_5;
   logic [PHASE_BITS-1:0]                phase_6;
 
-  logic [SLOTS-1:0][7:0]                index_3;
+  logic [SLOTS-1:0][5:0]                index_3;
   logic [SLOTS-1:0][3:0]                weight_3;
   logic [SLOTS-1:0][SAMPLE_BITS-1:0]    low_4;
   logic [SLOTS-1:0][SAMPLE_BITS-1:0]    high_4;
@@ -68,14 +68,15 @@ module decision_slots
 
   // Split each center into sample index xi + 4 and fraction f. A center
   // below -4 is taken as -4, which only happens after P stayed below
-  // 32 / (DECISION_SLOTS + 2) long enough to pull A under -4.
+  // 32 / (DECISION_SLOTS + 2) long enough to pull A under -4. A decided
+  // center lies below 31, so six index bits hold it.
   always_ff @(posedge clk) begin
     for (int j = 0; j < SLOTS; j++) begin
       logic [11:0] center;
       logic        below;
       center = grid[j+1];
       below = $signed(center) < -12'sd64;
-      index_3[j] <= below ? 8'd0 : center[11:4] + 8'd4;
+      index_3[j] <= below ? 6'd0 : center[9:4] + 6'd4;
       weight_3[j] <= below ? 4'd0 : center[3:0];
     end
     count_3 <= grid_count;
@@ -91,8 +92,8 @@ module decision_slots
       low = '0;
       high = '0;
       for (int p = 0; p < TAPS - 1; p++) begin
-        low = low | ({SAMPLE_BITS{index_3[j] == 8'(p)}} & tap[p]);
-        high = high | ({SAMPLE_BITS{index_3[j] == 8'(p)}} & tap[p+1]);
+        low = low | ({SAMPLE_BITS{index_3[j] == 6'(p)}} & tap[p]);
+        high = high | ({SAMPLE_BITS{index_3[j] == 6'(p)}} & tap[p+1]);
       end
       low_4[j] <= low;
       high_4[j] <= high;
