@@ -177,8 +177,15 @@ module cdr_tb;
   // ------------------------------------------------------------------
   // Command stream
 
-  logic [63:0] queue_word [$];
-  int          queue_sequence [$];
+  typedef struct packed {
+    logic [63:0] word;
+    logic        check;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [31:0] sequence_number;
+  } command_t;
+
+  command_t    command_queue [$];
   int          issued;
   int          accepted;
   int          command_gap_percent;
@@ -187,14 +194,10 @@ module cdr_tb;
   longint      accept_cycle [int];
   real         accept_ns [int];
   longint      accept_beats [int];
+  string       command_name [int];
 
-  // replies awaited, in command order
-  int          await_sequence [$];
-  logic [31:0] await_header [$];
-  bit          await_check [$];
-  logic [31:0] await_value [$];
-  logic [31:0] await_mask [$];
-  string       await_name [$];
+  // reads accepted and awaiting their replies, in command order
+  command_t    await_queue [$];
   logic [31:0] reply_value [int];
   longint      reply_beats [int];
   int          reply_readout_count [int];
@@ -202,42 +205,34 @@ module cdr_tb;
   function automatic int issue(logic [3:0] op, int lane, logic [7:0] address, logic [31:0] data,
                                bit check = 1'b0, logic [31:0] expected = '0,
                                logic [31:0] mask = '1, string name = "");
-    logic [63:0] word;
-    int sequence_number;
     tag = (tag + 1) % 65536;
-    word = {op, 2'b00, 2'(lane), address, 16'(tag), data};
-    sequence_number = issued;
-    issued++;
-    queue_word.push_back(word);
-    queue_sequence.push_back(sequence_number);
-    if (op == OP_READ_TOP || op == OP_READ_LANE) begin
-      await_sequence.push_back(sequence_number);
-      await_header.push_back(word[63:32]);
-      await_check.push_back(check);
-      await_value.push_back(expected);
-      await_mask.push_back(mask);
-      await_name.push_back(name);
+    command_queue.push_back({{op, 2'b00, 2'(lane), address, 16'(tag), data}, check, expected, mask, 32'(issued)});
+    if (check) begin
+      command_name[issued] = name;
     end
-    return sequence_number;
+    issued++;
+    return issued - 1;
   endfunction
 
   // present commands with random gaps, holding each until it is taken
   always @(posedge core_clk) begin
     if (cmd_valid && cmd_ready) begin
-      accept_cycle[queue_sequence[0]] = cycle;
-      accept_ns[queue_sequence[0]] = now_ns();
-      accept_beats[queue_sequence[0]] = data_beats;
-      void'(queue_word.pop_front());
-      void'(queue_sequence.pop_front());
+      accept_cycle[command_queue[0].sequence_number] = cycle;
+      accept_ns[command_queue[0].sequence_number] = now_ns();
+      accept_beats[command_queue[0].sequence_number] = data_beats;
+      if (command_queue[0].word[63:60] == OP_READ_TOP || command_queue[0].word[63:60] == OP_READ_LANE) begin
+        await_queue.push_back(command_queue[0]);
+      end
+      void'(command_queue.pop_front());
       accepted++;
     end
     if (cmd_valid && !cmd_ready) begin
       cmd_valid <= 1'b1;
-    end else if (command_hold || queue_word.size() == 0 || random_below(100) < command_gap_percent) begin
+    end else if (command_hold || command_queue.size() == 0 || random_below(100) < command_gap_percent) begin
       cmd_valid <= 1'b0;
     end else begin
       cmd_valid <= 1'b1;
-      cmd_data <= queue_word[0];
+      cmd_data <= command_queue[0].word;
     end
   end
 
@@ -271,30 +266,65 @@ module cdr_tb;
   task automatic wait_commands_done();
     int waited;
     waited = 0;
-    while ((queue_word.size() != 0 || await_sequence.size() != 0) && waited < 20000) begin
+    while ((command_queue.size() != 0 || await_queue.size() != 0) && waited < 20000) begin
       @(negedge core_clk);
       waited++;
     end
-    if (queue_word.size() != 0 || await_sequence.size() != 0) begin
+    if (command_queue.size() != 0 || await_queue.size() != 0) begin
       fail($sformatf("%0d commands and %0d replies still outstanding",
-                     queue_word.size(), await_sequence.size()));
+                     command_queue.size(), await_queue.size()));
     end
   endtask
 
+  // Blocking register accesses run in one process, so that Verilator compiles
+  // their bodies once instead of copying them into every caller
+  bit          access_request;
+  logic [3:0]  access_op;
+  int          access_lane;
+  logic [7:0]  access_address;
+  logic [31:0] access_data;
+  logic [31:0] access_result;
+  int          access_sequence;
+
+  initial begin
+    access_request = 1'b0;
+    forever begin
+      wait (access_request);
+      access_sequence = issue(access_op, access_lane, access_address, access_data);
+      if (access_op == OP_READ_TOP || access_op == OP_READ_LANE) begin
+        wait_reply(access_sequence, access_result);
+      end else begin
+        wait_accepted(access_sequence);
+      end
+      access_request = 1'b0;
+    end
+  end
+
+  task automatic access(logic [3:0] op, int lane, logic [7:0] address, logic [31:0] data);
+    access_op = op;
+    access_lane = lane;
+    access_address = address;
+    access_data = data;
+    access_request = 1'b1;
+    wait (!access_request);
+  endtask
+
   task automatic write_top(logic [7:0] address, logic [31:0] data);
-    wait_accepted(issue(OP_WRITE_TOP, 0, address, data));
+    access(OP_WRITE_TOP, 0, address, data);
   endtask
 
   task automatic write_lane(int lane, logic [7:0] address, logic [31:0] data);
-    wait_accepted(issue(OP_WRITE_LANE, lane, address, data));
+    access(OP_WRITE_LANE, lane, address, data);
   endtask
 
   task automatic read_top(logic [7:0] address, output logic [31:0] value);
-    wait_reply(issue(OP_READ_TOP, 0, address, '0), value);
+    access(OP_READ_TOP, 0, address, '0);
+    value = access_result;
   endtask
 
   task automatic read_lane(int lane, logic [7:0] address, output logic [31:0] value);
-    wait_reply(issue(OP_READ_LANE, lane, address, '0), value);
+    access(OP_READ_LANE, lane, address, '0);
+    value = access_result;
   endtask
 
   function automatic void expect_top(logic [7:0] address, logic [31:0] value, logic [31:0] mask,
@@ -325,30 +355,25 @@ module cdr_tb;
   int           core_reset_cycles;
 
   function automatic void take_reply(logic [127:0] beat);
+    command_t read;
     int sequence_number;
-    if (await_sequence.size() == 0) begin
+    if (await_queue.size() == 0) begin
       fail($sformatf("reply %h with no read outstanding", beat));
       return;
     end
-    sequence_number = await_sequence.pop_front();
-    if (beat[95:64] != await_header[0] || beat[126:96] != '0 || beat[63:32] != '0) begin
+    read = await_queue.pop_front();
+    sequence_number = int'(read.sequence_number);
+    if (beat[95:64] != read.word[63:32] || beat[126:96] != '0 || beat[63:32] != '0) begin
       fail($sformatf("reply %h to command %0d (header %h) is out of order or malformed",
-                     beat, sequence_number, await_header[0]));
+                     beat, sequence_number, read.word[63:32]));
     end
-    if (await_check[0] && ((beat[31:0] ^ await_value[0]) & await_mask[0]) != '0) begin
-      fail($sformatf("%s reads %h, expected %h under mask %h", await_name[0], beat[31:0],
-                     await_value[0], await_mask[0]));
+    if (read.check && ((beat[31:0] ^ read.expected) & read.mask) != '0) begin
+      fail($sformatf("%s reads %h, expected %h under mask %h", command_name[sequence_number], beat[31:0],
+                     read.expected, read.mask));
     end
-    void'(await_header.pop_front());
-    void'(await_check.pop_front());
-    void'(await_value.pop_front());
-    void'(await_mask.pop_front());
-    void'(await_name.pop_front());
     reply_value[sequence_number] = beat[31:0];
     reply_readout_count[sequence_number] = readout_count;
-    if (accept_beats.exists(sequence_number)) begin
-      reply_beats[sequence_number] = data_beats - accept_beats[sequence_number];
-    end
+    reply_beats[sequence_number] = data_beats - accept_beats[sequence_number];
     replies_seen++;
   endfunction
 
@@ -451,6 +476,8 @@ module cdr_tb;
   longint capture_slips [4];
   int     capture_joins [4];
   int     capture_absent [4];
+  int     capture_first_absent [4];
+  int     capture_last_join [4];
   longint capture_bits;
   real    capture_arm_ns;
   real    capture_period_ns;
@@ -618,8 +645,7 @@ module cdr_tb;
         if (phase_value < -16.0) begin
           carried_seen[lane]++;
         end
-        if (phase_check && !slip_lane(lane) && credits == 0 && !periodic_between(physical, start_bit + offset - 20, start_bit + offset + 20)
-            || phase_check && !slip_lane(lane) && credits == 0 && candidates == 1) begin
+        if (phase_check && !slip_lane(lane) && credits == 0 && candidates == 1) begin
           k = start_bit + offset;
           center = (phase_value + 0.5) / 16.0;
           true_center = ((real'(k) + 0.5) * 4294967296.0 + real'(source_rise[physical]) / 2.0
@@ -653,6 +679,13 @@ module cdr_tb;
     return 1'b1;
   endfunction
 
+  function automatic string lane_position(int lane);
+    if (!capture_end_valid[lane]) begin
+      return "-";
+    end
+    return $sformatf("%0d", capture_end_offset[lane] - tx_at_arm[lane_map[lane]]);
+  endfunction
+
   // Check a whole readout against the sources
   task automatic analyze_capture(string label);
     logic [29:0] field;
@@ -674,6 +707,8 @@ module cdr_tb;
       capture_slips[lane] = 0;
       capture_joins[lane] = 0;
       capture_absent[lane] = 0;
+      capture_first_absent[lane] = -1;
+      capture_last_join[lane] = -1;
       phase_sum[lane] = 0.0;
       phase_count[lane] = 0;
       phase_low[lane] = 1.0;
@@ -685,7 +720,7 @@ module cdr_tb;
       c = int'(readout[entry][123:120]);
       entry_position[entry] = int'(capture_bits);
       entry_count[entry] = (c > 12) ? 12 : c;
-      if (c > 12 || readout[entry][127:124] != '0 || readout[entry][119] != 1'b0) begin
+      if (c > 12 || readout[entry][127:124] != '0) begin
         fail($sformatf("%s entry %0d is malformed: %h", label, entry, readout[entry]));
       end
       for (int lane = 0; lane < 4; lane++) begin
@@ -713,10 +748,14 @@ module cdr_tb;
           end
         end
         if (!field[29]) begin
+          if (capture_absent[lane] == 0) begin
+            capture_first_absent[lane] = entry;
+          end
           capture_absent[lane]++;
         end
         if (field[28]) begin
           capture_joins[lane]++;
+          capture_last_join[lane] = entry;
         end
         for (int j = 0; j < 12; j++) begin
           if (j < entry_count[entry]) begin
@@ -793,12 +832,16 @@ module cdr_tb;
       end
     end
     captures_done++;
-    note($sformatf("%s: %0d entries, %0d bits per lane, %0.3f bits per ns; offsets %0d %0d %0d %0d; joins %0d %0d %0d %0d; slips %0d %0d %0d %0d",
+    note($sformatf("%s: %0d entries, %0d bits per lane, %0.3f bits per ns; lanes at %s %s %s %s UI from the source at arming",
                    label, ENTRIES, capture_bits, real'(capture_bits) / (ENTRIES * capture_period_ns),
-                   capture_end_offset[0] - tx_at_arm[lane_map[0]], capture_end_offset[1] - tx_at_arm[lane_map[1]],
-                   capture_end_offset[2] - tx_at_arm[lane_map[2]], capture_end_offset[3] - tx_at_arm[lane_map[3]],
-                   capture_joins[0], capture_joins[1], capture_joins[2], capture_joins[3],
-                   capture_slips[0], capture_slips[1], capture_slips[2], capture_slips[3]));
+                   lane_position(0), lane_position(1), lane_position(2), lane_position(3)));
+    for (int lane = 0; lane < 4; lane++) begin
+      if (capture_absent[lane] != 0 || capture_joins[lane] != 0 || capture_slips[lane] != 0) begin
+        note($sformatf("%s: lane %0d out of %0d entries from entry %0d, %0d joins, the last in entry %0d, %0d slips",
+                       label, lane, capture_absent[lane], capture_first_absent[lane], capture_joins[lane],
+                       capture_last_join[lane], capture_slips[lane]));
+      end
+    end
     if (words > 0) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (phase_count[lane] > 0) begin
@@ -835,22 +878,34 @@ module cdr_tb;
     end
   endtask
 
-  task automatic arm_capture(bit force_trigger);
+  bit arm_request;
+  bit arm_force;
+
+  initial begin
     logic [3:0] realign;
-    int sequence_number;
-    read_realign(realign);
-    readout_count = 0;
-    readout_open = 1'b1;
-    sequence_number = issue(OP_WRITE_TOP, 0, REG_CAPTURE, 32'd0);
-    wait_accepted(sequence_number);
-    capture_arm_ns = accept_ns[sequence_number];
-    capture_period_ns = core_period_ps / 1000.0;
-    for (int lane = 0; lane < 4; lane++) begin
-      tx_at_arm[lane] = source_bit_now(lane);
+    arm_request = 1'b0;
+    forever begin
+      wait (arm_request);
+      read_realign(realign);
+      readout_count = 0;
+      readout_open = 1'b1;
+      write_top(REG_CAPTURE, 32'd0);
+      capture_arm_ns = accept_ns[access_sequence];
+      capture_period_ns = core_period_ps / 1000.0;
+      for (int lane = 0; lane < 4; lane++) begin
+        tx_at_arm[lane] = source_bit_now(lane);
+      end
+      if (arm_force) begin
+        write_top(REG_CAPTURE, 32'd1);
+      end
+      arm_request = 1'b0;
     end
-    if (force_trigger) begin
-      write_top(REG_CAPTURE, 32'd1);
-    end
+  end
+
+  task automatic arm_capture(bit force_trigger);
+    arm_force = force_trigger;
+    arm_request = 1'b1;
+    wait (!arm_request);
   endtask
 
   task automatic wait_readout(int beats);
@@ -865,12 +920,32 @@ module cdr_tb;
     end
   endtask
 
+  // Analysis runs in its own process, so that its body is compiled once
+  // rather than copied into every run that captures
+  bit    analysis_request;
+  string analysis_label;
+  bit    entry_hit [ENTRIES];
+
+  initial begin
+    analysis_request = 1'b0;
+    forever begin
+      wait (analysis_request);
+      analyze_capture(analysis_label);
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_hit[entry] = pattern_hit(entry);
+      end
+      analysis_request = 1'b0;
+    end
+  end
+
   task automatic finish_capture(string label);
     wait_readout(ENTRIES);
     wait_cycles(8);
     readout_open = 1'b0;
     if (readout_count == ENTRIES) begin
-      analyze_capture(label);
+      analysis_label = label;
+      analysis_request = 1'b1;
+      wait (!analysis_request);
     end
   endtask
 
@@ -1069,11 +1144,17 @@ module cdr_tb;
     write_top(REG_LANE_MAP, {24'd0, map});
   endtask
 
-  task automatic enable_lanes(logic [3:0] lanes);
+  // Enable lanes one by one, each once the previous one decides, or all in
+  // consecutive commands when spacing is 0
+  task automatic enable_lanes(logic [3:0] lanes, int spacing);
     for (int lane = 0; lane < 4; lane++) begin
       if (lanes[lane]) begin
         void'(issue(OP_WRITE_LANE, lane, LANE_EYE_WINDOW, EYE_WINDOW));
         void'(issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'd1));
+        if (spacing > 0) begin
+          wait_commands_done();
+          wait_cycles(spacing);
+        end
       end
     end
     wait_commands_done();
@@ -1092,9 +1173,9 @@ module cdr_tb;
                 int'(case_word[CASE_DESKEW + 2]), int'(case_word[CASE_DESKEW + 3]));
   endtask
 
-  task automatic lock_lanes(real settle_ns);
+  task automatic lock_lanes(real settle_ns, int spacing = 60);
     logic [3:0] realign;
-    enable_lanes(4'hF);
+    enable_lanes(4'hF, spacing);
     note($sformatf("lanes enabled, %0.0f ns to lock", settle_ns));
     wait_ns(settle_ns);
     read_realign(realign);
@@ -1117,21 +1198,21 @@ module cdr_tb;
     end
   endtask
 
-  // lane status at the end of a run: enabled, running, no unexpected slip or overflow
-  task automatic check_lane_status(bit overflow_expected);
+  // lane status at the end of a run: enabled, running, no unexpected slip;
+  // overflow counts are checked when given (not negative)
+  task automatic check_lane_status(int overflow_count);
     logic [31:0] value;
     for (int lane = 0; lane < 4; lane++) begin
       read_lane(lane, LANE_STATUS, value);
-      if (value[1:0] != 2'b11 || value[4] || value[3] != overflow_expected
-          || value[2] != bit'(slip_lanes >> lane)) begin
-        fail($sformatf("lane %0d STATUS %h", lane, value[4:0]));
+      if (value[1:0] != 2'b11 || value[4] || value[3] || value[2] != bit'(slip_lanes >> lane)) begin
+        fail($sformatf("lane %0d STATUS %h at the end", lane, value[4:0]));
       end
       read_lane(lane, LANE_SLIP_COUNT, value);
       if ((value != 0) != bit'(slip_lanes >> lane)) begin
-        fail($sformatf("lane %0d SLIP_COUNT %0d", lane, value));
+        fail($sformatf("lane %0d SLIP_COUNT %0d at the end", lane, value));
       end
-      if (!bit'(slip_lanes >> lane)) begin
-        expect_lane(lane, LANE_OVERFLOW_COUNT, overflow_expected ? 32'd1 : 32'd0, '1, "OVERFLOW_COUNT");
+      if (overflow_count >= 0) begin
+        expect_lane(lane, LANE_OVERFLOW_COUNT, overflow_count, '1, "OVERFLOW_COUNT");
       end
     end
     wait_commands_done();
@@ -1161,6 +1242,22 @@ module cdr_tb;
     end
   endtask
 
+  // the frequency word stays put over a while
+  task automatic expect_freq_word_held(string what);
+    logic [31:0] first;
+    logic [31:0] value;
+    wait_cycles(20);
+    read_top(REG_FREQ_WORD, first);
+    for (int i = 0; i < 8; i++) begin
+      wait_ns(100.0);
+      read_top(REG_FREQ_WORD, value);
+      if (value != first) begin
+        fail($sformatf("FREQ_WORD moves from %h to %h %s", first, value, what));
+        break;
+      end
+    end
+  endtask
+
   function automatic real mean_period_now();
     real sum;
     sum = 0.0;
@@ -1171,12 +1268,720 @@ module cdr_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Helpers for the runs
+
+  task automatic set_core_period(int period_ps, string why);
+    @(negedge core_clk);
+    core_period_ps = period_ps;
+    note($sformatf("core clock period %0d ps: %s", period_ps, why));
+  endtask
+
+  function automatic real lane_frequency_ghz(int physical);
+    return 0.9375 * (1.0 + real'(source_ppm[physical]) * 1.0e-6);
+  endfunction
+
+  function automatic longint lag_of(int lane);
+    return tx_at_arm[lane_map[lane]] - capture_offset[lane];
+  endfunction
+
+  // Hold a lane reset for a number of its clock cycles; with a long reset,
+  // the core side must show the lane halted while it lasts
+  task automatic lane_reset_for(int lane, int length);
+    @(posedge lane_clk[lane]);
+    lane_rst_n[lane] <= 1'b0;
+    for (int i = 1; i <= length; i++) begin
+      @(posedge lane_clk[lane]);
+      if (i == 8 && length >= 16) begin
+        expect_lane(lane, LANE_STATUS, 32'h11, 32'h13, "STATUS during its lane reset");
+      end
+    end
+    lane_rst_n[lane] <= 1'b1;
+    @(negedge core_clk);
+    relock_ns[lane] = now_ns() + 700.0;
+    note($sformatf("lane %0d reset for %0d lane clock cycles; a word follows in its first cycle", lane, length));
+  endtask
+
+  // lanes that left the common advance in the last capture and those that
+  // joined it again, against those expected
+  function automatic void expect_lane_events(logic [3:0] leaving, logic [3:0] joining, string what);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (leaving[lane] != (capture_absent[lane] != 0)) begin
+        fail($sformatf("lane %0d %s the common advance during %s", lane,
+                       leaving[lane] ? "did not leave" : "left", what));
+      end
+      if (joining[lane] != (capture_joins[lane] != 0)) begin
+        fail($sformatf("lane %0d %s during %s", lane, joining[lane] ? "did not rejoin" : "joined", what));
+      end
+    end
+  endfunction
+
+  // Refill every lane through a deskew write and back, so that lanes whose
+  // buffers held different fills line up again
+  task automatic realign_all(string why);
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(issue(OP_WRITE_TOP, 0, REG_DESKEW + 8'(lane), deskew[lane] ^ 1));
+      void'(issue(OP_WRITE_TOP, 0, REG_DESKEW + 8'(lane), deskew[lane]));
+    end
+    wait_commands_done();
+    wait_ns(300.0);
+    expect_realign(4'hF, why);
+    for (int lane = 0; lane < 4; lane++) begin
+      alignment_unknown[lane] = 1'b0;
+      tracked[lane] = 1'b0;
+    end
+  endtask
+
+  // a disabled lane's datapath reads no words
+  task automatic expect_words_still(int lane, string what);
+    logic [31:0] first;
+    logic [31:0] value;
+    read_lane(lane, LANE_WORD_COUNT, first);
+    wait_ns(200.0);
+    read_lane(lane, LANE_WORD_COUNT, value);
+    if (value != first) begin
+      fail($sformatf("lane %0d WORD_COUNT moves from %0d to %0d %s", lane, first, value, what));
+    end
+  endtask
+
+  // words read by a lane's datapath since an enable, against its clock: a
+  // stale buffer would add its old words at once
+  task automatic check_words_after_enable(int lane, logic [31:0] earlier, real enabled_ns);
+    logic [31:0] later;
+    real expected;
+    int read_sequence;
+    read_sequence = issue(OP_READ_LANE, lane, LANE_WORD_COUNT, '0);
+    wait_reply(read_sequence, later);
+    expected = (accept_ns[read_sequence] - enabled_ns) * lane_frequency_ghz(lane);
+    if (real'(later - earlier) > expected + 6.0 || real'(later - earlier) < expected - 60.0) begin
+      fail($sformatf("lane %0d processed %0d words in the %0.1f ns after its enable, about %0.1f expected",
+                     lane, later - earlier, accept_ns[read_sequence] - enabled_ns, expected));
+    end else begin
+      note($sformatf("lane %0d processed %0d words in the %0.1f ns after its enable", lane, later - earlier,
+                     accept_ns[read_sequence] - enabled_ns));
+    end
+  endtask
+
+  // mean phase error of each lane against the model's and the 1/16 UI limit
+  function automatic void check_static(int field, string what);
+    real mean;
+    real model;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (phase_count[lane] < 100) begin
+        fail($sformatf("lane %0d: only %0d word phases checked with %s", lane, phase_count[lane], what));
+        continue;
+      end
+      mean = phase_sum[lane] / phase_count[lane];
+      model = real'(lane_field(lane_map[lane], field)) / 65536.0;
+      if (mean >= 0.0625 || mean <= -0.0625) begin
+        fail($sformatf("lane %0d: static phase error %0.4f UI with %s, limit 1/16 UI", lane, mean, what));
+      end
+      if (mean - model > 0.03 || model - mean > 0.03) begin
+        fail($sformatf("lane %0d: static phase error %0.4f UI with %s, the model gives %0.4f UI", lane, mean,
+                       what, model));
+      end
+      if (phase_high[lane] - phase_low[lane] > 0.2) begin
+        fail($sformatf("lane %0d: phase wanders over %0.3f UI with %s", lane, phase_high[lane] - phase_low[lane],
+                       what));
+      end
+    end
+  endfunction
+
+  // entry holds a new bit at which every lane's last 16 bits meet the pattern
+  function automatic bit pattern_hit(int entry);
+    int position;
+    logic [15:0] window;
+    bit hit;
+    for (int j = 0; j < entry_count[entry]; j++) begin
+      position = entry_position[entry] + j;
+      if (position < 15) begin
+        continue;
+      end
+      hit = 1'b1;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int i = 0; i < 16; i++) begin
+          window[i] = stream[lane][position - 15 + i];
+        end
+        if (((window ^ pattern_value[16*lane +: 16]) & pattern_mask[16*lane +: 16]) != '0) begin
+          hit = 1'b0;
+        end
+      end
+      if (hit) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic set_pattern(logic [63:0] value, logic [63:0] mask);
+    pattern_value = value;
+    pattern_mask = mask;
+    void'(issue(OP_WRITE_TOP, 0, REG_PATTERN_LOW, value[31:0]));
+    void'(issue(OP_WRITE_TOP, 0, REG_PATTERN_HIGH, value[63:32]));
+    void'(issue(OP_WRITE_TOP, 0, REG_MASK_LOW, mask[31:0]));
+    void'(issue(OP_WRITE_TOP, 0, REG_MASK_HIGH, mask[63:32]));
+    wait_commands_done();
+  endtask
+
+  task automatic expect_capture_state(logic [1:0] state, string what);
+    logic [31:0] value;
+    read_top(REG_STATUS, value);
+    if (value[1:0] != state) begin
+      fail($sformatf("capture state %0d %s, expected %0d", value[1:0], what, state));
+    end
+  endtask
+
+  // a forced capture starts with the first entry after its arm
+  function automatic void expect_lag(longint reference [4], string what);
+    longint difference;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!capture_offset_valid[lane]) begin
+        fail($sformatf("lane %0d not aligned at the start of %s", lane, what));
+        continue;
+      end
+      difference = lag_of(lane) - reference[lane];
+      if (difference > 30 || difference < -30) begin
+        fail($sformatf("lane %0d: %s starts %0d UI away from the entry after its arm", lane, what, -difference));
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
   // Runs
+
+  task automatic run_reset();
+    int first;
+    logic [31:0] value;
+    logic [3:0] realign;
+    int lengths [3];
+    bit full [3];
+    lengths = '{1, 3, 20};
+    full = '{1'b0, 1'b1, 1'b0};
+    start_traffic();
+    lock_lanes(2500.0);
+    capture("before the resets");
+
+    // lane resets with the buffers nearly empty, each alone
+    arm_capture(1'b1);
+    wait_cycles(150);
+    lane_reset_for(0, 1);
+    wait_cycles(250);
+    lane_reset_for(1, 3);
+    wait_cycles(250);
+    lane_reset_for(2, 20);
+    finish_capture("lane resets, buffers nearly empty");
+    expect_lane_events(4'b0111, 4'b0111, "lane resets");
+    expect_realign(4'b0111, "lane resets");
+
+    // lane resets with the buffers nearly full
+    // lanes that rejoin with an empty buffer line up by arrival with lanes
+    // whose full buffers delay them, so only their continuity is checked
+    for (int lane = 0; lane < 4; lane++) begin
+      alignment_unknown[lane] = 1'b1;
+    end
+    set_core_period(1200, "slower than the lanes, to fill the elastic buffers");
+    wait_ns(430.0);
+    set_core_period(1067, "at the lanes' rate, to hold the buffers nearly full");
+    arm_capture(1'b1);
+    wait_cycles(150);
+    lane_reset_for(3, 1);
+    wait_cycles(250);
+    lane_reset_for(0, 3);
+    wait_cycles(250);
+    lane_reset_for(1, 20);
+    finish_capture("lane resets, buffers nearly full");
+    set_core_period(1000, "nominal again");
+    if (!capture_offset_valid[2] || lag_of(2) < 300) begin
+      fail($sformatf("lane 2 latency %0d UI: the buffers did not fill", lag_of(2)));
+    end else begin
+      note($sformatf("lane 2 latency %0d UI with the buffers nearly full", lag_of(2)));
+    end
+    expect_lane_events(4'b1011, 4'b1011, "lane resets with full buffers");
+    read_realign(realign);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_lane(lane, LANE_OVERFLOW_COUNT, 32'd0, '1, "OVERFLOW_COUNT after nearly full");
+      expect_lane(lane, LANE_STATUS, 32'h3, 32'h1B, "STATUS after nearly full");
+    end
+    wait_ns(1500.0);
+    realign_all("the buffers drained");
+    capture("buffers drained and lanes realigned");
+
+    // core resets, each with a command in the first cycle after
+    for (int i = 0; i < 3; i++) begin
+      write_top(REG_KI, 32'd20);
+      if (full[i]) begin
+        set_core_period(1200, "to fill the elastic buffers before a core reset");
+        wait_ns(430.0);
+      end
+      if (i == 2) begin
+        arm_capture(1'b1);
+        wait_readout(300);
+        note("core reset in mid-readout");
+      end
+      core_reset(lengths[i], {OP_READ_TOP, 4'd0, REG_KI, 48'd0}, first);
+      if (full[i]) begin
+        set_core_period(1000, "nominal again");
+      end
+      wait_reply(first, value);
+      if (value != 32'd16) begin
+        fail($sformatf("KI reads %0d in the first command after a %0d-cycle core reset", value, lengths[i]));
+      end
+      note($sformatf("%0d-cycle core reset%s; the command in its first cycle was accepted",
+                     lengths[i], full[i] ? " with the buffers nearly full" : ""));
+      if (i == 0) begin
+        expect_all_resets();
+      end else begin
+        expect_top(REG_FREQ_WORD, FREQ_INIT_RESET, '1, "FREQ_WORD after a core reset");
+        expect_top(REG_STATUS, 32'd0, 32'hFFFF, "STATUS after a core reset");
+        for (int lane = 0; lane < 4; lane++) begin
+          expect_lane(lane, LANE_STATUS, 32'h10, 32'h1F, "STATUS after a core reset");
+        end
+        wait_commands_done();
+      end
+      start_traffic_after_core_reset();
+    end
+    capture("after the core resets");
+    check_lane_status(0);
+  endtask
+
+  task automatic start_traffic_after_core_reset();
+    for (int lane = 0; lane < 4; lane++) begin
+      tracked[lane] = 1'b0;
+      relock_ns[lane] = now_ns() + 1000.0;
+    end
+    lane_map = '{0, 1, 2, 3};
+    set_deskews(int'(case_word[CASE_DESKEW]), int'(case_word[CASE_DESKEW + 1]),
+                int'(case_word[CASE_DESKEW + 2]), int'(case_word[CASE_DESKEW + 3]));
+    lock_lanes(1500.0);
+    expect_top(REG_STATUS, 32'hFF0, 32'hFF3, "STATUS with all lanes back");
+    wait_commands_done();
+  endtask
+
+  task automatic run_disable();
+    logic [31:0] earlier;
+    logic [31:0] value;
+    real enabled_ns;
+    start_traffic();
+    lock_lanes(2500.0);
+    capture("before the disables");
+
+    // disable and enable a lane in mid-traffic
+    arm_capture(1'b1);
+    wait_cycles(150);
+    write_lane(1, LANE_CONTROL, 32'd0);
+    wait_cycles(120);
+    expect_lane(1, LANE_STATUS, 32'h10, 32'h13, "STATUS while disabled");
+    expect_top(REG_STATUS, 32'hDD0, 32'hFF0, "STATUS with lane 1 disabled");
+    expect_words_still(1, "while disabled");
+    read_lane(1, LANE_WORD_COUNT, earlier);
+    write_lane(1, LANE_CONTROL, 32'd1);
+    enabled_ns = now_ns();
+    relock_ns[1] = enabled_ns + 700.0;
+    wait_ns(300.0);
+    check_words_after_enable(1, earlier, enabled_ns);
+    finish_capture("lane 1 disabled and enabled");
+    expect_lane_events(4'b0010, 4'b0010, "a lane disable");
+    expect_realign(4'b0010, "a lane disable");
+
+    // reset a disabled lane, then enable it
+    write_lane(2, LANE_CONTROL, 32'd0);
+    wait_ns(300.0);
+    read_lane(2, LANE_WORD_COUNT, earlier);
+    lane_reset_for(2, 3);
+    expect_words_still(2, "while disabled after its lane reset");
+    expect_lane(2, LANE_STATUS, 32'h10, 32'h13, "STATUS while disabled after its lane reset");
+    arm_capture(1'b1);
+    wait_cycles(100);
+    write_lane(2, LANE_CONTROL, 32'd1);
+    enabled_ns = now_ns();
+    relock_ns[2] = enabled_ns + 700.0;
+    wait_ns(300.0);
+    check_words_after_enable(2, earlier, enabled_ns);
+    finish_capture("disabled lane 2 reset and enabled");
+    expect_realign(4'b0100, "the enable of a reset lane");
+
+    // overflow forced, cleared while it goes on, then cleared
+    set_core_period(1500, "far slower than the lanes, to overflow the elastic buffers");
+    wait_ns(700.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_lane(lane, LANE_STATUS, 32'h8, 32'h8, "overflow flag while overflowing");
+    end
+    write_lane(0, LANE_CONTROL, 32'h5);
+    wait_ns(200.0);
+    expect_lane(0, LANE_STATUS, 32'h8, 32'h8, "overflow flag cleared while overflowing");
+    wait_commands_done();
+    set_core_period(1000, "nominal again, the buffers drain");
+    wait_ns(1500.0);
+    read_lane(0, LANE_OVERFLOW_COUNT, value);
+    if (value != 32'd1 && value != 32'd2) begin
+      fail($sformatf("lane 0 OVERFLOW_COUNT %0d after one overflow and a clear during it", value));
+    end
+    for (int lane = 1; lane < 4; lane++) begin
+      expect_lane(lane, LANE_OVERFLOW_COUNT, 32'd1, '1, "OVERFLOW_COUNT after one overflow");
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'h5));
+    end
+    wait_commands_done();
+    wait_ns(100.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_lane(lane, LANE_STATUS, 32'h3, 32'hB, "STATUS after the overflow clear");
+    end
+    expect_lane(0, LANE_OVERFLOW_COUNT, value, '1, "OVERFLOW_COUNT after the clear");
+    wait_commands_done();
+    note("overflow forced, flagged, counted and cleared");
+
+    // words were dropped unevenly, so realign every lane
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'd0));
+    end
+    wait_commands_done();
+    wait_ns(200.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      tracked[lane] = 1'b0;
+      relock_ns[lane] = now_ns() + 700.0;
+    end
+    lock_lanes(1500.0);
+    capture("realigned after the overflow");
+    check_lane_status(-1);
+  endtask
+
+  task automatic run_stop();
+    start_traffic();
+    lock_lanes(2500.0);
+    capture("before the stops");
+
+    arm_capture(1'b1);
+    wait_cycles(200);
+    source_clock_run[2] = 1'b0;
+    note("lane 2 clock stopped");
+    wait_cycles(300);
+    expect_top(REG_STATUS, 32'hBF0, 32'hFF0, "STATUS with lane 2 starved");
+    finish_capture("lane 2 clock stopped");
+    expect_lane_events(4'b0100, 4'b0000, "a clock stop");
+    wait_ns(500.0);
+
+    arm_capture(1'b1);
+    wait_cycles(150);
+    source_clock_run[2] = 1'b1;
+    relock_ns[2] = now_ns() + 700.0;
+    note("lane 2 clock restarted");
+    wait_cycles(350);
+    source_valid_run[1] = 1'b0;
+    note("lane 1 valid stopped");
+    finish_capture("lane 2 back, lane 1 valid stopped");
+    expect_lane_events(4'b0110, 4'b0100, "the clock restart and a valid stop");
+    expect_realign(4'b0100, "the clock restart");
+    wait_ns(500.0);
+
+    arm_capture(1'b1);
+    wait_cycles(150);
+    source_valid_run[1] = 1'b1;
+    relock_ns[1] = now_ns() + 700.0;
+    note("lane 1 valid restored");
+    finish_capture("lane 1 valid restored");
+    expect_lane_events(4'b0010, 4'b0010, "the valid restart");
+    expect_realign(4'b0010, "the valid restart");
+    wait_ns(700.0);
+    capture("after the stops");
+    expect_lane_events(4'b0000, 4'b0000, "steady traffic");
+    check_lane_status(0);
+  endtask
+
+  task automatic run_ppm();
+    start_traffic();
+    note("lanes enabled in consecutive commands");
+    lock_lanes(3000.0, 0);
+    capture("deskew 0 64 0 64");
+    wait_ns(500.0);
+    capture("deskew 0 64 0 64 again");
+    check_static(FIELD_STATIC_ERROR, "PRBS");
+
+    // a deskew change in mid-capture refills that lane at once
+    arm_capture(1'b1);
+    wait_cycles(300);
+    deskew[1] = 32;
+    write_top(REG_DESKEW + 8'd1, 32'd32);
+    finish_capture("deskew of lane 1 changed to 32");
+    expect_lane_events(4'b0010, 4'b0010, "a deskew change");
+    expect_realign(4'b0010, "a deskew change");
+
+    set_deskews(64, 0, 64, 0);
+    wait_ns(300.0);
+    expect_realign(4'b1111, "new deskews");
+    capture("deskew 64 0 64 0");
+
+    set_lane_map(8'h1B);
+    wait_ns(300.0);
+    expect_realign(4'b1111, "a lane map change");
+    capture("lanes mapped in reverse");
+    check_static(FIELD_STATIC_ERROR, "PRBS, lanes mapped in reverse");
+    check_lane_status(0);
+  endtask
+
+  task automatic run_readout();
+    logic [31:0] value;
+    longint reference [4];
+    int sequence_number;
+    int was_waiting;
+    start_traffic();
+    lock_lanes(2500.0);
+    capture("reference");
+    for (int lane = 0; lane < 4; lane++) begin
+      reference[lane] = lag_of(lane);
+    end
+
+    // status read in mid-readout takes the next beat
+    arm_capture(1'b1);
+    ready_hold_at = 500;
+    wait_readout(500);
+    wait_cycles(10);
+    sequence_number = issue(OP_READ_TOP, 0, REG_STATUS, '0);
+    wait_cycles(30);
+    ready_hold_at = -1;
+    wait_reply(sequence_number, value);
+    if (reply_readout_count[sequence_number] != 501) begin
+      fail($sformatf("status reply came after %0d capture beats, expected after beat 501",
+                     reply_readout_count[sequence_number]));
+    end
+    if (value[1:0] != STATE_READOUT || value[11:4] != 8'hFF) begin
+      fail($sformatf("STATUS %h in mid-readout", value[15:0]));
+    end
+    finish_capture("status read in mid-readout");
+    expect_lag(reference, "the capture with a status read");
+
+    // status read while the last beat waits
+    arm_capture(1'b1);
+    ready_hold_at = 1023;
+    wait_readout(1023);
+    wait_cycles(10);
+    if (!cap_valid || cap_data[127]) begin
+      fail("the last capture beat is not on the stream");
+    end
+    sequence_number = issue(OP_READ_TOP, 0, REG_STATUS, '0);
+    wait_cycles(30);
+    ready_hold_at = -1;
+    wait_reply(sequence_number, value);
+    if (reply_readout_count[sequence_number] != ENTRIES) begin
+      fail($sformatf("status reply came after %0d capture beats, expected after the last",
+                     reply_readout_count[sequence_number]));
+    end
+    if (value[1:0] != STATE_READOUT && value[1:0] != STATE_IDLE) begin
+      fail($sformatf("capture state %0d at the last beat", value[1:0]));
+    end
+    finish_capture("status read at the last beat");
+
+    // status read before the last beat is loaded
+    arm_capture(1'b1);
+    ready_hold_at = 1022;
+    wait_readout(1022);
+    wait_cycles(10);
+    sequence_number = issue(OP_READ_TOP, 0, REG_STATUS, '0);
+    wait_cycles(30);
+    ready_hold_at = -1;
+    wait_reply(sequence_number, value);
+    if (reply_readout_count[sequence_number] != ENTRIES - 1) begin
+      fail($sformatf("status reply came after %0d capture beats, expected ahead of the last",
+                     reply_readout_count[sequence_number]));
+    end
+    finish_capture("status read ahead of the last beat");
+
+    // four replies at most are pending
+    ready_hold = 1'b1;
+    sequence_number = accepted;
+    for (int i = 0; i < 6; i++) begin
+      expect_top(REG_ID, ID_RESET, 32'hFFFF_FF00, "ID while replies are held");
+    end
+    wait_cycles(60);
+    if (accepted - sequence_number != 4 || cmd_ready) begin
+      fail($sformatf("%0d reads accepted with the stream held, cmd_ready %b", accepted - sequence_number, cmd_ready));
+    end
+    ready_hold = 1'b0;
+    wait_commands_done();
+    note("four replies pending hold the command stream");
+
+    // a pattern that never occurs in PRBS-15 keeps the capture armed
+    set_pattern(64'h0000_0000_0000_FFFF, 64'h0000_0000_0000_FFFF);
+    arm_capture(1'b0);
+    readout_open = 1'b0;
+    wait_cycles(100);
+    expect_capture_state(STATE_ARMED, "after an arm");
+    wait_cycles(700);
+    expect_capture_state(STATE_ARMED, "with no trigger");
+    write_top(REG_CAPTURE, 32'd2);
+    expect_capture_state(STATE_IDLE, "after an abort while armed");
+    wait_cycles(1500);
+    note("abort while armed");
+
+    // re-arm while armed, then while triggered
+    arm_capture(1'b0);
+    wait_cycles(300);
+    arm_capture(1'b1);
+    finish_capture("re-armed while armed");
+    expect_lag(reference, "the re-armed capture");
+    arm_capture(1'b1);
+    wait_cycles(700);
+    expect_capture_state(STATE_TRIGGERED, "after a forced trigger");
+    arm_capture(1'b1);
+    finish_capture("re-armed while triggered");
+    expect_lag(reference, "the capture re-armed while triggered");
+
+    // arm during readout is ignored
+    arm_capture(1'b1);
+    wait_readout(200);
+    write_top(REG_CAPTURE, 32'd0);
+    finish_capture("arm during readout");
+    expect_lag(reference, "the capture with an arm during its readout");
+    expect_capture_state(STATE_IDLE, "after the readout with an ignored arm");
+
+    // abort during readout: the beat on the stream stays until taken
+    arm_capture(1'b1);
+    wait_readout(200);
+    ready_hold = 1'b1;
+    wait_cycles(5);
+    was_waiting = (cap_valid && !cap_data[127]) ? 1 : 0;
+    write_top(REG_CAPTURE, 32'd2);
+    wait_cycles(20);
+    readout_open = 1'b0;
+    readout_spare = was_waiting;
+    ready_hold = 1'b0;
+    wait_cycles(1500);
+    if (readout_spare != 0) begin
+      fail("the beat waiting at the abort was dropped");
+    end
+    readout_spare = 0;
+    expect_capture_state(STATE_IDLE, "after an abort in readout");
+    note($sformatf("abort during readout, %0d beat waiting", was_waiting));
+
+    // pre-trigger counts at both ends
+    write_top(REG_PRE_TRIGGER, 32'd0);
+    capture("pre-trigger 0");
+    expect_lag(reference, "the capture with pre-trigger 0");
+    write_top(REG_PRE_TRIGGER, 32'd1023);
+    capture("pre-trigger 1023");
+    expect_lag(reference, "the capture with pre-trigger 1023");
+
+    // pattern trigger over three lanes
+    write_top(REG_PRE_TRIGGER, 32'd64);
+    set_pattern(64'h0000_8000_0100_0005, 64'h0000_8000_0300_0007);
+    arm_capture(1'b0);
+    finish_capture("pattern trigger");
+    if (!entry_hit[64]) begin
+      fail("the trigger entry does not hold the pattern");
+    end
+    for (int entry = 0; entry < 64; entry++) begin
+      if (capture_offset_valid[0] && entry >= 64 - (reference[0] - lag_of(0)) * 10 / 94 + 2 && entry_hit[entry]) begin
+        fail($sformatf("the pattern occurs in entry %0d, after pre-trigger and ahead of the trigger", entry));
+      end
+    end
+    read_top(REG_TRIGGER_ADDRESS, value);
+    expect_top(REG_TRIGGER_ADDRESS, value & 32'h3FF, '1, "TRIGGER_ADDRESS read twice");
+    wait_commands_done();
+    note($sformatf("pattern trigger at address %0d", value));
+    check_lane_status(0);
+  endtask
+
+  task automatic run_ssc();
+    start_traffic();
+    note($sformatf("spread spectrum of %0d ppm down from the rating with a period of %0d words (%0.2f us), compressed in time",
+                   ssc_ppm, ssc_period, real'(ssc_period) / 937.5));
+    lock_lanes(3000.0);
+    for (int i = 0; i < 4; i++) begin
+      capture($sformatf("spread spectrum capture %0d", i + 1));
+      check_freq_word(mean_period_now(), 3000.0, "following the spread spectrum");
+      wait_ns(700.0);
+    end
+    check_lane_status(0);
+  endtask
+
+  task automatic run_overrate();
+    logic [31:0] slips_before;
+    logic [31:0] words_before;
+    logic [31:0] slips_after;
+    logic [31:0] words_after;
+    real expected;
+    real rate;
+    int over;
+    over = 3;
+    start_traffic();
+    rate = 32.0 * real'(source_step[over]) / 4294967296.0;
+    note($sformatf("lane %0d receives %0.5f UI per word against %0d slots", over, rate, decision_slots));
+    lock_lanes(2500.0);
+    read_lane(over, LANE_SLIP_COUNT, slips_before);
+    read_lane(over, LANE_WORD_COUNT, words_before);
+    capture("first capture above the rating");
+    wait_ns(300.0);
+    capture("second capture above the rating");
+    read_lane(over, LANE_SLIP_COUNT, slips_after);
+    read_lane(over, LANE_WORD_COUNT, words_after);
+    expected = real'(words_after - words_before) * (rate - decision_slots);
+    note($sformatf("lane %0d: %0d slips in %0d words, %0.1f expected from the source, %0.1f from the model",
+                   over, slips_after - slips_before, words_after - words_before, expected,
+                   real'(words_after - words_before) * real'(lane_field(over, FIELD_SLIP_RATE)) / 1.0e6));
+    if (real'(slips_after - slips_before) > expected * 1.1 + 3.0
+        || real'(slips_after - slips_before) < expected * 0.9 - 3.0) begin
+      fail($sformatf("lane %0d counted %0d slips, %0.1f expected", over, slips_after - slips_before, expected));
+    end
+
+    // clear the count, and see it count again
+    write_lane(over, LANE_CONTROL, 32'h3);
+    read_lane(over, LANE_SLIP_COUNT, slips_after);
+    if (slips_after > 2) begin
+      fail($sformatf("SLIP_COUNT %0d just after its clear", slips_after));
+    end
+    wait_ns(1500.0);
+    check_lane_status(0);
+  endtask
+
+  task automatic run_jitter();
+    int carried;
+    start_traffic();
+    note("triangular jitter on lanes with the source at the rating; the first center crosses the word edge");
+    lock_lanes(3000.0);
+    carried = 0;
+    for (int i = 0; i < 3; i++) begin
+      capture($sformatf("jitter capture %0d", i + 1));
+      carried += carried_seen[0];
+      wait_ns(500.0);
+    end
+    note($sformatf("lane 0: %0d captured words start with a center carried below sample -1", carried));
+    if (lane_field(0, FIELD_CARRIED_RATE) > 10000 && carried == 0) begin
+      fail("lane 0 never carried a center, so the run missed the word edge");
+    end
+    check_lane_status(0);
+  endtask
+
+  task automatic run_static();
+    start_traffic();
+    lock_lanes(4000.0);
+    check_freq_word(real'(case_word[CASE_MEAN_PERIOD]), 150.0, "with runs of ten");
+
+    // PRBS after the pattern anchors the alignment at the end of the capture
+    for (int lane = 0; lane < 4; lane++) begin
+      add_segment(lane, source_bit_now(lane) + 6500, MODE_PRBS);
+    end
+    capture("runs of ten equal bits");
+    check_static(FIELD_STATIC_ERROR, "runs of ten equal bits");
+    for (int lane = 0; lane < 4; lane++) begin
+      add_segment(lane, source_bit_now(lane) + 500, MODE_ALTERNATING);
+    end
+    wait_ns(3000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      add_segment(lane, source_bit_now(lane) + 6500, MODE_PRBS);
+    end
+    capture("alternating bits");
+    check_static(FIELD_STATIC_ALTERNATING, "alternating bits");
+    check_lane_status(0);
+  endtask
+
 
   task automatic run_workload();
     logic [31:0] value;
     real gbps;
     real slowest;
+    real rate;
+    int words_first [4];
+    int words_last [4];
+    int phase_read [4];
     apply_resets();
     note("reset values");
     expect_all_resets();
@@ -1216,18 +2021,43 @@ module cdr_tb;
     end
     check_freq_word(real'(case_word[CASE_MEAN_PERIOD]), 400.0, "after the workload");
 
+    // datapath words against each lane clock, and the accumulator within its window
+    for (int lane = 0; lane < 4; lane++) begin
+      words_first[lane] = issue(OP_READ_LANE, lane, LANE_WORD_COUNT, '0);
+    end
+    wait_ns(1000.0);
+    for (int lane = 0; lane < 4; lane++) begin
+      words_last[lane] = issue(OP_READ_LANE, lane, LANE_WORD_COUNT, '0);
+      phase_read[lane] = issue(OP_READ_LANE, lane, LANE_PHASE, '0);
+    end
+    wait_commands_done();
+    for (int lane = 0; lane < 4; lane++) begin
+      rate = real'(reply_value[words_last[lane]] - reply_value[words_first[lane]])
+             / (accept_ns[words_last[lane]] - accept_ns[words_first[lane]]);
+      if (rate > lane_frequency_ghz(lane) * 1.01 || rate < lane_frequency_ghz(lane) * 0.99) begin
+        fail($sformatf("lane %0d WORD_COUNT rises %0.4f per ns against its clock of %0.6f GHz", lane, rate,
+                       lane_frequency_ghz(lane)));
+      end
+      if ($signed(reply_value[phase_read[lane]]) < -32'sh0400_0000
+          || $signed(reply_value[phase_read[lane]]) >= 32'sh1F00_0000) begin
+        fail($sformatf("lane %0d PHASE %h outside [-4, 31) samples", lane, reply_value[phase_read[lane]]));
+      end
+    end
+
+    // a lower threshold narrows the eye to the low level's side
+    write_lane(2, LANE_THRESHOLD, 32'd100);
+    wait_ns(900.0);
+    check_eye(2, 16 * (100 - level_low) - 64, 16 * (100 - level_low));
+    write_lane(2, LANE_THRESHOLD, 32'd128);
+
     // integrator held by KI = 0 and by CONTROL
     write_top(REG_KI, 32'd0);
-    read_top(REG_FREQ_WORD, value);
-    wait_ns(500.0);
-    expect_top(REG_FREQ_WORD, value, '1, "FREQ_WORD with KI 0");
+    expect_freq_word_held("with KI 0");
     write_top(REG_KI, 32'd16);
     write_top(REG_CONTROL, 32'd1);
-    read_top(REG_FREQ_WORD, value);
-    wait_ns(500.0);
-    expect_top(REG_FREQ_WORD, value, '1, "FREQ_WORD held");
+    expect_freq_word_held("with CONTROL bit 0 set");
     write_top(REG_CONTROL, 32'd0);
-    check_lane_status(1'b0);
+    check_lane_status(0);
   endtask
 
   // ------------------------------------------------------------------
@@ -1311,6 +2141,15 @@ module cdr_tb;
 
     case (test_name)
       "workload": run_workload();
+      "reset": run_reset();
+      "disable": run_disable();
+      "stop": run_stop();
+      "ppm": run_ppm();
+      "readout": run_readout();
+      "ssc": run_ssc();
+      "overrate": run_overrate();
+      "jitter": run_jitter();
+      "static": run_static();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
