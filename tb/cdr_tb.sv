@@ -1,5 +1,9 @@
 // Nyasa-CDR top-level testbench
 
+// the package and the lane source come along when only this file is listed
+`include "tb/cdr_tb_pkg.sv"
+`include "tb/lane_source.sv"
+
 module cdr_tb;
 
   import cdr_tb_pkg::*;
@@ -870,16 +874,18 @@ module cdr_tb;
     end
   endtask
 
-  task automatic expect_realign(logic [3:0] expected, string what);
+  task automatic expect_realign(logic [3:0] expected, string what, logic [3:0] may = 4'b0000);
     logic [3:0] value;
     read_realign(value);
-    if (value != expected) begin
+    if ((value & ~may) != expected) begin
       fail($sformatf("REALIGN is %b after %s, expected %b", value, what, expected));
     end
   endtask
 
-  bit arm_request;
-  bit arm_force;
+  bit     arm_request;
+  bit     arm_force;
+  longint capture_arm_cycle;
+  longint capture_force_cycle;
 
   initial begin
     logic [3:0] realign;
@@ -891,12 +897,15 @@ module cdr_tb;
       readout_open = 1'b1;
       write_top(REG_CAPTURE, 32'd0);
       capture_arm_ns = accept_ns[access_sequence];
+      capture_arm_cycle = accept_cycle[access_sequence];
+      capture_force_cycle = capture_arm_cycle;
       capture_period_ns = core_period_ps / 1000.0;
       for (int lane = 0; lane < 4; lane++) begin
         tx_at_arm[lane] = source_bit_now(lane);
       end
       if (arm_force) begin
         write_top(REG_CAPTURE, 32'd1);
+        capture_force_cycle = accept_cycle[access_sequence];
       end
       arm_request = 1'b0;
     end
@@ -1179,6 +1188,9 @@ module cdr_tb;
     note($sformatf("lanes enabled, %0.0f ns to lock", settle_ns));
     wait_ns(settle_ns);
     read_realign(realign);
+    if (realign != 4'hF) begin
+      fail($sformatf("REALIGN is %b after the lanes first joined", realign));
+    end
     for (int lane = 0; lane < 4; lane++) begin
       tracked[lane] = 1'b0;
     end
@@ -1301,10 +1313,18 @@ module cdr_tb;
     note($sformatf("lane %0d reset for %0d lane clock cycles; a word follows in its first cycle", lane, length));
   endtask
 
-  // lanes that left the common advance in the last capture and those that
-  // joined it again, against those expected
-  function automatic void expect_lane_events(logic [3:0] leaving, logic [3:0] joining, string what);
+  // Lanes that left the common advance in the last capture and those that
+  // joined it again, against those that must and those that may. The
+  // overflow rule may leave out lanes in step while another one starves.
+  function automatic void expect_lane_events(logic [3:0] leaving, logic [3:0] joining, string what,
+                                             logic [3:0] may = 4'b0000);
     for (int lane = 0; lane < 4; lane++) begin
+      if (may[lane]) begin
+        if (capture_absent[lane] != 0 && capture_joins[lane] == 0) begin
+          fail($sformatf("lane %0d was left out during %s and did not rejoin", lane, what));
+        end
+        continue;
+      end
       if (leaving[lane] != (capture_absent[lane] != 0)) begin
         fail($sformatf("lane %0d %s the common advance during %s", lane,
                        leaving[lane] ? "did not leave" : "left", what));
@@ -1585,12 +1605,12 @@ module cdr_tb;
     // reset a disabled lane, then enable it
     write_lane(2, LANE_CONTROL, 32'd0);
     wait_ns(300.0);
-    read_lane(2, LANE_WORD_COUNT, earlier);
     lane_reset_for(2, 3);
     expect_words_still(2, "while disabled after its lane reset");
     expect_lane(2, LANE_STATUS, 32'h10, 32'h13, "STATUS while disabled after its lane reset");
     arm_capture(1'b1);
     wait_cycles(100);
+    read_lane(2, LANE_WORD_COUNT, earlier);
     write_lane(2, LANE_CONTROL, 32'd1);
     enabled_ns = now_ns();
     relock_ns[2] = enabled_ns + 700.0;
@@ -1657,7 +1677,7 @@ module cdr_tb;
     wait_cycles(300);
     expect_top(REG_STATUS, 32'hBF0, 32'hFF0, "STATUS with lane 2 starved");
     finish_capture("lane 2 clock stopped");
-    expect_lane_events(4'b0100, 4'b0000, "a clock stop");
+    expect_lane_events(4'b0100, 4'b0000, "a clock stop", 4'b1011);
     wait_ns(500.0);
 
     arm_capture(1'b1);
@@ -1669,8 +1689,8 @@ module cdr_tb;
     source_valid_run[1] = 1'b0;
     note("lane 1 valid stopped");
     finish_capture("lane 2 back, lane 1 valid stopped");
-    expect_lane_events(4'b0110, 4'b0100, "the clock restart and a valid stop");
-    expect_realign(4'b0100, "the clock restart");
+    expect_lane_events(4'b0110, 4'b0100, "the clock restart and a valid stop", 4'b1001);
+    expect_realign(4'b0100, "the clock restart", 4'b1001);
     wait_ns(500.0);
 
     arm_capture(1'b1);
@@ -1679,8 +1699,8 @@ module cdr_tb;
     relock_ns[1] = now_ns() + 700.0;
     note("lane 1 valid restored");
     finish_capture("lane 1 valid restored");
-    expect_lane_events(4'b0010, 4'b0010, "the valid restart");
-    expect_realign(4'b0010, "the valid restart");
+    expect_lane_events(4'b0010, 4'b0010, "the valid restart", 4'b1101);
+    expect_realign(4'b0010, "the valid restart", 4'b1101);
     wait_ns(700.0);
     capture("after the stops");
     expect_lane_events(4'b0000, 4'b0000, "steady traffic");
@@ -1723,12 +1743,15 @@ module cdr_tb;
     longint reference [4];
     int sequence_number;
     int was_waiting;
+    int trigger_delay;
+    longint shifted [4];
     start_traffic();
     lock_lanes(2500.0);
     capture("reference");
     for (int lane = 0; lane < 4; lane++) begin
       reference[lane] = lag_of(lane);
     end
+    expect_top(REG_TRIGGER_ADDRESS, 32'd512, 32'h3FF, "TRIGGER_ADDRESS of a forced capture with pre-trigger 512");
 
     // status read in mid-readout takes the next beat
     arm_capture(1'b1);
@@ -1853,12 +1876,24 @@ module cdr_tb;
     note($sformatf("abort during readout, %0d beat waiting", was_waiting));
 
     // pre-trigger counts at both ends
+    // with no pre-trigger count the force is taken as it arrives, so the trigger
+    // address counts the cycles between the two commands
     write_top(REG_PRE_TRIGGER, 32'd0);
     capture("pre-trigger 0");
-    expect_lag(reference, "the capture with pre-trigger 0");
+    read_top(REG_TRIGGER_ADDRESS, value);
+    if (longint'(value) > capture_force_cycle - capture_arm_cycle
+        || longint'(value) < capture_force_cycle - capture_arm_cycle - 1) begin
+      fail($sformatf("TRIGGER_ADDRESS %0d for a force %0d cycles after the arm with pre-trigger 0", value,
+                     capture_force_cycle - capture_arm_cycle));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      shifted[lane] = reference[lane] - longint'(real'(value) * 9.36);
+    end
+    expect_lag(shifted, "the capture with pre-trigger 0");
     write_top(REG_PRE_TRIGGER, 32'd1023);
     capture("pre-trigger 1023");
     expect_lag(reference, "the capture with pre-trigger 1023");
+    expect_top(REG_TRIGGER_ADDRESS, 32'd1023, 32'h3FF, "TRIGGER_ADDRESS of a forced capture with pre-trigger 1023");
 
     // pattern trigger over three lanes
     write_top(REG_PRE_TRIGGER, 32'd64);
@@ -1868,15 +1903,24 @@ module cdr_tb;
     if (!entry_hit[64]) begin
       fail("the trigger entry does not hold the pattern");
     end
-    for (int entry = 0; entry < 64; entry++) begin
-      if (capture_offset_valid[0] && entry >= 64 - (reference[0] - lag_of(0)) * 10 / 94 + 2 && entry_hit[entry]) begin
+
+    // the write address restarts at arming, so the trigger address counts the
+    // entries since, and no match may come between pre-trigger and trigger
+    read_top(REG_TRIGGER_ADDRESS, value);
+    trigger_delay = int'(value[9:0]) - 64;
+    if (trigger_delay < 0) begin
+      fail($sformatf("TRIGGER_ADDRESS %0d below pre-trigger 64", value));
+    end
+    for (int entry = 64 - trigger_delay; entry < 64; entry++) begin
+      if (entry >= 0 && entry_hit[entry]) begin
         fail($sformatf("the pattern occurs in entry %0d, after pre-trigger and ahead of the trigger", entry));
       end
     end
-    read_top(REG_TRIGGER_ADDRESS, value);
-    expect_top(REG_TRIGGER_ADDRESS, value & 32'h3FF, '1, "TRIGGER_ADDRESS read twice");
-    wait_commands_done();
-    note($sformatf("pattern trigger at address %0d", value));
+    for (int lane = 0; lane < 4; lane++) begin
+      reference[lane] -= longint'(real'(trigger_delay) * capture_period_ns * 9.36);
+    end
+    expect_lag(reference, "the pattern-triggered capture");
+    note($sformatf("pattern trigger at address %0d, %0d entries after pre-trigger", value, trigger_delay));
     check_lane_status(0);
   endtask
 

@@ -1,5 +1,8 @@
 // Testbench lane sources and shared state
 
+`ifndef CDR_TB_PKG_SV
+`define CDR_TB_PKG_SV
+
 package cdr_tb_pkg;
 
   localparam int SOURCES = 4;
@@ -268,3 +271,5 @@ package cdr_tb_pkg;
   endfunction
 
 endpackage
+
+`endif

@@ -1,5 +1,8 @@
 // Lane clock and sample source
 
+`ifndef LANE_SOURCE_SV
+`define LANE_SOURCE_SV
+
 module lane_source
   import cdr_tb_pkg::*;
 (
@@ -55,3 +58,5 @@ module lane_source
   end
 
 endmodule
+
+`endif
