@@ -185,7 +185,7 @@ def lane_period_ps(lane):
     return 16e9 / (15 * (1_000_000 + lane.ppm))
 
 
-# Reference model over one lane at a fixed frequency word
+# Reference model over one lane
 
 def model_lane(run, index, words):
     """Decisions of one lane, with words read as a nearly empty buffer delivers

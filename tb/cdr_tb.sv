@@ -492,7 +492,6 @@ module cdr_tb;
   real    phase_high [4];
   int     carried_seen [4];
   int     captures_done;
-  int     pattern_lanes;
   logic [63:0] pattern_value;
   logic [63:0] pattern_mask;
 
@@ -536,8 +535,8 @@ module cdr_tb;
 
   // Check one segment of a lane: entries first..last, in which the lane is
   // included without a break. Returns the offset at its first checked bit.
-  function automatic bit check_segment(int lane, int first, int last, bit joined,
-                                       output longint found_offset, output longint end_offset);
+  function automatic bit check_segment(int lane, int first, int last, output longint found_offset,
+                                       output longint end_offset);
     int physical;
     int checked_entry;
     int from_bit;
@@ -782,7 +781,7 @@ module cdr_tb;
           field = '0;
         end
         if (in_segment && (!field[29] || field[28])) begin
-          valid = check_segment(lane, first, entry - 1, segment_joined, offset, end_offset);
+          valid = check_segment(lane, first, entry - 1, offset, end_offset);
           if (first == 0 && !segment_joined && valid) begin
             capture_offset[lane] = offset;
             capture_offset_valid[lane] = 1'b1;
@@ -2019,7 +2018,6 @@ module cdr_tb;
 
 
   task automatic run_workload();
-    logic [31:0] value;
     real gbps;
     real slowest;
     real rate;
@@ -2108,7 +2106,6 @@ module cdr_tb;
   // Main
 
   initial begin
-    logic [31:0] value;
     string case_path;
     int mismatched;
     errors = 0;
