@@ -682,11 +682,13 @@ module cdr_tb;
     return 1'b1;
   endfunction
 
+  // lane's stream against its source at arming, at the first and last entry
   function automatic string lane_position(int lane);
-    if (!capture_end_valid[lane]) begin
-      return "-";
-    end
-    return $sformatf("%0d", capture_end_offset[lane] - tx_at_arm[lane_map[lane]]);
+    string first;
+    string last;
+    first = capture_offset_valid[lane] ? $sformatf("%0d", capture_offset[lane] - tx_at_arm[lane_map[lane]]) : "-";
+    last = capture_end_valid[lane] ? $sformatf("%0d", capture_end_offset[lane] - tx_at_arm[lane_map[lane]]) : "-";
+    return (first == last) ? first : {first, "/", last};
   endfunction
 
   // Check a whole readout against the sources
@@ -835,7 +837,7 @@ module cdr_tb;
       end
     end
     captures_done++;
-    note($sformatf("%s: %0d entries, %0d bits per lane, %0.3f bits per ns; lanes at %s %s %s %s UI from the source at arming",
+    note($sformatf("%s: %0d entries, %0d bits per lane, %0.3f bits per ns; lanes at %s %s %s %s UI from their sources at arming",
                    label, ENTRIES, capture_bits, real'(capture_bits) / (ENTRIES * capture_period_ns),
                    lane_position(0), lane_position(1), lane_position(2), lane_position(3)));
     for (int lane = 0; lane < 4; lane++) begin
@@ -1810,12 +1812,14 @@ module cdr_tb;
     // four replies at most are pending
     ready_hold = 1'b1;
     sequence_number = accepted;
+    was_waiting = replies_seen;
     for (int i = 0; i < 6; i++) begin
       expect_top(REG_ID, ID_RESET, 32'hFFFF_FF00, "ID while replies are held");
     end
     wait_cycles(60);
-    if (accepted - sequence_number != 4 || cmd_ready) begin
-      fail($sformatf("%0d reads accepted with the stream held, cmd_ready %b", accepted - sequence_number, cmd_ready));
+    if (accepted - sequence_number != 4 || cmd_ready || replies_seen != was_waiting) begin
+      fail($sformatf("%0d reads accepted and %0d replies taken with the stream held, cmd_ready %b",
+                     accepted - sequence_number, replies_seen - was_waiting, cmd_ready));
     end
     ready_hold = 1'b0;
     wait_commands_done();
