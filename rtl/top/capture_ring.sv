@@ -24,6 +24,7 @@ module capture_ring
   input  logic [31:0]             reply_tag,
   input  logic [31:0]             reply_value,
   output logic                    reply_ready,
+  output logic                    reply_sent,
 
   // capture stream pins
   output logic                    cap_valid,
@@ -317,6 +318,15 @@ module capture_ring
 
   // An abort drops capture data in the skid register but never the beat on the pins.
   assign skid_keep = skid_valid && !abort;
+
+  // count the replies that leave on the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_sent <= 1'b0;
+    end else begin
+      reply_sent <= cap_valid && cap_ready && cap_data[CAPTURE_BITS-1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

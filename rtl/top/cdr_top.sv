@@ -67,6 +67,7 @@ module cdr_top
   logic [31:0]                          reply_tag;
   logic [31:0]                          reply_value;
   logic                                 reply_ready;
+  logic                                 reply_sent;
   logic [CAPTURE_BITS-1:0]              entry;
   logic                                 fire;
 
@@ -145,7 +146,8 @@ module cdr_top
     .reply_valid     (reply_valid),
     .reply_tag       (reply_tag),
     .reply_value     (reply_value),
-    .reply_ready     (reply_ready)
+    .reply_ready     (reply_ready),
+    .reply_sent      (reply_sent)
   );
 
   // shared frequency loop
@@ -205,6 +207,7 @@ module cdr_top
     .reply_tag       (reply_tag),
     .reply_value     (reply_value),
     .reply_ready     (reply_ready),
+    .reply_sent      (reply_sent),
     .cap_valid       (cap_valid),
     .cap_data        (cap_data),
     .cap_ready       (cap_ready)

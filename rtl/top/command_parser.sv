@@ -45,7 +45,8 @@ module command_parser
   output logic                                reply_valid,
   output logic [31:0]                         reply_tag,
   output logic [31:0]                         reply_value,
-  input  logic                                reply_ready
+  input  logic                                reply_ready,
+  input  logic                                reply_sent
 );
 
   localparam int READ_DELAY = 6;
@@ -144,8 +145,9 @@ module command_parser
   end
 
   // Ready is registered, so one more command can reach the pin register after the queue
-  // stops taking them. The queue keeps room for it.
-  assign outstanding_next = outstanding + 3'(issue) - 3'(reply_pop);
+  // stops taking them. The queue keeps room for it. A reply counts until it leaves on the
+  // capture stream.
+  assign outstanding_next = outstanding + 3'(issue) - 3'(reply_sent);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

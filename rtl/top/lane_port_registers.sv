@@ -40,20 +40,31 @@ module lane_port_registers
   output logic                      dec_running
 );
 
+  logic lane_reset_seen;
+
   // copy the synchronized reset beside the partition
   always_ff @(posedge clk) begin
     lane_core_rst_n <= rst_n;
+    lane_reset_seen <= lane_core_rst_n;
   end
 
-  // register the control bits
+  // Register the control bits. The partition registers its reset once more, so its outputs
+  // are ignored until that reset has reached its port registers, which a one-cycle reset
+  // would otherwise leave running with stale errors and words.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_cfg_valid <= 1'b0;
+    end else begin
+      lane_cfg_valid <= cfg_valid_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !lane_core_rst_n || !lane_reset_seen) begin
       perr_valid <= 1'b0;
       dec_valid <= 1'b0;
       dec_running <= 1'b0;
     end else begin
-      lane_cfg_valid <= cfg_valid_in;
       perr_valid <= lane_perr_valid;
       dec_valid <= lane_dec_valid;
       dec_running <= lane_dec_running;

@@ -39,6 +39,7 @@ module tb_top_control;
   logic [31:0]                         reply_tag;
   logic [31:0]                         reply_value;
   logic                                reply_ready;
+  logic                                reply_sent;
   logic [CAPTURE_BITS-1:0]             entry = '0;
   logic                                fire = 1'b0;
   logic                                scan_en = 1'b0;
@@ -76,6 +77,7 @@ module tb_top_control;
     .reply_tag       (reply_tag),
     .reply_value     (reply_value),
     .reply_ready     (reply_ready),
+    .reply_sent      (reply_sent),
     .cap_valid       (cap_valid),
     .cap_data        (cap_data),
     .cap_ready       (cap_ready)
@@ -259,6 +261,7 @@ module tb_top_control;
     logic [31:0] expected;
     logic [35:0] f;
     int base;
+    int sent_count;
 
     $display("step 1: reset");
     repeat (4) @(posedge clk);
@@ -327,10 +330,12 @@ module tb_top_control;
     stall_percent = 100;
     repeat (2) @(posedge clk);
     base = reply_values.size();
+    sent_count = 0;
     fork
       begin
         for (int index = 0; index < 12; index++) begin
           send(OP_READ_TOP, 2'd0, (index % 2 == 0) ? TOP_KI : TOP_ID, 32'd0);
+          sent_count++;
         end
       end
       begin
@@ -338,8 +343,8 @@ module tb_top_control;
         if (reply_values.size() != base) begin
           error($sformatf("%0d replies taken while cap_ready was low", reply_values.size() - base));
         end
-        if (cmd_ready) begin
-          error("cmd_ready with four replies pending");
+        if (cmd_ready || sent_count != 4) begin
+          error($sformatf("%0d reads accepted with the stream held, cmd_ready %b", sent_count, cmd_ready));
         end
         stall_percent = 30;
       end
