@@ -1475,8 +1475,10 @@ module cdr_tb;
     logic [3:0] realign;
     int lengths [3];
     bit full [3];
+    string fill_names [3];
     lengths = '{1, 3, 20};
     full = '{1'b0, 1'b1, 1'b0};
+    fill_names = '{"empty", "full", "empty"};
     start_traffic();
     lock_lanes(2500.0);
     capture("before the resets");
@@ -1546,8 +1548,8 @@ module cdr_tb;
       if (value != 32'd16) begin
         fail($sformatf("KI reads %0d in the first command after a %0d-cycle core reset", value, lengths[i]));
       end
-      note($sformatf("%0d-cycle core reset%s; the command in its first cycle was accepted",
-                     lengths[i], full[i] ? " with the buffers nearly full" : ""));
+      note($sformatf("%0d-cycle core reset with the buffers nearly %s; the command in its first cycle was accepted",
+                     lengths[i], fill_names[i]));
       if (i == 0) begin
         expect_all_resets();
       end else begin
