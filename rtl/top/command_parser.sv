@@ -56,22 +56,11 @@ module command_parser
   logic [63:0]            pin_word;
   logic                   pin_ready;
   logic                   beat;
-  logic [1:0][63:0]       queue_word;
-  logic [1:0]             queue_count;
-  logic [1:0]             queue_count_next;
-  logic                   queue_read;
-  logic                   queue_write;
-  logic                   head_valid;
-  logic [63:0]            head;
   logic [3:0]             opcode;
   logic [1:0]             lane;
   logic [7:0]             address;
   logic [31:0]            data;
   logic                   is_read;
-  logic                   stall;
-  logic                   consume;
-  logic                   push;
-  logic                   pop;
   logic                   write_top;
   logic                   write_lane;
   logic                   issue;
@@ -112,41 +101,14 @@ module command_parser
 
   assign beat = pin_valid && pin_ready;
 
-  // pick the oldest command, the queue ahead of the pin register
-  assign head_valid = (queue_count != 2'd0) || beat;
-  assign head = (queue_count != 2'd0) ? queue_word[queue_read] : pin_word;
-  assign opcode = head[63:60];
-  assign lane = head[57:56];
-  assign address = head[55:48];
-  assign data = head[31:0];
+  // Every command is taken from the pin register in the cycle after it is accepted, so no
+  // buffer is needed behind it. Ready counts the replies pending and one possible read on
+  // the pins now, so that no more than four replies are ever pending.
+  assign opcode = pin_word[63:60];
+  assign lane = pin_word[57:56];
+  assign address = pin_word[55:48];
+  assign data = pin_word[31:0];
   assign is_read = (opcode == OP_READ_TOP) || (opcode == OP_READ_LANE);
-  assign stall = is_read && (outstanding == 3'(REPLY_DEPTH));
-  assign consume = head_valid && !stall;
-  assign push = beat && !((queue_count == 2'd0) && consume);
-  assign pop = consume && (queue_count != 2'd0);
-  assign queue_count_next = queue_count + 2'(push) - 2'(pop);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      queue_count <= 2'd0;
-      queue_read <= 1'b0;
-      queue_write <= 1'b0;
-    end else begin
-      queue_count <= queue_count_next;
-      queue_read <= queue_read ^ pop;
-      queue_write <= queue_write ^ push;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_word[queue_write] <= pin_word;
-    end
-  end
-
-  // Ready is registered, so one more command can reach the pin register after the queue
-  // stops taking them. The queue keeps room for it. A reply counts until it leaves on the
-  // capture stream.
   assign outstanding_next = outstanding + 3'(issue) - 3'(reply_sent);
 
   always_ff @(posedge clk) begin
@@ -154,16 +116,15 @@ module command_parser
       cmd_ready <= 1'b0;
       outstanding <= 3'd0;
     end else begin
-      cmd_ready <= (3'(queue_count_next) + 3'(cmd_ready) <= 3'd1)
-                   && (outstanding_next != 3'(REPLY_DEPTH));
+      cmd_ready <= (outstanding_next + 3'(cmd_ready)) < 3'(REPLY_DEPTH);
       outstanding <= outstanding_next;
     end
   end
 
   // decode
-  assign write_top = consume && (opcode == OP_WRITE_TOP);
-  assign write_lane = consume && (opcode == OP_WRITE_LANE);
-  assign issue = consume && is_read;
+  assign write_top = beat && (opcode == OP_WRITE_TOP);
+  assign write_lane = beat && (opcode == OP_WRITE_LANE);
+  assign issue = beat && is_read;
 
   // write the top registers
   always_ff @(posedge clk) begin
@@ -218,7 +179,7 @@ module command_parser
 
   always_ff @(posedge clk) begin
     if (write_lane) begin
-      cfg_addr <= head[51:48];
+      cfg_addr <= pin_word[51:48];
       cfg_data <= data;
     end
   end
@@ -312,7 +273,7 @@ module command_parser
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      reply_tags[alloc_pointer] <= head[63:32];
+      reply_tags[alloc_pointer] <= pin_word[63:32];
       reply_values[alloc_pointer] <= register_value;
     end
     if (read_valid[READ_DELAY]) begin
