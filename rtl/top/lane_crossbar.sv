@@ -265,8 +265,9 @@ module lane_crossbar
 
   // Join a filling lane once it holds as many bits as the smallest kept lane, dropping its
   // oldest bits beyond that. An empty lane waits for its first word, because a lane that
-  // joined before its decisions arrive would stall the others by its pipeline delay. A filling lane keeps its newest 116 bits rather than 128, so
-  // that the word landing in a join cycle never wraps onto the bits being read.
+  // joined before its decisions arrive would stall the others by its pipeline delay.
+  // A filling lane keeps its newest 116 bits rather than 128, so that the word landing in
+  // a join cycle never wraps onto the bits being read.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
