@@ -414,8 +414,9 @@ in the common advance, or it is filling.
 * In each cycle the common count c is the smallest available count of the
   included lanes, at most 12 (0 when no lane is included). Every included
   lane outputs its next c bits and advances by c.
-* A filling lane joins when its available count reaches the smallest
-  available count m of the included lanes (0 if none). Its oldest bits
+* A filling lane joins when it holds at least one bit and its available
+  count reaches the smallest available count m of the included lanes (0 if
+  none). Its oldest bits
   beyond m are discarded, so that its newest bit lines up with the others'.
   It then sets its sticky realign bit and marks the entry.
 * A lane whose ``dec_running`` is low is left out: its buffer is emptied and
@@ -438,7 +439,8 @@ Within a cycle the crossbar works on the fills at the start of the cycle in
 this order: lanes that are not running are left out, the overflow rule is
 applied, filling lanes join, the included lanes advance by c, and the new
 bits are written. A lane that is left out is emptied and cannot join in the
-same cycle. A filling lane keeps only its newest 128 bits. Every join,
+same cycle. A filling lane keeps only its newest 116 bits, so that the word written in
+its join cycle cannot reach the bits being read. Every join,
 including the first after a reset, sets the realign bit, because a lane that
 joins is aligned only to within one word.
 

@@ -9,6 +9,7 @@ from .lane import DECISION_SLOTS, FREQ_INIT_DEFAULT, Lane, wrap
 
 LANES = 4
 BUFFER_BITS = 128
+FILLING_BITS = 116
 DESKEW_MAX = 64
 OVERFLOW_NEAR = 104
 AHEAD = 40
@@ -197,7 +198,7 @@ class Crossbar:
             buffer = buffers[lane]
             if buffer.included or left_out[lane]:
                 continue
-            if self.available(lane) >= smallest:
+            if buffer.fill > 0 and self.available(lane) >= smallest:
                 buffer.drop_oldest(self.available(lane) - smallest)
                 buffer.included = True
                 joined[lane] = True
@@ -221,10 +222,11 @@ class Crossbar:
             buffer = buffers[lane]
             buffer.write(decision.dec_count, decision.dec_bits, decision.dec_phase,
                          decision.dec_slip)
-            if buffer.fill > BUFFER_BITS:
-                if buffer.included:
-                    self.overwrites += 1
+            if buffer.included and buffer.fill > BUFFER_BITS:
+                self.overwrites += 1
                 buffer.drop_oldest(buffer.fill - BUFFER_BITS)
+            if not buffer.included and buffer.fill > FILLING_BITS:
+                buffer.drop_oldest(buffer.fill - FILLING_BITS)
         return result
 
 
