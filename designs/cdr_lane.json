@@ -19,12 +19,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_clk", "period_ns": 1.0663, "target_ns": 1.0663}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lane_clk",
+      "period_ns": 1.0663,
+      "target_ns": 1.0663
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "lane_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lane_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "cdr_tb",
@@ -40,16 +56,42 @@
       "tb/cdr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset",
+      "+test=disable",
+      "+test=stop",
+      "+test=ppm",
+      "+test=readout",
+      "+test=ssc",
+      "+test=overrate",
+      "+test=jitter",
+      "+test=static"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/lane.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cdr_lane/config.mk", "sdc": ["constraints/cdr_lane_func.sdc"]},
-  "goal": {"figure": "bench_lane_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cdr_lane/config.mk",
+    "sdc": [
+      "constraints/cdr_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lane_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -91,7 +91,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=disable",
+      "+test=stop",
+      "+test=ppm",
+      "+test=readout",
+      "+test=ssc",
+      "+test=overrate",
+      "+test=jitter",
+      "+test=static"
     ]
   },
   "spec": "doc/plan.rst",

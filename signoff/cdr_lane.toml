@@ -24,3 +24,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by location after placement"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/models/fakeram_256x128.sv"]
