@@ -49,6 +49,8 @@ module cdr_lane
   logic [WORD_BITS-1:0]      input_data;
   logic                      lane_enable;
   logic                      datapath_enable;
+  logic [3:0]                drain_count;
+  logic                      datapath_clock_enable;
   logic                      overflow_clear;
   logic                      overflow;
   logic                      halted;
@@ -87,6 +89,24 @@ module cdr_lane
     core_reset_n <= core_rst_n;
   end
 
+  // Keep the datapath clocks running for nine cycles after a disable, so the
+  // words already read leave the pipeline and no valid flop stops while set.
+  // The longest valid chain is eight flops, and the last word read enters it
+  // a cycle after the disable.
+  localparam int DRAIN_CYCLES = 9;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      drain_count <= '0;
+    end else if (lane_enable) begin
+      drain_count <= 4'(DRAIN_CYCLES);
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - 4'd1;
+    end
+  end
+
+  assign datapath_clock_enable = datapath_enable | (drain_count != '0);
+
   // clock gates
   clock_gate u_gate_write (
     .clk       (lane_clk),
@@ -98,7 +118,7 @@ module cdr_lane
 
   clock_gate u_gate_detect (
     .clk       (core_clk),
-    .enable    (datapath_enable),
+    .enable    (datapath_clock_enable),
     .reset     (!core_reset_n),
     .scan_en   (scan_en),
     .gated_clk (clk_detect)
@@ -106,7 +126,7 @@ module cdr_lane
 
   clock_gate u_gate_error (
     .clk       (core_clk),
-    .enable    (datapath_enable),
+    .enable    (datapath_clock_enable),
     .reset     (!core_reset_n),
     .scan_en   (scan_en),
     .gated_clk (clk_error)
@@ -114,7 +134,7 @@ module cdr_lane
 
   clock_gate u_gate_loop (
     .clk       (core_clk),
-    .enable    (datapath_enable),
+    .enable    (datapath_clock_enable),
     .reset     (!core_reset_n),
     .scan_en   (scan_en),
     .gated_clk (clk_loop)
@@ -122,7 +142,7 @@ module cdr_lane
 
   clock_gate u_gate_decide (
     .clk       (core_clk),
-    .enable    (datapath_enable),
+    .enable    (datapath_clock_enable),
     .reset     (!core_reset_n),
     .scan_en   (scan_en),
     .gated_clk (clk_decide)

@@ -99,8 +99,9 @@ module lane_registers
   end
 
   // datapath clock enable
-  // The gates stay open for one cycle after a disable, so the halt reaches
-  // the datapath and clears its valid flops before the clock stops.
+  // The gates open with the write of the enable, a cycle ahead of the enable
+  // itself. After a disable the partition holds them open until the pipeline
+  // has drained.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       datapath_enable <= 1'b0;
