@@ -326,9 +326,11 @@ pointer synchronizer has one stage more than the request synchronizer, so a
 pointer that was cleared together with a rising request never reaches the
 other side before the request. While the core side is halted, the datapath
 receives no words, A is set to 0 and the held samples to 0. Words already
-read finish their way through the pipeline. The datapath clock gates stay
-open for one cycle after a disable, so that the halt reaches the valid flops
-behind them.
+read finish their way through the pipeline. After a disable the datapath clock gates stay open for nine more cycles,
+until the last word read has left the pipeline, so that they never close
+while a valid flop behind them is set. These words are counted in
+``WORD_COUNT`` and leave the partition while ``dec_running`` is low, so the
+top ignores them.
 
 The sticky overflow flag is set by a dropped word on a full buffer and
 cleared by a clear request or by the core's request, which empties the
@@ -384,7 +386,7 @@ gate. Synchronizers, pointers and the handshake flops are on ungated clocks.
      - flops behind it
    * - lane datapath, four clones
      - ``core_clk``
-     - lane enabled
+     - lane enabled, and for nine cycles after a disable
      - crossing detector to decision slots, one clone per placement cluster
    * - lane write side
      - ``lane_clk``
