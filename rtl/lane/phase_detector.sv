@@ -31,7 +31,8 @@ module phase_detector
 
   localparam logic [33*11-1:0] RECIPROCAL = reciprocal_table();
 
-  logic [POINTS-1:0][11:0]      grid_3;
+  logic [BOUNDS-1:0][11:0]      edge_point;
+  logic [BOUNDS-1:0][11:0]      edge_point_3;
   logic [10:0]                  half_3;
   logic [BOUNDS-1:0][6:0]       base_4;
   logic [SAMPLES-1:0][3:0]      lead_4;
@@ -54,42 +55,46 @@ module phase_detector
   logic [10:0]                  error_sum;
   logic signed [15:0]           scaled;
 
-  // center grid of the word, edge 3
-  always_ff @(posedge clk) begin
-    grid_3 <= grid;
-    half_3 <= half_period;
-  end
-
-  // Decode the grid once per interval boundary 16 (b - 1), b = 0 to 32.
-  // L(b) is the first grid point above the boundary, or the last point if
-  // none is. For P from 1 to 6 the points are more than 16 apart and span
-  // less than 1,552, so at most one lies inside an interval, and a grid
-  // that wraps past 2047 puts its first point above every boundary. A
-  // crossing in interval i thus meets L(i), or L(i + 1) when L(i) lies in
-  // the interval at or before it. base(b) = 16 (b - 1) + H - G(L(b)) is
-  // limited to -47 to 47, which still gives every limited error exactly.
+  // Find L(b), the first grid point above the boundary 16 (b - 1), for
+  // b = 0 to 32, or the last point if none is. For P from 1 to 6 the points
+  // are more than 16 apart and span less than 1,552, so at most one lies
+  // inside an interval, and a grid that wraps past 2047 puts its first point
+  // above every boundary. A crossing in interval i thus meets L(i), or
+  // L(i + 1) when L(i) lies in the interval at or before it.
   always_comb begin
     for (int b = 0; b < BOUNDS; b++) begin
-      logic [POINTS-1:0]  above;
-      logic [POINTS-1:0]  first;
-      logic [11:0]        edge_point;
-      logic signed [13:0] distance;
+      logic [POINTS-1:0] above;
+      logic [POINTS-1:0] first;
       for (int u = 0; u < POINTS; u++) begin
-        above[u] = $signed(grid_3[u]) > $signed(12'(16 * (b - 1)));
+        above[u] = $signed(grid[u]) > $signed(12'(16 * (b - 1)));
       end
       first[0] = above[0];
       for (int u = 1; u < POINTS - 1; u++) begin
         first[u] = above[u] && !above[u-1];
       end
       first[POINTS-1] = !above[POINTS-2] && !above[0];
-      edge_point = '0;
+      edge_point[b] = '0;
       for (int u = 0; u < POINTS; u++) begin
-        edge_point = edge_point | ({12{first[u]}} & grid_3[u]);
+        edge_point[b] = edge_point[b] | ({12{first[u]}} & grid[u]);
       end
-      distance = 14'(16 * (b - 1)) + $signed({3'b000, half_3}) - 14'($signed(edge_point));
+    end
+  end
+
+  // grid point of each boundary, edge 3
+  always_ff @(posedge clk) begin
+    edge_point_3 <= edge_point;
+    half_3 <= half_period;
+  end
+
+  // base(b) = 16 (b - 1) + H - G(L(b)) is limited to -47 to 47, which still
+  // gives every limited error exactly.
+  always_comb begin
+    for (int b = 0; b < BOUNDS; b++) begin
+      logic signed [13:0] distance;
+      distance = 14'(16 * (b - 1)) + $signed({3'b000, half_3}) - 14'($signed(edge_point_3[b]));
       base[b] = (distance < -14'sd47) ? -7'sd47 : (distance > 14'sd47) ? 7'sd47 : distance[6:0];
       if (b < SAMPLES) begin
-        lead[b] = (edge_point[11:4] == 8'(b - 1)) ? edge_point[3:0] : 4'd0;
+        lead[b] = (edge_point_3[b][11:4] == 8'(b - 1)) ? edge_point_3[b][3:0] : 4'd0;
       end
     end
   end
