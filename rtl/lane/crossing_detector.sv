@@ -101,16 +101,21 @@ module crossing_detector
     end
   end
 
-  // Form num and den with one subtraction each and a conditional negate.
-  // Only intervals with a crossing use them, and there the step from
-  // s[i-1] to s[i] has the sign that level[i-1] gives.
+  // Form num and den both ways round and pick by level, so that no
+  // negation follows the threshold compare. Only intervals with a crossing
+  // use them, and there the step from s[i-1] to s[i] has the sign that
+  // level[i-1] gives.
   always_ff @(posedge clk) begin
     for (int i = 0; i < SAMPLES; i++) begin
-      logic [SAMPLE_BITS-1:0] step;
-      step = sample[i+1] - sample[i];
+      logic [SAMPLE_BITS-1:0] below;
+      logic [SAMPLE_BITS-1:0] rise;
+      logic [SAMPLE_BITS-1:0] fall;
+      below = threshold - sample[i];
+      rise = sample[i+1] - sample[i];
+      fall = sample[i] - sample[i+1];
       crossing_2[i] <= level[i] ^ level[i+1];
-      numerator_2[i] <= (above[i][SAMPLE_BITS-1:0] ^ {SAMPLE_BITS{!level[i]}}) + SAMPLE_BITS'(!level[i]);
-      denominator_2[i] <= (step ^ {SAMPLE_BITS{level[i]}}) + SAMPLE_BITS'(level[i]);
+      numerator_2[i] <= level[i] ? above[i][SAMPLE_BITS-1:0] : below;
+      denominator_2[i] <= level[i] ? fall : rise;
     end
   end
 
