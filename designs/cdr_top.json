@@ -100,7 +100,8 @@
       "+test=ssc",
       "+test=overrate",
       "+test=jitter",
-      "+test=static"
+      "+test=static",
+      "+test=exact"
     ]
   },
   "spec": "doc/plan.rst",

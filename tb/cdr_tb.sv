@@ -2022,6 +2022,404 @@ module cdr_tb;
     check_lane_status(0);
   endtask
 
+  // ------------------------------------------------------------------
+  // Open-loop run: kp 0 or words far apart, integrator held, so that every
+  // decision, phase and register is known word by word from the model
+
+  localparam int EXACT_BITS = EXACT_DECISION_STRIDE * 12;
+  localparam int EXACT_RUN_MINIMUM = 48;
+
+  bit     exact_bits [4][EXACT_BITS];
+  int     exact_start [4][EXACT_BITS];
+  int     exact_bit_count [4];
+  longint exact_matched [4];
+  int     exact_runs;
+  int     exact_short_runs;
+  int     exact_starts_checked;
+  bit     exact_done;
+  bit     exact_capturing;
+  bit     exact_window_open;
+  longint exact_window_end;
+  longint exact_armed_cycle;
+  int     exact_triggers;
+  bit     run_bits [STREAM_BITS];
+  int     run_position [ENTRIES];
+
+  function automatic longint exact_decision(int lane, int w);
+    return longint'(case_word[EXACT_DECISION_BASE + EXACT_DECISION_STRIDE * lane + w]);
+  endfunction
+
+  function automatic longint exact_field(int segment, int field);
+    return longint'(case_word[EXACT_SEGMENT_BASE + EXACT_SEGMENT_STRIDE * segment + field]);
+  endfunction
+
+  // decided bits of every lane in order, and the word that starts at each
+  function automatic void exact_load();
+    longint decision;
+    int count;
+    for (int lane = 0; lane < 4; lane++) begin
+      exact_bit_count[lane] = 0;
+      exact_matched[lane] = 0;
+      for (int w = 0; w < int'(lane_field(lane, FIELD_EXACT_DECISIONS)); w++) begin
+        decision = exact_decision(lane, w);
+        count = int'(decision[19:16]);
+        if (count > 0) begin
+          exact_start[lane][exact_bit_count[lane]] = w + 1;
+        end
+        for (int j = 0; j < count; j++) begin
+          exact_bits[lane][exact_bit_count[lane]] = decision[j];
+          if (j > 0) begin
+            exact_start[lane][exact_bit_count[lane]] = 0;
+          end
+          exact_bit_count[lane]++;
+        end
+      end
+    end
+  endfunction
+
+  // Place one run of a lane's captured bits, from a join or the start of the
+  // capture to its end, in the model's bit sequence, then check the word
+  // starts that each entry reports
+  function automatic void exact_check_run(int lane, int first, int last, int length);
+    longint offset;
+    bit found;
+    int c;
+    int expected_word;
+    int expected_offset;
+    bit expected_slip;
+    longint decision;
+    logic [29:0] field;
+    int start;
+    if (length < EXACT_RUN_MINIMUM) begin
+      exact_short_runs++;
+      return;
+    end
+    found = 1'b0;
+    offset = 0;
+    for (longint o = 0; o + length <= exact_bit_count[lane] && !found; o++) begin
+      found = 1'b1;
+      for (int i = 0; i < length; i++) begin
+        if (run_bits[i] != exact_bits[lane][o + i]) begin
+          found = 1'b0;
+          break;
+        end
+      end
+      if (found) begin
+        offset = o;
+      end
+    end
+    exact_runs++;
+    if (!found) begin
+      fail($sformatf("lane %0d: the %0d bits captured in entries %0d to %0d are nowhere in the model's decisions",
+                     lane, length, first, last));
+      return;
+    end
+    exact_matched[lane] += length;
+
+    for (int entry = first; entry <= last; entry++) begin
+      field = field_of(entry, lane);
+      c = int'(readout[entry][123:120]);
+      expected_word = 0;
+      expected_offset = 0;
+      expected_slip = 1'b0;
+      for (int i = 0; i < c; i++) begin
+        start = exact_start[lane][offset + run_position[entry] + i];
+        if (start != 0) begin
+          if (expected_word == 0) begin
+            expected_word = start;
+            expected_offset = i;
+          end
+          decision = exact_decision(lane, start - 1);
+          expected_slip = expected_slip | decision[32];
+        end
+      end
+      if (field[26] != (expected_word != 0) || field[27] != expected_slip) begin
+        fail($sformatf("lane %0d entry %0d: word start %b slip %b, expected %b %b", lane, entry, field[26],
+                       field[27], expected_word != 0, expected_slip));
+      end else if (expected_word != 0) begin
+        decision = exact_decision(lane, expected_word - 1);
+        exact_starts_checked++;
+        if (field[21:12] != decision[29:20] || int'(field[25:22]) != expected_offset) begin
+          fail($sformatf("lane %0d entry %0d: word %0d phase %0d at offset %0d, expected %0d at %0d", lane, entry,
+                         expected_word - 1, $signed(field[21:12]), field[25:22], $signed(decision[29:20]),
+                         expected_offset));
+        end
+      end
+    end
+  endfunction
+
+  task automatic exact_analysis();
+    logic [29:0] field;
+    int c;
+    int first;
+    int length;
+    int position;
+
+    // every lane's bits as the trigger sees them, 0 for a lane left out
+    position = 0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      c = int'(readout[entry][123:120]);
+      entry_position[entry] = position;
+      entry_count[entry] = c;
+      for (int i = 0; i < c; i++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          stream[lane][position] = readout[entry][30*lane + i];
+        end
+        position++;
+      end
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      first = -1;
+      length = 0;
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        field = field_of(entry, lane);
+        c = int'(readout[entry][123:120]);
+        if (first >= 0 && (!field[29] || field[28])) begin
+          exact_check_run(lane, first, entry - 1, length);
+          first = -1;
+        end
+        if (!field[29]) begin
+          continue;
+        end
+        if (first < 0) begin
+          first = entry;
+          length = 0;
+        end
+        run_position[entry] = length;
+        for (int i = 0; i < c; i++) begin
+          run_bits[length] = field[i];
+          length++;
+        end
+      end
+      if (first >= 0) begin
+        exact_check_run(lane, first, ENTRIES - 1, length);
+      end
+    end
+  endtask
+
+  // Capture back to back while the segments run. Each capture triggers on a
+  // pattern of bit 15 of every lane, so that a mismatch in any lane's newest
+  // bit holds the trigger back.
+  task automatic exact_captures();
+    logic [31:0] address;
+    logic [63:0] pattern;
+    longint done_cycle;
+    bit aborted;
+    int delay;
+    write_top(REG_PRE_TRIGGER, 32'd512);
+    while (!exact_done) begin
+      pattern = {random_next(), random_next()} & 64'h8000_8000_8000_8000;
+      set_pattern(pattern, 64'h8000_8000_8000_8000);
+      arm_capture(1'b0);
+      exact_armed_cycle = capture_arm_cycle;
+      exact_window_end = capture_arm_cycle + 1000;
+      exact_window_open = 1'b1;
+      aborted = 1'b0;
+      done_cycle = -1;
+      while (readout_count < ENTRIES && !aborted) begin
+        @(negedge core_clk);
+        if (readout_count > 0) begin
+          exact_window_open = 1'b0;
+        end
+        if (exact_done && done_cycle < 0) begin
+          done_cycle = cycle;
+        end
+        if (done_cycle >= 0 && readout_count == 0 && cycle > done_cycle + 1100) begin
+          write_top(REG_CAPTURE, 32'd2);
+          aborted = 1'b1;
+        end
+        if (cycle > exact_armed_cycle + 40000) begin
+          fail("a pattern capture never finished its readout");
+          aborted = 1'b1;
+        end
+      end
+      exact_window_open = 1'b0;
+      wait_cycles(8);
+      readout_open = 1'b0;
+      if (aborted) begin
+        break;
+      end
+      read_top(REG_TRIGGER_ADDRESS, address);
+      exact_analysis();
+      captures_done++;
+
+      // the trigger entry holds the first match after the pre-trigger count
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        entry_hit[entry] = pattern_hit(entry);
+      end
+      delay = int'(address[9:0]) - 512;
+      if (delay < 0 || !entry_hit[512]) begin
+        fail($sformatf("pattern capture at TRIGGER_ADDRESS %0d, match in its trigger entry %b", address[9:0],
+                       entry_hit[512]));
+      end
+      for (int entry = 512 - delay; entry < 512; entry++) begin
+        if (entry >= 0 && entry_hit[entry]) begin
+          fail($sformatf("the pattern occurs in entry %0d, after pre-trigger and ahead of the trigger", entry));
+        end
+      end
+      exact_triggers++;
+    end
+    exact_capturing = 1'b0;
+  endtask
+
+  task automatic wait_running(int lane);
+    int sequence_number;
+    logic [31:0] value;
+    int tries;
+    tries = 0;
+    do begin
+      sequence_number = issue(OP_READ_LANE, lane, LANE_STATUS, '0);
+      wait_reply(sequence_number, value);
+      tries++;
+    end while ((!value[1] || value[4]) && tries < 100);
+    if (!value[1] || value[4]) begin
+      fail($sformatf("lane %0d STATUS %h, not running after its enable", lane, value[4:0]));
+    end
+  endtask
+
+  task automatic exact_configure(int segment);
+    int last;
+    logic [3:0] restart;
+    restart = 4'(exact_field(segment, 3));
+    if (restart != '0) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (restart[lane]) begin
+          last = issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'd0);
+        end
+      end
+      wait_accepted(last);
+      wait_cycles(30);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (restart[lane]) begin
+          last = issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'd1);
+        end
+      end
+      wait_accepted(last);
+      for (int lane = 0; lane < 4; lane++) begin
+        if (restart[lane]) begin
+          wait_running(lane);
+        end
+      end
+    end
+    void'(issue(OP_WRITE_TOP, 0, REG_FREQ_INIT, 32'(exact_field(segment, 0))));
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(issue(OP_WRITE_LANE, lane, LANE_KP, 32'(exact_field(segment, 4 + lane))));
+      void'(issue(OP_WRITE_LANE, lane, LANE_THRESHOLD, 32'(exact_field(segment, 8 + lane))));
+      last = issue(OP_WRITE_LANE, lane, LANE_EYE_WINDOW, 32'(exact_field(segment, 12 + lane)));
+    end
+    wait_accepted(last);
+    wait_cycles(16);
+  endtask
+
+  task automatic exact_segment(int segment);
+    int waited;
+    longint margin;
+    longint duration;
+    exact_configure(segment);
+
+    // start only where the capture window holds the whole segment, or once
+    // a pattern capture waits past its pre-trigger count
+    duration = exact_field(segment, 1) * exact_field(segment, 2) * 17 / 16 + 80;
+    waited = 0;
+    while (!(exact_window_open && (cycle + duration < exact_window_end || cycle > exact_armed_cycle + 600))
+           && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("segment %0d found no capture window", segment));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      exact_threshold[lane] = int'(exact_field(segment, 8 + lane));
+      exact_gap[lane] = int'(exact_field(segment, 2));
+      exact_wait[lane] = 0;
+      exact_remaining[lane] = int'(exact_field(segment, 1));
+    end
+    waited = 0;
+    while ((exact_remaining[0] | exact_remaining[1] | exact_remaining[2] | exact_remaining[3]) != 0
+           && waited < 20000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 20000) begin
+      fail($sformatf("segment %0d: the sources never sent their words", segment));
+    end
+
+    // read once the last word and its correction have passed
+    wait_cycles(60);
+    for (int lane = 0; lane < 4; lane++) begin
+      expect_lane(lane, LANE_WORD_COUNT, 32'(exact_field(segment, 16 + lane)), '1,
+                  $sformatf("WORD_COUNT after segment %0d", segment));
+      expect_lane(lane, LANE_PHASE, 32'(exact_field(segment, 20 + lane)), '1,
+                  $sformatf("PHASE after segment %0d", segment));
+      expect_lane(lane, LANE_SLIP_COUNT, 32'(exact_field(segment, 24 + lane)), '1,
+                  $sformatf("SLIP_COUNT after segment %0d", segment));
+      margin = exact_field(segment, 28 + lane);
+      if (margin[32]) begin
+        expect_lane(lane, LANE_EYE_MARGIN, 32'(margin[11:0]), 32'hFFF,
+                    $sformatf("EYE_MARGIN after segment %0d", segment));
+      end
+    end
+  endtask
+
+  task automatic run_exact();
+    int segments;
+    int last;
+    start_traffic();
+    exact_load();
+    ready_percent = 100;
+    segments = int'(case_word[EXACT_SEGMENT_COUNT]);
+    note($sformatf("%0d segments, %0d, %0d, %0d and %0d decided bits", segments, exact_bit_count[0],
+                   exact_bit_count[1], exact_bit_count[2], exact_bit_count[3]));
+
+    // integrator held at the first period, gains 0, all lanes running
+    void'(issue(OP_WRITE_TOP, 0, REG_CONTROL, 32'd1));
+    void'(issue(OP_WRITE_TOP, 0, REG_FREQ_INIT, 32'(exact_field(0, 0))));
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(issue(OP_WRITE_LANE, lane, LANE_KP, 32'd0));
+      last = issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'd1);
+    end
+    wait_accepted(last);
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_running(lane);
+    end
+
+    // capture back to back while the segments run
+    exact_done = 1'b0;
+    exact_capturing = 1'b1;
+    exact_runs = 0;
+    exact_triggers = 0;
+    exact_window_open = 1'b0;
+    exact_short_runs = 0;
+    exact_starts_checked = 0;
+    fork
+      exact_captures();
+    join_none
+
+    for (int segment = 0; segment < segments; segment++) begin
+      exact_segment(segment);
+    end
+    exact_done = 1'b1;
+    wait (!exact_capturing);
+    wait_commands_done();
+    note($sformatf("%0d runs of captured bits found in the model's decisions, %0d word starts checked, %0d runs too short",
+                   exact_runs, exact_starts_checked, exact_short_runs));
+    note($sformatf("%0d pattern triggers checked", exact_triggers));
+    if (exact_triggers < 4) begin
+      fail($sformatf("only %0d pattern captures finished", exact_triggers));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      note($sformatf("lane %0d: %0d of %0d decided bits captured and matched", lane, exact_matched[lane],
+                     exact_bit_count[lane]));
+      if (exact_matched[lane] < exact_bit_count[lane] * 3 / 4) begin
+        fail($sformatf("lane %0d: only %0d bits captured and matched", lane, exact_matched[lane]));
+      end
+    end
+    expect_top(REG_FREQ_WORD, 32'(exact_field(segments - 1, 0)), '1, "FREQ_WORD held through the segments");
+    wait_commands_done();
+  endtask
+
 
   task automatic run_workload();
     real gbps;
@@ -2197,6 +2595,7 @@ module cdr_tb;
       "overrate": run_overrate();
       "jitter": run_jitter();
       "static": run_static();
+      "exact": run_exact();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

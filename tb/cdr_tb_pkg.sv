@@ -18,7 +18,7 @@ package cdr_tb_pkg;
   localparam int unsigned FNV_PRIME = 32'h0100_0193;
 
   // case file layout, shared with model/make_cases.py
-  localparam int CASE_WORDS = 256;
+  localparam int CASE_WORDS = 16384;
   localparam logic [63:0] CASE_MAGIC = 64'h4344_5243_4153_4501;
   localparam int CASE_HIGH = 1;
   localparam int CASE_LOW = 2;
@@ -26,6 +26,7 @@ package cdr_tb_pkg;
   localparam int CASE_SSC_PERIOD = 4;
   localparam int CASE_PHASE_CHECK = 5;
   localparam int CASE_SLIP_LANES = 6;
+  localparam int CASE_EXACT = 7;
   localparam int CASE_MEAN_PERIOD = 8;
   localparam int CASE_DESKEW = 9;
   localparam int CASE_LANE_BASE = 32;
@@ -48,6 +49,16 @@ package cdr_tb_pkg;
   localparam int FIELD_CARRIED_RATE = 15;
   localparam int FIELD_STATIC_ALTERNATING = 16;
   localparam int FIELD_EYE_MARGIN = 17;
+  localparam int FIELD_EXACT_SEED = 20;
+  localparam int FIELD_EXACT_DECISIONS = 21;
+
+  // open-loop run: segments and every decided word
+  localparam int EXACT_SEGMENT_COUNT = 256;
+  localparam int EXACT_SEGMENT_BASE = 264;
+  localparam int EXACT_SEGMENT_STRIDE = 32;
+  localparam int EXACT_DECISION_BASE = 4096;
+  localparam int EXACT_DECISION_STRIDE = 3072;
+  localparam int EXACT_STYLES = 5;
 
   logic [63:0] case_word [CASE_WORDS];
   bit sources_loaded;
@@ -83,6 +94,14 @@ package cdr_tb_pkg;
   longint source_words_sent [SOURCES];
 
   bit prbs [PRBS_PERIOD];
+
+  // open-loop sources: words from a xorshift32 stream, released by count
+  bit          exact_mode;
+  int unsigned exact_state [SOURCES];
+  int          exact_threshold [SOURCES];
+  int          exact_remaining [SOURCES];
+  int          exact_gap [SOURCES];
+  int          exact_wait [SOURCES];
 
   function automatic void prbs_fill();
     logic [14:0] state;
@@ -203,6 +222,53 @@ package cdr_tb_pkg;
     return data;
   endfunction
 
+  function automatic int unsigned exact_random(int lane);
+    int unsigned state;
+    state = exact_state[lane];
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    exact_state[lane] = state;
+    return state;
+  endfunction
+
+  // Next open-loop word, as model/exact.py draws it
+  function automatic logic [255:0] exact_word(int lane);
+    logic [255:0] data;
+    int unsigned r;
+    int unsigned style;
+    int threshold;
+    int sample;
+    bit level;
+    threshold = exact_threshold[lane];
+    r = exact_random(lane);
+    style = r % EXACT_STYLES;
+    level = r[8];
+    for (int i = 0; i < 32; i++) begin
+      r = exact_random(lane);
+      case (style)
+        0: sample = int'(r & 32'hFF);
+        1: sample = threshold + int'(r & 32'hF) - 8;
+        2: begin
+          if ((r >> 12) % 3 == 0) begin
+            level = !level;
+          end
+          sample = level ? threshold + int'((r >> 4) & 32'h3F)
+                         : threshold - 1 - int'((r >> 4) & 32'h3F);
+        end
+        3: sample = r[8] ? 255 - int'(r & 32'h7) : int'(r & 32'h7);
+        default: sample = threshold + int'((r >> 4) & 32'h7F) - 64;
+      endcase
+      if (sample < 0) begin
+        sample = 0;
+      end else if (sample > 255) begin
+        sample = 255;
+      end
+      data[8*i +: 8] = 8'(sample);
+    end
+    return data;
+  endfunction
+
   function automatic int unsigned fnv_word(int unsigned value, logic [255:0] data);
     for (int i = 0; i < 32; i++) begin
       value = (value ^ int'(data[8*i +: 8])) * FNV_PRIME;
@@ -227,6 +293,7 @@ package cdr_tb_pkg;
     level_low = int'(case_word[CASE_LOW]);
     ssc_ppm = longint'(case_word[CASE_SSC_PPM]);
     ssc_period = longint'(case_word[CASE_SSC_PERIOD]);
+    exact_mode = case_word[CASE_EXACT][0];
     for (int lane = 0; lane < SOURCES; lane++) begin
       base = CASE_LANE_BASE + CASE_LANE_STRIDE * lane;
       source_rate[lane] = longint'(case_word[base + FIELD_RATE]);
@@ -249,6 +316,10 @@ package cdr_tb_pkg;
       source_words_sent[lane] = 0;
       source_clock_run[lane] = 1'b1;
       source_valid_run[lane] = 1'b1;
+      exact_state[lane] = 32'(case_word[base + FIELD_EXACT_SEED]);
+      exact_remaining[lane] = 0;
+      exact_gap[lane] = 1;
+      exact_wait[lane] = 0;
       if (source_step[lane] != longint'(case_word[base + FIELD_STEP])) begin
         mismatches++;
       end

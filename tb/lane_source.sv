@@ -45,6 +45,36 @@ module lane_source
 
   // form one word per lane clock, whether or not the pin clock runs
   always @(posedge word_clk) begin
+    if (exact_mode) begin
+      release_exact();
+    end else begin
+      send_word();
+    end
+  end
+
+  // open loop: each word goes out once, gap lane clocks apart
+  task automatic release_exact();
+    logic [255:0] word;
+    if (exact_remaining[lane] == 0 || !source_clock_run[lane]) begin
+      lane_valid <= 1'b0;
+    end else if (exact_wait[lane] > 0) begin
+      exact_wait[lane]--;
+      lane_valid <= 1'b0;
+    end else begin
+      word = exact_word(lane);
+      if (source_words_sent[lane] < HASH_WORDS) begin
+        source_hash[lane] = fnv_word(source_hash[lane], word);
+      end
+      source_words_sent[lane]++;
+      source_word[lane]++;
+      exact_remaining[lane]--;
+      exact_wait[lane] = exact_gap[lane] - 1;
+      lane_data <= word;
+      lane_valid <= 1'b1;
+    end
+  endtask
+
+  task automatic send_word();
     logic [255:0] word;
     word = make_word(lane);
     if (source_word[lane] <= HASH_WORDS) begin
@@ -55,7 +85,7 @@ module lane_source
     end
     lane_data <= word;
     lane_valid <= source_valid_run[lane];
-  end
+  endtask
 
 endmodule
 

@@ -1,0 +1,155 @@
+# Open-loop lane sequences
+
+import random
+from dataclasses import dataclass
+
+from .lane import Lane, DECISION_SLOTS, ONE
+
+MASK32 = 0xFFFF_FFFF
+LANES = 4
+STYLES = 5
+IDLE_EDGES = 20
+SPARSE_EDGES = 16
+
+
+@dataclass(frozen=True)
+class Segment:
+    period: int
+    words: int
+    gap: int
+    kp: tuple
+    threshold: tuple
+    eye_window: tuple
+    restart: int = 0
+
+
+def next_random(state):
+    state ^= (state << 13) & MASK32
+    state ^= state >> 17
+    state ^= (state << 5) & MASK32
+    return state
+
+
+class WordSource:
+    """Sample words drawn from a xorshift32 stream, which the bench repeats."""
+
+    def __init__(self, seed):
+        self.state = seed
+
+    def draw(self):
+        self.state = next_random(self.state)
+        return self.state
+
+    def word(self, threshold):
+        r = self.draw()
+        style = r % STYLES
+        level = (r >> 8) & 1
+        samples = []
+        for _ in range(32):
+            r = self.draw()
+            if style == 0:
+                sample = r & 0xFF
+            elif style == 1:
+                sample = threshold + (r & 0xF) - 8
+            elif style == 2:
+                if (r >> 12) % 3 == 0:
+                    level ^= 1
+                distance = 1 + ((r >> 4) & 0x3F)
+                sample = threshold + distance - 1 if level else threshold - distance
+            elif style == 3:
+                sample = 255 - (r & 7) if (r >> 8) & 1 else r & 7
+            else:
+                sample = threshold + ((r >> 4) & 0x7F) - 64
+            samples.append(max(0, min(255, sample)))
+        return samples
+
+
+def fixed_period(samples):
+    return int(round(samples * ONE))
+
+
+def plan_segments(count=56, seed=7):
+    """Segments that sweep the period, gains, thresholds and eye windows.
+    Streaming segments keep kp at 0 so that the result does not depend on
+    idle cycles; sparse segments leave room for each correction."""
+    generator = random.Random(seed)
+    fixed = [fixed_period(4.5), fixed_period(2.75), 0x0334_8348, fixed_period(2.7),
+             fixed_period(4.0), 0x0456_B3A7, 0x02D1_E4C5, 0x03F7_0F2B]
+    segments = []
+    for s in range(count):
+        period = fixed[s] if s < len(fixed) else generator.randrange(fixed_period(2.68), fixed_period(4.6))
+        sparse = s % 3 == 2
+        if sparse:
+            kp = tuple(generator.choice([0, 7, 32, 96, 200, 255]) for _ in range(LANES))
+            words = generator.randrange(8, 24)
+        else:
+            kp = (0, 0, 0, 0)
+            words = generator.randrange(20, 90)
+        threshold = tuple(generator.randrange(30, 226) for _ in range(LANES))
+        eye_window = tuple(generator.randrange(0, 5) for _ in range(LANES))
+        restart = generator.randrange(1, 16) if s % 7 == 5 else 0
+        segments.append(Segment(period, words, 12 if sparse else 1, kp, threshold, eye_window,
+                                restart))
+    return segments
+
+
+def watch_eye(lane):
+    lane.eye.closed = False
+    original = lane.eye.add
+
+    def add(margins):
+        original(margins)
+        if lane.eye.words == 0:
+            lane.eye.closed = True
+
+    lane.eye.add = add
+
+
+def run_segments(segments, seeds, decision_slots=DECISION_SLOTS):
+    """Model every lane word by word. Returns per lane the decided words
+    (count, bits, phase, slip) and per segment the registers read once the
+    lanes stop: WORD_COUNT, PHASE, SLIP_COUNT, EYE_MARGIN (None before the
+    first window closes)."""
+    sources = [WordSource(seed) for seed in seeds]
+    lanes = []
+    for _ in range(LANES):
+        lane = Lane(decision_slots=decision_slots, freq_word=segments[0].period, kp=0)
+        watch_eye(lane)
+        lanes.append(lane)
+    decided = [[] for _ in range(LANES)]
+    words = [[] for _ in range(LANES)]
+    results = []
+
+    def clock(index, word, period, halted=False):
+        output = lanes[index].clock(word, period, halted)
+        if output.dec_valid:
+            decided[index].append((output.dec_count, output.dec_bits, output.dec_phase,
+                                   output.dec_slip))
+
+    for segment in segments:
+        for index, lane in enumerate(lanes):
+            for _ in range(4):
+                clock(index, None, segment.period, halted=bool(segment.restart >> index & 1))
+            lane.threshold = segment.threshold[index]
+            lane.kp = segment.kp[index]
+            lane.set_eye_window(segment.eye_window[index])
+            for _ in range(4):
+                clock(index, None, segment.period)
+            for _ in range(segment.words):
+                samples = sources[index].word(segment.threshold[index])
+                words[index].append(samples)
+                clock(index, samples, segment.period)
+                if segment.gap > 1:
+                    for _ in range(SPARSE_EDGES):
+                        clock(index, None, segment.period)
+            for _ in range(IDLE_EDGES):
+                clock(index, None, segment.period)
+        results.append(tuple((lane.word_count, lane.A & MASK32, lane.slip_count,
+                              lane.eye.margin if lane.eye.closed else None) for lane in lanes))
+    return decided, words, results
+
+
+def packed(decision):
+    count, bits, phase, slip = decision
+    return bits | count << 16 | (phase & 0x3FF) << 20 | slip << 32
+
