@@ -68,7 +68,7 @@ def fixed_period(samples):
     return int(round(samples * ONE))
 
 
-def plan_segments(count=56, seed=7):
+def plan_segments(count=84, seed=7):
     """Segments that sweep the period, gains, thresholds and eye windows.
     Streaming segments keep kp at 0 so that the result does not depend on
     idle cycles; sparse segments leave room for each correction."""
@@ -78,18 +78,26 @@ def plan_segments(count=56, seed=7):
     segments = []
     for s in range(count):
         period = fixed[s] if s < len(fixed) else generator.randrange(fixed_period(2.68), fixed_period(4.6))
-        sparse = s % 3 == 2
+        sparse = s % 2 == 1
         if sparse:
-            kp = tuple(generator.choice([0, 7, 32, 96, 200, 255]) for _ in range(LANES))
-            words = generator.randrange(8, 24)
+            kp = tuple(generator.choice([0, 32, 128, 200, 255, 255]) for _ in range(LANES))
+            words = generator.randrange(14, 34)
         else:
             kp = (0, 0, 0, 0)
-            words = generator.randrange(20, 90)
+            words = generator.randrange(16, 56)
         threshold = tuple(generator.randrange(30, 226) for _ in range(LANES))
         eye_window = tuple(generator.randrange(0, 5) for _ in range(LANES))
         restart = generator.randrange(1, 16) if s % 7 == 5 else 0
         segments.append(Segment(period, words, 12 if sparse else 1, kp, threshold, eye_window,
                                 restart))
+
+        # A period below 32 / (DECISION_SLOTS + 2) pulls A under -4, where
+        # centers take sample -4 alone; a long period brings it back
+        if s % 8 == 6:
+            segments.append(Segment(fixed_period(2.6), 14, 1, (0, 0, 0, 0), threshold,
+                                    eye_window))
+            segments.append(Segment(fixed_period(4.5), 6, 1, (0, 0, 0, 0), threshold,
+                                    eye_window))
     return segments
 
 
