@@ -30,7 +30,7 @@ stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-groute lane-views
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place
-.PHONY: ci-flow check-floorplan test-check-floorplan clean-lane clean-top
+.PHONY: ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
 # lane partition
 lane-synth:
@@ -68,7 +68,7 @@ lane-views: lane-place
 # top, with cdr_lane as a hardened macro
 top-synth: lane-views
 	@mkdir -p $(TOP)
-	@$(STAMP) $(TOP)/synth.stamp $(TOP_RTL) rtl/lane/cdr_lane.sv flow/cdr_top/config.mk \
+	@$(STAMP) $(TOP)/synth.stamp $(TOP_RTL) flow/cdr_top/config.mk \
 	  constraints/cdr_top_func.sdc $(LANE)/views/cdr_lane.lef $(LANE)/views/cdr_lane_slow.lib -- \
 	  '$(call synthesize,cdr_top)'
 
@@ -113,3 +113,10 @@ clean-lane:
 
 clean-top:
 	rm -rf $(TOP)/*
+
+# layout pictures, for the run records
+lane-image: lane-place
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place $(call stage,cdr_lane,flow/image.tcl,image)
+
+top-image: top-place
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=place $(call stage,cdr_top,flow/image.tcl,image)

@@ -8,6 +8,10 @@ source flow/libraries.tcl
 read_sdc constraints/${level}_func.sdc
 set_thread_count 8
 
+# scan_en free, as in placement
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # wire models and layers as in placement
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5

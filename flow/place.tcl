@@ -23,6 +23,11 @@ if {[file size $build/place_check_setup.rpt] > 0} {
   error "place: check_setup found unconstrained or badly clocked logic"
 }
 
+# Then free scan_en, which the functional constraints hold at 0, so that
+# repair buffers its tree. The shift mode times it at sign-off.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+
 # timing-driven global placement
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
 global_placement -timing_driven -density $density

@@ -188,16 +188,18 @@ def check_lane(block):
     check("channel width", 16.0 <= channel_width <= 18.0, f"{channel_width:.2f} um, target 17 um")
 
     # keep-outs: the macro halo and the channel's density limit
-    halo = float(setting(block, "flow_macro_halo") or 0.0)
+    halo_x, halo_y = (float(value) for value in (setting(block, "flow_macro_halo") or "0 0").split())
     cells = [box_of(block, inst.getBBox()) for inst in standard_cells(block)
              if inst.getPlacementStatus() != "NONE"
              and not inst.getMaster().getName().startswith("TAPCELL")]
     intruders = 0
     for inst in files:
         box = box_of(block, inst.getBBox())
-        keep_out = [box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01]
+        keep_out = [box[0] - halo_x + 0.01, box[1] - halo_y + 0.01,
+                    box[2] + halo_x - 0.01, box[3] + halo_y - 0.01]
         intruders += sum(1 for cell in cells if overlap(cell, keep_out) > 0)
-    check("macro halo", halo >= 2.0 and intruders == 0, f"{intruders} cells within {halo} um")
+    check("macro halo", halo_x >= 2.0 and halo_y >= 2.0 and intruders == 0,
+          f"{intruders} cells within {halo_x} um beside and {halo_y} um above or below")
     channel = setting(block, "flow_channel")
     if channel is None:
         check("channel blockage", False, "no channel recorded")

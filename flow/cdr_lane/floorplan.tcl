@@ -91,13 +91,15 @@ foreach name $banks place $places {
   puts "floorplan: $name at $x $y $orientation"
 }
 
+# Keep 4 um free beside the macros' pin edges and 2 um above and below them.
 # Keep the channel between the stacks at 40% density, so that the input
 # registers fit and the read and write buses keep their M5 tracks. The
 # blockage is soft, because the legalizer treats any other kind as full.
-set halo 2.0
+set halo_x 4.0
+set halo_y 2.0
 set channel_box [list \
-  [expr {round(($west_x + $macro_width + $halo) * $dbu)}] [expr {round($lower_y * $dbu)}] \
-  [expr {round(($east_x - $halo) * $dbu)}] [expr {round($column_top * $dbu)}]]
+  [expr {round(($west_x + $macro_width + $halo_x) * $dbu)}] [expr {round($lower_y * $dbu)}] \
+  [expr {round(($east_x - $halo_x) * $dbu)}] [expr {round($column_top * $dbu)}]]
 set channel_blockage [odb::dbBlockage_create $block {*}$channel_box]
 $channel_blockage setMaxDensity 40
 $channel_blockage setSoft
@@ -106,7 +108,7 @@ $channel_blockage setSoft
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L \
   -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Pins snap to the nearest track without comment.
 suppress_message PPL 70
@@ -160,6 +162,6 @@ foreach bterm [$block getBTerms] {
 # Record the floorplan's settings in the database for the floorplan check.
 odb::dbStringProperty_create $block flow_utilization_target $utilization
 odb::dbStringProperty_create $block flow_channel [join $channel_box " "]
-odb::dbStringProperty_create $block flow_macro_halo $halo
+odb::dbStringProperty_create $block flow_macro_halo "$halo_x $halo_y"
 
 write_db $build/floorplan.odb

@@ -12,12 +12,13 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/cdr_pkg.sv \
   $(PROJECT_ROOT)/rtl/common/reset_sync.sv \
   $(PROJECT_ROOT)/rtl/common/clock_gate.sv \
   $(PROJECT_ROOT)/rtl/common/sram_1p_256x128.sv \
-  $(PROJECT_ROOT)/rtl/lane/cdr_lane.sv \
   $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/cdr_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# capture SRAMs, and the partition's abstract and slow view from its placement
+# Capture SRAMs, and the partition's abstract and slow view from its
+# placement. The partition's RTL is left out, so that cdr_lane elaborates as
+# the black box of its view.
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PROJECT_ROOT)/build/cdr_lane/views/cdr_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \

@@ -152,7 +152,7 @@ for {set x 0.0} {$x < $die_width} {set x [expr {$x + $period}]} {
 }
 
 # Record the floorplan's settings in the database for the floorplan check.
-odb::dbStringProperty_create $block flow_macro_halo $halo
+odb::dbStringProperty_create $block flow_macro_halo "$halo $halo"
 odb::dbStringProperty_create $block flow_m7_band "$band $period"
 
 write_db $build/floorplan.odb
