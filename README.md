@@ -30,7 +30,7 @@ estimate.
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | bench `workload`, 596ef8e |
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | bench `workload`, 596ef8e |
-| cells, whole design | about 119,000 | about 205,000 (4 x 47,507 and the top) | synthesis, runs/cells.rst |
+| cells, whole design | about 119,000 | about 230,000 (4 x 47,507 and 40,393 at the top) | synthesis, runs/cells.rst |
 | cells, partition | about 26,000 (limit 52,000, 1.5 times at sign-off) | 47,507 | synthesis, runs/cells.rst |
 | placed setup WNS at SS, `cdr_lane` | at least -50 ps | -92 ps | runs/lane_place_2.rst |
 | placed setup WNS at SS, `cdr_top` | at least -50 ps | not placed yet | |
