@@ -94,10 +94,18 @@ def plan_segments(count=84, seed=7):
         # A period below 32 / (DECISION_SLOTS + 2) pulls A under -4, where
         # centers take sample -4 alone; a long period brings it back
         if s % 8 == 6:
-            segments.append(Segment(fixed_period(2.6), 14, 1, (0, 0, 0, 0), threshold,
+            segments.append(Segment(fixed_period(2.6), 30, 1, (0, 0, 0, 0), threshold,
                                     eye_window))
             segments.append(Segment(fixed_period(4.5), 6, 1, (0, 0, 0, 0), threshold,
                                     eye_window))
+
+    # Long periods, with the integrator held, put the first grid point after
+    # a boundary more than 47/16 sample beyond its edge
+    for period in (6.3, 7.0, 7.4):
+        threshold = tuple(generator.randrange(30, 226) for _ in range(LANES))
+        eye_window = tuple(generator.randrange(0, 5) for _ in range(LANES))
+        segments.append(Segment(fixed_period(period), 30, 12, (255, 200, 128, 255), threshold,
+                                eye_window))
     return segments
 
 

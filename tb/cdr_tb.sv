@@ -2363,6 +2363,40 @@ module cdr_tb;
     end
   endtask
 
+  // After a core reset the trigger history is 0, so a pattern of fifteen
+  // zeros ahead of the newest bit matches in the first entry with bits
+  task automatic exact_history_check();
+    int first;
+    logic [31:0] value;
+    core_reset(4, {OP_NOP, 60'd0}, first);
+    write_top(REG_PRE_TRIGGER, 32'd0);
+    set_pattern(64'd0, 64'h7FFF_7FFF_7FFF_7FFF);
+    write_top(REG_CAPTURE, 32'd0);
+    expect_capture_state(STATE_ARMED, "armed after a core reset");
+    for (int lane = 0; lane < 4; lane++) begin
+      void'(issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'd1));
+    end
+    wait_commands_done();
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_running(lane);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      exact_threshold[lane] = 128;
+      exact_gap[lane] = 1;
+      exact_wait[lane] = 0;
+      exact_remaining[lane] = 40;
+    end
+    wait_cycles(200);
+    read_top(REG_STATUS, value);
+    if (value[1:0] != STATE_TRIGGERED) begin
+      fail($sformatf("capture state %0d with a pattern of zeros after a core reset, expected a trigger",
+                     value[1:0]));
+    end
+    write_top(REG_CAPTURE, 32'd2);
+    expect_capture_state(STATE_IDLE, "after an abort while triggered");
+    note("trigger history cleared by the core reset");
+  endtask
+
   task automatic run_exact();
     int segments;
     int last;
@@ -2418,6 +2452,7 @@ module cdr_tb;
     end
     expect_top(REG_FREQ_WORD, 32'(exact_field(segments - 1, 0)), '1, "FREQ_WORD held through the segments");
     wait_commands_done();
+    exact_history_check();
   endtask
 
 
