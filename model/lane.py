@@ -240,6 +240,7 @@ class Lane:
         self.A = 0
         self.held = [0] * HELD
         self.freq_input = freq_word
+        self.freq_period = freq_word
         self.freq_multiples = freq_word
         self.edge = 0
         self.in_flight = []
@@ -304,8 +305,9 @@ class Lane:
                                     1 if record.slips else 0, 1, record.M)
         self.in_flight = [r for r in self.in_flight if r.edge + self.OUTPUT > edge]
 
-        # frequency word toward the multiples
-        self.freq_multiples = self.freq_input
+        # frequency word toward the multiples, through the port and period registers
+        self.freq_multiples = self.freq_period
+        self.freq_period = self.freq_input
         if freq_word is not None:
             self.freq_input = freq_word
 

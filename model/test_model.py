@@ -659,11 +659,11 @@ def test_system_frequency_path_latency():
         system.clock([word if edge == 0 else None, None, None, None])
         multiples.append(system.lanes[1].freq_multiples)
 
-    # perr leaves lane 0 at edge 8, and the step at edge 16 is the first with the new P
-    assert multiples[14] == start
-    assert multiples[15] != start
+    # perr leaves lane 0 at edge 8, and the step at edge 17 is the first with the new P
+    assert multiples[15] == start
+    assert multiples[16] != start
     changed = system.top.integrator.F >> 4
-    assert multiples[15] == changed
+    assert multiples[16] == changed
 
 def test_system_closed_loop():
     period = 32 * 0.9375 / 9.36 * (1 + 200e-6)

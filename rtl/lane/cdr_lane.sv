@@ -60,7 +60,11 @@ module cdr_lane
   logic [7:0]                threshold;
   logic [7:0]                kp;
   logic [4:0]                eye_window;
+  logic [7:0]                crossing_threshold;
+  logic [7:0]                decision_threshold;
+  logic [7:0]                detector_kp;
   logic [ACC_BITS-1:0]       freq_word_port;
+  logic [ACC_BITS-1:0]       period;
   logic                      clk_detect;
   logic                      clk_error;
   logic                      clk_loop;
@@ -205,36 +209,60 @@ module cdr_lane
     .running         (running)
   );
 
+  // Give each unit that uses the threshold or kp its own copy, placed beside
+  // its loads, so that no register drives the whole datapath. A write
+  // reaches the copies one cycle after the register. keep stops synthesis
+  // from merging the two threshold copies.
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      crossing_threshold <= 8'd128;
+      decision_threshold <= 8'd128;
+      detector_kp <= 8'd32;
+    end else begin
+      crossing_threshold <= threshold;
+      decision_threshold <= threshold;
+      detector_kp <= kp;
+    end
+  end
+
   // frequency word at its pin
   always_ff @(posedge core_clk) begin
     freq_word_port <= freq_word;
   end
 
+  // Retime the frequency word beside the multiples of P, because the pin
+  // register alone cannot drive them across the partition in one cycle.
+  always_ff @(posedge core_clk) begin
+    period <= freq_word_port;
+  end
+
   // datapath
   lane_datapath u_datapath (
-    .clk_detect (clk_detect),
-    .clk_error  (clk_error),
-    .clk_loop   (clk_loop),
-    .clk_decide (clk_decide),
-    .rst_n      (core_reset_n),
-    .halted     (halted),
-    .word_valid (word_valid),
-    .word_data  (word_data),
-    .threshold  (threshold),
-    .kp         (kp),
-    .eye_window (eye_window),
-    .freq_word  (freq_word_port),
-    .perr_valid (datapath_perr_valid),
-    .perr_value (datapath_perr_value),
-    .dec_valid  (datapath_dec_valid),
-    .dec_count  (datapath_dec_count),
-    .dec_bits   (datapath_dec_bits),
-    .dec_phase  (datapath_dec_phase),
-    .dec_slip   (datapath_dec_slip),
-    .slip_count (slip_count),
-    .eye_update (eye_update),
-    .eye_margin (eye_margin),
-    .phase      (phase)
+    .clk_detect         (clk_detect),
+    .clk_error          (clk_error),
+    .clk_loop           (clk_loop),
+    .clk_decide         (clk_decide),
+    .rst_n              (core_reset_n),
+    .halted             (halted),
+    .word_valid         (word_valid),
+    .word_data          (word_data),
+    .crossing_threshold (crossing_threshold),
+    .decision_threshold (decision_threshold),
+    .kp                 (detector_kp),
+    .eye_window         (eye_window),
+    .freq_word          (period),
+    .perr_valid         (datapath_perr_valid),
+    .perr_value         (datapath_perr_value),
+    .dec_valid          (datapath_dec_valid),
+    .dec_count          (datapath_dec_count),
+    .dec_bits           (datapath_dec_bits),
+    .dec_phase          (datapath_dec_phase),
+    .dec_slip           (datapath_dec_slip),
+    .slip_count         (slip_count),
+    .eye_update         (eye_update),
+    .eye_margin         (eye_margin),
+    .phase              (phase)
   );
 
   // output port registers

@@ -339,7 +339,8 @@ def compare(vectors, lines, slots):
 def compare_reference(vectors, lines, slots):
     """Run the project's reference model on the same words. It names the edge
     of the buffer read, one before the word register, and reports dec_ and
-    perr_ at the port registers, one edge after this block."""
+    perr_ at the port registers, one edge after this block. Its frequency word
+    is the partition pin, two registers ahead of this block's input."""
     sys.path.insert(0, str(ROOT))
     from model import lane as reference
     fields = ["perr_valid", "perr_value", "dec_valid", "dec_count", "dec_bits", "dec_phase",
@@ -366,7 +367,8 @@ def compare_reference(vectors, lines, slots):
         lane.threshold = vec["threshold"]
         lane.kp = vec["kp"]
         word = following["samples"] if following["word_valid"] else None
-        out = lane.clock(word, following["freq_word"], bool(vec["halted"]))
+        ahead = vectors[min(x + 2, len(vectors) - 1)]
+        out = lane.clock(word, ahead["freq_word"], bool(vec["halted"]))
         if x < start:
             continue
         checks = [("phase", out.A & 0xFFFFFFFF, got[x]["phase"])]
