@@ -99,13 +99,18 @@ module phase_accumulator
   // Select the step by sign. A word with fewer centers than slots always
   // lands at -3 or above, because corr is above -2, so only a full word
   // searches S(SLOTS) to S(SLOTS + 2). The long steps depend on corr and
-  // come last, so they are picked in the final mux.
+  // come last, so they are picked in the final mux. The sums rise with k,
+  // so the points reached form a thermometer code and the first one is
+  // found from each pair of neighbours rather than by a borrow chain.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       reached[k] = !early_sum[k+1][ACC_BITS];
     end
-    carried = !(|reached);
-    first = reached & ~(reached - 1'b1);
+    carried = !reached[SLOTS-1];
+    first[0] = reached[0];
+    for (int k = 1; k < SLOTS; k++) begin
+      first[k] = reached[k] && !reached[k-1];
+    end
     count = COUNT_BITS'(SLOTS);
     for (int k = SLOTS - 1; k >= 0; k--) begin
       if (reached[k]) begin
