@@ -279,12 +279,14 @@ path counts from the partition's ``perr_value`` register.
    * - 6
      - partition input register
    * - 7
+     - P registered beside the multiples
+   * - 8
      - multiples k P - 32, k P - 28 and k P - 31 for k = -1 to
        ``DECISION_SLOTS`` + 2
-   * - 8
+   * - 9
      - accumulator update
 
-The frequency path takes 8 cycles against its limit of 12, and the four lanes
+The frequency path takes 9 cycles against its limit of 12, and the four lanes
 see the same latency. The accumulator update forms S(k) for every k in
 parallel from precomputed multiples and selects by sign, so that its own
 arithmetic stays in one cycle.
