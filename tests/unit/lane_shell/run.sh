@@ -22,7 +22,7 @@ else
     exit 1
   fi
 fi
-icg=${ICG_MODEL:-$build/icg_model.sv}
+icg=${ICG_MODEL:-$repo/tests/unit/models/ICGx2_ASAP7_75t_L.sv}
 if [ ! -f "$icg" ]; then
   note "FAIL: no ICGx2_ASAP7_75t_L model at $icg"
   exit 1
