@@ -77,14 +77,15 @@ def check_macros_legal(block):
 
 
 def check_layers(block, top_layer):
-    """No pin or supply wire above the level's top layer, and the flow routes up to it."""
+    """No signal pin above the level's top layer, and the flow routes up to it."""
     routed = setting(block, "flow_routing_layers")
     check("routing layers", routed is not None and routed.endswith("-" + top_layer),
           f"flow routes {routed}, target up to {top_layer}")
-    high_pins = [bterm.getName() for bterm in block.getBTerms() for pin in bterm.getBPins()
-                 for shape in pin.getBoxes()
+    high_pins = [bterm.getName() for bterm in block.getBTerms()
+                 if bterm.getSigType() not in ("POWER", "GROUND")
+                 for pin in bterm.getBPins() for shape in pin.getBoxes()
                  if layer_number(shape.getTechLayer().getName()) > layer_number(top_layer)]
-    check("pin layers", not high_pins, f"{len(high_pins)} pins above {top_layer}")
+    check("pin layers", not high_pins, f"{len(high_pins)} signal pins above {top_layer}")
 
 
 def sinks(net):

@@ -39,18 +39,16 @@ set die_height [expr {2.16 * ceil(($ram_y + $ram_height + 3.0) / 2.16)}]
 puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um" \
   $lane_width $lane_height $die_width $die_height]
 
-# rows and tracks over the whole outline
+# rows and tracks
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height]
 source $platform/openRoad/make_tracks.tcl
 
 # Put the partitions in a row, flush with the south edge under their PHY pins.
-set partition_x {}
 foreach index {0 1 2 3} {
   set x [expr {0.432 * round(($end_margin + $index * ($lane_width + $channel)) / 0.432)}]
   place_macro -macro_name u_lane$index -location [list $x 0] -orientation R0 -exact
-  lappend partition_x $x
 }
 
 # Stand the capture SRAMs upright, two on each side of the centre, mirrored
@@ -74,6 +72,24 @@ foreach name $banks x [list $outer_west $inner_west $inner_east $outer_east] \
     orientation {MY MY R0 R0} {
   place_macro -macro_name $name -location [list $x $ram_y] -orientation $orientation -exact
   puts "floorplan: $name at $x $ram_y $orientation"
+}
+
+# Keep rows only above the partitions, and block the plain channels beside
+# them, so that no cell lands there and they need no grid of their own.
+set core_bottom [expr {round(($lane_height + 0.5) * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $core_bottom} {
+    odb::dbRow_destroy $row
+  }
+}
+set channel_edges [list 0]
+foreach index {0 1 2 3} {
+  set box [[$block findInst u_lane$index] getBBox]
+  lappend channel_edges [$box xMin] [$box xMax]
+}
+lappend channel_edges [expr {round($die_width * $dbu)}]
+foreach {left right} $channel_edges {
+  odb::dbBlockage_create $block $left 0 $right $core_bottom
 }
 
 # taps, with rows cut around the macros

@@ -9,18 +9,21 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# M1 and M2 rails and M5 and M6 straps for the top's own cells, M7 straps
-# over everything, and an M8 and M9 mesh up to the feed points. The M7
-# straps sit in the gaps between the reserved M7 bands (6.4 um of every
-# 19.2 um, from x = 0).
+# M1 and M2 rails and M5 and M6 straps for the top's own cells above the
+# partitions, M7 straps over the whole outline, and an M8 and M9 mesh up to
+# the feed points. The M7 straps sit in the gaps between the reserved M7
+# bands (6.4 um of every 19.2 um, from x = 0).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 9.6 -offset 7.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 8.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 9.6 -offset 7.5 \
+  -allow_out_of_core -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0 \
+  -allow_out_of_core -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 8.0 \
+  -allow_out_of_core -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -31,11 +34,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# The partitions bring their supply out as M6 straps, joined from M7.
+# The partitions bring their supply out as M6 straps, joined from the M7
+# straps that cross them.
 define_pdn_grid -name partitions -macro -cells cdr_lane -halo {0 0 0 0} -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 1.0 -pitch 9.6 -offset 7.5
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid partitions -layers {M7 M8}
 
 # The capture SRAMs' M4 supply bars take M5 straps, joined upward to M7.
 define_pdn_grid -name capture -macro -cells fakeram_256x128 -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
@@ -45,10 +47,22 @@ add_pdn_connect -grid capture -layers {M4 M5}
 add_pdn_connect -grid capture -layers {M5 M6}
 add_pdn_connect -grid capture -layers {M6 M7} -cut_pitch {0.34 0.08}
 
+# Draw the core grid over the rows alone, which start above the partitions,
+# so that the plain channels beside them get no grid to repair.
+set block [ord::get_db_block]
+set outline [$block getDieArea]
+set rows_floor [$outline yMax]
+foreach row [$block getRows] {
+  set rows_floor [expr {min($rows_floor, [[$row getBBox] yMin])}]
+}
+set rows_area [$block getDieArea]
+$rows_area set_ylo $rows_floor
+$block setCoreArea $rows_area
 pdngen
+$block setCoreArea $outline
 
 # Stop on any instance whose supply pins are not on the grid's nets.
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
     if {[$iterm getNet] eq "NULL"} {

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each run of the layout flow, with a record for those that decided
+something. Timing is at SS with 5% derates and ideal clocks, in ps, and rests
+on the SRAMs' typical views, so every figure is an estimate. Hold is the
+worst hold slack before any hold repair. Area is the placed cell and macro
+area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`lane_place_1`
+     - ``cdr_lane``
+     - global route
+     - -662.2
+     - -81,786
+     - -7.5
+     - 122
+     - not routed
+     - 8,473
+   * - :doc:`lane_place_2`
+     - ``cdr_lane``
+     - global route
+     - -147.8
+     - -15,570
+     - -7.5
+     - 0
+     - not routed
+     - 7,561
+   * - lane, RTL 0c2abe6
+     - ``cdr_lane``
+     - global route
+     - -41.4
+     - -841
+     - -7.6
+     - 0
+     - not routed
+     - 7,502
