@@ -371,6 +371,25 @@ in the first cycle after the reset ends is accepted. A lane word in the first
 ``lane_clk`` cycle after ``lane_rst_nK`` ends is dropped, because the buffer is
 still halted by the handshake, which takes about six cycles of each clock.
 
+Clock trees
+-----------
+
+``core_clk`` enters at north center. The top's tree drives the four
+partition pins, the top's registers, clock gates and capture RAMs, and each
+partition has its own tree behind its pin. Insertion delay is at most 595 ps
+and skew at most 100 ps across top and partitions, measured flat. The budget
+is 320 ps inside a partition and 270 ps from the port to a partition pin,
+with clock wires estimated at M5's resistance and BUFx12 trunks.
+
+The top's interface registers beside each partition branch at the trunk
+buffer that feeds that partition's pin, and are balanced to the partition's
+port registers, not to its pin. Balanced to the pin, they would be clocked
+about 290 ps before the port registers behind the partition's own tree. Paths
+across the boundary then share the trunk, and the two private branches, each
+about 300 ps, are allowed 30 ps of on-chip variation in the boundary budgets
+of the integration notes. Each lane clock has its tree inside its partition
+only, with insertion delay at most 350 ps and skew at most 80 ps.
+
 Clock gates
 -----------
 
