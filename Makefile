@@ -30,7 +30,7 @@ stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-groute lane-views
 .PHONY: top-synth top-floorplan top-pdn top-scan top-place
-.PHONY: ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
+.PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
 # lane partition
 lane-synth:
@@ -92,10 +92,19 @@ top-place: top-scan
 # CI: the lane partition through placement. The stages stop on an
 # unconstrained endpoint, an illegal macro or an unconnected supply; a
 # constraint that matches nothing shows as an STA warning in their logs.
+UNMATCHED = grep -H 'WARNING STA-[0-9]*\] .* not found'
+
 ci-flow: lane-place
-	@if grep -H 'WARNING STA-[0-9]*\] .* not found' $(LANE)/floorplan.log $(LANE)/place.log; then \
+	@if $(UNMATCHED) $(LANE)/floorplan.log $(LANE)/place.log; then \
 	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
 	@echo "ci-flow: passed"
+
+# the log check must catch a constraint on a port that does not exist
+test-ci-flow: lane-place
+	-LEVEL=cdr_lane $(OPENROAD) tests/cases/unmatched_constraint.tcl > $(LANE)/unmatched_constraint.log 2>&1
+	@if ! $(UNMATCHED) $(LANE)/unmatched_constraint.log; then \
+	  echo "test-ci-flow: the unmatched constraint was missed"; exit 1; fi
+	@echo "test-ci-flow: the unmatched constraint was caught"
 
 # floorplan and scan targets on the placed partition
 check-floorplan: lane-place

@@ -46,3 +46,21 @@ area in um2.
      - 0
      - not routed
      - 7,502
+   * - lane, RTL 9dc66fc
+     - ``cdr_lane``
+     - global route
+     - -8.2
+     - -23
+     - -7.6
+     - 0
+     - not routed
+     - 7,484
+   * - :doc:`top_place_1`
+     - ``cdr_top``
+     - placement
+     - -413.2
+     - -46,346
+     - -7.3
+     -
+     - not routed
+     - 69,978
