@@ -14,8 +14,8 @@ LANE = build/cdr_lane
 TOP = build/cdr_top
 
 COMMON_RTL = rtl/common/cdr_pkg.sv rtl/common/sync_2ff.sv rtl/common/reset_sync.sv \
-  rtl/common/clock_gate.sv rtl/common/sram_2clk_64x64.sv
-LANE_RTL = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+  rtl/common/clock_gate.sv
+LANE_RTL = $(COMMON_RTL) rtl/common/sram_2clk_64x64.sv $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL = $(COMMON_RTL) rtl/common/sram_1p_256x128.sv $(sort $(wildcard rtl/top/*.sv))
 
 # ORFS synthesis of one level into build/LEVEL/orfs, netlist copied to build/LEVEL/synth.v
