@@ -33,16 +33,17 @@ set lane_word [get_ports {lane_valid lane_data[*]}]
 set_input_delay {*}$lane_reference -max 430 $lane_word
 set_input_delay {*}$lane_reference -min 0 $lane_word
 
-# Inputs leave top registers beside the partition: 30 ps of clock offset,
-# 89 ps of clock to output and buffer at SS with derate, 5 ps of wire, 25 ps
-# left for a hold buffer at the top.
+# Inputs leave top registers beside the partition, balanced to its port
+# registers: 30 ps of clock variation between the two branches, 89 ps of
+# clock to output and buffer at SS with derate, 5 ps of wire, and 25 ps left
+# for a hold buffer at the top.
 set from_top [get_ports {core_rst_n cfg_valid cfg_addr[*] cfg_data[*] stat_addr[*] freq_word[*]}]
 set_input_delay {*}$core_reference -max 150 $from_top
 set_input_delay {*}$core_reference -min 0 $from_top
 
 # Outputs go to top registers beside the partition: 29 ps of setup, 30 ps of
-# clock offset, 5 ps of wire and 30 ps for one buffer. The 40 ps early offset
-# covers the top register's hold time and its clock arriving late.
+# clock variation, 5 ps of wire and 30 ps for one buffer. The 40 ps early
+# offset covers the top register's hold time and its clock arriving late.
 set to_top [get_ports {stat_data[*] perr_valid perr_value[*] dec_*}]
 set_output_delay {*}$core_reference -max 100 $to_top
 set_output_delay {*}$core_reference -min -40 $to_top

@@ -12,11 +12,13 @@ Partition port budgets
 
 The partition's port budgets come from the top floorplan. Every input leaves
 a top register beside the partition, and every output is captured by one.
-Both count from the mean clock arrival at the partition's registers, and the
-top's interface registers are clocked from the trunk buffer that feeds the
-partition's ``core_clk`` pin, within 30 ps of that mean. The figures below
-are for LVT cells at SS from the kit's Liberty, with the 5% late derate where
-a delay is derated.
+Both count from the mean clock arrival at the partition's registers. The
+top's interface registers branch at the trunk buffer that feeds the
+partition's ``core_clk`` pin and are balanced to the partition's port
+registers, so the two clocks differ only by the on-chip variation of their
+private branches, about 300 ps each. That is 5% of each, taken as a 30 ps
+clock offset. The figures below are for LVT cells at SS from the kit's
+Liberty, with the 5% late derate where a delay is derated.
 
 .. list-table::
    :header-rows: 1
