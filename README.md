@@ -10,34 +10,43 @@ placed four times, and the top `cdr_top`.
 
 The design is **not signed off**. The status of each target is in the table below and in `signoff/pending`.
 
-![cdr_lane after global placement](runs/cdr_lane_place.png)
+![cdr_lane after placement, RTL 9dc66fc](runs/cdr_lane_place.png)
 
 ## Test
 
     bash .ci/run
 
-This runs the reference model's tests, the sign-off groups `lock`, `design` and `bench` at both levels, the layout flow of
+This runs the reference model's tests, the unit tests, the sign-off groups `lock`, `design`, `bench`, `coverage` and
+`mutants` at both levels, the layout flow of
 `cdr_lane` through global placement, `signoff run --early` on both levels and the floorplan and scan check. It needs the
 tools that the machine provides (Verilator, Yosys, OpenROAD, ORFS at `$FLOW_HOME`, and the `signoff` command, which is
 the project's sign-off and is not part of this repository) and installs pytest if it is missing.
 
 ## Targets and results
 
-Figures are from the commit named in each row. Timing rests on the SRAMs' typical views, so every timing figure is an
-estimate.
+Timing is at SS with 5% derates and ideal clocks, before the clock tree, and rests on the SRAMs' typical views, so every
+timing figure is an estimate. Each figure names the run or record that made it; the commit is that of the RTL it ran on.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | bench `workload`, 596ef8e |
-| throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | bench `workload`, 596ef8e |
-| cells, whole design | about 119,000 | about 230,000 (4 x 47,507 and 40,393 at the top) | synthesis, runs/cells.rst |
-| cells, partition | about 26,000 (limit 52,000, 1.5 times at sign-off) | 47,507 | synthesis, runs/cells.rst |
-| placed setup WNS at SS, `cdr_lane` | at least -50 ps | -92 ps | runs/lane_place_2.rst |
-| placed setup WNS at SS, `cdr_top` | at least -50 ps | not placed yet | |
-| `cdr_lane` global route overflow | 0 | 0 | runs/lane_place_2.rst |
-| SLVT share | at most 35% | 21% (`cdr_lane` synthesis) | runs/lane_place_2.rst |
-| partition utilization | 54% | 53% placed | runs/lane_place_2.rst |
-| routing, GDS, full sign-off | SIGNOFF PASS at both levels | not run | |
+| lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | bench `workload`, 9dc66fc |
+| throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | bench `workload`, 9dc66fc |
+| bench runs | all pass | 11 of 11 | `signoff --only bench`, 9dc66fc |
+| coverage, lines and branches | at least 90% | passes at both levels | `signoff --only coverage`, ba779c4 |
+| mutants caught | 26 of 30, 14 of 20 control | bars met at both levels (top 26 and 19, lane 27 and 20) | `signoff --only mutants`, ba779c4 |
+| cells, whole design | about 119,000 | about 234,000 (4 x 48,375 and 40,385 at the top) | synthesis, runs/cells.rst, 9dc66fc |
+| cells, partition | about 26,000 (locked limit 52,000) | 48,375 | synthesis, 9dc66fc |
+| setup WNS at SS, `cdr_lane` | at least -50 ps placed | 0.0 ps placed, -8.2 ps at global route | runs/runs.rst, 9dc66fc |
+| setup WNS at SS, `cdr_top` | at least -50 ps placed | -413 ps placed (crossbar, integrator) | runs/top_place_1.rst |
+| `cdr_lane` global route overflow | 0 | 0 | runs/runs.rst, 9dc66fc |
+| SLVT share | at most 35% | 23% lane, 12% top (synthesis) | runs/runs.rst |
+| partition utilization | 54% | 52% (outline 111.7 x 131.2 um) | runs/runs.rst |
+| plain channels between partitions | at most 12 um | 9.7 to 10.2 um | runs/top_place_1.rst |
+| M7 tracks reserved at the top | one third | 34.2% of the outline | runs/top_place_1.rst |
+| clock trees, routing, GDS, IR, full sign-off | SIGNOFF PASS at both levels | not run | |
+
+The partition is about 1.9 times its planned size, so both outlines are larger than the plan's (runs/cells.rst). The top
+misses 1.0 GHz after placement in the crossbar's entry assembly and the frequency integrator.
 
 ## Contents
 
