@@ -498,21 +498,35 @@ Status replies share the stream and take the next beat.
 Floorplan
 ---------
 
-The die is about 380 x 190 um with the four partitions in a row flush with the
-south edge, each under its PHY's pins, and plain channels of 10 um between
-them. The north strip of about 90 um holds the rest. The capture SRAMs stand
-upright, two on each side of center, mirrored so that their pins face the
-center. The command parser, capture control and stream registers sit at north
-center by their ports, the integrator, crossbar and trigger between the SRAM
-pairs, and each partition's interface registers just above that partition.
-The sizes are derived again from the first synthesis in the run records.
+The partition's size follows from its synthesized cell area. At 48,375 cells
+and 6,500 um2 of standard cells, plus four register files of 234 um2 each and
+their keep-outs, a utilization of 54% before the tree and repair gives an
+outline of 111.7 x 131.2 um (placed at 52%). That is larger than the 85 x
+100 um that the first estimate of 26,000 cells gave.
 
-Inside a partition of about 85 x 100 um, the lane word enters on the south
-edge. The register files stand in two stacks of two, the west stack mirrored,
-with all pins facing the lane input registers between them, and the datapath
-runs north of y = 60 um to the ports on the north edge. Partitions route on M1
-to M6 and the top on M1 to M7, where a third of the tracks over the whole
-outline are reserved for the chip's buses.
+Inside the partition the lane word enters on the south edge. The register
+files stand in two stacks of two, the west stack mirrored, with all pins
+facing the lane input registers in a 17 um channel between them. Each stack
+is about 34 x 60 um with its keep-outs, which are 4 um wide beside the pin
+edges so that the read bits can leave on M4 and M2. The channel carries a
+soft placement blockage of 40%, and the datapath runs north of the stacks to
+the ports on the north edge. Lane pins are on the south edge and every other
+pin on the north edge.
+
+The top places the four partitions in a row flush with the south edge, each
+under its PHY's pins, with plain channels of about 10 um between them (at
+most 12 um). Four partitions of 111.7 um and three channels make the die
+486.9 um wide. The north strip above the partitions holds the top's 40,385
+cells and the capture RAMs, which stand upright two on each side of center,
+mirrored so that their pins face the center, and gives a die 229.0 um high.
+The command parser, capture control and stream registers sit at north center
+by their ports, the integrator, crossbar and trigger between the RAM pairs,
+and each partition's interface registers just above that partition.
+``core_clk`` enters at north center.
+
+Partitions route on M1 to M6 and the top on M1 to M7. A third of the M7
+tracks over the whole outline are reserved for the chip's buses as routing
+blockages, so the top uses at most two thirds.
 
 Power
 -----
