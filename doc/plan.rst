@@ -499,7 +499,7 @@ Floorplan
 ---------
 
 The partition's size follows from its synthesized cell area. At 48,375 cells
-and 6,500 um2 of standard cells, plus four register files of 234 um2 each and
+and 6,130 um2 of standard cells, plus four register files of 234 um2 each and
 their keep-outs, a utilization of 54% before the tree and repair gives an
 outline of 111.7 x 131.2 um (placed at 52%). That is larger than the 85 x
 100 um that the first estimate of 26,000 cells gave.
