@@ -352,7 +352,7 @@ def test_integrator_latency_and_gain():
     integrator = FrequencyIntegrator(freq_init=0x0334_8348, ki=16)
     F0 = 0x0334_8348 << 4
     words = []
-    for edge in range(8):
+    for edge in range(10):
         lanes = [Decision(dec_running=1) for _ in range(4)]
         if edge == 0:
             lanes[0].perr_valid, lanes[0].perr_value = 1, 100
@@ -360,10 +360,11 @@ def test_integrator_latency_and_gain():
             lanes[2].perr_value = 500
         words.append(integrator.clock(lanes))
 
-    # perr at the port before edge 0: top register 0, sum 1, product 2, F 3, freq_word 4
+    # perr at the port before edge 0: top register 0, register beside the integrator 1,
+    # sum 2, product 3 and 4, F 5, freq_word 6
     assert integrator.F == F0 + 16 * 70
-    assert words[:4] == [F0 >> 4] * 4
-    assert words[4:] == [(F0 + 16 * 70) >> 4] * 4
+    assert words[:6] == [F0 >> 4] * 6
+    assert words[6:] == [(F0 + 16 * 70) >> 4] * 4
 
 
 def test_integrator_limits_hold_and_load():
@@ -655,15 +656,15 @@ def test_system_frequency_path_latency():
     start = system.lanes[1].freq_multiples
     word = [200] * 3 + [50] * 29
     multiples = []
-    for edge in range(20):
+    for edge in range(22):
         system.clock([word if edge == 0 else None, None, None, None])
         multiples.append(system.lanes[1].freq_multiples)
 
-    # perr leaves lane 0 at edge 8, and the step at edge 17 is the first with the new P
-    assert multiples[15] == start
-    assert multiples[16] != start
+    # perr leaves lane 0 at edge 8, and the step at edge 19 is the first with the new P
+    assert multiples[17] == start
+    assert multiples[18] != start
     changed = system.top.integrator.F >> 4
-    assert multiples[16] == changed
+    assert multiples[18] == changed
 
 def test_system_closed_loop():
     period = 32 * 0.9375 / 9.36 * (1 + 200e-6)

@@ -51,7 +51,9 @@ class FrequencyIntegrator:
         self.F = freq_init << 4
         self.load = None
         self.registered = [Decision(dec_running=0) for _ in range(LANES)]
+        self.near = list(self.registered)
         self.sigma = 0
+        self.partial = 0
         self.product = 0
         self.freq_word = self.F >> 4
 
@@ -72,13 +74,16 @@ class FrequencyIntegrator:
         else:
             F = max(F_MIN, min(F_MAX, self.F + self.product))
 
-        # product and lane sum
-        product = self.ki * self.sigma
-        sigma = sum(d.perr_value for d in self.registered if d.perr_valid and d.dec_running)
+        # product over two stages, lane sum
+        product = self.partial
+        partial = self.ki * self.sigma
+        sigma = sum(d.perr_value for d in self.near if d.perr_valid and d.dec_running)
         self.sigma = wrap(sigma, 18)
+        self.partial = partial
         self.product = product
 
         self.F = F
+        self.near = self.registered
         self.registered = list(decisions)
         self.freq_word = freq_word
         return freq_word

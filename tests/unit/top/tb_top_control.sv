@@ -494,12 +494,24 @@ module tb_top_control;
     perr_value[2] = 16'sd300;
     perr_value[1] = 16'sd1000;
     f = {32'h0334_8348, 4'd0};
+    expected = 32'((f + 36'(200 * 300)) >> 4);
     @(negedge clk);
     perr_valid = 4'b0100;
     @(negedge clk);
     perr_valid = 4'b0000;
-    repeat (10) @(posedge clk);
-    expected = 32'((f + 36'(200 * 300)) >> 4);
+
+    // check that the error reaches F at the fifth edge: input register, sum, two product stages
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    if (freq_word != f[35:4]) begin
+      error("freq_word changed before the fifth edge");
+    end
+    @(negedge clk);
+    if (freq_word != expected) begin
+      error($sformatf("freq_word is %h after the fifth edge, expected %h", freq_word, expected));
+    end
+    $display("  error reached freq_word after 5 edges");
+    repeat (5) @(posedge clk);
     expect_top(TOP_FREQ_WORD, expected, "FREQ_WORD after one error");
     perr_value[2] = 16'h8000;
     write_top(TOP_KI, 32'd255);
