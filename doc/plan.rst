@@ -269,24 +269,28 @@ path counts from the partition's ``perr_value`` register.
    * - 1
      - top register beside the partition
    * - 2
-     - sum of the running lanes
+     - error register beside the integrator
    * - 3
-     - product ki x Sigma
+     - sum of the running lanes
    * - 4
-     - integrator F
+     - partial products of ki x Sigma, one for each half of ki
    * - 5
-     - ``freq_word`` register toward the partitions
+     - product ki x Sigma
    * - 6
-     - partition input register
+     - integrator F
    * - 7
-     - P registered beside the multiples
+     - ``freq_word`` register toward the partitions
    * - 8
+     - partition input register
+   * - 9
+     - P registered beside the multiples
+   * - 10
      - multiples k P - 32, k P - 28 and k P - 31 for k = -1 to
        ``DECISION_SLOTS`` + 2
-   * - 9
+   * - 11
      - accumulator update
 
-The frequency path takes 9 cycles against its limit of 12, and the four lanes
+The frequency path takes 11 cycles against its limit of 12, and the four lanes
 see the same latency. The accumulator update forms S(k) for every k in
 parallel from precomputed multiples and selects by sign, so that its own
 arithmetic stays in one cycle.
