@@ -95,7 +95,10 @@ module lane_crossbar
   logic [FILL_BITS-1:0]                 common;
 
   // reads
-  logic [POINTER_BITS-1:0]              r_position [LANES];
+  logic [LANES*POINTER_BITS-1:0]        r_bits_position;
+  logic [LANES*POINTER_BITS-1:0]        r_start_position;
+  logic [LANES*POINTER_BITS-1:0]        r_slip_position;
+  logic [LANES*20-1:0]                  r_phase_block;
   logic [LANES-1:0]                     r_included;
   logic [LANES-1:0]                     r_joined;
   logic [3:0]                           r_count;
@@ -106,8 +109,19 @@ module lane_crossbar
   logic [SLOT_MAX-1:0]                  read_bits [LANES];
   logic [SLOT_MAX-1:0]                  read_starts [LANES];
   logic [SLOT_MAX-1:0]                  read_slips [LANES];
+  logic [PHASE_BITS-1:0]                window_phase [LANES][4];
+
+  // read bits on their way into the entry
+  logic [LANES-1:0]                     s_included;
+  logic [LANES-1:0]                     s_joined;
+  logic [3:0]                           s_count;
+  logic [1:0]                           s_low [LANES];
+  logic [SLOT_MAX-1:0]                  s_bits [LANES];
+  logic [SLOT_MAX-1:0]                  s_starts [LANES];
+  logic [SLOT_MAX-1:0]                  s_slips [LANES];
+  logic [PHASE_BITS-1:0]                s_phase [LANES][4];
   logic [3:0]                           read_offset [LANES];
-  logic [POINTER_BITS-1:0]              start_position [LANES];
+  logic [1:0]                           start_block [LANES];
   logic [PHASE_BITS-1:0]                read_phase [LANES];
   logic [FIELD_BITS-1:0]                field [LANES];
   logic [3:0]                           entry_count;
@@ -329,35 +343,77 @@ module lane_crossbar
     end
   end
 
+  // Each read position drives several hundred select inputs, so it is registered once for
+  // each buffer and once for each phase block. The keep stops synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      r_position[lane] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
+      r_bits_position[POINTER_BITS*lane+:POINTER_BITS] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
+      r_start_position[POINTER_BITS*lane+:POINTER_BITS] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
+      r_slip_position[POINTER_BITS*lane+:POINTER_BITS] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
+      for (int block = 0; block < 4; block++) begin
+        r_phase_block[20*lane+5*block+:5] <= 5'((read_pointer[lane] + POINTER_BITS'(discard[lane])) >> 2);
+      end
     end
   end
 
   // Read the common count of bits: a byte-aligned window first, then the bit within the byte.
-  // The first word start in the read bits gives the offset and the phase.
+  // The phases of the four blocks that the read bits can start in are taken in the same cycle,
+  // since a word landing in the next cycle can overwrite a block.
   assign r_mask = SLOT_MAX'((13'd1 << r_count) - 13'd1);
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      window_bits[lane] = PLACE_BITS'({buffer_bits[lane], buffer_bits[lane]} >> {r_position[lane][6:3], 3'd0});
-      window_start[lane] = PLACE_BITS'({buffer_start[lane], buffer_start[lane]} >> {r_position[lane][6:3], 3'd0});
-      window_slip[lane] = PLACE_BITS'({buffer_slip[lane], buffer_slip[lane]} >> {r_position[lane][6:3], 3'd0});
-      read_bits[lane] = SLOT_MAX'(window_bits[lane] >> r_position[lane][2:0]) & r_mask;
-      read_starts[lane] = SLOT_MAX'(window_start[lane] >> r_position[lane][2:0]) & r_mask;
-      read_slips[lane] = SLOT_MAX'(window_slip[lane] >> r_position[lane][2:0]) & r_mask;
+      window_bits[lane] = PLACE_BITS'({buffer_bits[lane], buffer_bits[lane]} >> {r_bits_position[POINTER_BITS*lane+3+:4], 3'd0});
+      window_start[lane] = PLACE_BITS'({buffer_start[lane], buffer_start[lane]} >> {r_start_position[POINTER_BITS*lane+3+:4], 3'd0});
+      window_slip[lane] = PLACE_BITS'({buffer_slip[lane], buffer_slip[lane]} >> {r_slip_position[POINTER_BITS*lane+3+:4], 3'd0});
+      read_bits[lane] = SLOT_MAX'(window_bits[lane] >> r_bits_position[POINTER_BITS*lane+:3]) & r_mask;
+      read_starts[lane] = SLOT_MAX'(window_start[lane] >> r_start_position[POINTER_BITS*lane+:3]) & r_mask;
+      read_slips[lane] = SLOT_MAX'(window_slip[lane] >> r_slip_position[POINTER_BITS*lane+:3]) & r_mask;
+      for (int block = 0; block < 4; block++) begin
+        window_phase[lane][block] = block_phase[lane][5'(r_phase_block[20*lane+5*block+:5] + 5'(block))];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s_included <= '0;
+      s_joined <= '0;
+      s_count <= '0;
+    end else begin
+      s_included <= r_included;
+      s_joined <= r_joined;
+      s_count <= r_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      s_low[lane] <= r_bits_position[POINTER_BITS*lane+:2];
+      s_bits[lane] <= read_bits[lane];
+      s_starts[lane] <= read_starts[lane];
+      s_slips[lane] <= read_slips[lane];
+      for (int block = 0; block < 4; block++) begin
+        s_phase[lane][block] <= window_phase[lane][block];
+      end
+    end
+  end
+
+  // The first word start in the read bits gives the offset and the phase.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
       read_offset[lane] = '0;
       for (int index = SLOT_MAX - 1; index >= 0; index--) begin
-        if (read_starts[lane][index]) begin
+        if (s_starts[lane][index]) begin
           read_offset[lane] = 4'(index);
         end
       end
-      start_position[lane] = r_position[lane] + POINTER_BITS'(read_offset[lane]);
-      read_phase[lane] = (|read_starts[lane]) ? block_phase[lane][start_position[lane][6:2]] : '0;
-      if (r_included[lane]) begin
-        field[lane] = {1'b1, r_joined[lane], |read_slips[lane], |read_starts[lane], read_offset[lane],
-                       read_phase[lane], read_bits[lane]};
+      start_block[lane] = 2'(({2'd0, s_low[lane]} + read_offset[lane]) >> 2);
+      read_phase[lane] = (|s_starts[lane]) ? s_phase[lane][start_block[lane]] : '0;
+      if (s_included[lane]) begin
+        field[lane] = {1'b1, s_joined[lane], |s_slips[lane], |s_starts[lane], read_offset[lane],
+                       read_phase[lane], s_bits[lane]};
       end else begin
         field[lane] = '0;
       end
@@ -369,7 +425,7 @@ module lane_crossbar
     if (!rst_n) begin
       entry_count <= '0;
     end else begin
-      entry_count <= r_count;
+      entry_count <= s_count;
     end
   end
 
