@@ -71,6 +71,7 @@ S1 to S5 come from the second review.
      - Every gate opens for its domain's reset and for ``scan_en``, and the
        pointers and handshake sit on ungated clocks.
      - bench run ``disable``; four-state simulation with all lanes disabled
+       (not yet written)
    * - R8
      - One lane held in reset stopped the crossbar, and the other lanes
        overflowed and lost alignment.
@@ -96,14 +97,15 @@ S1 to S5 come from the second review.
      - serious
      - Liberty power stands, 4 mW is added to each 256x128, and the split is
        0.7% in a partition and 1.3% at the top.
-     - ir check of each level with feed points at the bump pitch
+     - ir check of each level with feed points at the bump pitch (not yet
+       run)
    * - R12
      - A tuned tree at this size takes about 300 ps plus a cluster gate,
        against 250 ps planned in a partition.
      - minor
      - 320 ps in a partition, 270 ps from the port to a partition pin, M5
        wire resistance, BUFx12 trunks.
-     - flat skew and insertion script
+     - flat skew and insertion script (not yet built)
    * - R13
      - Two stacked 28 um register files and 256 read bits overflowed the
        south half of the partition.
@@ -117,23 +119,25 @@ S1 to S5 come from the second review.
      - minor
      - The top's interface registers hang on the trunk buffer that feeds
        their partition.
-     - flat timing at FF with the hold buffer count
+     - flat timing at FF with the hold buffer count (not yet built)
    * - S1
      - A lane whose clock or valid stops keeps ``dec_running`` high. The
        common advance stops, and a lane with a deskew of 64 overwrites
        unread bits after about 7 cycles.
      - serious
-     - Before any fill passes 104 bits, the starved lanes are left out when
-       they are no majority, else the lanes that run ahead. They refill with
-       the realign bit set.
-     - bench run ``stop``
+     - When a fill passes 104 bits, the lanes ahead (40 or more bits
+       available) are left out if they are fewer than the others, else the
+       others are. They refill with the realign bit set.
+     - bench run ``stop``; model tests of a stopped lane and of a lane
+       that runs ahead
    * - S2
      - At the rated speed, jitter at a word boundary selects an eleventh
        center that ten slots cannot decide.
      - serious
      - The center is carried into the next word, whose held samples reach
        down to -4.0. Only a center below -4.0 is a slip.
-     - bench run ``jitter``
+     - bench runs ``jitter`` and ``exact`` (carried centers checked word by
+       word against the model)
    * - S3
      - Errors summed over the word give a loop gain that follows the
        transition density, so no single Kp keeps a 450 ppm offset under
@@ -149,7 +153,8 @@ S1 to S5 come from the second review.
      - The pointer synchronizer has one stage more than the request's, and
        the synchronized request blocks access in the cycle it rises.
      - unit test of the elastic buffer with a random extra cycle on each
-       synchronized bit
+       synchronized bit (the cleared pointer arrived with the request 3 to
+       6 times a run, and no stale word was read)
    * - S5
      - Interface registers clocked at the partition pin's latency see about
        290 ps of skew against the partition's port registers.
@@ -157,4 +162,5 @@ S1 to S5 come from the second review.
      - The top's interface registers branch at the trunk buffer and are
        balanced to the partition's port registers, not its pin. About 30 ps
        of variation between the two branches is part of the boundary budget.
-     - flat skew and insertion script, flat timing at SS and FF
+     - flat skew and insertion script, flat timing at SS and FF (not yet
+       built: no clock tree has been built)
