@@ -48,6 +48,17 @@ timing figure is an estimate. Each figure names the run or record that made it; 
 The partition is about 1.9 times its planned size, so both outlines are larger than the plan's (runs/cells.rst). The top
 misses 1.0 GHz after placement in the crossbar's entry assembly and the frequency integrator.
 
+## Open work
+
+- The top misses 1.0 GHz after placement. The crossbar's entry assembly and the integrator were pipelined after
+  runs/top_place_1.rst; the crossbar's common-count loop (minimum of the available counts, join and pointer update in one
+  cycle) still misses by about 300 ps in that run and needs a restructured loop.
+- The partition and the top are about twice their planned cell counts (runs/cells.rst).
+- Not built yet: clock trees, detailed routing, GDS, the hand-off views beyond the placed abstract, the power grid's IR
+  analysis with feed points, the full `signoff run` of each level, flat timing across the hierarchy, flat skew and
+  insertion, the Gray pointer table at SS and FF, the scan shift simulation, and the four-state simulation after reset.
+  The scan chains are stitched by location at placement.
+
 ## Contents
 
 | folder | what it holds |
