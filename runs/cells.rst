@@ -32,7 +32,11 @@ The top's own logic came to 40,393 cells at ten slots (3a21b4b), against
 circular buffers with their variable write and read shifts, and the
 128-bit capture path.
 
-The partition is about 1.8 times its planned 26,000 cells. Most of it is the
+Pipelining the crossbar's entry assembly and the integrator (7e43104) raised
+the top to 48,350 cells and the partition, with its register copies, to
+48,375, about 242,000 in all.
+
+The partition is about 1.9 times its planned 26,000 cells. Most of it is the
 datapath, which evaluates all 32 crossing intervals and their phase errors in
 parallel within the pipeline that the loop latencies allow: the crossing
 detector (32 interpolating dividers), the phase detector (the nearest edge of

@@ -64,3 +64,12 @@ area in um2.
      -
      - not routed
      - 69,978
+   * - :doc:`top_place_2`
+     - ``cdr_top``
+     - placement
+     - -456.8
+     - -95,598
+     - -7.6
+     -
+     - not routed
+     - not measured

@@ -34,10 +34,10 @@ timing figure is an estimate. Each figure names the run or record that made it; 
 | bench runs | all pass | 11 of 11 | `signoff --only bench`, 9dc66fc |
 | coverage, lines and branches | at least 90% | passes at both levels | `signoff --only coverage`, ba779c4 |
 | mutants caught | 26 of 30, 14 of 20 control | bars met at both levels (top 26 and 19, lane 27 and 20) | `signoff --only mutants`, ba779c4 |
-| cells, whole design | about 119,000 | about 234,000 (4 x 48,375 and 40,385 at the top) | synthesis, runs/cells.rst, 9dc66fc |
+| cells, whole design | about 119,000 | about 242,000 (4 x 48,375 and 48,350 at the top) | synthesis, runs/cells.rst, 7e43104 |
 | cells, partition | about 26,000 (locked limit 52,000) | 48,375 | synthesis, 9dc66fc |
-| setup WNS at SS, `cdr_lane` | at least -50 ps placed | 0.0 ps placed, -8.2 ps at global route | runs/runs.rst, 9dc66fc |
-| setup WNS at SS, `cdr_top` | at least -50 ps placed | -413 ps placed (crossbar, integrator) | runs/top_place_1.rst |
+| setup WNS at SS, `cdr_lane` | at least -50 ps placed | 0.0 ps placed (7e43104), -8.2 ps at global route (9dc66fc) | runs/runs.rst |
+| setup WNS at SS, `cdr_top` | at least -50 ps placed | -457 ps placed (crossbar's common-count loop) | runs/top_place_2.rst, 7e43104 |
 | `cdr_lane` global route overflow | 0 | 0 | runs/runs.rst, 9dc66fc |
 | SLVT share | at most 35% | 23% lane, 12% top (synthesis) | runs/runs.rst |
 | partition utilization | 54% | 52% (outline 111.7 x 131.2 um) | runs/runs.rst |
@@ -46,13 +46,13 @@ timing figure is an estimate. Each figure names the run or record that made it; 
 | clock trees, routing, GDS, IR, full sign-off | SIGNOFF PASS at both levels | not run | |
 
 The partition is about 1.9 times its planned size, so both outlines are larger than the plan's (runs/cells.rst). The top
-misses 1.0 GHz after placement in the crossbar's entry assembly and the frequency integrator.
+misses 1.0 GHz after placement in the crossbar's common-count loop (runs/top_place_2.rst).
 
 ## Open work
 
-- The top misses 1.0 GHz after placement. The crossbar's entry assembly and the integrator were pipelined after
+- The top misses 1.0 GHz after placement by 457 ps. The crossbar's entry assembly and the integrator were pipelined after
   runs/top_place_1.rst; the crossbar's common-count loop (minimum of the available counts, join and pointer update in one
-  cycle) still misses by about 300 ps in that run and needs a restructured loop.
+  cycle) is now the worst path and needs a restructured loop (runs/top_place_2.rst).
 - The partition and the top are about twice their planned cell counts (runs/cells.rst).
 - Not built yet: clock trees, detailed routing, GDS, the hand-off views beyond the placed abstract, the power grid's IR
   analysis with feed points, the full `signoff run` of each level, flat timing across the hierarchy, flat skew and
