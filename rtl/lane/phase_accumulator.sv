@@ -23,12 +23,15 @@ module phase_accumulator
 
   // Point u stands for the multiple k = u - 1 of P, k = -1 to SLOTS + 2.
   // The offsets -31, -32 and -28 touch only the integer bits, so the
-  // fraction of k P is kept once for all three.
+  // fraction of k P is kept once for all three. The registered multiples
+  // stay packed, because read_slang takes an unpacked array that a clocked
+  // block writes by element as a memory, and synthesis then names its flops
+  // by merged words that no longer match the elements.
   logic [ACC_BITS-1:0]             multiple [POINTS];
   logic [POINTS-1:0][ACC_FRAC-1:0] multiple_fraction;
-  logic [INT_BITS-1:0]             multiple_31 [POINTS];
+  logic [POINTS-1:0][INT_BITS-1:0] multiple_31;
   logic [POINTS-1:0][INT_BITS-1:0] multiple_32;
-  logic [INT_BITS-1:0]             multiple_28 [2];
+  logic [1:0][INT_BITS-1:0]        multiple_28;
   logic [10:0]                     period_half;
 
   logic [ACC_BITS-1:0]             accumulator;
@@ -80,19 +83,19 @@ module phase_accumulator
   // Form A + k P - 31 for every point, A + k P - 32 + corr for every step
   // length and A + k P - 28 + corr for the two lengths that can carry. The
   // compared sums have one bit more than A, so that their signs stay exact
-  // when A itself is near the end of its range.
+  // when A itself is near the end of its range. They are sign-extended with
+  // $signed, because Icarus rejects a bit select after a variable index into
+  // a packed array.
   always_comb begin
     for (int u = 0; u < POINTS; u++) begin
-      early_sum[u] = {accumulator[ACC_BITS-1], accumulator}
-                   + {multiple_31[u][INT_BITS-1], multiple_31[u], multiple_fraction[u]};
+      early_sum[u] = $signed(accumulator) + $signed({multiple_31[u], multiple_fraction[u]});
     end
     for (int k = 0; k <= SLOTS + 2; k++) begin
       step_sum[k] = accumulator + corr + {multiple_32[k+1], multiple_fraction[k+1]};
     end
     for (int k = 0; k < 2; k++) begin
-      limit_sum[k] = {accumulator[ACC_BITS-1], accumulator}
-                   + {corr[ACC_BITS-1], corr}
-                   + {multiple_28[k][INT_BITS-1], multiple_28[k], multiple_fraction[SLOTS+k+1]};
+      limit_sum[k] = $signed(accumulator) + $signed(corr)
+                   + $signed({multiple_28[k], multiple_fraction[SLOTS+k+1]});
     end
   end
 
