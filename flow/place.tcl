@@ -28,6 +28,11 @@ if {[file size $build/place_check_setup.rpt] > 0} {
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
+# Give every input port a buffer of its own, so that the pin's load is one
+# cell's and the electrical check finds no port that meets logic directly.
+# Clock ports and nets kept as drawn (the top's lane side) get none.
+buffer_ports -inputs
+
 # timing-driven global placement
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
 global_placement -timing_driven -density $density

@@ -154,14 +154,30 @@ proc bus_pins {block patterns} {
 }
 set command [bus_pins $block {cmd_valid cmd_ready cmd_data*}]
 set capture [bus_pins $block {cap_valid cap_ready cap_data*}]
-set west_rest [bus_pins $block {core_rst_n scan_en scan_in*}]
-set east_rest [bus_pins $block {scan_out*}]
+set west_rest [bus_pins $block {core_rst_n scan_en}]
+lappend west_rest {*}[lmap bit {20 21 22 23} {format {scan_in[%d]} $bit}]
+set east_rest [lmap bit {20 21 22 23} {format {scan_out[%d]} $bit}]
 spread_pins $command [expr {$middle - 60.0}] [expr {$middle - 1.0}] $die_height
 place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] \
   -pin_size {0.024 0.384} -force_to_die_boundary
 spread_pins $capture [expr {$middle + 1.0}] [expr {$middle + 100.0}] $die_height
 spread_pins $west_rest [expr {$middle - 100.0}] [expr {$middle - 61.0}] $die_height
 spread_pins $east_rest [expr {$middle + 101.0}] [expr {$middle + 130.0}] $die_height
+
+# Put each partition's chain ports on the north edge straight above the
+# partition's own scan pins, on the top's bits 5 i to 5 i + 4. Placed over
+# the centre, the far partitions' chains ran 230 um or more, and their
+# functional-mode budgets failed by 56 ps at placement. M5 runs north to
+# south over the capture SRAMs, which block only M1 to M4.
+foreach index {0 1 2 3} {
+  foreach iterm [[$block findInst u_lane$index] getITerms] {
+    if {![regexp {^scan_(in|out)\[(\d)\]$} [[$iterm getMTerm] getName] -> direction bit]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name [format {scan_%s[%d]} $direction [expr {5 * $index + $bit}]] -layer M5 \
+      -location [list $x $die_height] -pin_size {0.024 0.384} -force_to_die_boundary
+  }
+}
 
 # Stop on a pin left without a place.
 foreach bterm [$block getBTerms] {
