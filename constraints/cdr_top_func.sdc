@@ -48,11 +48,10 @@ set_output_delay {*}$core_reference -max 500 $top_scan_out
 set_output_delay {*}$core_reference -min 0 $top_scan_out
 
 # The lane word's registers are inside the partitions, so its budget counts
-# from their mean lane clock arrival, which the partition's views give: the
-# slow corner's for setup and the fast corner's for hold. The views of the
-# placed partition serve until the routed ones exist. Synthesis reads this
-# file from the flow's own folder, so the project's root comes from its
-# settings there.
+# from their mean lane clock arrival, which the partition's views give for
+# each corner. The views of the placed partition serve until the routed ones
+# exist. Synthesis reads this file from the flow's own folder, so the
+# project's root comes from its settings there.
 set project_root [expr {[info exists ::env(PROJECT_ROOT)] ? $::env(PROJECT_ROOT) : [pwd]}]
 set lane_views $project_root/build/cdr_lane/views
 if {![file exists $lane_views/cdr_lane_fast_lane_clock.txt]} {
@@ -64,8 +63,22 @@ proc partition_lane_clock {views corner} {
   close $file
   return $latency
 }
-set lane_clock_slow [partition_lane_clock $lane_views slow]
-set lane_clock_fast [partition_lane_clock $lane_views fast]
+# The arrival belongs to the corner: with one partition view loaded, as in
+# sign-off and in the views' own sessions, both bounds take that corner's.
+# A session with several corners loaded can give an input delay only one
+# value, so it takes the slow arrival for setup and the fast one for hold,
+# which reads hold at the slow corner early on these ports by the difference
+# of the two arrivals.
+set loaded_views [lsort [lmap lib [get_libs -quiet cdr_lane_*] {get_name $lib}]]
+if {[llength $loaded_views] == 1
+    && [regexp {^cdr_lane_(slow|typical|fast)$} [lindex $loaded_views 0] -> corner]
+    && [file exists $lane_views/cdr_lane_${corner}_lane_clock.txt]} {
+  set lane_clock_slow [partition_lane_clock $lane_views $corner]
+  set lane_clock_fast $lane_clock_slow
+} else {
+  set lane_clock_slow [partition_lane_clock $lane_views slow]
+  set lane_clock_fast [partition_lane_clock $lane_views fast]
+}
 
 # lane words from the PHYs, and each partition's chains, half the period
 foreach lane {0 1 2 3} {
@@ -85,8 +98,10 @@ foreach lane {0 1 2 3} {
   set lane_chain [expr {5 * $lane + 4}]
   set_input_delay {*}$lane_reference -max [expr {533 + $lane_offset_slow}] [get_ports "scan_in\[$lane_chain\]"]
   set_input_delay {*}$lane_reference -min [expr {0 + $lane_offset_fast}] [get_ports "scan_in\[$lane_chain\]"]
-  set_output_delay {*}$lane_reference -max 533 [get_ports "scan_out\[$lane_chain\]"]
-  set_output_delay {*}$lane_reference -min 0 [get_ports "scan_out\[$lane_chain\]"]
+  # The chain's last register is inside the partition too, so its output
+  # budget counts from the same arrival.
+  set_output_delay {*}$lane_reference -max [expr {533 - $lane_offset_slow}] [get_ports "scan_out\[$lane_chain\]"]
+  set_output_delay {*}$lane_reference -min [expr {0 - $lane_offset_fast}] [get_ports "scan_out\[$lane_chain\]"]
 
   set core_chains {}
   foreach chain {0 1 2 3} {
