@@ -129,14 +129,64 @@ foreach index {0 1 2 3} {
 # Pins snap to the nearest track without comment.
 suppress_message PPL 70
 
-# Spread pins evenly between two points of the north edge, in the order given.
+# Spread pins evenly between two points of the north edge, in the order
+# given, over the length that the chain ports' windows leave free.
 proc spread_pins {names x0 x1 y} {
-  set step [expr {($x1 - $x0) / [llength $names]}]
-  set x [expr {$x0 + $step / 2}]
-  foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.384} -force_to_die_boundary
-    set x [expr {$x + $step}]
+  set segments [list [list $x0 $x1]]
+  foreach window $::reserved_windows {
+    lassign $window low high
+    set cut {}
+    foreach segment $segments {
+      lassign $segment a b
+      if {$high <= $a || $low >= $b} {
+        lappend cut $segment
+        continue
+      }
+      if {$low > $a} { lappend cut [list $a $low] }
+      if {$high < $b} { lappend cut [list $high $b] }
+    }
+    set segments $cut
   }
+  set free 0.0
+  foreach segment $segments {
+    set free [expr {$free + [lindex $segment 1] - [lindex $segment 0]}]
+  }
+  set step [expr {$free / [llength $names]}]
+  set along [expr {$step / 2}]
+  foreach name $names {
+    # walk the free segments to the point that lies this far along them
+    set rest $along
+    foreach segment $segments {
+      lassign $segment a b
+      if {$rest <= $b - $a} break
+      set rest [expr {$rest - ($b - $a)}]
+    }
+    set x [expr {$a + $rest}]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.384} -force_to_die_boundary
+    set along [expr {$along + $step}]
+  }
+}
+
+# Put each partition's chain ports on the north edge straight above the
+# partition's own scan pins, on the top's bits 5 i to 5 i + 4. Placed over
+# the centre, the far partitions' chains ran 230 um or more, and their
+# functional-mode budgets failed by 56 ps at placement. M5 runs north to
+# south over the capture SRAMs, which block only M1 to M4.
+set ::reserved_windows {}
+foreach index {0 1 2 3} {
+  set low 1e9
+  set high -1e9
+  foreach iterm [[$block findInst u_lane$index] getITerms] {
+    if {![regexp {^scan_(in|out)\[(\d)\]$} [[$iterm getMTerm] getName] -> direction bit]} continue
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name [format {scan_%s[%d]} $direction [expr {5 * $index + $bit}]] -layer M5 \
+      -location [list $x $die_height] -pin_size {0.024 0.384} -force_to_die_boundary
+    set low [expr {min($low, $x)}]
+    set high [expr {max($high, $x)}]
+  }
+  # Other pins keep 0.5 um clear of the chain ports.
+  lappend ::reserved_windows [list [expr {$low - 0.5}] [expr {$high + 0.5}]]
 }
 
 # Put the command stream west of core_clk and the capture stream east of it,
@@ -163,21 +213,6 @@ place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] \
 spread_pins $capture [expr {$middle + 1.0}] [expr {$middle + 100.0}] $die_height
 spread_pins $west_rest [expr {$middle - 100.0}] [expr {$middle - 61.0}] $die_height
 spread_pins $east_rest [expr {$middle + 101.0}] [expr {$middle + 130.0}] $die_height
-
-# Put each partition's chain ports on the north edge straight above the
-# partition's own scan pins, on the top's bits 5 i to 5 i + 4. Placed over
-# the centre, the far partitions' chains ran 230 um or more, and their
-# functional-mode budgets failed by 56 ps at placement. M5 runs north to
-# south over the capture SRAMs, which block only M1 to M4.
-foreach index {0 1 2 3} {
-  foreach iterm [[$block findInst u_lane$index] getITerms] {
-    if {![regexp {^scan_(in|out)\[(\d)\]$} [[$iterm getMTerm] getName] -> direction bit]} continue
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    place_pin -pin_name [format {scan_%s[%d]} $direction [expr {5 * $index + $bit}]] -layer M5 \
-      -location [list $x $die_height] -pin_size {0.024 0.384} -force_to_die_boundary
-  }
-}
 
 # Stop on a pin left without a place.
 foreach bterm [$block getBTerms] {
