@@ -58,11 +58,15 @@ The budget counts from the lane clock's mean arrival at the partition's
 registers, which the top cannot see through the partition's Liberty view.
 Each view session therefore also writes that arrival, in ps, to
 ``cdr_lane_CORNER_lane_clock.txt`` beside the view, and the top's
-constraints add it to the lane word's input delays: the slow corner's to
-the maximum and the fast corner's to the minimum, so that each check takes
-the less favourable of the two. Without it the top times the lane word from
-the clock pin, and every lane data input misses hold at FF by about the
-partition's lane clock insertion.
+constraints add it to the lane word's and the lane chain's input delays and
+take it from the lane chain's output delays. With one view loaded, as in
+sign-off, both bounds take that corner's arrival. A flow session with
+several corners loaded can give a delay only one value: it takes the slow
+corner's arrival for the maximum and the fast corner's for the minimum, so
+that its hold figures on these ports at SS are early by the difference of
+the two arrivals. Without the arrival the top times the lane word from the
+clock pin, and every lane data input misses hold by about the partition's
+lane clock insertion.
 
 An input from the top arrives at most 30 ps (clock offset) + 89 ps (clock to
 output of an SDFHx1 and a BUFx4 driving the wire, 85 ps at SS with the late

@@ -529,7 +529,12 @@ and with the pairs at the ends it had 46 overflows after one round instead
 of 15,056. The command parser, capture control and stream registers sit at
 north center by their ports, the integrator, crossbar and trigger around
 them, and each partition's interface registers just above that partition.
-``core_clk`` enters at north center.
+``core_clk`` enters at north center. Each partition's five chain ports stand
+on the north edge straight above the partition's own scan pins, about 98 um
+of M5 away, which crosses the capture RAMs over u_lane3; over the centre
+they ran 230 um or more, and the far chains' functional-mode budgets
+failed at placement. The top's own four chains keep their ports beside the
+command stream.
 
 Partitions route on M1 to M6 and the top on M1 to M7. A third of the M7
 tracks over the whole outline are reserved for the chip's buses as routing

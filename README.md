@@ -107,6 +107,12 @@ that made it and the commit of the layout it ran on.
 The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 9dc66fc, the top's at 9f276a9. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
+Changes after the freeze:
+
+| commit | unit | reason |
+|---|---|---|
+| 1b22d17 | `phase_accumulator` | the partition's sign-off `rtl` check: 43 of 5,440 registers' next states differed, because the unpacked arrays `multiple_31` and `multiple_28` were read as memories and their flops named by merged words; the registered multiples are now packed, with the same function |
+
 ## Contents
 
 | folder | what it holds |
