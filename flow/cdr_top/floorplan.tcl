@@ -126,6 +126,35 @@ foreach index {0 1 2 3} {
   }
 }
 
+# Each lane-side port lies on its partition's pin, on the same layer, so
+# the two connect by abutment and the net needs no wire. Such nets are
+# marked special, so that the routers leave them and the route check counts
+# them as connected; a port that misses its pin stays a plain net and is
+# routed.
+set abutting 0
+foreach index {0 1 2 3} {
+  foreach iterm [[$block findInst u_lane$index] getITerms] {
+    if {![regexp {^lane_} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} continue
+    set layers [lsort -unique [concat {*}[lmap mpin [[$iterm getMTerm] getMPins] {
+      lmap geometry [$mpin getGeometry] {[$geometry getTechLayer] getName}
+    }]]]
+    set pin_box [$iterm getBBox]
+    foreach bpin [[lindex [$net getBTerms] 0] getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] in $layers
+            && [$box xMin] < [$pin_box xMax] && [$pin_box xMin] < [$box xMax]
+            && [$box yMin] < [$pin_box yMax] && [$pin_box yMin] < [$box yMax]} {
+          $net setSpecial
+          incr abutting
+        }
+      }
+    }
+  }
+}
+puts "floorplan: $abutting lane-side nets connect by abutment"
+
 # Pins snap to the nearest track without comment.
 suppress_message PPL 70
 
