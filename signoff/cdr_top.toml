@@ -45,3 +45,18 @@ input_pct = [0.0, 50.0]
 name = ["scan_out*"]
 modes = ["func"]
 output_pct = [0.0, 50.0]
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1"]
+modes = ["func"]
+reason = "the core reset is asynchronous and released through the top's reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["lane_rst_n*"]
+to = ["u_lane*.lane_rst_n"]
+modes = ["func"]
+reason = "each lane reset goes straight into its partition, whose own reset_sync releases it; the partition's sign-off takes that crossing under its reset entry"

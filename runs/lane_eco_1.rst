@@ -1,0 +1,41 @@
+Change on the routed partition: first trial
+============================================
+
+This trial ran ``flow/eco.tcl`` (with the top's hook ``flow/cdr_top/eco.tcl``
+for its tie cells) on the routed partition of :doc:`lane_route_3`, at
+8 threads, to mend the misses that the routed database shows and the earlier
+stages only estimate.
+
+Its first attempt counted a port as bare when any load was not a ``BUF*``
+cell, so it took the 108 ports that hold buffers (``HB3xp67``) serve and
+buffered them again; it was stopped, and hold buffers now count as buffers.
+Its second attempt found what sign-off's electrical check had found::
+
+    eco: 2 port buffers
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 5 nets.
+    [INFO RSZ-0046] Found 4 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6 hold buffers.
+    [INFO RSZ-0098] No setup violations found
+    eco: 14 new or changed cells
+    eco: 9 wires removed for rerouting
+
+Global route in incremental mode, started in a fresh session on the routed
+database, routed every net again, and the detailed router then took guides
+for all of them (528,715) and assigned tracks to all of them against the
+wires already there::
+
+    [INFO DRT-0157] Number of guides:     528715
+        Completing 50% with 827191 violations.
+
+The run was stopped at that point, and its database was not written. The
+partition's sign-off figures therefore come from the routed database
+without the change. A trial of the same script on the first routed top (the
+floorplan of b45afca) ran its edits and repairs as far as hold repair: 15
+port buffers, 24 tie cells in place of one tie net across the die, 33 slew
+buffers and 179 hold buffers; it was stopped there when the machine ran out
+of memory with two other routers running, and the top's router, which the
+kernel stopped at the same moment, was started again.
+
+Next: hand the detailed router only the nets of new and changed cells, or
+remove every wire and route again from the guides.
