@@ -33,9 +33,10 @@ partition's sign-off figures therefore come from the routed database
 without the change. A trial of the same script on the first routed top (the
 floorplan of b45afca) ran its edits and repairs as far as hold repair: 15
 port buffers, 24 tie cells in place of one tie net across the die, 33 slew
-buffers and 179 hold buffers; it was stopped there when the machine ran out
-of memory with two other routers running, and the top's router, which the
-kernel stopped at the same moment, was started again.
+buffers and 179 hold buffers. It was stopped there to free memory, after
+the kernel had stopped the top's detailed router for lack of it, with both
+trials and a sign-off run beside that router; the top's router was started
+again alone.
 
 Next: hand the detailed router only the nets of new and changed cells, or
 remove every wire and route again from the guides.
