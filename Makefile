@@ -176,7 +176,7 @@ top-image: top-place
 CHECKS = build/checks
 PYTHON ?= python3
 ODB_PYTHON = openroad -python -no_splash -exit
-.PHONY: checks flat-checks slvt-check floorplan-final fourstate crossbar-equivalence
+.PHONY: checks flat-checks slvt-check floorplan-final abutment-check fourstate crossbar-equivalence
 
 flat-checks: lane-final top-final
 	@mkdir -p $(CHECKS)
@@ -186,6 +186,10 @@ flat-checks: lane-final top-final
 slvt-check: lane-final top-final
 	@mkdir -p $(CHECKS)
 	$(ODB_PYTHON) scripts/slvt_share.py $(LANE)/final.odb $(TOP)/final.odb --report $(CHECKS)/slvt_share.rpt
+
+# nets without a wire at the top must join a port to its partition's pin by abutment
+abutment-check: top-final
+	$(ODB_PYTHON) scripts/check_abutment.py $(TOP)/final.odb --self-test
 
 floorplan-final: lane-final top-final
 	$(ODB_PYTHON) scripts/check_floorplan.py cdr_lane $(LANE)/final.odb
@@ -213,7 +217,7 @@ crossbar-equivalence:
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/verdicts.txt
-	@for check in flat-checks slvt-check floorplan-final scan-shift fourstate crossbar-equivalence; do \
+	@for check in flat-checks slvt-check floorplan-final abutment-check scan-shift fourstate crossbar-equivalence; do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "$$check $$result" | tee -a $(CHECKS)/verdicts.txt; \
 	done
