@@ -27,6 +27,42 @@ repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# A register that the tree builder hangs on a branch net, beside the
+# branch's leaf buffers, sees that net's whole wire. One such clock pin
+# reached 69 ps of slew at TT on the routed partition, over the 60 ps that
+# sign-off allows. Each gets a leaf buffer of its own beside it.
+proc give_branch_registers_leaves {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]]} {
+        incr buffers
+      } elseif {[$master isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers == 0 || [llength $registers] == 0} continue
+    foreach iterm $registers {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} { error "cts: no single pin for [$inst getName]" }
+      insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clkleaf_[incr moved]
+    }
+  }
+  puts "cts: $moved registers on branch nets given a leaf buffer"
+}
+give_branch_registers_leaves
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -28,11 +28,6 @@ if {[file size $build/place_check_setup.rpt] > 0} {
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# Give every input port a buffer of its own, so that the pin's load is one
-# cell's and the electrical check finds no port that meets logic directly.
-# Clock ports and nets kept as drawn (the top's lane side) get none.
-buffer_ports -inputs
-
 # timing-driven global placement
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.62}]
 global_placement -timing_driven -density $density
@@ -41,6 +36,14 @@ global_placement -timing_driven -density $density
 set scan_procedures_only 1
 source flow/scan.tcl
 stitch_chains [ord::get_db_block] $level
+
+# Give every input port a buffer of its own, so that the pin's load is one
+# cell's and the electrical check finds no port that meets logic directly.
+# Clock ports and nets kept as drawn (the top's lane side) get none. This
+# follows the stitching, which joins the chains' scan_in ports to their
+# first flops: buffered before it, two of the partition's scan_in ports
+# still met their flops directly.
+buffer_ports -inputs
 estimate_parasitics -placement
 
 # repair slew, capacitance and fanout, then setup, then legalize
