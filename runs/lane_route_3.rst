@@ -59,3 +59,4 @@ synchronizer, and the largest ``lane_clk`` latency 233.8 ps against 350 ps.
 
 The views give the top a mean lane clock arrival of 189.5 ps at SS, 141.3 ps
 at TT and 113.8 ps at FF.
+The sign-off run of this database is in :doc:`signoff_4`.
