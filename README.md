@@ -40,10 +40,11 @@ project's checks cover what `signoff` does not measure:
 | scan shift | `make scan-shift`, `make test-scan-shift` | a chain that does not shift a pattern through in exactly its length, mixes clocks, or ends on a synchronizer |
 | four-state reset | `make fourstate` | any control output or control register unknown two cycles after reset, lanes enabled or all disabled |
 | crossbar equivalence | `make crossbar-equivalence` | any cycle where the lane crossbar and its pre-restructure copy differ |
+| abutment | `make abutment-check` (`scripts/check_abutment.py`) | a signal net of the routed top without a wire that is not one port lying on its partition's pin; stands in for sign-off's `parasitics` on those nets |
 
 Each of them was seen to fail on a bad input: broken netlists (scan shift), a broken floorplan, a mutated crossbar, a
-top without its clock tree (flat timing and clock trees), and limits tightened below the measured figure (SLVT share,
-Gray pointers).
+top without its clock tree (flat timing and clock trees), limits tightened below the measured figure (SLVT share,
+Gray pointers), and an unrouted top and a port moved off its pin (abutment).
 
 ## Targets and results
 
