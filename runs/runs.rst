@@ -129,3 +129,48 @@ sign-off figure is the worst over both modes and corners.
      - 0
      - not routed
      - not measured
+   * - :doc:`signoff_3`, detailed route of the new floorplan
+     - ``cdr_top``
+     - GDS and sign-off (stopped before drc and mutants)
+     - -82.2 (sign-off)
+     - -264.8 (sign-off, SS)
+     - -16.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 70,731
+   * - :doc:`lane_route_3`
+     - ``cdr_lane``
+     - GDS and views, :doc:`signoff_4`
+     - +3.5 (sign-off)
+     - 0.0
+     - +2.7 (sign-off)
+     - 0
+     - 0 (router and DRC)
+     - 6,815 (cells)
+   * - :doc:`lane_eco_1`
+     - ``cdr_lane``
+     - change trial, stopped in detailed route
+     -
+     -
+     -
+     -
+     - 827,191 (router, stopped)
+     - not written
+   * - :doc:`top_route_2`
+     - ``cdr_top``
+     - GDS
+     - -5.1 (flow, extracted)
+     - -6.4
+     - -24.3 (flow, both corners in one session)
+     - 0
+     - 0 (router)
+     - 70,731
+   * - :doc:`lane_route_4`
+     - ``cdr_lane``
+     - GDS and views
+     - +4.6 (flow, extracted)
+     - 0.0
+     - +5.7 (flow)
+     - 0
+     - 0 (router)
+     - not measured
