@@ -137,7 +137,7 @@ sign-off figure is the worst over both modes and corners.
      - -16.5 (sign-off)
      - 0
      - 0 (router)
-     - 70,731
+     - 70,998
    * - :doc:`lane_route_3`
      - ``cdr_lane``
      - GDS and views, :doc:`signoff_4`
