@@ -98,9 +98,11 @@ S1 to S5 come from the second review.
      - serious
      - Liberty power stands, 4 mW is added to each 256x128, and the split is
        0.7% in a partition and 1.3% at the top.
-     - ir check of each level: ``cdr_lane`` 0.50% at 41.8 mW
-       (run record "First full sign-off runs"); ``cdr_top`` with its feed points at the
-       40 um bump pitch not yet run, since the top is not routed
+     - ir check of each level: ``cdr_lane`` 0.50% at 41.7 mW (run record
+       "Partition sign-off after port buffers follow the stitching");
+       ``cdr_top`` at its 216 feed points on the 40 um bump pitch, 0.69% on
+       VDD and 0.70% on VSS at 43.0 mW of its own (run record "Top sign-off
+       on the second routed top")
    * - R12
      - A tuned tree at this size takes about 300 ps plus a cluster gate,
        against 250 ps planned in a partition.
@@ -108,8 +110,8 @@ S1 to S5 come from the second review.
      - 320 ps in a partition, 270 ps from the port to a partition pin, M5
        wire resistance, BUFx12 trunks.
      - flat clock tree script (``scripts/clock_tree.tcl``) on the routed
-       partition and the top after its clock tree
-       (run record "Top clock tree and first global route")
+       partition and the routed top (run record "Top sign-off on the second
+       routed top"): missed, 352 ps in the partition and 700 ps flat at SS
    * - R13
      - Two stacked 28 um register files and 256 read bits overflowed the
        south half of the partition.
@@ -124,8 +126,10 @@ S1 to S5 come from the second review.
      - The top's interface registers hang on the trunk buffer that feeds
        their partition.
      - clock taps built by the top's clock tree stage; flat timing at FF
-       and the clock tree script's interface register offsets, with the
-       top's 4,162 hold buffers (run record "Top clock tree and first global route")
+       and the clock tree script's interface register offsets on the routed
+       top (run record "Top sign-off on the second routed top"): two of the
+       four groups 59 and 62 ps from their partition's port registers, and
+       flat hold out of the partitions -10.3 ps at FF
    * - S1
      - A lane whose clock or valid stops keeps ``dec_running`` high. The
        common advance stops, and a lane with a deskew of 64 overwrites

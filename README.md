@@ -10,7 +10,9 @@ placed four times, and the top `cdr_top`.
 
 The design is **not signed off**. Every open item is in the table below and in `signoff/pending`.
 
-![cdr_lane routed, RTL 9dc66fc, flow 76c4d69](runs/cdr_lane_final.png)
+![cdr_lane routed, RTL 1b22d17, flow 2f1fb08](runs/cdr_lane_final.png)
+
+![cdr_top routed, RTL 9f276a9, flow af7afa7, with the M7 bands reserved for the chip's buses](runs/cdr_top_final.png)
 
 ## Test
 
@@ -53,55 +55,57 @@ that made it and the commit of the layout it ran on.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | sign-off bench `workload`, 9f276a9 |
-| throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | sign-off bench `workload`, 9f276a9 |
-| bench runs | all pass | 15 of 15 lane, 18 of 18 top | sign-off `bench`, 9f276a9 |
-| gate-level bench | all pass | 22 of 22 on the partition's netlists; top synthesized netlist 11 of 11 | `signoff_1` second run; top `gatesim`, 2f1e5c7 |
-| coverage, lines and branches | at least 90% | passes at both levels | sign-off `coverage`, 9f276a9 |
-| mutants caught | 85% all, 70% control | lane 90% and 100%; top 97% and 95% (29 of 30, 19 of 20) | sign-off `mutants`, 67cd4fe |
-| cells, partition | at most 52,000 | 50,845 routed (48,371 synthesized) | runs/lane_route_2.rst, 76c4d69 |
-| cells, top | at most 45,000 (buffers and ties aside) | 47,147 | sign-off `size`, b3d83aa |
-| setup and hold, `cdr_lane`, both modes, SS and FF, extracted | 0 or better | +17.9 ps setup, +5.3 ps hold | runs/signoff_1.rst, 76c4d69 |
-| setup WNS at SS, `cdr_top` placed | at least -50 ps | 0.0 ps at 9f276a9; -56.3 ps at b45afca, one functional-mode `scan_in` whose budget now counts from the partition's lane clock | runs/top_place_4.rst, runs/top_route_1.rst |
-| setup and hold, `cdr_top` after global route | 0 or better | -147.3 ps setup (functional-mode scan_in budgets), -27.6 ps hold (lane words through the views) | runs/top_route_1.rst, b45afca |
-| flat timing, both modes, SS and FF | 0 or better | func: SS setup -62.5 ps, SS hold -36.1 ps, FF hold -19.6 ps; shift passes | `make flat-checks` on the top's clock tree database, b3d83aa |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 677.6 ps and 157.7 ps at SS | `scripts/clock_tree.tcl`, b3d83aa |
-| `core_clk` insertion inside a partition | at most 320 ps | 341.4 ps (extracted) | runs/lane_route_2.rst |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 236.0 ps and 16.6 ps flat at SS | `scripts/clock_tree.tcl`, b3d83aa |
-| interface registers to their partition's port registers | within 30 ps | 11.1, 36.0, 53.6 and 9.5 ps | `scripts/clock_tree.tcl`, b3d83aa |
-| Gray pointer bits | at most 600 ps, spread at most 200 ps | worst 225.6 ps (lane enable), spread 58.8 ps, all four copies, SS and FF | `scripts/gray_pointers.tcl`, b3d83aa |
-| SLVT share | at most 35% | lane 16.4%, top 4.4%, flat 13.8% | `make slvt-check`, routed lane and top clock tree |
-| partition utilization and channel density | 50 to 58%, channel at most 45% | 54.6%, 41.3% | `scripts/check_floorplan.py` on the routed partition |
-| plain channels between partitions | at most 12 um | 9.7 to 10.2 um | `scripts/check_floorplan.py` on the top's clock tree database |
-| M7 tracks reserved at the top | one third | 34.2% of the outline | same |
-| scan shift | every chain | 5 of 5 chains on the routed partition, 24 of 24 at the top (placed) | `tests/scan/run.sh` |
-| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, 9f276a9 |
-| `cdr_lane` global route overflow, DRC | 0 | 0 overflow, 0 router violations, DRC passes | runs/lane_route_2.rst, runs/signoff_1.rst |
-| `cdr_top` global route overflow | 0 | 15,056 with the RAM pairs beside the crossbar; 0 with the pairs at the ends | runs/top_route_1.rst, b45afca |
-| IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.8 mW; top not run | runs/signoff_1.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: FAIL on `rtl` and `electrical` (25 groups pass); `cdr_top`: FAIL, no routed layout | runs/signoff_1.rst |
+| lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | partition sign-off bench `workload`, runs/signoff_5.rst, RTL 1b22d17 |
+| throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | same |
+| bench runs | all pass | 15 of 15 lane, 18 of 18 top | sign-off `bench`, runs/signoff_5.rst and runs/signoff_6.rst |
+| gate-level bench | all pass | 22 of 22 on the routed partition; 22 of 22 on the routed top | sign-off `gatesim`, same runs |
+| coverage, lines and branches | at least 90% | lane 100% and 98.7%; top passes | sign-off `coverage`, same runs |
+| mutants caught | 85% all, 70% control | lane 86.7% and 100%; top see runs/signoff_6.rst | sign-off `mutants`, same runs |
+| cells, partition | at most 52,000 | 50,670 routed (48,157 synthesized) | runs/lane_route_4.rst, flow 2f1fb08 |
+| cells, top | at most 45,000 (buffers and ties aside) | 47,147 | sign-off `size`, runs/signoff_6.rst |
+| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +4.6 ps setup, +5.7 ps hold | sign-off `slack`, runs/signoff_5.rst, flow 2f1fb08 |
+| setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 2f1fb08); `cdr_top` 0.0 ps (flow af7afa7) | runs/lane_route_4.rst, runs/top_route_2.rst |
+| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | setup -5.1 ps (2 endpoints); hold -7.6 ps at SS, -15.3 ps at FF (59 endpoints) | sign-off `slack`, runs/signoff_6.rst, flow af7afa7 |
+| flat timing, both modes, SS and FF | 0 or better | func: SS setup -5.1 ps, SS hold -56.2 ps, FF hold -38.0 ps (top input ports against the flat mean); shift: hold -7.6 and -15.3 ps | `scripts/flat_run.py` on both routed levels, 2f1fb08 and af7afa7 |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 700.2 ps and 168.4 ps at SS; 426.4 and 99.7 ps at FF | `scripts/clock_tree.tcl`, same databases |
+| `core_clk` insertion inside a partition | at most 320 ps | 351.7 ps (extracted, SS) | runs/lane_route_4.rst |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 224.1 ps and 21.4 ps flat at SS | `scripts/clock_tree.tcl`, same databases |
+| interface registers to their partition's port registers | within 30 ps | 25.4, 58.8, 61.8 and 9.8 ps at SS | same |
+| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF | `scripts/gray_pointers.tcl`, same databases |
+| SLVT share | at most 35% | lane 14.8%, top 4.4%, flat 12.6% | `scripts/slvt_share.py`, same databases |
+| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | all met at both levels; M7 34.2% reserved | `scripts/check_floorplan.py`, same databases |
+| scan shift | every chain | 5 of 5 chains on the routed partition, 24 of 24 on the routed top | `tests/scan/run.sh`, same databases |
+| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, runs/top_route_2.rst |
+| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
+| global route overflow, router violations | 0 | 0 and 0 at both levels | runs/lane_route_4.rst, runs/top_route_2.rst |
+| DRC and LVS | pass | partition passes both; top LVS passes, DRC see runs/signoff_6.rst | sign-off `drc`, `lvs`, same runs |
+| IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top passes | sign-off `ir`, runs/signoff_5.rst, runs/signoff_6.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: OPEN on `electrical` (slew on 37 pins), 26 groups pass; `cdr_top`: see runs/signoff_6.rst | runs/signoff_5.rst, runs/signoff_6.rst |
 
 ## Open work
 
-- The top is not routed yet. With the capture RAM pairs beside the crossbar, global route kept 15,056 overflow in
-  the north strip, where the RAMs leave only M6 for horizontal tracks (runs/top_route_1.rst). With the pairs at the
-  strip's ends (b45afca) global route had no overflow; detailed route of the top was started and has not ended. Until it is routed the top has no detailed route, GDS, extraction, IR check or full sign-off of its
-  layout, and every layout check of the top stands in `signoff/pending`.
-- The partition's `rtl` check pairs a register of a merged memory with the wrong RTL element; the netlist was proved
-  equal to the RTL by a miter, and the RTL will keep those registers packed in the next run. Two partition ports lack
-  a port buffer (`electrical`).
-- The top is 47,147 cells against the specification's 45,000, and the partition 50,845 against 52,000; both are about
+- Neither level is signed off. The partition misses only the slew limit on 37 pins, by up to 46 ps, after repair on
+  estimated wires; the top misses slew (one tie net across the die and long routed nets), hold by up to 15.3 ps and
+  setup by 5.1 ps, clock-pin slew on one pin and port-register skew on three (`signoff/pending`).
+- The change on the routed level (`flow/eco.tcl`: port buffers, a tie cell per load, slew and hold repair on
+  extracted wires) is not yet a stage: its incremental route handed the router every net again (runs/lane_eco_1.rst).
+  It is the next step for the misses above.
+- The top was laid out with the previous partition's abstract, whose obstructions reach 0.108 um further east
+  (`macros`), and before the flow buffered ports after the scan stitching and gave registers on branch nets their own
+  leaf buffers; the next top run takes both.
+- The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted;
+  `scripts/check_abutment.py` stands in for it on those nets (a pending row that starts with 'tool:').
+- The top's lane word and lane chain budgets carry the partition's lane clock arrival, since the partition's Liberty
+  view hides its registers; sign-off's `sdc` reads the written delays against the locked budgets, which count from the
+  top's own registers (integration notes).
+- The top is 47,147 cells against the specification's 45,000, and the partition 50,670 against 52,000; both are about
   twice the planned counts (runs/cells.rst).
-- Clock trees: the partition's `core_clk` tree is 341 ps against 320 ps, flat insertion is 678 ps against 595 ps and
-  flat skew 158 ps against 100 ps, and two of the four interface register groups sit 36 and 54 ps from their
-  partition's port registers against 30 ps, although each hangs on its partition's clock tap.
-- The lane word's budget counts from the partition's registers, which the top's Liberty view hides, so the top's
-  constraints add the partition's mean lane clock arrival from its views (integration notes). Through the view the
-  lane words still miss hold by up to 27.5 ps at FF; flat timing, which sees the registers, passes them by 8.5 ps.
-- Functional-mode budgets of the far partitions' `scan_in` ports miss by up to 97 ps, because those ports sit on the
-  north edge about 230 um from `u_lane2` and `u_lane3`.
-- Flat timing's top figures rest on placement-estimated parasitics of the top, and every timing figure rests on the
-  SRAMs' typical views.
+- Clock trees: the partition's `core_clk` tree is 352 ps against 320 ps; flat insertion is 700 ps against 595 ps and
+  flat skew 168 ps against 100 ps at SS, since the top balances its registers against the partitions' insertion with
+  delay buffers on the trunk; two interface register groups sit 59 and 62 ps from their partition's port registers.
+- Flat timing misses hold on the top's input ports, whose budgets count from the flat mean arrival, 70 ps before the
+  top's own registers, and on a few partition outputs into the interface registers.
+- Every timing figure rests on the SRAMs' typical views.
 
 ## RTL freeze
 
