@@ -167,10 +167,19 @@ sign-off figure is the worst over both modes and corners.
      - 70,731
    * - :doc:`lane_route_4`
      - ``cdr_lane``
-     - GDS and views
-     - +4.6 (flow, extracted)
+     - GDS and views, :doc:`signoff_5`
+     - +4.6 (sign-off)
      - 0.0
-     - +5.7 (flow)
+     - +5.7 (sign-off)
      - 0
-     - 0 (router)
-     - not measured
+     - 0 (router and DRC)
+     - 6,837 (cells)
+   * - :doc:`signoff_6`
+     - ``cdr_top``
+     - sign-off of :doc:`top_route_2` with the partition of :doc:`lane_route_4`
+     - -5.1 (sign-off)
+     - -6.4
+     - -15.3 (sign-off, FF)
+     - 0
+     - 0 (router); drc see record
+     - 70,731

@@ -1,0 +1,56 @@
+Top sign-off on the second routed top
+======================================
+
+This run judged the top of :doc:`top_route_2` (RTL 9f276a9, flow af7afa7),
+with its GDS streamed again with the partition of :doc:`lane_route_4`, whose
+views and GDS it read, by ``signoff run signoff/cdr_top.toml -j 4 --record``
+started at 06:45. The groups below are those that had ended when this record
+was written; drc and mutants were still running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - verdict
+     - figure
+   * - lock, design, bench (18 of 18), coverage
+     - pass
+     -
+   * - placement, structure, grid, crossings, equiv, corners, lvs, ir,
+       power, routing, constrained, exceptions, gatesim (22 of 22), rtl,
+       antenna
+     - pass on their own items (each failed only on a pending row under
+       which nothing failed any more; those rows are removed)
+     - IR 0.69% on VDD and 0.70% on VSS at 43.0 mW of the top's own, at the
+       216 feed points (limit 1.3%); the reset crossings pass under their
+       new entries
+   * - size
+     - open
+     - 47,147 cells (limit 45,000)
+   * - parasitics
+     - open
+     - the 1,036 lane-side nets joined by abutment have no wire
+   * - electrical
+     - open
+     - port buffers: 1,054 ports; slew 1.476 ns at SS on the 24 loads of
+       one tie net, 139 pins over at SS
+   * - slack
+     - open
+     - setup -5.1 ps at SS (2 endpoints); hold -7.6 ps at SS, -10.2 ps at
+       TT, -15.3 ps at FF (59 endpoints)
+   * - clocks
+     - open
+     - three port registers up to 109 ps from the mean at SS; one clock pin
+       64.5 ps at TT
+   * - sdc
+     - open
+     - the lane words' written budgets [0.193, 0.623] ns against [0, 0.43]
+   * - macros
+     - open
+     - the abstract that the top was laid out with differs from the routed
+       partition's in its obstructions (0.108 um at the east edge)
+
+Against :doc:`signoff_3`, with the chain ports above the partitions,
+functional-mode setup went from -82.2 ps to -5.1 ps. The clock-pin slew fell
+from 21 pins at up to 143.9 ps to one pin at 64.5 ps with the same clock tree
+stage on a different placement.
