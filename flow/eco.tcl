@@ -7,8 +7,9 @@
 # hold buffers, 14 new or changed cells), but global_route -start_incremental
 # in a fresh session routed every net again, so the detailed router took
 # guides for all 528,715 and read 827,191 violations against the wires
-# already there; the run was stopped (runs/lane_eco_1.rst). The incremental
-# route must hand the router only the changed nets.
+# already there. A later attempt with guides for the changed nets alone read
+# as many on wires that it had not touched. Both were stopped
+# (runs/lane_eco_1.rst).
 
 # The routed database's misses are found on extracted wires, which the
 # earlier stages only estimate: input ports that scan stitching joined

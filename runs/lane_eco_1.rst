@@ -40,3 +40,14 @@ again alone.
 
 Next: hand the detailed router only the nets of new and changed cells, or
 remove every wire and route again from the guides.
+
+A third attempt, in a scratch folder on the routed partition of
+:doc:`lane_route_4`, cleared the guides of every net that kept its wire
+after the incremental global route, so that the router took guides for only
+the 53 nets without one (541 guides). Its first pass still read 850,291
+violations by 30%, with markers of 18 by 36 nm on M3 on nets that the
+change had not touched (``net138``, ``_00521_``), so the router finds its
+own earlier wires in violation when it reads them back in a new session,
+although sign-off's DRC passes them. That attempt was stopped as well. The
+next trial is to route the changed nets in the session that routed the
+level, or to remove every wire and route again from the guides.
