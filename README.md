@@ -88,8 +88,9 @@ that made it and the commit of the layout it ran on.
   estimated wires; the top misses slew (one tie net across the die and long routed nets), hold by up to 15.3 ps and
   setup by 5.1 ps, clock-pin slew on one pin and port-register skew on three (`signoff/pending`).
 - The change on the routed level (`flow/eco.tcl`: port buffers, a tie cell per load, slew and hold repair on
-  extracted wires) is not yet a stage: its incremental route handed the router every net again (runs/lane_eco_1.rst).
-  It is the next step for the misses above.
+  extracted wires) is not yet a stage: its route in a new session read about 830,000 violations on the wires
+  already there, with guides for every net and with guides for the changed nets alone (runs/lane_eco_1.rst). It is
+  the next step for the misses above.
 - The top was laid out with the previous partition's abstract, whose obstructions reach 0.108 um further east
   (`macros`), and before the flow buffered ports after the scan stitching and gave registers on branch nets their own
   leaf buffers; the next top run takes both.
