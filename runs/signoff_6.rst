@@ -4,8 +4,12 @@ Top sign-off on the second routed top
 This run judged the top of :doc:`top_route_2` (RTL 9f276a9, flow af7afa7),
 with its GDS streamed again with the partition of :doc:`lane_route_4`, whose
 views and GDS it read, by ``signoff run signoff/cdr_top.toml -j 4 --record``
-started at 06:45. The groups below are those that had ended when this record
-was written; drc and mutants were still running.
+started at 06:45 and ended at 08:06; its figures are the ``cdr_top`` rows of
+runs/signoff.csv. Verdict: SIGNOFF FAIL, 6 groups passed outright, and every
+other failure was a pending row under which nothing failed any more or an
+item that stands in the pending list; with the list brought up to date the
+run is open on size, macros, parasitics, slack, clocks, electrical, sdc and
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -13,9 +17,16 @@ was written; drc and mutants were still running.
    * - group
      - verdict
      - figure
-   * - lock, design, bench (18 of 18), coverage
+   * - lock, design, bench (18 of 18), coverage, mutants, goals
      - pass
-     -
+     - coverage 99.7% of lines and 99.1% of branches; mutants 96.7% and
+       95.0% (limits 85% and 70%), with two survivors, both clock gate
+       enables stuck at 1 (``u_capture.u_gate_capture``, and
+       ``u_lane1.datapath_clock_enable`` in the partition's RTL)
+   * - drc
+     - pass on its own items
+     - on 226 of the die's 1,127 windows, which the tool draws; 146,765
+       markers in 17 rules that stock blocks break too are not judged
    * - placement, structure, grid, crossings, equiv, corners, lvs, ir,
        power, routing, constrained, exceptions, gatesim (22 of 22), rtl,
        antenna
@@ -49,6 +60,9 @@ was written; drc and mutants were still running.
      - open
      - the abstract that the top was laid out with differs from the routed
        partition's in its obstructions (0.108 um at the east edge)
+   * - levels
+     - open
+     - the partition's own run of this GDS is not PASS
 
 Against :doc:`signoff_3`, with the chain ports above the partitions,
 functional-mode setup went from -82.2 ps to -5.1 ps. The clock-pin slew fell

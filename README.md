@@ -59,8 +59,8 @@ that made it and the commit of the layout it ran on.
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | same |
 | bench runs | all pass | 15 of 15 lane, 18 of 18 top | sign-off `bench`, runs/signoff_5.rst and runs/signoff_6.rst |
 | gate-level bench | all pass | 22 of 22 on the routed partition; 22 of 22 on the routed top | sign-off `gatesim`, same runs |
-| coverage, lines and branches | at least 90% | lane 100% and 98.7%; top passes | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 86.7% and 100%; top see runs/signoff_6.rst | sign-off `mutants`, same runs |
+| coverage, lines and branches | at least 90% | lane 100% and 98.7%; top 99.7% and 99.1% | sign-off `coverage`, same runs |
+| mutants caught | 85% all, 70% control | lane 86.7% and 100% (4 survivors); top 96.7% and 95.0% (2 survivors) | sign-off `mutants`, same runs |
 | cells, partition | at most 52,000 | 50,670 routed (48,157 synthesized) | runs/lane_route_4.rst, flow 2f1fb08 |
 | cells, top | at most 45,000 (buffers and ties aside) | 47,147 | sign-off `size`, runs/signoff_6.rst |
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +4.6 ps setup, +5.7 ps hold | sign-off `slack`, runs/signoff_5.rst, flow 2f1fb08 |
@@ -78,9 +78,9 @@ that made it and the commit of the layout it ran on.
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, runs/top_route_2.rst |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | 0 and 0 at both levels | runs/lane_route_4.rst, runs/top_route_2.rst |
-| DRC and LVS | pass | partition passes both; top LVS passes, DRC see runs/signoff_6.rst | sign-off `drc`, `lvs`, same runs |
-| IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top passes | sign-off `ir`, runs/signoff_5.rst, runs/signoff_6.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: OPEN on `electrical` (slew on 37 pins), 26 groups pass; `cdr_top`: see runs/signoff_6.rst | runs/signoff_5.rst, runs/signoff_6.rst |
+| DRC and LVS | pass | both pass at both levels (the top's DRC on 226 of its 1,127 windows, drawn by the tool) | sign-off `drc`, `lvs`, same runs |
+| IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top 0.70% at 43.0 mW of its own, at the 216 feed points | sign-off `ir`, runs/signoff_5.rst, runs/signoff_6.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: open on `electrical` (slew on 37 pins) once its pending rows are brought up to date, 25 groups pass; `cdr_top`: open on size, macros, parasitics, slack, clocks, electrical, sdc and levels | runs/signoff_5.rst, runs/signoff_6.rst |
 
 ## Open work
 
@@ -106,6 +106,12 @@ that made it and the commit of the layout it ran on.
   delay buffers on the trunk; two interface register groups sit 59 and 62 ps from their partition's port registers.
 - Flat timing misses hold on the top's input ports, whose budgets count from the flat mean arrival, 70 ps before the
   top's own registers, and on a few partition outputs into the interface registers.
+- Mutant survivors without a better test yet: in the partition, bit 27 of a multiple's offset in `phase_accumulator`
+  (line 72), bit 18 of `eye_monitor`'s word count (line 75), a grid bit in `phase_detector`'s edge compare (line 69)
+  and a fraction bit in `phase_accumulator`'s limit sum (line 97); at the top, the capture clock gate's enable and a
+  partition's datapath clock enable stuck at 1, which the bench does not see since only the clock keeps running.
+- `make signoff` has not yet been run end to end from a clean checkout; the figures above come from the flow's
+  stages run one by one, at the commits named.
 - Every timing figure rests on the SRAMs' typical views.
 
 ## RTL freeze
