@@ -22,3 +22,7 @@ to date it is open on one item.
   power 41.7 mW; IR drop 0.50% (limit 0.7%); bench 15 of 15; gatesim 22 of
   22; mutants 86.7% and 100%; coverage 100% of lines and 98.7% of branches;
   DRC and LVS pass; 50,670 placed cells.
+
+With the pending list brought up to date (578dc3d), a run of only
+``electrical`` read it OPEN on the 37 slew pins, with the port buffers
+passing.

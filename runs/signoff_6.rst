@@ -68,3 +68,7 @@ Against :doc:`signoff_3`, with the chain ports above the partitions,
 functional-mode setup went from -82.2 ps to -5.1 ps. The clock-pin slew fell
 from 21 pins at up to 143.9 ps to one pin at 64.5 ps with the same clock tree
 stage on a different placement.
+
+With the pending list brought up to date (578dc3d), a run of only the open
+groups (``--only size,macros,parasitics,slack,clocks,electrical,sdc,levels``)
+read each of them OPEN, with the same figures.

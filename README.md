@@ -80,7 +80,7 @@ that made it and the commit of the layout it ran on.
 | global route overflow, router violations | 0 | 0 and 0 at both levels | runs/lane_route_4.rst, runs/top_route_2.rst |
 | DRC and LVS | pass | both pass at both levels (the top's DRC on 226 of its 1,127 windows, drawn by the tool) | sign-off `drc`, `lvs`, same runs |
 | IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top 0.70% at 43.0 mW of its own, at the 216 feed points | sign-off `ir`, runs/signoff_5.rst, runs/signoff_6.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: open on `electrical` (slew on 37 pins) once its pending rows are brought up to date, 25 groups pass; `cdr_top`: open on size, macros, parasitics, slack, clocks, electrical, sdc and levels | runs/signoff_5.rst, runs/signoff_6.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: FAIL as run, 25 groups pass; with the pending list brought up to date, open on `electrical` (slew on 37 pins) alone; `cdr_top`: FAIL as run; with the list brought up to date, open on size, macros, parasitics, slack, clocks, electrical, sdc and levels, each re-run alone | runs/signoff_5.rst, runs/signoff_6.rst |
 
 ## Open work
 
