@@ -116,7 +116,7 @@ that made it and the commit of the layout it ran on.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 9dc66fc, the top's at 9f276a9. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 1b22d17 (below), the top's at 9f276a9. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
