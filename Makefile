@@ -224,16 +224,28 @@ checks:
 	@! grep -q FAILED $(CHECKS)/verdicts.txt
 
 # Full sign-off of both levels from the routed databases, then the project's
-# checks. Each verdict is kept in build/signoff/verdicts.txt, and the target
-# fails unless every level passes or has only pending items open, and every
-# check passes.
-.PHONY: signoff
-signoff: lane-gds lane-views top-gds
+# checks. Each level's verdict is kept in build/signoff/LEVEL.verdict, and
+# the target fails unless every level passes or has only pending items open,
+# and every check passes. The partition's run needs only the partition, so
+# with make -j 2 it runs beside the top's layout. SIGNOFF_JOBS sets the
+# cores of each run, and SIGNOFF_FLAGS passes more options (--record writes
+# the figures to runs/signoff.csv).
+SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
+.PHONY: signoff lane-signoff top-signoff
+lane-signoff: lane-gds lane-views
 	@mkdir -p build/signoff
-	@rm -f build/signoff/verdicts.txt
-	@for level in cdr_lane cdr_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level > build/signoff/$$level.log 2>&1; \
-	  echo "$$level $$(tail -1 build/signoff/$$level.log)" | tee -a build/signoff/verdicts.txt; \
-	done
+	@signoff run signoff/cdr_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdr_lane \
+	  > build/signoff/cdr_lane.log 2>&1; \
+	  echo "cdr_lane $$(tail -1 build/signoff/cdr_lane.log)" | tee build/signoff/cdr_lane.verdict
+
+top-signoff: top-gds
+	@mkdir -p build/signoff
+	@signoff run signoff/cdr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdr_top \
+	  > build/signoff/cdr_top.log 2>&1; \
+	  echo "cdr_top $$(tail -1 build/signoff/cdr_top.log)" | tee build/signoff/cdr_top.verdict
+
+signoff: lane-signoff top-signoff
+	@cat build/signoff/cdr_lane.verdict build/signoff/cdr_top.verdict > build/signoff/verdicts.txt
 	@$(MAKE) --no-print-directory checks; status=$$?; \
 	  ! grep -q "FAIL\|ERROR" build/signoff/verdicts.txt && [ $$status -eq 0 ]

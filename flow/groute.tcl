@@ -38,14 +38,19 @@ report_wns -min >> $report
 report_tns -min >> $report
 
 # repair on global-route parasitics, then legalize and reroute only the
-# nets that changed
-repair_design
+# nets that changed. Routed wires came out heavier than these estimates:
+# with no margin, the routed partition of lane_route_4 broke the slew limit
+# on 37 pins by up to 14% (0.366 ns against 0.32 ns), so slew and
+# capacitance are repaired with a fifth in hand, here and again after the
+# timing repairs have added their buffers.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 12 -setup_margin 5 -max_buffer_percent 10
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose \

@@ -261,6 +261,22 @@ for {set x 0.0} {$x < $die_width} {set x [expr {$x + $period}]} {
     [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 
+# One tie cell for each load, placed beside it by the placer. Synthesis
+# gives each tie value one cell: on the routed top of top_route_2 one TIELO
+# net ran 24 loads, SRAM data bits and crossbar registers, across the die,
+# and its slew reached 1.476 ns at SS (the limit is 0.32 ns).
+set tie_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master] && $master ni $tie_masters} {
+    lappend tie_masters $master
+  }
+}
+foreach master $tie_masters {
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation 1.0 [get_lib_pins */$master/$port]
+}
+
 # Record the floorplan's settings in the database for the floorplan check.
 odb::dbStringProperty_create $block flow_macro_halo "$halo $halo"
 odb::dbStringProperty_create $block flow_m7_band "$band $period"
