@@ -48,8 +48,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 12 -setup_margin 5 -max_buffer_percent 10
+
+# The top's margins are wider. On the routed top of top_route_2, sign-off
+# read hold 27 ps worse at FF than this stage had left it, on paths from
+# the interface registers beside a partition, and setup 15 ps worse; the
+# partition lost 6 ps of hold.
+set setup_margin [dict get {cdr_lane 10 cdr_top 20} $level]
+set hold_margin [dict get {cdr_lane 12 cdr_top 30} $level]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 10
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
