@@ -30,7 +30,7 @@ stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute
 .PHONY: lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
-.PHONY: top-groute top-droute top-final top-gds
+.PHONY: top-groute top-droute top-eco top-final top-gds
 .PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
 # lane partition
@@ -124,9 +124,16 @@ top-droute: top-groute
 	@$(STAMP) $(TOP)/droute.stamp $(TOP)/groute.odb flow/droute.tcl -- \
 	  '$(call stage,cdr_top,flow/droute.tcl,droute)'
 
-top-final: top-droute
-	@$(STAMP) $(TOP)/final.stamp $(TOP)/route.odb flow/final.tcl flow/libraries.tcl \
-	  constraints/cdr_top_func.sdc -- '$(call stage,cdr_top,flow/final.tcl,final)'
+# Change on the routed top: extraction in a session of its own, then the
+# repairs on the extracted wires and a route of the changed nets alone.
+top-eco: top-droute
+	@$(STAMP) $(TOP)/eco.stamp $(TOP)/route.odb flow/extract.tcl flow/eco.tcl \
+	  flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  '$(call stage,cdr_top,flow/extract.tcl,extract) && $(call stage,cdr_top,flow/eco.tcl,eco)'
+
+top-final: top-eco
+	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco.odb flow/final.tcl flow/libraries.tcl \
+	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
 
 top-gds: top-final lane-gds
 	@$(STAMP) $(TOP)/gds.stamp $(TOP)/final.def $(LANE)/final.gds flow/gds.sh -- 'flow/gds.sh cdr_top'

@@ -1,15 +1,4 @@
-# Engineering change on the routed level: port buffers, the level's own
-# edits, slew and hold repair on extracted parasitics, then an incremental
-# route
-
-# Not yet a stage of the make flow. On its first trial on the routed
-# partition the edits and repairs ran (2 port buffers, 6 slew buffers, 6
-# hold buffers, 14 new or changed cells), but global_route -start_incremental
-# in a fresh session routed every net again, so the detailed router took
-# guides for all 528,715 and read 827,191 violations against the wires
-# already there. A later attempt with guides for the changed nets alone read
-# as many on wires that it had not touched. Both were stopped
-# (runs/lane_eco_1.rst).
+# Engineering change on the routed level
 
 # The routed database's misses are found on extracted wires, which the
 # earlier stages only estimate: input ports that scan stitching joined
@@ -38,18 +27,9 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# The level's own hook makes its changes ahead of extraction, and may
-# define level_edits for the changes that go with the repairs.
-if {[file exists flow/$level/eco.tcl]} {
-  source flow/$level/eco.tcl
-}
-
-# extracted parasitics of the routed wires; the same rules serve both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# parasitics of the routed wires, extracted in a session of their own
 foreach corner $corners {
-  read_spef -corner $corner $build/eco_before.spef
+  read_spef -corner $corner $build/route.spef
 }
 report_wns > $build/eco_before.rpt
 report_wns -min >> $build/eco_before.rpt
@@ -96,11 +76,6 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: $port_buffers port buffers"
-
-# the level's own edits
-if {[info procs level_edits] ne ""} {
-  level_edits
-}
 
 # slew and capacitance, then hold at both corners, then setup
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}

@@ -2,7 +2,12 @@
 
 set build $::env(BUILD_DIR)
 set level $::env(LEVEL)
-read_db $build/route.odb
+# The top's change stage hands on its own database.
+if {[info exists ::env(ROUTED_DB)]} {
+  read_db $build/$::env(ROUTED_DB)
+} else {
+  read_db $build/route.odb
+}
 set corners {slow fast}
 source flow/libraries.tcl
 set ::clock_tree_built 1
