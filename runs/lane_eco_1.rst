@@ -1,4 +1,4 @@
-Change on the routed partition: first trial
+Change on the routed partition
 ============================================
 
 This trial ran ``flow/eco.tcl`` (with the top's hook ``flow/cdr_top/eco.tcl``
@@ -51,3 +51,37 @@ own earlier wires in violation when it reads them back in a new session,
 although sign-off's DRC passes them. That attempt was stopped as well. The
 next trial is to route the changed nets in the session that routed the
 level, or to remove every wire and route again from the guides.
+
+Cause and fix
+-------------
+
+Two diagnostic sessions on the routed partition of :doc:`lane_route_4`, each
+stopped after the first part of the router's first pass, found the cause.
+Read back and routed again with no change, the database showed 68
+violations by 30%. Extracted first in the same session (``extract_parasitics``),
+it showed 852,094, with the same markers of 18 by 36 nm at the ends of
+wires. The extractor rewrites the encoding of every wire in the database,
+and the router then reads those wires as broken.
+
+Extraction now runs in a session of its own (``flow/extract.tcl``, which
+writes ``route.spef`` and no database), and the change stage reads that
+SPEF for both corners. On the same routed partition::
+
+    eco: 0 port buffers
+    [INFO RSZ-0034] Found 12 slew violations.
+    [INFO RSZ-0038] Inserted 11 buffers in 12 nets.
+    [INFO RSZ-0033] No hold violations found.
+    [INFO RSZ-0098] No setup violations found
+    eco: 15 new or changed cells
+    eco: 16 wires removed for rerouting
+    [INFO DRT-0199]   Number of violations = 352.    (first pass)
+    [INFO DRT-0199]   Number of violations = 0.      (fifth pass)
+
+The route took 20 minutes at 8 threads, against 48 for the first route.
+Extracted again and timed at SS with OpenSTA, the changed database had no
+slew or capacitance violation, and setup and hold slack were not negative.
+It was not streamed or judged by sign-off, since it was a trial on a copy.
+
+The stage is ``make top-eco`` at the top, between detailed routing and the
+final stage. The partition has no such stage yet, since a change to its
+views would lay the top out again.

@@ -149,13 +149,13 @@ sign-off figure is the worst over both modes and corners.
      - 6,815 (cells)
    * - :doc:`lane_eco_1`
      - ``cdr_lane``
-     - change trial, stopped in detailed route
+     - change trial; with extraction in a session of its own, routed clean
+     -
+     - 0.0 (SS, extracted)
      -
      -
-     -
-     -
-     - 827,191 (router, stopped)
-     - not written
+     - 0 (router)
+     - 11 slew buffers
    * - :doc:`top_route_2`
      - ``cdr_top``
      - GDS
