@@ -3,7 +3,7 @@
 import random
 from dataclasses import dataclass
 
-from .lane import Lane, DECISION_SLOTS, ONE
+from .lane import Lane, DECISION_SLOTS, ONE, grid
 from .top import Crossbar, Decision
 
 MASK32 = 0xFFFF_FFFF
@@ -23,6 +23,7 @@ class Segment:
     eye_window: tuple
     restart: int = 0
     idle: int = 0
+    boundaries: bool = False
 
 
 def next_random(state):
@@ -126,6 +127,30 @@ def plan_segments(count=84, seed=7):
     segments.append(Segment(fixed_period(32 / 12), 40, 12, (16, 16, 16, 16), threshold,
                             (2, 2, 2, 2)))
     segments.append(Segment(fixed_period(4.5), 6, 1, (0, 0, 0, 0), threshold, (2, 2, 2, 2)))
+
+    # A word with three centers steps A by 3 P - 32, which lies below -8 samples
+    # only for a period under 8 samples. Such a word needs A of 31 - 3 P or more,
+    # and one word at 9.8 samples from a restart leaves A at 7.2
+    threshold = tuple(generator.randrange(30, 226) for _ in range(LANES))
+    segments.append(Segment(fixed_period(9.8), 1, 1, (0, 0, 0, 0), threshold, (2, 2, 2, 2),
+                            restart=0xF))
+    segments.append(Segment(fixed_period(7.95), 6, 1, (0, 0, 0, 0), threshold, (2, 2, 2, 2)))
+
+    # One word at 30/11 samples from a restart leaves A 7/2^24 sample below -2.
+    # At 3 samples every third word then has S(10) that far below -4, and slips
+    below = (30 * ONE - 1) // 11
+    segments.append(Segment(below, 1, 1, (0, 0, 0, 0), threshold, (2, 2, 2, 2), restart=0xF))
+    segments.append(Segment(3 * ONE, 9, 1, (0, 0, 0, 0), threshold, (2, 2, 2, 2)))
+
+    # One word at about 2 samples from a restart takes A to 8 1/32 - 6 P for
+    # P = 8/3, which the small gain then moves only slowly. Every third grid
+    # point lies 1/32 sample past a sample boundary, so its G equals the
+    # boundary, and a crossing in the interval after it must take the next point
+    third = fixed_period(8 / 3)
+    kick = (8 * ONE + ONE // 32 - 6 * third + 32 * ONE) // 12
+    segments.append(Segment(kick, 1, 1, (0, 0, 0, 0), (128,) * 4, (2, 2, 2, 2), restart=0xF))
+    segments.append(Segment(third, 24, 12, (1, 1, 1, 1), (128,) * 4, (2, 2, 2, 2),
+                            boundaries=True))
     return segments
 
 
@@ -186,17 +211,41 @@ def watch_eye(lane):
     lane.eye.add = add
 
 
+def watch_steps(lane):
+    lane.stepped = []
+    original = lane.clock
+
+    def clock(word=None, freq_word=None, halted=False):
+        due = [record for record in lane.in_flight if record.edge + lane.STEP == lane.edge]
+        output = original(word, freq_word, halted)
+        lane.stepped.extend(due)
+        return output
+
+    lane.clock = clock
+
+
+def boundary_crossings(lane, records):
+    """Crossings in an interval whose start is a grid point G(j) itself."""
+    count = 0
+    for record in records:
+        edges = grid(record.A, record.P, lane.decision_slots)
+        count += sum(1 for i, _ in record.crossings if 16 * (i - 1) in edges)
+    return count
+
+
 def run_segments(segments, seeds, decision_slots=DECISION_SLOTS):
     """Model every lane word by word. Returns per lane the decided words
     (count, bits, phase, slip), per segment the registers read once the
     lanes stop: WORD_COUNT, PHASE, SLIP_COUNT, EYE_MARGIN (None before the
-    first window closes), and per segment and lane the index of its first
-    decided word."""
+    first window closes) and the segment's crossings on a grid point's
+    interval, and per segment and lane the index of its first decided
+    word."""
     sources = [WordSource(seed) for seed in seeds]
     lanes = []
     for _ in range(LANES):
         lane = Lane(decision_slots=decision_slots, freq_word=segments[0].period, kp=0)
         watch_eye(lane)
+        watch_steps(lane)
         lanes.append(lane)
     decided = [[] for _ in range(LANES)]
     words = [[] for _ in range(LANES)]
@@ -211,6 +260,7 @@ def run_segments(segments, seeds, decision_slots=DECISION_SLOTS):
 
     for segment in segments:
         first_decision.append(tuple(len(decided[index]) for index in range(LANES)))
+        stepped = [len(lane.stepped) for lane in lanes]
         for index, lane in enumerate(lanes):
             for _ in range(4):
                 clock(index, None, segment.period, halted=bool(segment.restart >> index & 1))
@@ -230,7 +280,9 @@ def run_segments(segments, seeds, decision_slots=DECISION_SLOTS):
             for _ in range(IDLE_EDGES):
                 clock(index, None, segment.period)
         results.append(tuple((lane.word_count, lane.A & MASK32, lane.slip_count,
-                              lane.eye.margin if lane.eye.closed else None) for lane in lanes))
+                              lane.eye.margin if lane.eye.closed else None,
+                              boundary_crossings(lane, lane.stepped[first:]))
+                             for lane, first in zip(lanes, stepped)))
     return decided, words, results, first_decision
 
 

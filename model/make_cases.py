@@ -32,11 +32,11 @@ EXACT_FLAG = 7
 EXACT_SEGMENT_COUNT = 256
 EXACT_SEGMENT_BASE = 264
 EXACT_SEGMENT_STRIDE = 32
-EXACT_DECISION_BASE = 4096
-EXACT_DECISION_STRIDE = 3072
-EXACT_LATE_FIRST = 4064
-EXACT_STAY_COUNT = 4065
-EXACT_STAY_BASE = 4066
+EXACT_DECISION_BASE = 4608
+EXACT_DECISION_STRIDE = 3200
+EXACT_LATE_FIRST = 4576
+EXACT_STAY_COUNT = 4577
+EXACT_STAY_BASE = 4578
 SOLO_SPACINGS = (12, 13, 14)
 FIELD_EXACT_SEED = 20
 FIELD_EXACT_DECISIONS = 21
@@ -370,7 +370,13 @@ def exact_case_words(name):
         words[base + 2] = segment.gap
         words[base + 3] = segment.restart | segment.idle << 4
         for index in range(len(run.lanes)):
-            word_count, phase, slip_count, eye_margin = result[index]
+            word_count, phase, slip_count, eye_margin, boundary = result[index]
+            if segment.boundaries:
+                if not boundary:
+                    raise SystemExit(f"{name}: segment {s} has no crossing on a grid point's "
+                                     f"interval in lane {index}")
+                print(f"{name}: segment {s}, lane {index}: {boundary} crossings in an "
+                      f"interval that starts on a grid point")
             words[base + 4 + index] = segment.kp[index]
             words[base + 8 + index] = segment.threshold[index]
             words[base + 12 + index] = segment.eye_window[index]

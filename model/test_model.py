@@ -115,6 +115,28 @@ def test_slip_hand_worked():
     assert (n, k_star, slips, A_next) == (10, 12, 2, fixed(-6.0))
 
 
+def test_slip_just_below_window_edge():
+    P = fixed(3.0)
+    assert step(fixed(-2.0), P, 0)[:3] == (10, 10, 0)
+
+    # S(10) 7/2^24 sample below -4 takes the next center too
+    n, k_star, slips, A_next = step(fixed(-2.0) - 7, P, 0)
+    assert (n, k_star, slips) == (10, 11, 1)
+    assert A_next == fixed(-1.0) - 7
+
+
+def test_three_centers_step():
+    n, k_star, slips, A = step(0, fixed(9.8), 0)
+    assert (n, k_star, slips) == (4, 4, 0)
+    assert abs(A / ONE - 7.2) < 1e-6
+
+    # 3 P - 32 is -8.15 samples
+    P = fixed(7.95)
+    n, k_star, slips, A_next = step(A, P, 0)
+    assert (n, k_star, slips) == (3, 3, 0)
+    assert A_next == A + 3 * P - 32 * ONE
+
+
 def test_correction_enters_step():
     P = fixed(3.2)
     A = fixed(0.5)
@@ -163,6 +185,19 @@ def test_phase_error_hand_worked():
     # far outside the grid the error is limited
     assert phase_error(-300, edges, H) == -32
     assert phase_error(10000, edges, H) == 31
+
+
+def test_phase_error_grid_point_on_boundary():
+    P = fixed(8 / 3)
+    A = fixed(8 + 1 / 32) - 6 * P
+    edges = grid(A, P)
+    H = half_period(P)
+    assert edges[7:9] == [128, 171]
+    assert H == 21
+
+    # G(6) is not above a crossing at 128, so the crossing is measured from G(7)
+    assert phase_error(128, edges, H) == 128 - 171 + 21
+    assert phase_error(127, edges, H) == 127 - 128 + 21
 
 
 def test_mean_error_normalization():

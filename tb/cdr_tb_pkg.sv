@@ -18,7 +18,7 @@ package cdr_tb_pkg;
   localparam int unsigned FNV_PRIME = 32'h0100_0193;
 
   // case file layout, shared with model/make_cases.py
-  localparam int CASE_WORDS = 16384;
+  localparam int CASE_WORDS = 17408;
   localparam logic [63:0] CASE_MAGIC = 64'h4344_5243_4153_4501;
   localparam int CASE_HIGH = 1;
   localparam int CASE_LOW = 2;
@@ -57,11 +57,11 @@ package cdr_tb_pkg;
   localparam int EXACT_SEGMENT_COUNT = 256;
   localparam int EXACT_SEGMENT_BASE = 264;
   localparam int EXACT_SEGMENT_STRIDE = 32;
-  localparam int EXACT_DECISION_BASE = 4096;
-  localparam int EXACT_DECISION_STRIDE = 3072;
-  localparam int EXACT_LATE_FIRST = 4064;
-  localparam int EXACT_STAY_COUNT = 4065;
-  localparam int EXACT_STAY_BASE = 4066;
+  localparam int EXACT_DECISION_BASE = 4608;
+  localparam int EXACT_DECISION_STRIDE = 3200;
+  localparam int EXACT_LATE_FIRST = 4576;
+  localparam int EXACT_STAY_COUNT = 4577;
+  localparam int EXACT_STAY_BASE = 4578;
   localparam int EXACT_STYLES = 5;
 
   logic [63:0] case_word [CASE_WORDS];
