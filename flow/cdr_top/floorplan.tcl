@@ -277,6 +277,15 @@ foreach master $tie_masters {
   repair_tie_fanout -separation 1.0 [get_lib_pins */$master/$port]
 }
 
+# Leave the new tie cells to the placer. repair_tie_fanout puts each on its
+# load's pin, on top of an SRAM for the SRAMs' data bits, and the grid check
+# then finds them off the rails.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # Record the floorplan's settings in the database for the floorplan check.
 odb::dbStringProperty_create $block flow_macro_halo "$halo $halo"
 odb::dbStringProperty_create $block flow_m7_band "$band $period"
