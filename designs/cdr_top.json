@@ -101,7 +101,8 @@
       "+test=overrate",
       "+test=jitter",
       "+test=static",
-      "+test=exact"
+      "+test=exact",
+      "+test=eye"
     ]
   },
   "spec": "doc/plan.rst",

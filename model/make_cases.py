@@ -99,6 +99,7 @@ RUNS = {
                             jitter=int(0.6 * (1 << 32)), jitter_period=6400),
                   phase_check=False, note="rated speed with jitter across the word boundary"),
     "static": Run(lanes(-300, 300, 300, 300, mode=MODE_RUNS), note="runs of ten and alternating bits"),
+    "eye": Run(lanes(300, -300, 100, -100), note="lane 0 alone with an eye window of 2^19 words"),
     "exact": None,
 }
 

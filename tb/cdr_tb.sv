@@ -55,6 +55,7 @@ module cdr_tb;
   localparam int ALIGN_TOLERANCE = 40;
   localparam int SEARCH_BITS = 64;
   localparam real WATCHDOG_NS = 150_000.0;
+  localparam real EYE_WATCHDOG_NS = 400_000.0;
 
   // The core reset passes the top's two synchronizer stages and then the
   // output flops, so the outputs are judged from the fourth cycle of a reset
@@ -2661,6 +2662,66 @@ module cdr_tb;
     check_lane_status(0);
   endtask
 
+  // Eye windows reach 2^20 words, far more than a run can wait for. A window
+  // of 2^19 words on lane 0 alone is closed early instead, by lowering
+  // EYE_WINDOW to 18 once it holds more than 2^18 words, so that its count
+  // must pass 2^18. Words at threshold 0 hold the margin ahead of the window
+  // at 16 times the low level or more, and a stretch at the high level takes
+  // the window's own margin to about 0.
+  localparam int EYE_LONG_WORDS = 1 << 18;
+
+  task automatic run_eye();
+    logic [31:0] opening;
+    logic [31:0] margin;
+    logic [31:0] start;
+    logic [31:0] words;
+    start_traffic();
+
+    // lane 0 alone, every word a window at threshold 0
+    write_lane(0, LANE_THRESHOLD, 32'd0);
+    write_lane(0, LANE_EYE_WINDOW, 32'd0);
+    write_lane(0, LANE_CONTROL, 32'd1);
+    wait_running(0);
+    wait_ns(300.0);
+    read_lane(0, LANE_EYE_MARGIN, opening);
+    if (int'(opening) < 16 * level_low) begin
+      fail($sformatf("lane 0 EYE_MARGIN %0d with threshold 0, below 16 times the low level %0d", opening,
+                     level_low));
+    end
+
+    // open the long window, then narrow the eye for a while
+    write_lane(0, LANE_EYE_WINDOW, 32'd19);
+    read_lane(0, LANE_WORD_COUNT, start);
+    write_lane(0, LANE_THRESHOLD, 32'(level_high));
+    wait_ns(200.0);
+    write_lane(0, LANE_THRESHOLD, 32'd128);
+    note($sformatf("lane 0 alone: window of 2^19 words from word %0d, EYE_MARGIN %0d before it", start, opening));
+
+    // wait for more than 2^18 words
+    wait_ns(real'(EYE_LONG_WORDS) / lane_frequency_ghz(0));
+    do begin
+      wait_ns(100.0);
+      read_lane(0, LANE_WORD_COUNT, words);
+    end while (words - start < EYE_LONG_WORDS + 64 && now_ns() < EYE_WATCHDOG_NS - 10_000.0);
+    read_lane(0, LANE_EYE_MARGIN, margin);
+    if (margin != opening || words - start >= 2 * EYE_LONG_WORDS - 64) begin
+      fail($sformatf("lane 0 EYE_MARGIN %0d after %0d words of a window of 2^19, expected %0d", margin,
+                     words - start, opening));
+    end
+
+    // lower the window to 2^18 words, which the count has passed
+    write_lane(0, LANE_EYE_WINDOW, 32'd18);
+    wait_ns(100.0);
+    read_lane(0, LANE_EYE_MARGIN, margin);
+    if (int'(margin) >= 8 * level_low) begin
+      fail($sformatf("lane 0 EYE_MARGIN %0d after the window of %0d words closed, expected the high level's margin near 0",
+                     margin, words - start));
+    end else begin
+      note($sformatf("lane 0: window closed after %0d words with EYE_MARGIN %0d", words - start, margin));
+    end
+    write_lane(0, LANE_EYE_WINDOW, 32'd10);
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -2752,6 +2813,7 @@ module cdr_tb;
       "jitter": run_jitter();
       "static": run_static();
       "exact": run_exact();
+      "eye": run_eye();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2769,9 +2831,12 @@ module cdr_tb;
     $finish;
   end
 
-  // watchdog on simulated time
+  // watchdog on simulated time, longer for the run that waits for 2^18 words
   initial begin
     #(WATCHDOG_NS * 1ns);
+    if (!finished && test_name == "eye") begin
+      #((EYE_WATCHDOG_NS - WATCHDOG_NS) * 1ns);
+    end
     if (!finished) begin
       $display("ERROR watchdog: %s still running at %0.1f us", test_name, now_ns() / 1000.0);
       $display("BENCH FAIL");
