@@ -174,6 +174,24 @@ sign-off figure is the worst over both modes and corners.
      - 0
      - 0 (router and DRC)
      - 6,837 (cells)
+   * - :doc:`lane_route_5`
+     - ``cdr_lane``
+     - GDS and views from a clean checkout, :doc:`signoff_7` (PASS)
+     - +8.3 (sign-off)
+     - 0.0
+     - +5.7 (sign-off)
+     - 0
+     - 0 (router and DRC)
+     - 6,843 (cells)
+   * - top in the clean checkout
+     - ``cdr_top``
+     - global route, stopped by RSZ-0060 in hold repair at a 30 ps margin
+     -
+     -
+     -
+     -
+     -
+     -
    * - :doc:`signoff_6`
      - ``cdr_top``
      - sign-off of :doc:`top_route_2` with the partition of :doc:`lane_route_4`

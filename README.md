@@ -8,9 +8,9 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The design is **not signed off**. Every open item is in the table below and in `signoff/pending`.
+The partition `cdr_lane` is signed off (SIGNOFF PASS, runs/signoff_7.rst). The top is **not signed off**. Every open item is in the table below and in `signoff/pending`.
 
-![cdr_lane routed, RTL 1b22d17, flow 2f1fb08](runs/cdr_lane_final.png)
+![cdr_lane routed from a clean checkout, RTL 1b22d17, flow 93bf883](runs/cdr_lane_final.png)
 
 ![cdr_top routed, RTL 9f276a9, flow af7afa7, with the M7 bands reserved for the chip's buses](runs/cdr_top_final.png)
 
@@ -60,15 +60,15 @@ that made it and the commit of the layout it ran on.
 | bench runs | all pass | 15 of 15 lane, 18 of 18 top | sign-off `bench`, runs/signoff_5.rst and runs/signoff_6.rst |
 | gate-level bench | all pass | 22 of 22 on the routed partition; 22 of 22 on the routed top | sign-off `gatesim`, same runs |
 | coverage, lines and branches | at least 90% | lane 100% and 98.7%; top 99.7% and 99.1% | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 86.7% and 100% (4 survivors); top 96.7% and 95.0% (2 survivors) | sign-off `mutants`, same runs |
-| cells, partition | at most 52,000 | 50,670 routed (48,157 synthesized) | runs/lane_route_4.rst, flow 2f1fb08 |
+| mutants caught | 85% all, 70% control | lane 96.7% and 100% (runs/signoff_7.rst; 100% and 100% with the `eye` run of 184383c, a `--only coverage,mutants` run); top 96.7% and 95.0% (2 survivors) | sign-off `mutants`, runs/signoff_7.rst and runs/signoff_6.rst |
+| cells, partition | at most 52,000 | 50,714 routed (48,157 synthesized) | runs/lane_route_5.rst, flow 93bf883 |
 | cells, top | at most 45,000 (buffers and ties aside) | 47,147 | sign-off `size`, runs/signoff_6.rst |
-| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +4.6 ps setup, +5.7 ps hold | sign-off `slack`, runs/signoff_5.rst, flow 2f1fb08 |
+| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +8.3 ps setup, +5.7 ps hold | sign-off `slack`, runs/signoff_7.rst, flow 93bf883 |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 2f1fb08); `cdr_top` 0.0 ps (flow af7afa7) | runs/lane_route_4.rst, runs/top_route_2.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | setup -5.1 ps (2 endpoints); hold -7.6 ps at SS, -15.3 ps at FF (59 endpoints) | sign-off `slack`, runs/signoff_6.rst, flow af7afa7 |
 | flat timing, both modes, SS and FF | 0 or better | func: SS setup -5.1 ps, SS hold -56.2 ps, FF hold -38.0 ps (top input ports against the flat mean); shift: hold -7.6 and -15.3 ps | `scripts/flat_run.py` on both routed levels, 2f1fb08 and af7afa7 |
 | `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 700.2 ps and 168.4 ps at SS; 426.4 and 99.7 ps at FF | `scripts/clock_tree.tcl`, same databases |
-| `core_clk` insertion inside a partition | at most 320 ps | 351.7 ps (extracted, SS) | runs/lane_route_4.rst |
+| `core_clk` insertion inside a partition | at most 320 ps | 314 ps (sign-off's clock latency figure) | runs/signoff_7.rst, flow 93bf883 |
 | lane clock insertion and skew | at most 350 ps and 80 ps | 224.1 ps and 21.4 ps flat at SS | `scripts/clock_tree.tcl`, same databases |
 | interface registers to their partition's port registers | within 30 ps | 25.4, 58.8, 61.8 and 9.8 ps at SS | same |
 | Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF | `scripts/gray_pointers.tcl`, same databases |
@@ -80,38 +80,45 @@ that made it and the commit of the layout it ran on.
 | global route overflow, router violations | 0 | 0 and 0 at both levels | runs/lane_route_4.rst, runs/top_route_2.rst |
 | DRC and LVS | pass | both pass at both levels (the top's DRC on 226 of its 1,127 windows, drawn by the tool) | sign-off `drc`, `lvs`, same runs |
 | IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top 0.70% at 43.0 mW of its own, at the 216 feed points | sign-off `ir`, runs/signoff_5.rst, runs/signoff_6.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: FAIL as run, 25 groups pass; with the pending list brought up to date, open on `electrical` (slew on 37 pins) alone; `cdr_top`: FAIL as run; with the list brought up to date, open on size, macros, parasitics, slack, clocks, electrical, sdc and levels, each re-run alone | runs/signoff_5.rst, runs/signoff_6.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: SIGNOFF PASS, 27 groups, from a clean checkout by `make -j2 signoff`; `cdr_top`: not yet run on a current top (the clean checkout's top stopped in global route); the last top run, with the previous partition, was open on size, macros, parasitics, slack, clocks, electrical, sdc and levels | runs/signoff_7.rst, runs/signoff_6.rst |
 
 ## Open work
 
-- Neither level is signed off. The partition misses only the slew limit on 37 pins, by up to 46 ps, after repair on
-  estimated wires; the top misses slew (one tie net across the die and long routed nets), hold by up to 15.3 ps and
-  setup by 5.1 ps, clock-pin slew on one pin and port-register skew on three (`signoff/pending`).
-- The change on the routed level (`flow/eco.tcl`: port buffers, a tie cell per load, slew and hold repair on
-  extracted wires) is not yet a stage: its route in a new session read about 830,000 violations on the wires
-  already there, with guides for every net and with guides for the changed nets alone (runs/lane_eco_1.rst). It is
-  the next step for the misses above.
-- The top was laid out with the previous partition's abstract, whose obstructions reach 0.108 um further east
-  (`macros`), and before the flow buffered ports after the scan stitching and gave registers on branch nets their own
-  leaf buffers; the next top run takes both.
+- `make -j2 signoff` from a clean clone signed the partition off (runs/lane_route_5.rst, runs/signoff_7.rst). Its top
+  stopped in global route: hold repair at the top's new 30 ps margin reached the resizer's buffer limit (RSZ-0060,
+  10% of the cells). The top's widened margins (93bf883) need to come down, with the change stage (`make top-eco`)
+  mending what is left on extracted wires; the top was not routed again this time, so its figures above are still
+  those of runs/top_route_2.rst and runs/signoff_6.rst.
+- The change stage now routes clean: extraction runs in a session of its own, since extracting in the routing session
+  rewrote every wire and the router then read about 850,000 violations (runs/lane_eco_1.rst). On a copy of the
+  partition of runs/lane_route_4.rst it cleared every slew miss with 11 buffers in 20 minutes. It is wired at the top
+  only, since a change to the partition's views would lay the top out again.
+- The top is expected to miss slew (long routed nets), hold at FF and setup by a few ps, clock-pin slew on one pin
+  and port-register skew on three, as runs/signoff_6.rst found (`signoff/pending`). The tie net across the die is now
+  split into one tie cell per load in the top's floorplan.
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted;
-  `scripts/check_abutment.py` stands in for it on those nets (a pending row that starts with 'tool:').
+  tried again with signoff 1.6d, it still does, so `scripts/check_abutment.py` stands in for it on those nets (a
+  pending row that starts with 'tool:').
 - The top's lane word and lane chain budgets carry the partition's lane clock arrival, since the partition's Liberty
   view hides its registers; sign-off's `sdc` reads the written delays against the locked budgets, which count from the
   top's own registers (integration notes).
-- The top is 47,147 cells against the specification's 45,000, and the partition 50,670 against 52,000; both are about
-  twice the planned counts (runs/cells.rst).
-- Clock trees: the partition's `core_clk` tree is 352 ps against 320 ps; flat insertion is 700 ps against 595 ps and
-  flat skew 168 ps against 100 ps at SS, since the top balances its registers against the partitions' insertion with
-  delay buffers on the trunk; two interface register groups sit 59 and 62 ps from their partition's port registers.
-- Flat timing misses hold on the top's input ports, whose budgets count from the flat mean arrival, 70 ps before the
-  top's own registers, and on a few partition outputs into the interface registers.
-- Mutant survivors without a better test yet: in the partition, bit 27 of a multiple's offset in `phase_accumulator`
-  (line 72), bit 18 of `eye_monitor`'s word count (line 75), a grid bit in `phase_detector`'s edge compare (line 69)
-  and a fraction bit in `phase_accumulator`'s limit sum (line 97); at the top, the capture clock gate's enable and a
-  partition's datapath clock enable stuck at 1, which the bench does not see since only the clock keeps running.
-- `make signoff` has not yet been run end to end from a clean checkout; the figures above come from the flow's
-  stages run one by one, at the commits named.
+- The top is 47,147 cells against the specification's 45,000 (runs/cells.rst).
+- Clock trees: flat insertion is 700 ps against 595 ps and flat skew 168 ps against 100 ps at SS, since the top
+  balances its registers against the partitions' insertion with delay buffers on the trunk; two interface register
+  groups sit 59 and 62 ps from their partition's port registers. These figures are from the previous partition and
+  top (2f1fb08 and af7afa7); the project's flat checks were not run on the clean checkout's partition.
+- Mutant survivors: at the top, the capture clock gate's enable and a partition's datapath clock enable stuck at 1.
+  Neither changes anything at the top's ports by the following argument, which is reasoning and not a proof: the
+  capture entry register behind the first gate is refreshed in the cycle before every store, and the second gate
+  closes only while the lane is disabled, when its buffer is halted and every register that it could change is
+  cleared or overwritten before use. The partition's four survivors are caught by the exact run's boundary segments
+  (e02702b) and the `eye` run (184383c).
+- A weakness found while writing those tests: with the integrator held at a period above about 9.9 samples, the
+  phase detector's 12-bit signed grid values overflow, and the RTL and the reference model disagree (the model wraps).
+  The specification sets no upper limit on a period loaded from `FREQ_INIT`; the range should be stated or the
+  overflow defined. No bench run covers it.
+- `make signoff` has run end to end from a clean checkout only for the partition; its top, and the project's checks
+  after it, have not.
 - Every timing figure rests on the SRAMs' typical views.
 
 ## RTL freeze
