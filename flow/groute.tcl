@@ -49,12 +49,15 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 
-# The top's margins are wider. On the routed top of top_route_2, sign-off
-# read hold 27 ps worse at FF than this stage had left it, on paths from
-# the interface registers beside a partition, and setup 15 ps worse; the
-# partition lost 6 ps of hold.
+# The top's setup margin is wider: on the routed top of top_route_2,
+# sign-off read setup 15 ps worse than this stage had left it. Its hold
+# read 27 ps worse at FF, on paths from the interface registers beside a
+# partition, but a 30 ps hold margin here asked for more than 10% of the
+# cells as buffers (RSZ-0060, 6,107 inserted, 7,112 endpoints, in the
+# clean-checkout run), so the top keeps the partition's 12 ps and the
+# change stage mends hold on the extracted wires of the routed top.
 set setup_margin [dict get {cdr_lane 10 cdr_top 20} $level]
-set hold_margin [dict get {cdr_lane 12 cdr_top 30} $level]
+set hold_margin [dict get {cdr_lane 12 cdr_top 12} $level]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin 5 -max_buffer_percent 10
 repair_design -slew_margin 20 -cap_margin 20
