@@ -30,7 +30,7 @@ stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute
 .PHONY: lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
-.PHONY: top-groute top-droute top-eco top-final top-gds
+.PHONY: top-groute top-droute top-eco top-eco2 top-final top-gds
 .PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
 # lane partition
@@ -131,9 +131,23 @@ top-eco: top-droute
 	  flow/libraries.tcl constraints/cdr_top_func.sdc -- \
 	  '$(call stage,cdr_top,flow/extract.tcl,extract) && $(call stage,cdr_top,flow/eco.tcl,eco)'
 
-top-final: top-eco
-	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco.odb flow/final.tcl flow/libraries.tcl \
-	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
+# A second change pass, on the first one's layout extracted again. The first
+# pass's own edits move hold at FF: on the clean-checkout top of c631420, a
+# hold buffer on one sink of a long scan net took load off the others, and
+# the routed top read -2.0 ps where the pass had left +11 ps. The second
+# pass runs the same scripts in a folder of its own, whose routed database
+# is the first pass's result.
+top-eco2: top-eco
+	@mkdir -p $(TOP)/eco2
+	@$(STAMP) $(TOP)/eco2.stamp $(TOP)/eco.odb flow/extract.tcl flow/eco.tcl \
+	  flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  'cp $(TOP)/eco.odb $(TOP)/eco2/route.odb && \
+	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/extract.tcl > $(TOP)/eco2_extract.log 2>&1 && \
+	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/eco.tcl > $(TOP)/eco2.log 2>&1'
+
+top-final: top-eco2
+	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco2/eco.odb flow/final.tcl flow/libraries.tcl \
+	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco2/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
 
 top-gds: top-final lane-gds
 	@$(STAMP) $(TOP)/gds.stamp $(TOP)/final.def $(LANE)/final.gds flow/gds.sh -- 'flow/gds.sh cdr_top'
@@ -234,7 +248,10 @@ checks:
 # checks. Each level's verdict is kept in build/signoff/LEVEL.verdict, and
 # the target fails unless every level passes or has only pending items open,
 # and every check passes. The partition's run needs only the partition, so
-# with make -j 2 it runs beside the top's layout. SIGNOFF_JOBS sets the
+# with make -j 2 it runs beside the top's layout. The top's run waits for
+# it, since its levels check reads the partition's verdict on the same GDS
+# (run beside it, on c631420, the top's run found none yet and read levels
+# as open). SIGNOFF_JOBS sets the
 # cores of each run, and SIGNOFF_FLAGS passes more options (--record writes
 # the figures to runs/signoff.csv).
 SIGNOFF_JOBS ?= 4
@@ -246,7 +263,7 @@ lane-signoff: lane-gds lane-views
 	  > build/signoff/cdr_lane.log 2>&1; \
 	  echo "cdr_lane $$(tail -1 build/signoff/cdr_lane.log)" | tee build/signoff/cdr_lane.verdict
 
-top-signoff: top-gds
+top-signoff: top-gds lane-signoff
 	@mkdir -p build/signoff
 	@signoff run signoff/cdr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cdr_top \
 	  > build/signoff/cdr_top.log 2>&1; \
