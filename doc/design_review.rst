@@ -100,9 +100,11 @@ S1 to S5 come from the second review.
        0.7% in a partition and 1.3% at the top.
      - ir check of each level: ``cdr_lane`` 0.50% at 41.7 mW (run record
        "Partition sign-off after port buffers follow the stitching");
-       ``cdr_top`` at its 216 feed points on the 40 um bump pitch, 0.69% on
-       VDD and 0.70% on VSS at 43.0 mW of its own (run record "Top sign-off
-       on the second routed top")
+       ``cdr_top`` at its 216 feed points on the 40 um bump pitch: missed,
+       2.33% on VDD and 2.43% on VSS at the partitions' supply pins once
+       each partition's 41.7 mW is counted, 210.1 mW in all (run record
+       "Top after the second change pass"); the earlier 0.70% left the
+       partitions' power out
    * - R12
      - A tuned tree at this size takes about 300 ps plus a cluster gate,
        against 250 ps planned in a partition.
@@ -110,8 +112,10 @@ S1 to S5 come from the second review.
      - 320 ps in a partition, 270 ps from the port to a partition pin, M5
        wire resistance, BUFx12 trunks.
      - flat clock tree script (``scripts/clock_tree.tcl``) on the routed
-       partition and the routed top (run record "Top sign-off on the second
-       routed top"): missed, 352 ps in the partition and 700 ps flat at SS
+       partition and the routed top (run record "Top after the second
+       change pass"): missed, 713.5 ps flat at SS; inside the partition the
+       tree meets 320 ps (314 ps, run record "Partition sign-off from a
+       clean checkout")
    * - R13
      - Two stacked 28 um register files and 256 read bits overflowed the
        south half of the partition.

@@ -183,7 +183,7 @@ sign-off figure is the worst over both modes and corners.
      - 0
      - 0 (router and DRC)
      - 6,843 (cells)
-   * - top in the clean checkout
+   * - top in the clean checkout, 93bf883
      - ``cdr_top``
      - global route, stopped by RSZ-0060 in hold repair at a 30 ps margin
      -
@@ -192,6 +192,24 @@ sign-off figure is the worst over both modes and corners.
      -
      -
      -
+   * - :doc:`top_route_3`
+     - ``cdr_top``
+     - GDS from the clean checkout (c631420), first change pass, :doc:`signoff_8`
+     - +14.8 (sign-off)
+     - 0.0
+     - -2.0 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 71,112 (cells and macros)
+   * - :doc:`top_route_3`, second pass
+     - ``cdr_top``
+     - second change pass (fadeadf), :doc:`signoff_9`
+     - +14.8 (sign-off)
+     - 0.0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 (router and DRC)
+     - 71,113 (cells and macros)
    * - :doc:`signoff_6`
      - ``cdr_top``
      - sign-off of :doc:`top_route_2` with the partition of :doc:`lane_route_4`

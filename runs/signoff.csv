@@ -16,17 +16,17 @@ cdr_lane,timed_endpoints,21432
 cdr_lane,wire_length_um,365973
 cdr_top,bench_decision_slots,10
 cdr_top,bench_lane_gbps,9.3601
-cdr_top,cell_area_um2,7010.02
+cdr_top,cell_area_um2,7114.21
 cdr_top,core_area_um2,111275
 cdr_top,die_area_um2,111275
 cdr_top,excepted_endpoints,20
 cdr_top,exceptions,10
-cdr_top,hold_slack_ns,-0.015261
+cdr_top,hold_slack_ns,0.003652
 cdr_top,lane_gbps_per_slot,0.93601
 cdr_top,max_delays_ns,0.6
 cdr_top,period_ns,1
-cdr_top,power_mw,43.0322
-cdr_top,setup_slack_ns,-0.005135
+cdr_top,power_mw,210.131
+cdr_top,setup_slack_ns,0.014771
 cdr_top,synth_cells,52056
 cdr_top,timed_endpoints,29194
-cdr_top,wire_length_um,512022
+cdr_top,wire_length_um,522555

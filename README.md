@@ -8,11 +8,13 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The partition `cdr_lane` is signed off (SIGNOFF PASS, runs/signoff_7.rst). The top is **not signed off**. Every open item is in the table below and in `signoff/pending`.
+The partition `cdr_lane` is signed off (SIGNOFF PASS, runs/signoff_7.rst and again runs/signoff_8.rst). The top is **not signed off**:
+its timing and slew are met, and sign-off reads it open on size, port buffers, port register skew, the sdc budgets and
+parasitics (runs/signoff_9.rst). Every open item is in the table below and in `signoff/pending`.
 
 ![cdr_lane routed from a clean checkout, RTL 1b22d17, flow 93bf883](runs/cdr_lane_final.png)
 
-![cdr_top routed, RTL 9f276a9, flow af7afa7, with the M7 bands reserved for the chip's buses](runs/cdr_top_final.png)
+![cdr_top routed from a clean checkout with two change passes, RTL 9f276a9, flow fadeadf, with the M7 bands reserved for the chip's buses](runs/cdr_top_final.png)
 
 ## Test
 
@@ -57,68 +59,74 @@ that made it and the commit of the layout it ran on.
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | partition sign-off bench `workload`, runs/signoff_5.rst, RTL 1b22d17 |
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | same |
-| bench runs | all pass | 15 of 15 lane, 18 of 18 top | sign-off `bench`, runs/signoff_5.rst and runs/signoff_6.rst |
-| gate-level bench | all pass | 22 of 22 on the routed partition; 22 of 22 on the routed top | sign-off `gatesim`, same runs |
+| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_8.rst and runs/signoff_9.rst |
+| gate-level bench | all pass | 24 of 24 items on the routed partition and on the routed top | sign-off `gatesim`, same runs |
 | coverage, lines and branches | at least 90% | lane 100% and 98.7%; top 99.7% and 99.1% | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 96.7% and 100% (runs/signoff_7.rst; 100% and 100% with the `eye` run of 184383c, a `--only coverage,mutants` run); top 96.7% and 95.0% (2 survivors) | sign-off `mutants`, runs/signoff_7.rst and runs/signoff_6.rst |
+| mutants caught | 85% all, 70% control | lane 100% and 100%; top 96.7% and 95.0% (2 survivors) | sign-off `mutants`, runs/signoff_8.rst and runs/signoff_9.rst |
 | cells, partition | at most 52,000 | 50,714 routed (48,157 synthesized) | runs/lane_route_5.rst, flow 93bf883 |
-| cells, top | at most 45,000 (buffers and ties aside) | 47,147 | sign-off `size`, runs/signoff_6.rst |
-| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +8.3 ps setup, +5.7 ps hold | sign-off `slack`, runs/signoff_7.rst, flow 93bf883 |
-| setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 2f1fb08); `cdr_top` 0.0 ps (flow af7afa7) | runs/lane_route_4.rst, runs/top_route_2.rst |
-| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | setup -5.1 ps (2 endpoints); hold -7.6 ps at SS, -15.3 ps at FF (59 endpoints) | sign-off `slack`, runs/signoff_6.rst, flow af7afa7 |
-| flat timing, both modes, SS and FF | 0 or better | func: SS setup -5.1 ps, SS hold -56.2 ps, FF hold -38.0 ps (top input ports against the flat mean); shift: hold -7.6 and -15.3 ps | `scripts/flat_run.py` on both routed levels, 2f1fb08 and af7afa7 |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 700.2 ps and 168.4 ps at SS; 426.4 and 99.7 ps at FF | `scripts/clock_tree.tcl`, same databases |
+| cells, top | at most 45,000 (buffers and ties aside) | 47,147 (open) | sign-off `size`, runs/signoff_9.rst |
+| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +8.3 ps setup, +5.7 ps hold | sign-off `slack`, runs/signoff_7.rst and runs/signoff_8.rst, flow 93bf883 |
+| setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 2f1fb08); `cdr_top` 0.0 ps (flow 93bf883) | runs/lane_route_4.rst, runs/top_route_3.rst |
+| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +14.8 ps setup, +3.7 ps hold (-2.0 ps at FF after the first change pass alone, runs/signoff_8.rst) | sign-off `slack`, runs/signoff_9.rst, flow fadeadf |
+| flat timing, both modes, SS and FF | 0 or better | func: SS setup +8.3 ps, SS hold -21.0 ps, FF hold -22.6 ps (top input ports against the flat mean; paths into and out of the partitions +9.8 and +7.4 ps); shift met, +0.06 ps hold at FF | `scripts/flat_run.py`, runs/signoff_9.rst, partition 93bf883, top fadeadf |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 713.5 ps and 189.7 ps at SS; 428.1 and 107.6 ps at FF | `scripts/clock_tree.tcl`, same databases |
 | `core_clk` insertion inside a partition | at most 320 ps | 314 ps (sign-off's clock latency figure) | runs/signoff_7.rst, flow 93bf883 |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 224.1 ps and 21.4 ps flat at SS | `scripts/clock_tree.tcl`, same databases |
-| interface registers to their partition's port registers | within 30 ps | 25.4, 58.8, 61.8 and 9.8 ps at SS | same |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 223.9 ps and 21.3 ps flat at SS | `scripts/clock_tree.tcl`, same databases |
+| interface registers to their partition's port registers | within 30 ps | 56.0, 94.6, 69.9 and 32.1 ps at SS; 42.2, 54.8, 39.0 and 23.4 ps at FF | same |
 | Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF | `scripts/gray_pointers.tcl`, same databases |
-| SLVT share | at most 35% | lane 14.8%, top 4.4%, flat 12.6% | `scripts/slvt_share.py`, same databases |
+| SLVT share | at most 35% | lane 14.8%, top 4.4%, flat 12.5% | `scripts/slvt_share.py`, same databases |
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | all met at both levels; M7 34.2% reserved | `scripts/check_floorplan.py`, same databases |
 | scan shift | every chain | 5 of 5 chains on the routed partition, 24 of 24 on the routed top | `tests/scan/run.sh`, same databases |
-| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, runs/top_route_2.rst |
+| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, runs/signoff_9.rst |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
-| global route overflow, router violations | 0 | 0 and 0 at both levels | runs/lane_route_4.rst, runs/top_route_2.rst |
-| DRC and LVS | pass | both pass at both levels (the top's DRC on 226 of its 1,127 windows, drawn by the tool) | sign-off `drc`, `lvs`, same runs |
-| IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top 0.70% at 43.0 mW of its own, at the 216 feed points | sign-off `ir`, runs/signoff_5.rst, runs/signoff_6.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: SIGNOFF PASS, 27 groups, from a clean checkout by `make -j2 signoff`; `cdr_top`: not yet run on a current top (the clean checkout's top stopped in global route); the last top run, with the previous partition, was open on size, macros, parasitics, slack, clocks, electrical, sdc and levels | runs/signoff_7.rst, runs/signoff_6.rst |
+| global route overflow, router violations | 0 | 0 and 0 at both levels | runs/lane_route_5.rst, runs/top_route_3.rst |
+| DRC and LVS | pass | both pass at both levels | sign-off `drc`, `lvs`, runs/signoff_8.rst and runs/signoff_9.rst |
+| IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top **2.33% VDD and 2.43% VSS** at the partitions' supply pins with all four partitions counted (210.1 mW), its own cells 0.77%, at the 216 feed points | sign-off `ir`, runs/signoff_8.rst, runs/signoff_9.rst |
+| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no miss after the change stage (41 slew misses, up to 396 ps, before it) | sign-off `electrical`, runs/signoff_8.rst and runs/signoff_9.rst; runs/top_route_3.rst |
+| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 87.2 ps at SS, 56.0 ps at TT, 1 of 203 (`u_port0.perr_value[7]`) | sign-off `clocks`, runs/signoff_9.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: SIGNOFF PASS, 27 groups, from a clean checkout by `make -j2 signoff` (runs/signoff_8.rst); `cdr_top`: VERDICT_TBD | runs/signoff_8.rst, runs/signoff_9.rst |
 
 ## Open work
 
-- `make -j2 signoff` from a clean clone signed the partition off (runs/lane_route_5.rst, runs/signoff_7.rst). Its top
-  stopped in global route: hold repair at the top's new 30 ps margin reached the resizer's buffer limit (RSZ-0060,
-  10% of the cells). The top's widened margins (93bf883) need to come down, with the change stage (`make top-eco`)
-  mending what is left on extracted wires; the top was not routed again this time, so its figures above are still
-  those of runs/top_route_2.rst and runs/signoff_6.rst.
-- The change stage now routes clean: extraction runs in a session of its own, since extracting in the routing session
-  rewrote every wire and the router then read about 850,000 violations (runs/lane_eco_1.rst). On a copy of the
-  partition of runs/lane_route_4.rst it cleared every slew miss with 11 buffers in 20 minutes. It is wired at the top
-  only, since a change to the partition's views would lay the top out again.
-- The top is expected to miss slew (long routed nets), hold at FF and setup by a few ps, clock-pin slew on one pin
-  and port-register skew on three, as runs/signoff_6.rst found (`signoff/pending`). The tie net across the die is now
-  split into one tie cell per load in the top's floorplan.
+- `make -j2 signoff` from a clean clone built both levels to GDS (runs/lane_route_5.rst, runs/top_route_3.rst), signed
+  the partition off again and ran the project's checks (runs/signoff_8.rst). The top's sign-off there failed only on
+  two pending rows that nothing matched any more (its slew and the partition's abstract), and read levels open because
+  the partition's run was still going; `top-signoff` now waits for `lane-signoff`.
+- The second change pass (`make top-eco2`, fadeadf) ran in the working checkout from the clean clone's databases, not
+  yet in a clean clone; the clone stopped after the first pass. Its sign-off is runs/signoff_9.rst.
+- IR drop at the top is 2.33% on VDD and 2.43% on VSS against 1.3%, at the partitions' supply pins, now that sign-off
+  counts each partition's own 41.7 mW. Earlier top figures (0.70%, 0.80%) left the partitions' power out. The top's
+  grid over the partitions (M8 stripes, no M7 stripe of its own over them) has not been examined; this needs a new
+  top power grid and a new top layout.
+- One port register, `u_port0.perr_value[7]`, behind `u_lane0`'s clock tap, sits 87.2 ps early at SS against 50 ps.
+  Flat, the top's interface registers sit up to 94.6 ps from their partition's port registers (limit 30 ps), and flat
+  `core_clk` insertion and skew are 713.5 ps and 189.7 ps against 595 and 100 ps at SS: the top balances its
+  registers against the partitions' insertion with delay buffers on the trunk.
+- Flat func hold misses by up to 22.6 ps on top input ports such as `cmd_data`, whose budgets count from the top's
+  registers in the top's own constraints and from the flat mean arrival in the flat run; every path into and out of
+  a partition meets hold.
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted;
   tried again with signoff 1.6d, it still does, so `scripts/check_abutment.py` stands in for it on those nets (a
-  pending row that starts with 'tool:').
+  pending row that starts with 'tool:'). The same nets, less the four lane clocks, and the partitions' 20 chain
+  outputs make up the 1,052 ports that sign-off's `port_buffers` reads as unbuffered.
 - The top's lane word and lane chain budgets carry the partition's lane clock arrival, since the partition's Liberty
   view hides its registers; sign-off's `sdc` reads the written delays against the locked budgets, which count from the
   top's own registers (integration notes).
 - The top is 47,147 cells against the specification's 45,000 (runs/cells.rst).
-- Clock trees: flat insertion is 700 ps against 595 ps and flat skew 168 ps against 100 ps at SS, since the top
-  balances its registers against the partitions' insertion with delay buffers on the trunk; two interface register
-  groups sit 59 and 62 ps from their partition's port registers. These figures are from the previous partition and
-  top (2f1fb08 and af7afa7); the project's flat checks were not run on the clean checkout's partition.
+- The change stage repairs on the routed wires of the nets as they were before its edits, so its own edits move the
+  timing: the first pass's hold buffers left one endpoint 13 ps faster than judged (runs/top_route_3.rst). A second
+  pass on the extracted result mends that; it does not prove that no such shift remains.
+- The synthesis stamps hash the command, which holds the checkout's absolute path, so a checkout at another path
+  synthesizes again; with the same netlist every later stage is then found up to date.
 - Mutant survivors: at the top, the capture clock gate's enable and a partition's datapath clock enable stuck at 1.
   Neither changes anything at the top's ports by the following argument, which is reasoning and not a proof: the
   capture entry register behind the first gate is refreshed in the cycle before every store, and the second gate
   closes only while the lane is disabled, when its buffer is halted and every register that it could change is
-  cleared or overwritten before use. The partition's four survivors are caught by the exact run's boundary segments
-  (e02702b) and the `eye` run (184383c).
-- A weakness found while writing those tests: with the integrator held at a period above about 9.9 samples, the
+  cleared or overwritten before use.
+- A weakness found while writing the bench: with the integrator held at a period above about 9.9 samples, the
   phase detector's 12-bit signed grid values overflow, and the RTL and the reference model disagree (the model wraps).
   The specification sets no upper limit on a period loaded from `FREQ_INIT`; the range should be stated or the
   overflow defined. No bench run covers it.
-- `make signoff` has run end to end from a clean checkout only for the partition; its top, and the project's checks
-  after it, have not.
 - Every timing figure rests on the SRAMs' typical views.
 
 ## RTL freeze
@@ -153,7 +161,7 @@ Changes after the freeze:
 |---|---|
 | `make lane-place` | `cdr_lane` synthesized, floorplanned, power grid, scan and placed in `build/cdr_lane/` |
 | `make lane-gds lane-views` | `cdr_lane` through clock tree, global and detailed route, extraction and GDS, and its hand-off views |
-| `make top-gds` | `cdr_top` with the partition's views, to GDS |
+| `make top-gds` | `cdr_top` with the partition's views, routed, two change passes on extracted wires (`top-eco`, `top-eco2`), to GDS |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's checks |
 | `make ci-flow` | the CI's flow step |
 
