@@ -64,4 +64,6 @@ layout, run stage by stage): ``slvt-check``, ``floorplan-final``,
   26,965 flops, and the partition's 5 chains.
 
 The pending list was then given the IR row, and the same command ran again
-on the same layout; its verdict is in the README's table.
+on the same layout, with the same figures::
+
+    SIGNOFF OPEN cdr_top (not signed off): 23 passed; open: size, ir, parasitics, clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, faults, record

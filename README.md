@@ -84,7 +84,7 @@ that made it and the commit of the layout it ran on.
 | IR drop | 0.7% partition, 1.3% top | 0.50% partition at 41.7 mW; top **2.33% VDD and 2.43% VSS** at the partitions' supply pins with all four partitions counted (210.1 mW), its own cells 0.77%, at the 216 feed points | sign-off `ir`, runs/signoff_8.rst, runs/signoff_9.rst |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no miss after the change stage (41 slew misses, up to 396 ps, before it) | sign-off `electrical`, runs/signoff_8.rst and runs/signoff_9.rst; runs/top_route_3.rst |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 87.2 ps at SS, 56.0 ps at TT, 1 of 203 (`u_port0.perr_value[7]`) | sign-off `clocks`, runs/signoff_9.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: SIGNOFF PASS, 27 groups, from a clean checkout by `make -j2 signoff` (runs/signoff_8.rst); `cdr_top`: VERDICT_TBD | runs/signoff_8.rst, runs/signoff_9.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: SIGNOFF PASS, 27 groups, from a clean checkout by `make -j2 signoff` (runs/signoff_8.rst); `cdr_top`: SIGNOFF OPEN, 23 groups passed, open on size, ir, parasitics (a 'tool:' row), clocks, electrical (port buffers) and sdc, all pending (the same command run again on the layout of runs/signoff_9.rst once the ir row was added) | runs/signoff_8.rst, runs/signoff_9.rst |
 
 ## Open work
 
