@@ -211,7 +211,7 @@ top-image: top-place
 CHECKS = build/checks
 PYTHON ?= python3
 ODB_PYTHON = openroad -python -no_splash -exit
-.PHONY: checks flat-checks slvt-check floorplan-final abutment-check fourstate crossbar-equivalence
+.PHONY: checks flat-checks slvt-check floorplan-final test-floorplan-final abutment-check fourstate crossbar-equivalence
 
 flat-checks: lane-final top-final
 	@mkdir -p $(CHECKS)
@@ -229,6 +229,14 @@ abutment-check: top-final
 floorplan-final: lane-final top-final
 	$(ODB_PYTHON) scripts/check_floorplan.py cdr_lane $(LANE)/final.odb
 	$(ODB_PYTHON) scripts/check_floorplan.py cdr_top $(TOP)/final.odb
+
+# the chain walk must stop where a hold delay cell on a chain loses its output
+test-floorplan-final: lane-final
+	LEVEL=cdr_lane $(OPENROAD) tests/cases/chain_broken.tcl > $(LANE)/chain_broken.log 2>&1
+	-@$(ODB_PYTHON) scripts/check_floorplan.py cdr_lane $(LANE)/chain_broken.odb > $(LANE)/chain_broken_check.log 2>&1
+	@if grep -q '^FAIL scan chain' $(LANE)/chain_broken_check.log; then \
+	  echo "test-floorplan-final: the broken chain was caught"; \
+	else echo "test-floorplan-final: the broken chain passed"; exit 1; fi
 
 # scan shift through every chain; the self-test must reject four broken netlists
 .PHONY: scan-shift test-scan-shift lane-scan-shift
@@ -252,7 +260,7 @@ crossbar-equivalence:
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/verdicts.txt
-	@for check in flat-checks slvt-check floorplan-final abutment-check scan-shift fourstate crossbar-equivalence; do \
+	@for check in flat-checks slvt-check floorplan-final test-floorplan-final abutment-check scan-shift fourstate crossbar-equivalence; do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "$$check $$result" | tee -a $(CHECKS)/verdicts.txt; \
 	done

@@ -102,14 +102,20 @@ def check_layers(block, top_layer):
 
 
 def sinks(net):
-    """Input pins and ports that a net reaches, through any buffers."""
+    """Input pins and ports that a net reaches, through any buffers.
+
+    Buffers are the BUF cells and the HB hold delay cells, which the hold
+    repair of the routed levels puts on shift paths: both pass their input
+    through unchanged, so a chain runs on through them."""
+    if net is None:
+        return []
     found = [("port", bterm.getName()) for bterm in net.getBTerms()
              if bterm.getIoType() == "OUTPUT"]
     for iterm in net.getITerms():
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        if inst.getMaster().getName().startswith("BUF"):
+        if re.match(r"(BUF|HB)", inst.getMaster().getName()):
             found += sinks(inst.findITerm("Y").getNet())
         else:
             found.append(("pin", iterm))

@@ -102,6 +102,7 @@ proc load_flat {corners} {
     set_propagated_clock [all_clocks]
   }
   apply_partition_exceptions
+  restate_lane_references $mode
 
   return [dict create mode $mode clocks $clocks parasitics $parasitics \
     top_netlist $top_netlist lane_netlist $lane_netlist no_spef $no_spef]
@@ -124,6 +125,37 @@ proc apply_partition_exceptions {} {
       set_max_delay 600 -ignore_clock_latency -from [get_clocks $clock] -to $first_stages
       set_false_path -hold -from [get_clocks $clock] -to $first_stages
     }
+  }
+}
+
+# The top's constraints count the lane chains' ports (and in shift the lane
+# words) from the mean lane clock arrival at the registers. At the top alone
+# the lane clocks reach no register of its own, so that mean is the clock's
+# edge at the port, and the partition counts the same ports from the edge at
+# its lane_clk pin. Flat, the mean would fall on the partition's registers,
+# 216 ps down its lane tree at SS, and add that tree to every budget. The
+# flat run therefore states these budgets from the edge at the port, with
+# the top's own figures, as both levels do.
+proc restate_lane_references {mode} {
+  foreach lane {0 1 2 3} {
+    set chain [expr {5 * $lane + 4}]
+    set inputs [get_ports "scan_in\[$chain\]"]
+    set outputs [get_ports "scan_out\[$chain\]"]
+    if {$mode eq "func"} {
+      set budget 534
+    } else {
+      set budget 5000
+      set inputs [concat $inputs [get_ports "lane_valid$lane lane_data$lane\[*\]"]]
+    }
+    if {[llength $inputs] == 0 || [llength $outputs] == 0} {
+      error "flat: lane $lane's chain ports not found"
+    }
+    unset_input_delay $inputs
+    unset_output_delay $outputs
+    set_input_delay -clock lane_clk$lane -max $budget $inputs
+    set_input_delay -clock lane_clk$lane -min 0 $inputs
+    set_output_delay -clock lane_clk$lane -max $budget $outputs
+    set_output_delay -clock lane_clk$lane -min 0 $outputs
   }
 }
 
