@@ -302,7 +302,7 @@ signoff: lane-signoff top-signoff
 VIEWS = build/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func shift
-.PHONY: views gray-table
+.PHONY: views views-lane views-top gray-table
 
 # one view of a level, written in a session of its own
 handoff = LEVEL=$(1) VIEW=$(2) BUILD_DIR=build/$(1) VIEWS_DIR=$(VIEWS)/$(1) \
@@ -330,10 +330,14 @@ $(foreach mode,$(VIEW_MODES),
   '$(call handoff,$(1),$(mode))')
 endef
 
-views: lane-final top-final lane-gds top-gds lane-views
-	$(call level_views,cdr_lane)
-	$(call level_views,cdr_top)
+views: views-lane views-top
 	@echo "views: $(VIEWS)/cdr_lane and $(VIEWS)/cdr_top"
+
+views-lane: lane-final lane-gds lane-views
+	$(call level_views,cdr_lane)
+
+views-top: top-final top-gds lane-views
+	$(call level_views,cdr_top)
 
 # Gray pointer table of the routed levels, from a fresh report, so that a
 # session that fails leaves no report behind for the table. A pointer over
