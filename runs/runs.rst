@@ -291,3 +291,21 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      - 6,957 (cells)
+   * - :doc:`signoff_12`
+     - ``cdr_top``
+     - sign-off of the top placed against the earlier partition abstract (FAIL: macros, one slew pin, a stale IR row)
+     - +11.9 (sign-off)
+     - 0.0
+     - +6.3 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 7,001 (cells)
+   * - :doc:`top_cts_1`
+     - ``cdr_top``
+     - clock tree stage with SLVT branches, on the placed top of :doc:`top_route_5`
+     - 0.0
+     - 0.0
+     - -69.8
+     -
+     - not routed
+     -
