@@ -454,6 +454,16 @@ on-chip variation in the boundary budgets of the integration notes. Each lane
 clock has its tree inside its partition only, with insertion delay at most
 350 ps and skew at most 80 ps.
 
+A branch matched on the mean of the two corners is matched at each only if
+it scales between them as the partition's tree does. The partition's tree
+takes 1.56 times as long at SS as at FF; the branches as built, of LVT
+BUFx2 delay cells and LVT leaf buffers, take 1.8 to 1.9 times as long, so
+each ends about 15 to 25 ps late at SS and as much early at FF (run record
+"Top clock branches in SLVT, judged at the clock tree stage"). The kit's
+SLVT buffers scale 1.58 to 1.73 times, and branches built of them came
+within 10 to 14 ps of each other at the two corners in that trial. The
+routed top keeps the LVT branches.
+
 Clock gates
 -----------
 
