@@ -46,7 +46,7 @@ project's checks cover what `signoff` does not measure:
 | flat clock trees | same, `scripts/clock_tree.tcl` | `core_clk` insertion over 595 ps or skew over 100 ps flat, a lane clock over 350 ps or 80 ps, an interface register over 30 ps from its partition's port registers |
 | Gray pointer table | same, `scripts/gray_pointers.tcl` | a pointer bit over 600 ps or a spread over 200 ps, in any partition copy, at SS or FF |
 | SLVT share | `make slvt-check` | more than 35% SLVT cells at a level or flat |
-| floorplan and scan targets | `make floorplan-final`, `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, channels, the M7 reservation, chains, routing layers |
+| floorplan and scan targets | `make floorplan-final`, `make check-floorplan`, `make test-floorplan-final` | utilization, keep-outs, pin sides, macro orientation, channels, the M7 reservation, chains (followed through BUF and HB cells), routing layers |
 | scan shift | `make scan-shift`, `make test-scan-shift` | a chain that does not shift a pattern through in exactly its length, mixes clocks, or ends on a synchronizer |
 | four-state reset | `make fourstate` | any control output or control register unknown two cycles after reset, lanes enabled or all disabled |
 | crossbar equivalence | `make crossbar-equivalence` | any cycle where the lane crossbar and its pre-restructure copy differ |
@@ -54,7 +54,7 @@ project's checks cover what `signoff` does not measure:
 | clock gates | `tests/unit/clock_gates/run.sh` (in CI) | a gate that passes or blocks an edge against the specification's rule, on the capture ring and the lane partition |
 | partition feed points | `scripts/partition_feed_points.py` | partition copies that meet the top's M7 straps at different places |
 
-Each of them was seen to fail on a bad input: broken netlists (scan shift), a broken floorplan, a mutated crossbar, a
+Each of them was seen to fail on a bad input: broken netlists (scan shift), a broken floorplan, a routed partition with one HB cell cut off its chain, a mutated crossbar, a
 top without its clock tree (flat timing and clock trees), limits tightened below the measured figure (SLVT share,
 Gray pointers), an unrouted top and a port moved off its pin (abutment), and copies of the RTL with the capture or
 datapath gate's enable tied to 1 (`tests/unit/clock_gates/run.sh --stuck capture`, `--stuck datapath`). On the previous
@@ -181,7 +181,7 @@ Changes after the freeze:
 | `make top-gds` | `cdr_top` with the partition's views, routed, two change passes on extracted wires (`top-eco`, `top-eco2`), to GDS |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's checks |
 | `make lane-eco` | the change stage on the routed partition (extraction, repairs, reroute of the changed nets) |
-| `make views` | the hand-off views of both levels in `build/views/` |
+| `make views` | the hand-off views of both levels in `build/views/` (`make views-lane`, `make views-top` for one level) |
 | `make gray-table` | the Gray pointer table, `doc/gray_pointers.rst`, from the routed levels |
 | `make ci-flow` | the CI's flow step |
 
