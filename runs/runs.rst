@@ -309,3 +309,21 @@ sign-off figure is the worst over both modes and corners.
      -
      - not routed
      -
+   * - :doc:`top_route_5`
+     - ``cdr_top``
+     - floorplan to GDS against the signed-off partition, both change passes
+     - -3.4 (final report)
+     - -24.7
+     - 0.0
+     - 0
+     - 0 (router)
+     - 71,183 (design area at global route)
+   * - :doc:`signoff_13`
+     - ``cdr_top``
+     - sign-off of :doc:`top_route_5` (setup and slew fail; drc and lvs run apart)
+     - -14.7 (sign-off)
+     -
+     - met
+     -
+     -
+     -

@@ -8,18 +8,18 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**. The partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, runs/signoff_11.rst): it
-was laid out again with the lane chain budgets of 534 and 634 ps, and the top's grid now crosses its M6 pins with four
-M7 pairs a band period, which brought its own drop to 0.66% and 0.59% against 0.7% (runs/top_ir_2.rst). The top was laid
-out again with the new grid, the designed `core_clk` trunk and a hold mend after global route (runs/top_hold_1.rst),
-and was in its change stages when this commit was made; it has not been signed off with these changes. Its sign-off
-figures below come from its previous layout (runs/signoff_9.rst), which sign-off read open on port buffers, port
-register skew, IR drop and parasitics.
+The block is **not signed off**. The partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, runs/signoff_11.rst) and
+passes the release bars (`--release`, 29 groups, runs/release_1.rst). The top `cdr_top` was laid out again against the
+signed-off partition (runs/top_route_5.rst, flow of 1accda3 from the checkout at ce44230) and is in sign-off
+(runs/signoff_13.rst): it misses func setup at SS by 14.7 ps on 34 endpoints, all those listed being capture registers fed by
+`cap_ready`, and one pin's slew at SS by 4.8 ps; its IR drop (0.76% and 0.95%) meets its 1.3% share, and its port registers
+met their 50 ps on the previous layout (31.1 ps, runs/signoff_12.rst); clock slew at TT misses on 2 pins. Two of its open rows are faults of the sign-off command
+('tool:' rows: the abutted lane nets read as unrouted and as bare ports), with the project's abutment check standing in.
 Every open item is in the table below and in `signoff/pending`.
 
-![cdr_lane as signed off, laid out at ff3b64f](runs/cdr_lane_final.png)
+![cdr_top as routed in runs/top_route_5.rst: the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
 
-![cdr_top as last routed, from a clean checkout with two change passes, RTL 9f276a9, flow fadeadf, with the M7 bands reserved for the chip's buses; before the new grid and trunk](runs/cdr_top_final.png)
+![cdr_lane as signed off, laid out at ff3b64f](runs/cdr_lane_final.png)
 
 ## Test
 
@@ -63,9 +63,10 @@ u_lane0's" and writes nothing.
 
 `make views` writes the hand-off views of both levels into `build/views/` (GDS, abstract LEF, netlist, Liberty and SPEF
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
-from the routed levels. Neither has run through make, because the top has no routed database with the current flow.
-The top's abstract opens the 24 reserved M7 bands (seen on the placed top). The integration notes
-(`doc/integration.rst`) list each view and how to read the top with the partitions as views or flat.
+from the routed levels. The partition's views were built with `make views-lane` from its signed-off layout; the top's
+views and the Gray table were being built from the layout of runs/top_route_5.rst at this commit. The top's abstract
+opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
+the partitions as views or flat.
 
 ## Targets and results
 
@@ -84,8 +85,8 @@ that made it and the commit of the layout it ran on.
 | cells, top | at most 48,000 planned (buffers and ties aside) | 47,147 logic cells (52,064 synthesized with buffers) | sign-off `size`, runs/signoff_9.rst; runs/top_route_4.rst |
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.4 ps setup, +7.3 ps hold | sign-off `slack`, runs/signoff_11.rst, flow ff3b64f |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
-| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +14.8 ps setup, +3.7 ps hold (-2.0 ps at FF after the first change pass alone, runs/signoff_8.rst) | sign-off `slack`, runs/signoff_9.rst, flow fadeadf |
-| flat timing, both modes, SS and FF | 0 or better | func: SS setup +8.3 ps, SS hold -21.0 ps, FF hold -22.6 ps (top input ports against the flat mean; paths into and out of the partitions +9.8 and +7.4 ps); shift met, +0.06 ps hold at FF | `scripts/flat_run.py`, runs/signoff_9.rst, partition 93bf883, top fadeadf |
+| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | func SS setup -14.7 ps (34 endpoints, from `cap_ready`), hold met; on the previous layout +11.9 ps and +6.3 ps | sign-off `slack`, runs/signoff_13.rst (layout of runs/top_route_5.rst), runs/signoff_12.rst |
+| flat timing, both modes, SS and FF | 0 or better | func SS setup -7.1 ps on 24 endpoints, `cap_ready` into the capture registers as at the top; func SS hold +14.7 ps; func FF and shift at SS met; paths into the partitions +14.9 ps setup | `scripts/flat_run.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst (recorded in runs/signoff_13.rst) |
 | `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 713.5 ps and 189.7 ps at SS; 428.1 and 107.6 ps at FF | `scripts/clock_tree.tcl`, same databases |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
 | lane clock insertion and skew | at most 350 ps and 80 ps | 223.9 ps and 21.3 ps flat at SS | `scripts/clock_tree.tcl`, same databases |
@@ -96,44 +97,44 @@ that made it and the commit of the layout it ran on.
 | scan shift | every chain | 5 of 5 chains on the routed partition, 24 of 24 on the routed top | `tests/scan/run.sh`, same databases |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, runs/signoff_9.rst |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
-| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, not routed | runs/lane_route_7.rst, runs/top_route_4.rst |
-| DRC and LVS | pass | both pass at both levels | sign-off `drc`, `lvs`, runs/signoff_8.rst and runs/signoff_9.rst |
+| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and both change passes | runs/lane_route_7.rst, runs/top_route_5.rst |
+| DRC and LVS | pass | both pass at both levels on the partition and the previous top (runs/signoff_11.rst, runs/signoff_12.rst); on the top of runs/top_route_5.rst running at this commit | sign-off `drc`, `lvs` |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | floorplan logs, runs/lane_route_6.rst, runs/top_route_4.rst |
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
-| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 2.33% and 2.43% on its previous layout, not measured on the new grid with its own cells | sign-off `ir`, runs/signoff_11.rst (ff3b64f), runs/signoff_9.rst; runs/top_ir_2.rst |
-| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no miss after the change stage (41 slew misses, up to 396 ps, before it) | sign-off `electrical`, runs/signoff_8.rst and runs/signoff_9.rst; runs/top_route_3.rst |
-| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 87.2 ps at SS, 56.0 ps at TT, 1 of 203 (`u_port0.perr_value[7]`) | sign-off `clocks`, runs/signoff_9.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups passed (runs/signoff_11.rst, layout ff3b64f, configuration d53881d); `cdr_top`: not run on the new flow; on its previous layout SIGNOFF OPEN, 23 groups passed (runs/signoff_9.rst) | runs/signoff_11.rst, runs/signoff_9.rst |
+| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.77% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_11.rst (ff3b64f), runs/signoff_12.rst (top laid out at 1accda3) |
+| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | one pin over at SS: 324.8 ps (`_58555_/Y`); 328.1 ps on the previous layout | sign-off `electrical`, runs/signoff_13.rst, runs/signoff_12.rst |
+| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 31.1 ps at SS, 22.8 at TT, 16.6 at FF (was 87.2 ps before the designed trunk); clock slew at TT against 60 ps on 2 pins: 60.48 ps, and 75.41 ps on the top of runs/top_route_5.rst | sign-off `clocks`, runs/signoff_12.rst, runs/signoff_13.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_11.rst, layout ff3b64f), and PASS under `--release` (runs/release_1.rst); `cdr_top`: not signed off: FAIL on the layout placed against the earlier abstract (runs/signoff_12.rst), and on the layout of runs/top_route_5.rst setup and slew fail (runs/signoff_13.rst, in progress at this commit) | runs/signoff_11.rst, runs/release_1.rst, runs/signoff_12.rst, runs/signoff_13.rst |
 
 ## Open work
 
+- The top misses func setup at SS by 14.7 ps on 34 endpoints, the capture registers fed by `cap_ready`
+  (runs/signoff_13.rst). The stream inputs' -55 ps early offset (review case C3) makes the change passes put hold
+  buffers on the `cap_ready` fanout, and the capture registers' clock arrives 77 ps before the reference register's at
+  SS, so their setup has no room for them (runs/top_route_5.rst). The second change pass read -3.4 ps in its own final
+  report. The fix lies in the capture branch's arrival and the stream inputs' hold plan, not in another change pass.
+- One pin over the slew limit at SS on each routed top (324.8 ps and 328.1 ps against 320): the change passes repair slew
+  with a 10% margin on their own extraction, which reads these pins under the limit.
+- Clock slew at TT against 60 ps on 2 clock pins (`u_port3.stat_data[1]`): 60.48 ps on the previous top, on a leaf net of
+  the `interface_lane3` branch that spans 70 um, and 75.41 ps on the top of runs/top_route_5.rst; the change passes load
+  SS and FF only.
+- Flat clock trees at FF: the interface registers of `u_lane0` sat up to 38.2 ps and of `u_lane3` 32.7 ps from their
+  partitions' port registers on the previous top (limit 30). The branches' LVT delay cells scale 1.8 to 1.9 times from
+  FF to SS and the partition's tree 1.56, so a branch balanced on the mean misses each corner; SLVT branches halve the
+  gap at the clock tree stage but need a tuning that can shorten a chain and a new hold plan for the stream inputs
+  (runs/top_cts_1.rst).
+- The partition's channel between its register file stacks is 48.1% full against the 45% target on the routed partition,
+  filled by the lane word's hold delay near its pins (runs/signoff_12.rst); routing there is clean.
 - The partition passes with thin margins: setup +0.4 ps at SS and its drop 0.044% under its share on VDD
   (runs/signoff_11.rst).
-- The top was laid out against the partition's earlier abstract, which blocked 30 nm more at its east edge than the
-  signed-off one, with the same pins. The top's floorplan stamp hashes the abstract, so a `make` on this build
-  redoes the top from its floorplan.
-- The lane word's hold delay is left to hold repair with the kit's hold buffers; setup at SS is met by 0.5 ps after
-  the partition's change stage (runs/lane_route_7.rst). A delay designed per bit near the pins would give it a margin.
-- The top has not been signed off with the lane word timed from the pin, the designed `core_clk` trunk (aa5a4a3), the
-  new power grid (981fffc, four M7 pairs over the partitions at 7a92b3e) and the buffered chain outputs. Every top
-  figure in the table above comes from the previous top layout (flow fadeadf) and its sign-off (runs/signoff_9.rst).
-  The new top met setup at global route, and the hold mend left +1.2 ps on the previous trial (runs/top_hold_1.rst)
-  and -0.5 ps on two endpoints in the layout run at 7a92b3e, before its change stages.
-- IR drop at the top read 2.33% on VDD and 2.43% on VSS against 1.3% on that layout. The drop analysis of
-  runs/top_ir_1.rst, which reproduces those figures on the old grid, found most of the drop in the partitions' M6 pins
-  and reads 0.85% and 0.99% for the new grid with 0.544 um pins, before the top's own cells. Sign-off has not judged it.
-- `core_clk` across the hierarchy: the designed trunk estimates, on the placed top with a partition view of routed-like
-  insertion, flat insertion 577.6 ps and skew 51.5 ps (SS) and 39.5 ps (FF), interface registers within 21.8 ps and port
-  registers within 23.2 ps of the mean; on that view setup after the clock tree stage's repair was -113.7 ps (the old
-  taps: -209.4 ps). None of this has been routed or measured flat.
-- Flat func hold on the top's stream inputs (-22.6 ps on the previous layout) is addressed by a -55 ps early offset on
-  those inputs (review case C3), not yet measured.
-- The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted;
-  `scripts/check_abutment.py` stands in for it on those nets (a pending row that starts with 'tool:'). The 1,032
-  abutted lane inputs read as bare ports in `port_buffers` on the previous layout; the 20 chain outputs now get buffers.
+- `make signoff` has not run from a clean checkout on this flow: the partition and the top were laid out in clones,
+  stage by stage with the same make targets, and signed off from the main checkout.
+- The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
+  the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
+  with `scripts/check_abutment.py` and the partition's own `port_buffers` item standing in.
 - The change stage repairs on the routed wires of the nets as they were before its edits, so its own edits move the
-  timing (runs/top_route_3.rst). A second pass on the extracted result mends that; it does not prove that no such
-  shift remains.
+  timing (runs/top_route_3.rst, runs/top_route_5.rst). A second pass on the extracted result mends part of that; it
+  does not prove that no such shift remains.
 - Mutant survivors at the top: the capture clock gate's enable and a partition's datapath clock enable stuck at 1. By
   the following argument, which is reasoning and not a proof, no run of the sign-off bench can show them at the ports.
   With the capture path gate always open, the entry register loads in every cycle, but a bank writes it only in the
@@ -145,6 +146,16 @@ that made it and the commit of the layout it ran on.
 - The top's clock tree, routing and change stages read the partition's Liberty views without listing them as stage
   inputs, so a new partition view alone does not redo them; only its abstract LEF is an input (of the floorplan).
 - Every timing figure rests on the SRAMs' typical views.
+
+## Release 1.0
+
+Release 1.0 is not signed off. `cdr_lane` passes the release bars (`signoff run signoff/cdr_lane.toml --release`,
+SIGNOFF PASS with 29 groups, runs/release_1.rst) on its layout of ff3b64f, from the checkout at 937b93c. `cdr_top` does
+not: its release run waits for a layout without the open rows, and these rows of `signoff/pending` stand against it:
+`cdr_top:slack:setup/*`, `cdr_top:electrical:slew/*`, `cdr_top:clocks:*`, and the two 'tool:' rows
+`cdr_top:parasitics` and `cdr_top:electrical:port_buffers`; the project's own rows `clock_tree` and `floorplan_final`
+stand against the project's checks. The views of the release are those that `make views` builds from the routed
+levels; the partition's were built from its signed-off layout.
 
 ## RTL freeze
 
