@@ -63,8 +63,9 @@ u_lane0's" and writes nothing.
 
 `make views` writes the hand-off views of both levels into `build/views/` (GDS, abstract LEF, netlist, Liberty and SPEF
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
-from the routed levels. The partition's views were built with `make views-lane` from its signed-off layout; the top's
-views and the Gray table were being built from the layout of runs/top_route_5.rst at this commit. The top's abstract
+from the routed levels. The partition's views were built with `make views-lane` from its signed-off layout; the Gray
+table was built by `make gray-table` from the layouts of runs/signoff_11.rst and runs/top_route_5.rst, and the top's views
+were being built from that layout at this commit. The top's abstract
 opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
 the partitions as views or flat.
 
@@ -87,15 +88,15 @@ that made it and the commit of the layout it ran on.
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | func SS setup -14.7 ps (34 endpoints, from `cap_ready`), hold met; on the previous layout +11.9 ps and +6.3 ps | sign-off `slack`, runs/signoff_13.rst (layout of runs/top_route_5.rst), runs/signoff_12.rst |
 | flat timing, both modes, SS and FF | 0 or better | func SS setup -7.1 ps on 24 endpoints, `cap_ready` into the capture registers as at the top; func SS hold +14.7 ps; func FF and shift at SS met; paths into the partitions +14.9 ps setup | `scripts/flat_run.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst (recorded in runs/signoff_13.rst) |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 713.5 ps and 189.7 ps at SS; 428.1 and 107.6 ps at FF | `scripts/clock_tree.tcl`, same databases |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 599.8 ps and 75.7 ps at SS (insertion missed by 4.8 ps), met at FF; 584.2 and 64.0 ps at SS on the previous top | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst; runs/signoff_12.rst |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 223.9 ps and 21.3 ps flat at SS | `scripts/clock_tree.tcl`, same databases |
-| interface registers to their partition's port registers | within 30 ps | 56.0, 94.6, 69.9 and 32.1 ps at SS; 42.2, 54.8, 39.0 and 23.4 ps at FF | same |
-| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF | `scripts/gray_pointers.tcl`, same databases |
-| SLVT share | at most 35% | lane 14.8%, top 4.4%, flat 12.5% | `scripts/slvt_share.py`, same databases |
-| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | all met at both levels; M7 34.2% reserved | `scripts/check_floorplan.py`, same databases |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 245.9 ps and 45.1 ps flat at SS | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
+| interface registers to their partition's port registers | within 30 ps | at SS 34.5, 27.0, 22.3 and 36.4 ps (`u_lane0` to `u_lane3`); at FF 28.1, 9.6, 14.4 and 14.8 ps; the previous top met SS and missed FF (38.2 and 32.7 ps) | same; runs/signoff_12.rst, runs/top_cts_1.rst |
+| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
+| SLVT share | at most 35% | lane 14.6%, top 4.5%, flat 12.5% | `scripts/slvt_share.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
+| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met but the channel density, 48.1% against 45% (28.2% at placement) | `scripts/check_floorplan.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst; runs/signoff_12.rst |
 | scan shift | every chain | 5 of 5 chains on the routed partition, 24 of 24 on the routed top | `tests/scan/run.sh`, same databases |
-| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, runs/signoff_9.rst |
+| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and both change passes | runs/lane_route_7.rst, runs/top_route_5.rst |
 | DRC and LVS | pass | both pass at both levels on the partition and the previous top (runs/signoff_11.rst, runs/signoff_12.rst); on the top of runs/top_route_5.rst running at this commit | sign-off `drc`, `lvs` |
