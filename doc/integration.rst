@@ -237,8 +237,8 @@ figures come from the timing views of the routed partition of the run record
 "Partition routed with the lane word timed from the pin" (flow 30da56e): the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``core_clk`` and
 ``lane_clk`` (earliest and latest register) and the lane clock's mean
-register arrival in ``cdr_lane_CORNER_lane_clock.txt``. The top has not been
-routed with this flow, so no extracted or flat figure exists yet.
+register arrival in ``cdr_lane_CORNER_lane_clock.txt``. The routed, flat
+figures follow the first table.
 
 ``core_clk`` enters at north center and runs down a balanced BUFx12 trunk to
 a tap 3 um above each partition's pin. A second buffer beside each tap feeds
@@ -283,11 +283,43 @@ register arrival.
      - 550.1
      - 325.4
 
-The trunk stays within the plan's 270 ps to the partition pins, and every
-branch ends within 26 ps of its target at both corners. Flat insertion delay
-and skew (at most 595 ps and 100 ps) and the interface registers against
-their partitions' port registers (within 30 ps) are measured on the routed
-levels by ``make flat-checks``, which has not yet run on this flow.
+The trunk stays within the plan's 270 ps to the partition pins. The table
+above is the clock tree stage's estimate for the flow of 7a92b3e. On the
+routed levels (the partition of the run record "Partition sign-off with four
+M7 pairs over it" and the top of "Top laid out again against the signed-off
+partition"), ``make flat-checks`` measured, with the extracted wires of
+both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``core_clk``, flat, routed
+     - SS (ps)
+     - FF (ps)
+   * - the top's 6,329 registers, earliest to latest (mean)
+     - 543.0 to 599.8 (566.7)
+     - 321.7 to 367.5 (342.3)
+   * - the registers of ``u_lane0`` to ``u_lane3``, means
+     - 550.1, 557.6, 562.1, 558.2
+     - 342.9, 349.7, 353.4, 350.0
+   * - all 25,741 registers: insertion and skew
+     - 599.8 and 75.7
+     - 380.8 and 59.1
+   * - the interface registers above ``u_lane0`` to ``u_lane3``: means
+     - 563.9, 582.7, 583.3, 583.6
+     - 336.4, 351.0, 349.5, 351.2
+   * - the port registers of ``u_lane0`` to ``u_lane3``: means
+     - 555.3, 562.8, 567.4, 563.4
+     - 349.8, 356.6, 360.4, 356.9
+   * - interface registers, worst from their partition's port registers
+     - 34.5, 27.0, 22.3, 36.4
+     - 28.1, 9.6, 14.4, 14.8
+
+Flat insertion at SS (599.8 ps) misses the 595 ps limit by 4.8 ps, and two
+partitions' interface registers miss the 30 ps at SS; the branches' delay
+cells scale between the corners more than the partition's tree does (the
+specification's Clock trees section). A neighbour that times the boundary
+should use these routed figures, not the estimates above
 
 Each lane clock has no tree at the top. Its port lies on the partition's pin,
 and the partition's own tree drives its registers.
@@ -408,9 +440,11 @@ drops add:
        band period (run record "Four M7 pairs over the partitions")
    * - ``cdr_top``
      - 1.3%
-     - not judged on this grid
-     - ``make top-signoff``. The drop analysis of the run record "Top power
-       grid trials" read 0.85% and 0.99% without the top's own cells
+     - 0.76% ``VDD``, 0.95% ``VSS``
+     - sign-off ``ir`` on the routed top, fed at 840 points a rail (run
+       records "Top sign-off of the layout against the signed-off
+       partition" and, 0.77% and 0.95%, "Top sign-off of the layout against
+       the earlier partition abstract")
 
 Scan
 ----
@@ -717,8 +751,9 @@ Hand-off views
 (``cdr_lane`` and ``cdr_top``), each with a stamp of its own in the level's
 build folder and a log ``build/LEVEL/handoff_VIEW.log``. It needs the routed
 levels (``lane-final``, ``top-final``), their GDS and the partition's views.
-It has not yet run, because the top has no routed database with the current
-flow.
+``make views-lane`` and ``make views-top`` build one level each. The
+partition's views were built from its signed-off layout; the top's from its
+routed layout, which is not signed off (see the README).
 
 .. list-table::
    :header-rows: 1
