@@ -25,9 +25,19 @@ minutes beside the top's layout. Its figures::
 ``cdr_top``
 -----------
 
-Not run at this record. A release run of the top began beside its sign-off
-run of :doc:`signoff_13` and was stopped after a few minutes, because the
-copy of the layout that both read had no GDS (see :doc:`signoff_13`). The
-top is not signed off: its sign-off fails on setup and slew and has open
-rows, each listed in the README's release section, so its release run
-cannot pass.
+A first release run began beside the sign-off run of :doc:`signoff_13` and
+was stopped after a few minutes, because the copy of the layout that both
+read had no GDS. A second began at 21:05 from the checkout at 9609d89, with
+the GDS in place::
+
+    signoff run signoff/cdr_top.toml --release -j 3 --out build/signoff/cdr_top_release
+
+It was stopped at 21:41, 36 minutes in, because its ``drc`` could not end
+before the session did (the top's DRC runs in 226 windows, about 2 minutes
+each at 4 jobs). By then it had read, as the release bars read every open
+row as failed: ``parasitics`` FAIL (the 'tool:' row), ``electrical`` FAIL
+(slew and the 'tool:' ``port_buffers`` row), ``slack`` FAIL (setup -14.7 ps
+at SS), and ``lvs``, ``macros``, ``corners``, ``coverage``, ``crossings``,
+``grid``, ``equiv``, ``design``, ``structure``, ``placement``, ``size`` and
+``lock`` PASS. The top therefore does not pass the release bars; no
+verdict line was written.

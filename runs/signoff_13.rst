@@ -31,7 +31,12 @@ The run took 32 minutes at 10 jobs (``mutants`` last, at 1,944 s).
   the workload), ``gatesim`` (24 of 24), ``rtl``, ``routing``, ``ir``
   (0.76% on VDD and 0.95% on VSS against 1.3%), ``exceptions``,
   ``constrained``, ``sdc``, ``mutants`` (96.7% and 95.0%), ``levels``.
-- ``drc`` and ``lvs``, ERROR: no GDS in the copy (above).
+- ``drc`` and ``lvs``, ERROR: no GDS in the copy (above). In the separate
+  run, ``lvs`` passed (7 of 7). Its ``drc`` at 4 jobs had finished 71 of
+  its 226 windows after 55 minutes and was stopped at 21:44, since it could
+  not end before the session; a ``drc`` run alone at 12 jobs replaced it
+  (``--only drc -j 12 --out build/signoff/cdr_top_drc12``). The previous
+  top passed ``drc`` (:doc:`signoff_12`).
 - ``slack``, FAIL: func setup at SS -14.7 ps, 34 of 14,443 endpoints, 322
   ps in all; the five that the report lists run from ``cap_ready`` into
   capture registers (``u_capture.cap_data[106]`` the worst). Hold (+5.0 ps

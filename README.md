@@ -65,7 +65,7 @@ u_lane0's" and writes nothing.
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
 from the routed levels. The partition's views were built with `make views-lane` from its signed-off layout; the Gray
 table was built by `make gray-table` from the layouts of runs/signoff_11.rst and runs/top_route_5.rst, and the top's views
-were being built from that layout at this commit. The top's abstract
+were built from that layout with `make views-top` (all eleven files). The top's abstract
 opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
 the partitions as views or flat.
 
