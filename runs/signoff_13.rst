@@ -80,3 +80,9 @@ Run script by script from the main checkout at 9609d89:
   chains whole); the partition misses only its channel density, 48.1%
   against 45%.
 - Abutment: 1,036 nets abut, none fails; the self-test's moved port fails.
+- Scan shift on the top (``tests/scan/run.sh``): twice "FAIL: vvp ran past
+  900 s" (967 s and 969 s in all, beside other runs). The limit only
+  guards against a hung simulation, and the previous top had needed close
+  to it; it is now 1,800 s (``tests/scan/shift.py``), and the third run
+  passed: 24 chains, 26,965 flops, each shifted through in exactly its
+  length (973 s in all).

@@ -284,11 +284,14 @@ def simulate(arguments, work, top, models, chains):
         return None
     note(f"built in {time.time() - started:.1f} s, run vvp")
     started = time.time()
+    # The limit only guards against a hung simulation. The routed top's
+    # 1,679 shift cycles over 26,965 flops took close to 900 s of vvp (and
+    # ran past 900 s twice on the next layout), so the limit is twice that.
     try:
         run = subprocess.run(["vvp", "-n", os.path.join(work, "shift.vvp")], capture_output=True, text=True,
-                             timeout=900)
+                             timeout=1800)
     except subprocess.TimeoutExpired:
-        note("FAIL: vvp ran past 900 s")
+        note("FAIL: vvp ran past 1800 s")
         return None
     with open(os.path.join(work, "vvp.log"), "w") as log:
         log.write(run.stdout + run.stderr)

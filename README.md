@@ -95,7 +95,7 @@ that made it and the commit of the layout it ran on.
 | Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
 | SLVT share | at most 35% | lane 14.6%, top 4.5%, flat 12.5% | `scripts/slvt_share.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met but the channel density, 48.1% against 45% (28.2% at placement) | `scripts/check_floorplan.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst; runs/signoff_12.rst |
-| scan shift | every chain | 5 of 5 chains on the routed partition, 24 of 24 on the routed top | `tests/scan/run.sh`, same databases |
+| scan shift | every chain | 5 of 5 chains on the routed partition (runs/signoff_12.rst), 24 of 24 and 26,965 flops on the top of runs/top_route_5.rst after two runs that timed out at the 900 s limit | `tests/scan/run.sh`, runs/signoff_13.rst |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and both change passes | runs/lane_route_7.rst, runs/top_route_5.rst |
