@@ -13,7 +13,7 @@ passes the release bars (`--release`, 29 groups, runs/release_1.rst). The top `c
 signed-off partition (runs/top_route_5.rst, flow of 1accda3 from the checkout at ce44230) and is in sign-off
 (runs/signoff_13.rst): it misses func setup at SS by 14.7 ps on 34 endpoints, all those listed being capture registers fed by
 `cap_ready`, and one pin's slew at SS by 4.8 ps; its IR drop (0.76% and 0.95%) meets its 1.3% share, and its port registers
-met their 50 ps on the previous layout (31.1 ps, runs/signoff_12.rst); clock slew at TT misses on 2 pins. Two of its open rows are faults of the sign-off command
+lie within 18.6 ps of the mean against 50 ps; clock slew at TT misses on 2 pins. Two of its open rows are faults of the sign-off command
 ('tool:' rows: the abutted lane nets read as unrouted and as bare ports), with the project's abutment check standing in.
 Every open item is in the table below and in `signoff/pending`.
 
@@ -104,7 +104,7 @@ that made it and the commit of the layout it ran on.
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.77% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_11.rst (ff3b64f), runs/signoff_12.rst (top laid out at 1accda3) |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | one pin over at SS: 324.8 ps (`_58555_/Y`); 328.1 ps on the previous layout | sign-off `electrical`, runs/signoff_13.rst, runs/signoff_12.rst |
-| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 31.1 ps at SS, 22.8 at TT, 16.6 at FF (was 87.2 ps before the designed trunk); clock slew at TT against 60 ps on 2 pins: 60.48 ps, and 75.41 ps on the top of runs/top_route_5.rst | sign-off `clocks`, runs/signoff_12.rst, runs/signoff_13.rst |
+| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 18.6 ps at SS, 15.2 at TT and FF; 31.1 ps at SS on the previous top, 87.2 ps before the designed trunk; clock slew at TT against 60 ps on 2 pins: 60.48 ps, and 75.41 ps on the top of runs/top_route_5.rst | sign-off `clocks`, runs/signoff_12.rst, runs/signoff_13.rst |
 | full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_11.rst, layout ff3b64f), and PASS under `--release` (runs/release_1.rst); `cdr_top`: not signed off: FAIL on the layout placed against the earlier abstract (runs/signoff_12.rst), and on the layout of runs/top_route_5.rst setup and slew fail (runs/signoff_13.rst, in progress at this commit) | runs/signoff_11.rst, runs/release_1.rst, runs/signoff_12.rst, runs/signoff_13.rst |
 
 ## Open work
@@ -152,11 +152,12 @@ that made it and the commit of the layout it ran on.
 
 Release 1.0 is not signed off. `cdr_lane` passes the release bars (`signoff run signoff/cdr_lane.toml --release`,
 SIGNOFF PASS with 29 groups, runs/release_1.rst) on its layout of ff3b64f, from the checkout at 937b93c. `cdr_top` does
-not: its release run waits for a layout without the open rows, and these rows of `signoff/pending` stand against it:
+not: its release run, stopped before its DRC could end, already failed on parasitics, electrical and slack
+(runs/release_1.rst), and these rows of `signoff/pending` stand against it:
 `cdr_top:slack:setup/*`, `cdr_top:electrical:slew/*`, `cdr_top:clocks:*`, and the two 'tool:' rows
-`cdr_top:parasitics` and `cdr_top:electrical:port_buffers`; the project's own rows `clock_tree` and `floorplan_final`
-stand against the project's checks. The views of the release are those that `make views` builds from the routed
-levels; the partition's were built from its signed-off layout.
+`cdr_top:parasitics` and `cdr_top:electrical:port_buffers`; the project's own rows `clock_tree`, `flat_timing` and
+`floorplan_final` stand against the project's checks. The views of the release are those that `make views` builds from the routed
+levels: the partition's from its signed-off layout, the top's from the layout of runs/top_route_5.rst.
 
 ## RTL freeze
 
