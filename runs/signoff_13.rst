@@ -35,8 +35,12 @@ The run took 32 minutes at 10 jobs (``mutants`` last, at 1,944 s).
   run, ``lvs`` passed (7 of 7). Its ``drc`` at 4 jobs had finished 71 of
   its 226 windows after 55 minutes and was stopped at 21:44, since it could
   not end before the session; a ``drc`` run alone at 12 jobs replaced it
-  (``--only drc -j 12 --out build/signoff/cdr_top_drc12``). The previous
-  top passed ``drc`` (:doc:`signoff_12`).
+  (``--only drc -j 12 --out build/signoff/cdr_top_drc12``), which passed:
+  3 of 3 items in 51 minutes, on 226 of the die's 1,127 windows, as the
+  command draws them (verdict line "SIGNOFF PARTIAL", since the other
+  groups were left out). With the main run's results, the top fails only on
+  ``slack`` and ``electrical`` and is open on ``parasitics`` and
+  ``clocks``.
 - ``slack``, FAIL: func setup at SS -14.7 ps, 34 of 14,443 endpoints, 322
   ps in all; the five that the report lists run from ``cap_ready`` into
   capture registers (``u_capture.cap_data[106]`` the worst). Hold (+5.0 ps

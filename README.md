@@ -99,13 +99,13 @@ that made it and the commit of the layout it ran on.
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and both change passes | runs/lane_route_7.rst, runs/top_route_5.rst |
-| DRC and LVS | pass | both pass at both levels on the partition and the previous top (runs/signoff_11.rst, runs/signoff_12.rst); on the top of runs/top_route_5.rst running at this commit | sign-off `drc`, `lvs` |
+| DRC and LVS | pass | both pass on the partition, the previous top and the top of runs/top_route_5.rst (its DRC and LVS run apart) | sign-off `drc`, `lvs`, runs/signoff_11.rst, runs/signoff_12.rst, runs/signoff_13.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | floorplan logs, runs/lane_route_6.rst, runs/top_route_4.rst |
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.77% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_11.rst (ff3b64f), runs/signoff_12.rst (top laid out at 1accda3) |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | one pin over at SS: 324.8 ps (`_58555_/Y`); 328.1 ps on the previous layout | sign-off `electrical`, runs/signoff_13.rst, runs/signoff_12.rst |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 18.6 ps at SS, 15.2 at TT and FF; 31.1 ps at SS on the previous top, 87.2 ps before the designed trunk; clock slew at TT against 60 ps on 2 pins: 60.48 ps, and 75.41 ps on the top of runs/top_route_5.rst | sign-off `clocks`, runs/signoff_12.rst, runs/signoff_13.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_11.rst, layout ff3b64f), and PASS under `--release` (runs/release_1.rst); `cdr_top`: not signed off: FAIL on the layout placed against the earlier abstract (runs/signoff_12.rst), and on the layout of runs/top_route_5.rst setup and slew fail (runs/signoff_13.rst, in progress at this commit) | runs/signoff_11.rst, runs/release_1.rst, runs/signoff_12.rst, runs/signoff_13.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_11.rst, layout ff3b64f), and PASS under `--release` (runs/release_1.rst); `cdr_top`: not signed off: FAIL on the layout placed against the earlier abstract (runs/signoff_12.rst), and on the layout of runs/top_route_5.rst setup and slew fail, DRC and LVS pass (runs/signoff_13.rst) | runs/signoff_11.rst, runs/release_1.rst, runs/signoff_12.rst, runs/signoff_13.rst |
 
 ## Open work
 
