@@ -10,8 +10,8 @@ placed four times, and the top `cdr_top`.
 
 The block is **not signed off**. The partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, runs/signoff_11.rst) and
 passes the release bars (`--release`, 29 groups, runs/release_1.rst). The top `cdr_top` was laid out again against the
-signed-off partition (runs/top_route_5.rst, flow of 1accda3 from the checkout at ce44230) and is in sign-off
-(runs/signoff_13.rst): it misses func setup at SS by 14.7 ps on 34 endpoints, all those listed being capture registers fed by
+signed-off partition (runs/top_route_5.rst, flow of 1accda3 from the checkout at ce44230); its sign-off
+(runs/signoff_13.rst) passes DRC and LVS and fails on two misses: func setup at SS by 14.7 ps on 34 endpoints, all those listed being capture registers fed by
 `cap_ready`, and one pin's slew at SS by 4.8 ps; its IR drop (0.76% and 0.95%) meets its 1.3% share, and its port registers
 lie within 18.6 ps of the mean against 50 ps; clock slew at TT misses on 2 pins. Two of its open rows are faults of the sign-off command
 ('tool:' rows: the abutted lane nets read as unrouted and as bare ports), with the project's abutment check standing in.
