@@ -30,7 +30,7 @@ stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute lane-eco
 .PHONY: lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
-.PHONY: top-groute top-droute top-eco top-eco2 top-final top-gds
+.PHONY: top-groute top-droute top-eco top-eco2 top-eco3 top-final top-gds
 .PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
 # lane partition
@@ -159,9 +159,21 @@ top-eco2: top-eco
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/extract.tcl > $(TOP)/eco2_extract.log 2>&1 && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/eco.tcl > $(TOP)/eco2.log 2>&1'
 
-top-final: top-eco2
-	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco2/eco.odb flow/final.tcl flow/libraries.tcl \
-	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco2/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
+# A third pass, for the top alone, on an extraction whose cuts have their
+# resistance as at sign-off: threshold swaps for setup and on named clock
+# cells, far clock sinks moved to a nearer leaf, and slew repair
+# (flow/cdr_top/eco3.tcl says why each).
+top-eco3: top-eco2
+	@mkdir -p $(TOP)/eco3
+	@$(STAMP) $(TOP)/eco3.stamp $(TOP)/eco2/eco.odb flow/cdr_top/extract.tcl flow/cdr_top/eco3.tcl \
+	  flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  'cp $(TOP)/eco2/eco.odb $(TOP)/eco3/route.odb && \
+	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/extract.tcl > $(TOP)/eco3_extract.log 2>&1 && \
+	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/eco3.tcl > $(TOP)/eco3.log 2>&1'
+
+top-final: top-eco3
+	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco3/eco.odb flow/final.tcl flow/libraries.tcl \
+	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco3/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
 
 top-gds: top-final lane-gds
 	@$(STAMP) $(TOP)/gds.stamp $(TOP)/final.def $(LANE)/final.gds flow/gds.sh -- 'flow/gds.sh cdr_top'
