@@ -115,7 +115,9 @@ grid and lane boundary) against the requirements.
        wire resistance, BUFx12 trunks.
      - flat clock tree script (``scripts/clock_tree.tcl``) on the routed
        partition and the routed top (run record "Top after the second
-       change pass"): missed, 713.5 ps flat at SS; inside the partition the
+       change pass"): missed, 713.5 ps flat at SS; met after the designed
+       trunk and the third change pass, 584.4 ps flat at SS (run record
+       "Third change pass on the routed top"); inside the partition the
        tree meets 320 ps (314 ps, run record "Partition sign-off from a
        clean checkout")
    * - R13
@@ -182,7 +184,9 @@ grid and lane boundary) against the requirements.
        (``make flat-checks``); the interface registers missed 30 ps on the
        routed top of the run record "Both levels from a clean checkout, first
        change pass" (31.8 to 94.3 ps), which C2
-       and the designed trunk address
+       and the designed trunk address; met at SS and FF after the third
+       change pass (22.6 ps at SS, 28.1 ps at FF, run record "Third change
+       pass on the routed top")
    * - C1
      - The ``core_clk`` budgets of the partition allowed 30 ps between the
        two clocks, while an interface register may also sit up to 30 ps
@@ -227,7 +231,9 @@ grid and lane boundary) against the requirements.
        -55 ps, the variation at SS (44 ps at FF), and the top's hold repair
        puts that delay on them.
      - flat timing in the functional mode at SS and FF
-       (``make flat-checks``)
+       (``make flat-checks``): hold met, +14.75 ps at SS and +5.07 ps at FF
+       on the top after its third change pass (run record "Third change
+       pass on the routed top")
    * - C4
      - The reserved M7 bands (6.4 um every 19.2 um from x = 0) cross the
        four copies at 14.0, 8.3, 2.1 and 15.5 um from their west edges, so

@@ -286,9 +286,9 @@ register arrival.
 The trunk stays within the plan's 270 ps to the partition pins. The table
 above is the clock tree stage's estimate for the flow of 7a92b3e. On the
 routed levels (the partition of the run record "Partition sign-off with four
-M7 pairs over it" and the top of "Top laid out again against the signed-off
-partition"), ``make flat-checks`` measured, with the extracted wires of
-both:
+M7 pairs over it" and the top after its third change pass, run record "Third
+change pass on the routed top"), ``make flat-checks`` measured, with the
+flow's extraction of both:
 
 .. list-table::
    :header-rows: 1
@@ -297,29 +297,31 @@ both:
      - SS (ps)
      - FF (ps)
    * - the top's 6,329 registers, earliest to latest (mean)
-     - 543.0 to 599.8 (566.7)
-     - 321.7 to 367.5 (342.3)
+     - 530.0 to 574.5 (553.2)
+     - 317.4 to 349.3 (337.8)
    * - the registers of ``u_lane0`` to ``u_lane3``, means
-     - 550.1, 557.6, 562.1, 558.2
-     - 342.9, 349.7, 353.4, 350.0
+     - 537.1, 544.6, 549.2, 545.3
+     - 338.6, 345.4, 349.1, 345.7
    * - all 25,741 registers: insertion and skew
-     - 599.8 and 75.7
-     - 380.8 and 59.1
+     - 584.4 and 73.4
+     - 376.5 and 59.1
    * - the interface registers above ``u_lane0`` to ``u_lane3``: means
-     - 563.9, 582.7, 583.3, 583.6
-     - 336.4, 351.0, 349.5, 351.2
+     - 542.3, 561.2, 561.8, 548.3
+     - 329.1, 343.8, 342.3, 339.0
    * - the port registers of ``u_lane0`` to ``u_lane3``: means
-     - 555.3, 562.8, 567.4, 563.4
-     - 349.8, 356.6, 360.4, 356.9
+     - 542.3, 549.8, 554.4, 550.5
+     - 345.5, 352.3, 356.1, 352.6
    * - interface registers, worst from their partition's port registers
-     - 34.5, 27.0, 22.3, 36.4
-     - 28.1, 9.6, 14.4, 14.8
+     - 12.5, 22.6, 20.0, 11.4
+     - 28.1, 17.1, 20.9, 22.4
 
-Flat insertion at SS (599.8 ps) misses the 595 ps limit by 4.8 ps, and two
-partitions' interface registers miss the 30 ps at SS; the branches' delay
-cells scale between the corners more than the partition's tree does (the
-specification's Clock trees section). A neighbour that times the boundary
-should use these routed figures, not the estimates above
+Every target is met at both corners. The third change pass made the trunk's
+first two buffers and two of the lane 3 interface branch's delay cells SLVT
+and moved two port registers of ``u_port3`` to a nearer leaf; before it, the
+lane 3 branch sat up to 36.4 ps after its partition's port registers at SS
+and the flat insertion was 599.8 ps. The margin at FF on ``u_lane0`` is
+1.9 ps. A neighbour that times the boundary should use these routed
+figures, not the estimates above.
 
 Each lane clock has no tree at the top. Its port lies on the partition's pin,
 and the partition's own tree drives its registers.

@@ -462,7 +462,15 @@ each ends about 15 to 25 ps late at SS and as much early at FF (run record
 "Top clock branches in SLVT, judged at the clock tree stage"). The kit's
 SLVT buffers scale 1.58 to 1.73 times, and branches built of them came
 within 10 to 14 ps of each other at the two corners in that trial. The
-routed top keeps the LVT branches.
+routed top keeps the LVT branches, with two changes that its third change
+pass made on the routed database (run record "Third change pass on the
+routed top"): the trunk's first two buffers, which every sink shares, and
+two of the four delay cells of the lane 3 interface branch are the SLVT
+twins of their cells, which have the same footprint, and two port registers
+of ``u_port3`` that lay 85 um from their leaf buffer hang on a leaf 32 um
+away. With them the flat tree meets every target at both corners: 584.4 ps
+insertion and 73.4 ps skew at SS, interface registers within 22.6 ps of
+their partitions' port registers at SS and 28.1 ps at FF.
 
 Clock gates
 -----------

@@ -327,3 +327,21 @@ sign-off figure is the worst over both modes and corners.
      -
      -
      -
+   * - :doc:`top_eco3_1`
+     - ``cdr_top``
+     - third change pass on the routed top of :doc:`top_route_5`
+     - +20.3 (own session, sign-off's extraction)
+     -
+     - +5.0
+     -
+     - 0 (router)
+     -
+   * - :doc:`signoff_14`
+     - ``cdr_top``
+     - sign-off of :doc:`top_eco3_1` (OPEN: only the two 'tool:' rows fail)
+     - +9.5 (sign-off)
+     - 0.0
+     - +5.1 (sign-off)
+     -
+     - 0 (router and DRC)
+     -

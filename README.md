@@ -9,15 +9,16 @@ stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane p
 placed four times, and the top `cdr_top`.
 
 The block is **not signed off**. The partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, runs/signoff_11.rst) and
-passes the release bars (`--release`, 29 groups, runs/release_1.rst). The top `cdr_top` was laid out again against the
-signed-off partition (runs/top_route_5.rst, flow of 1accda3 from the checkout at ce44230); its sign-off
-(runs/signoff_13.rst) passes DRC and LVS and fails on two misses: func setup at SS by 14.7 ps on 34 endpoints, all those listed being capture registers fed by
-`cap_ready`, and one pin's slew at SS by 4.8 ps; its IR drop (0.76% and 0.95%) meets its 1.3% share, and its port registers
-lie within 18.6 ps of the mean against 50 ps; clock slew at TT misses on 2 pins. Two of its open rows are faults of the sign-off command
-('tool:' rows: the abutted lane nets read as unrouted and as bare ports), with the project's abutment check standing in.
+passes the release bars (`--release`, 29 groups, runs/release_1.rst). The top `cdr_top`, after a third change pass on
+its routed database (runs/top_eco3_1.rst, flow of 3a62f38), reads **SIGNOFF OPEN** (runs/signoff_14.rst): 27 groups
+pass, DRC and LVS among them, setup +9.5 ps and hold +5.1 ps, and the only failures are two faults of the sign-off
+command, listed as 'tool:' rows (the 1,036 lane-side nets that join a port to its partition's pin by abutment read as
+unrouted in `parasitics` and as bare ports in `port_buffers`), with the project's abutment check standing in. Only
+SIGNOFF PASS signs a level off. The project's own checks pass on the same layouts (flat timing, flat clock trees,
+Gray pointers, SLVT share, abutment, scan shift) but for one: the partition's channel density, 48.1% against 45%.
 Every open item is in the table below and in `signoff/pending`.
 
-![cdr_top as routed in runs/top_route_5.rst: the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
+![cdr_top as routed after its third change pass (runs/top_eco3_1.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
 
 ![cdr_lane as signed off, laid out at ff3b64f](runs/cdr_lane_final.png)
 
@@ -64,8 +65,8 @@ u_lane0's" and writes nothing.
 `make views` writes the hand-off views of both levels into `build/views/` (GDS, abstract LEF, netlist, Liberty and SPEF
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
 from the routed levels. The partition's views were built with `make views-lane` from its signed-off layout; the Gray
-table was built by `make gray-table` from the layouts of runs/signoff_11.rst and runs/top_route_5.rst, and the top's views
-were built from that layout with `make views-top` (all eleven files). The top's abstract
+table was built by `make gray-table` from the layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (commit 3a62f38),
+and the top's views were built from that layout with `make views-top` (all eleven files). The top's abstract
 opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
 the partitions as views or flat.
 
@@ -78,64 +79,68 @@ that made it and the commit of the layout it ran on.
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | partition sign-off bench `workload`, runs/signoff_5.rst, RTL 1b22d17 |
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | same |
-| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_10.rst and runs/signoff_9.rst |
-| gate-level bench | all pass | 24 of 24 items on the routed partition (runs/signoff_10.rst) and on the previous routed top (runs/signoff_9.rst) | sign-off `gatesim` |
+| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_10.rst and runs/signoff_14.rst |
+| gate-level bench | all pass | 24 of 24 items on the routed partition (runs/signoff_10.rst) and on the top after its third change pass (runs/signoff_14.rst) | sign-off `gatesim` |
 | coverage, lines and branches | at least 90% | lane 100% and 98.7%; top 99.7% and 99.1% | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 100% and 95.0% (runs/signoff_10.rst); top 96.7% and 95.0% (2 survivors, runs/signoff_9.rst) | sign-off `mutants` |
+| mutants caught | 85% all, 70% control | lane 100% and 95.0% (runs/signoff_10.rst); top 96.7% and 95.0% (2 survivors, runs/signoff_14.rst) | sign-off `mutants` |
 | cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 48,157 synthesized | sign-off `size`, runs/signoff_11.rst, flow ff3b64f |
 | cells, top | at most 48,000 planned (buffers and ties aside) | 47,147 logic cells (52,064 synthesized with buffers) | sign-off `size`, runs/signoff_9.rst; runs/top_route_4.rst |
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.4 ps setup, +7.3 ps hold | sign-off `slack`, runs/signoff_11.rst, flow ff3b64f |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
-| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | func SS setup -14.7 ps (34 endpoints, from `cap_ready`), hold met; on the previous layout +11.9 ps and +6.3 ps | sign-off `slack`, runs/signoff_13.rst (layout of runs/top_route_5.rst), runs/signoff_12.rst |
-| flat timing, both modes, SS and FF | 0 or better | func SS setup -7.1 ps on 24 endpoints, `cap_ready` into the capture registers as at the top; func SS hold +14.7 ps; func FF and shift at SS met; paths into the partitions +14.9 ps setup | `scripts/flat_run.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst (recorded in runs/signoff_13.rst) |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 599.8 ps and 75.7 ps at SS (insertion missed by 4.8 ps), met at FF; 584.2 and 64.0 ps at SS on the previous top | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst; runs/signoff_12.rst |
+| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +9.5 ps setup (func SS, `cap_ready`), +5.1 ps hold (func FF); -14.7 ps setup before the third change pass | sign-off `slack`, runs/signoff_14.rst (layout of runs/top_eco3_1.rst, 3a62f38), runs/signoff_13.rst |
+| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.2 ps, hold +14.8 ps; func FF hold +5.1 ps; shift met at SS and FF; before the third change pass func SS setup -7.1 ps on 24 endpoints | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 584.4 ps and 73.4 ps at SS, 376.5 ps and 59.1 ps at FF; 599.8 ps at SS before the third change pass | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 245.9 ps and 45.1 ps flat at SS | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
-| interface registers to their partition's port registers | within 30 ps | at SS 34.5, 27.0, 22.3 and 36.4 ps (`u_lane0` to `u_lane3`); at FF 28.1, 9.6, 14.4 and 14.8 ps; the previous top met SS and missed FF (38.2 and 32.7 ps) | same; runs/signoff_12.rst, runs/top_cts_1.rst |
-| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
-| SLVT share | at most 35% | lane 14.6%, top 4.5%, flat 12.5% | `scripts/slvt_share.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
-| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met but the channel density, 48.1% against 45% (28.2% at placement) | `scripts/check_floorplan.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst; runs/signoff_12.rst |
-| scan shift | every chain | 5 of 5 chains on the routed partition (runs/signoff_12.rst), 24 of 24 and 26,965 flops on the top of runs/top_route_5.rst after two runs that timed out at the 900 s limit | `tests/scan/run.sh`, runs/signoff_13.rst |
-| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_11.rst and runs/top_route_5.rst, recorded in runs/signoff_13.rst |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 245.9 ps and 45.1 ps flat at SS | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
+| interface registers to their partition's port registers | within 30 ps | at SS 12.5, 22.6, 20.0 and 11.4 ps (`u_lane0` to `u_lane3`); at FF 28.1, 17.1, 20.9 and 22.4 ps; before the third change pass 34.5 and 36.4 ps at SS on `u_lane0` and `u_lane3` | same |
+| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
+| SLVT share | at most 35% | lane 14.6%, top 4.6%, flat 12.6% | `scripts/slvt_share.py`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
+| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met but the channel density, 48.1% against 45% (28.2% at placement) | `scripts/check_floorplan.py`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38); runs/signoff_12.rst |
+| scan shift | every chain | 5 of 5 chains on the routed partition (runs/signoff_12.rst), 24 of 24 and 26,965 flops on the top after its third change pass (727 s) | `tests/scan/run.sh`, runs/signoff_14.rst |
+| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and both change passes | runs/lane_route_7.rst, runs/top_route_5.rst |
-| DRC and LVS | pass | both pass on the partition, the previous top and the top of runs/top_route_5.rst (its DRC and LVS run apart) | sign-off `drc`, `lvs`, runs/signoff_11.rst, runs/signoff_12.rst, runs/signoff_13.rst |
+| DRC and LVS | pass | both pass on the partition and on the top after its third change pass (226 windows, 258 rules) | sign-off `drc`, `lvs`, runs/signoff_11.rst, runs/signoff_14.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | floorplan logs, runs/lane_route_6.rst, runs/top_route_4.rst |
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
-| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.77% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_11.rst (ff3b64f), runs/signoff_12.rst (top laid out at 1accda3) |
-| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | one pin over at SS: 324.8 ps (`_58555_/Y`); 328.1 ps on the previous layout | sign-off `electrical`, runs/signoff_13.rst, runs/signoff_12.rst |
-| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 18.6 ps at SS, 15.2 at TT and FF; 31.1 ps at SS on the previous top, 87.2 ps before the designed trunk; clock slew at TT against 60 ps on 2 pins: 60.48 ps, and 75.41 ps on the top of runs/top_route_5.rst | sign-off `clocks`, runs/signoff_12.rst, runs/signoff_13.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_11.rst, layout ff3b64f), and PASS under `--release` (runs/release_1.rst); `cdr_top`: not signed off: FAIL on the layout placed against the earlier abstract (runs/signoff_12.rst), and on the layout of runs/top_route_5.rst setup and slew fail, DRC and LVS pass (runs/signoff_13.rst) | runs/signoff_11.rst, runs/release_1.rst, runs/signoff_12.rst, runs/signoff_13.rst |
+| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.77% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_11.rst (ff3b64f), runs/signoff_14.rst (3a62f38) |
+| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 300.6 ps at SS (`_53743_/Y`); 324.8 ps on `_58555_/Y` before the third change pass | sign-off `electrical`, runs/signoff_14.rst, runs/signoff_13.rst |
+| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 19.0 ps at SS, 14.9 at TT, 15.1 at FF; clock slew at TT 55.1 ps against 60 ps (75.41 ps before the third change pass) | sign-off `clocks`, runs/signoff_14.rst, runs/signoff_13.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_11.rst, layout ff3b64f), and PASS under `--release` (runs/release_1.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_11.rst, runs/release_1.rst, runs/signoff_14.rst (3a62f38) |
 
 ## Open work
 
-- The top misses func setup at SS by 14.7 ps on 34 endpoints, the capture registers fed by `cap_ready`
-  (runs/signoff_13.rst). The stream inputs' -55 ps early offset (review case C3) makes the change passes put hold
-  buffers on the `cap_ready` fanout, and the capture registers' clock arrives 77 ps before the reference register's at
-  SS, so their setup has no room for them (runs/top_route_5.rst). The second change pass read -3.4 ps in its own final
-  report. The fix lies in the capture branch's arrival and the stream inputs' hold plan, not in another change pass.
-- One pin over the slew limit at SS on each routed top (324.8 ps and 328.1 ps against 320): the change passes repair slew
-  with a 10% margin on their own extraction, which reads these pins under the limit.
-- Clock slew at TT against 60 ps on 2 clock pins (`u_port3.stat_data[1]`): 60.48 ps on the previous top, on a leaf net of
-  the `interface_lane3` branch that spans 70 um, and 75.41 ps on the top of runs/top_route_5.rst; the change passes load
-  SS and FF only.
-- Flat clock trees at FF: the interface registers of `u_lane0` sat up to 38.2 ps and of `u_lane3` 32.7 ps from their
-  partitions' port registers on the previous top (limit 30). The branches' LVT delay cells scale 1.8 to 1.9 times from
-  FF to SS and the partition's tree 1.56, so a branch balanced on the mean misses each corner; SLVT branches halve the
-  gap at the clock tree stage but need a tuning that can shorten a chain and a new hold plan for the stream inputs
-  (runs/top_cts_1.rst).
+- The top's tree meets its flat targets through its third change pass, which swapped four clock cells to their SLVT
+  twins on the routed database (runs/top_eco3_1.rst). The branches themselves are still LVT and scale 1.8 to 1.9 times
+  from FF to SS against the partition's 1.56 (runs/top_cts_1.rst); the interface registers of `u_lane0` sit 28.1 ps
+  from their partition's port registers at FF against 30 ps. A top laid out again should build the branches in SLVT.
+- Setup at the top rests on the stream inputs' reference register: sign-off picks the register nearest the mean
+  arrival at each corner on its own, and its choice at SS arrives 11.3 ps after the one that the flow's sessions make,
+  so the third change pass swapped cells to +20 ps in its own reading to leave +9.5 ps at sign-off
+  (runs/signoff_14.rst). The capture registers' clock precedes the reference's by 77 ps at SS, 52 ps of it the
+  derates on two unshared paths, which no common-path credit removes from an input delay.
+- The change passes' `repair_design` printed "EST-0027 no estimated parasitics. Using wire load models" and, in the
+  third pass's first try, reported 10 nets repaired with no cell added or resized: its slew repair on the routed
+  database is not counted on, and the third pass sizes slow drivers on the extracted wires itself.
+- The lane configuration nets (`cfg_data`, `cfg_addr`, `freq_word`, `stat_addr`) run from the top's north strip to
+  all four partitions without a repeater, and reach the partitions' pins at up to 446 ps at SS (runs/top_eco3_1.rst).
+  The partition's timing view has no slew limit on those pins and takes the edge into its tables, and sign-off's
+  `electrical` does not list them, but the partition was signed off with a BUFx4 driving each input.
 - The partition's channel between its register file stacks is 48.1% full against the 45% target on the routed partition,
   filled by the lane word's hold delay near its pins (runs/signoff_12.rst); routing there is clean.
 - The partition passes with thin margins: setup +0.4 ps at SS and its drop 0.044% under its share on VDD
   (runs/signoff_11.rst).
 - `make signoff` has not run from a clean checkout on this flow: the partition and the top were laid out in clones,
-  stage by stage with the same make targets, and signed off from the main checkout.
+  stage by stage with the same make targets, and signed off from the main checkout. From the RTL it takes about 3 hours
+  for the partition, 5 for the top and 2 for both sign-offs, more than one working session; a clean clone has built
+  the partition through global route.
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
   the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
   with `scripts/check_abutment.py` and the partition's own `port_buffers` item standing in.
 - The change stage repairs on the routed wires of the nets as they were before its edits, so its own edits move the
   timing (runs/top_route_3.rst, runs/top_route_5.rst). A second pass on the extracted result mends part of that; it
-  does not prove that no such shift remains.
+  does not prove that no such shift remains. The third pass changes no cell's width and routes only two clock nets
+  again.
 - Mutant survivors at the top: the capture clock gate's enable and a partition's datapath clock enable stuck at 1. By
   the following argument, which is reasoning and not a proof, no run of the sign-off bench can show them at the ports.
   With the capture path gate always open, the entry register loads in every cycle, but a bank writes it only in the
@@ -191,7 +196,7 @@ Changes after the freeze:
 |---|---|
 | `make lane-place` | `cdr_lane` synthesized, floorplanned, power grid, scan and placed in `build/cdr_lane/` |
 | `make lane-gds lane-views` | `cdr_lane` through clock tree, global and detailed route, extraction and GDS, and its hand-off views |
-| `make top-gds` | `cdr_top` with the partition's views, routed, two change passes on extracted wires (`top-eco`, `top-eco2`), to GDS |
+| `make top-gds` | `cdr_top` with the partition's views, routed, three change passes on extracted wires (`top-eco`, `top-eco2`, and `top-eco3` on an extraction with the cuts' resistance), to GDS |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's checks |
 | `make lane-eco` | the change stage on the routed partition (extraction, repairs, reroute of the changed nets) |
 | `make views` | the hand-off views of both levels in `build/views/` (`make views-lane`, `make views-top` for one level) |
