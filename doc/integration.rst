@@ -755,7 +755,8 @@ build folder and a log ``build/LEVEL/handoff_VIEW.log``. It needs the routed
 levels (``lane-final``, ``top-final``), their GDS and the partition's views.
 ``make views-lane`` and ``make views-top`` build one level each. The
 partition's views were built from its signed-off layout; the top's from its
-routed layout, which is not signed off (see the README).
+routed layout after its third change pass (commit 3a62f38), which reads
+SIGNOFF OPEN and is not signed off (see the README).
 
 .. list-table::
    :header-rows: 1

@@ -345,3 +345,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      -
+   * - :doc:`release_2`
+     - ``cdr_top``
+     - release run of :doc:`signoff_14` (FAIL on the two 'tool:' rows alone)
+     - +9.5 (sign-off)
+     - 0.0
+     - +5.1 (sign-off)
+     -
+     - 0 (router and DRC)
+     -

@@ -99,7 +99,7 @@ that made it and the commit of the layout it ran on.
 | scan shift | every chain | 5 of 5 chains on the routed partition (runs/signoff_12.rst), 24 of 24 and 26,965 flops on the top after its third change pass (727 s) | `tests/scan/run.sh`, runs/signoff_14.rst |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
-| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and both change passes | runs/lane_route_7.rst, runs/top_route_5.rst |
+| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and all three change passes | runs/lane_route_7.rst, runs/top_route_5.rst, runs/top_eco3_1.rst |
 | DRC and LVS | pass | both pass on the partition and on the top after its third change pass (226 windows, 258 rules) | sign-off `drc`, `lvs`, runs/signoff_11.rst, runs/signoff_14.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | floorplan logs, runs/lane_route_6.rst, runs/top_route_4.rst |
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
@@ -155,14 +155,15 @@ that made it and the commit of the layout it ran on.
 
 ## Release 1.0
 
-Release 1.0 is not signed off. `cdr_lane` passes the release bars (`signoff run signoff/cdr_lane.toml --release`,
-SIGNOFF PASS with 29 groups, runs/release_1.rst) on its layout of ff3b64f, from the checkout at 937b93c. `cdr_top` does
-not: its release run, stopped before its DRC could end, already failed on parasitics, electrical and slack
-(runs/release_1.rst), and these rows of `signoff/pending` stand against it:
-`cdr_top:slack:setup/*`, `cdr_top:electrical:slew/*`, `cdr_top:clocks:*`, and the two 'tool:' rows
-`cdr_top:parasitics` and `cdr_top:electrical:port_buffers`; the project's own rows `clock_tree`, `flat_timing` and
-`floorplan_final` stand against the project's checks. The views of the release are those that `make views` builds from the routed
-levels: the partition's from its signed-off layout, the top's from the layout of runs/top_route_5.rst.
+Release 1.0 is **not signed off**: `cdr_top` reads SIGNOFF OPEN and fails the release bars on two faults of the
+sign-off command. `cdr_lane` passes the release bars (`signoff run signoff/cdr_lane.toml --release`, SIGNOFF PASS with
+29 groups, runs/release_1.rst) on its layout of ff3b64f. `cdr_top`'s release run on its layout after the third change
+pass (flow of 3a62f38, checkout at 3d9dbd6) reads SIGNOFF FAIL with 28 groups passed (runs/release_2.rst), since the
+release bars read every open row as failed; the rows of `signoff/pending` that stand against it are the two 'tool:'
+rows `cdr_top:parasitics` and `cdr_top:electrical:port_buffers`, and against the project's checks the row
+`floorplan_final` (the partition's channel density, 48.1% against 45%). The views of the release are those that
+`make views` builds from the routed levels: the partition's from its signed-off layout, the top's from the layout of
+runs/top_eco3_1.rst.
 
 ## RTL freeze
 
