@@ -29,7 +29,7 @@ synthesize = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
 stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2>&1
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute lane-eco
-.PHONY: lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
+.PHONY: lane-trim lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
 .PHONY: top-groute top-droute top-eco top-eco2 top-eco3 top-final top-gds
 .PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
@@ -75,9 +75,21 @@ lane-eco: lane-droute
 	  flow/libraries.tcl constraints/cdr_lane_func.sdc -- \
 	  '$(call stage,cdr_lane,flow/extract.tcl,extract) && $(call stage,cdr_lane,flow/eco.tcl,eco)'
 
-lane-final: lane-eco
-	@$(STAMP) $(LANE)/final.stamp $(LANE)/eco.odb flow/final.tcl flow/libraries.tcl \
-	  constraints/cdr_lane_func.sdc -- 'ROUTED_DB=eco.odb $(call stage,cdr_lane,flow/final.tcl,final)'
+# A pass that takes out the hold delay that the partition's channel holds
+# beyond the word's need, on the change stage's layout extracted again
+# (flow/cdr_lane/trim.tcl says why). Its routed database is the change
+# stage's result, in a folder of its own.
+lane-trim: lane-eco
+	@mkdir -p $(LANE)/trim
+	@$(STAMP) $(LANE)/trim.stamp $(LANE)/eco.odb flow/extract.tcl flow/cdr_lane/trim.tcl \
+	  flow/libraries.tcl constraints/cdr_lane_func.sdc -- \
+	  'cp $(LANE)/eco.odb $(LANE)/trim/route.odb && \
+	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/extract.tcl > $(LANE)/trim_extract.log 2>&1 && \
+	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/cdr_lane/trim.tcl > $(LANE)/trim.log 2>&1'
+
+lane-final: lane-trim
+	@$(STAMP) $(LANE)/final.stamp $(LANE)/trim/eco.odb flow/final.tcl flow/libraries.tcl \
+	  constraints/cdr_lane_func.sdc -- 'ROUTED_DB=trim/eco.odb $(call stage,cdr_lane,flow/final.tcl,final)'
 
 lane-gds: lane-final
 	@$(STAMP) $(LANE)/gds.stamp $(LANE)/final.def flow/gds.sh -- 'flow/gds.sh cdr_lane'

@@ -354,3 +354,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      -
+   * - :doc:`lane_trim_1`
+     - ``cdr_lane``
+     - hold delay trimmed in the channel of the routed partition of :doc:`signoff_11` (channel 48.1% to 44.5%)
+     - +0.6 (own session, flow's extraction)
+     -
+     - +7.3
+     -
+     - 0 (router)
+     -
