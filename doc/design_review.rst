@@ -6,8 +6,9 @@ again later from the plan alone. Each finding below gives the failing case,
 its severity, the fix that the specification now holds, and the test or run
 that covers it. Bench runs are named by their ``+test=`` argument. Findings
 S1 to S5 come from the second review. Cases C1 to C5 come from a review of the
-closure plan, and D1 to D4 from a review of the changed specification (power
-grid and lane boundary) against the requirements.
+closure plan, D1 to D4 from a review of the changed specification (power
+grid and lane boundary) against the requirements, and D5 to D7 from a review
+of the hold trim pass on the routed partition against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,34 @@ grid and lane boundary) against the requirements.
      - minor
      - The loop counts whole bands.
      - floorplan check on the top (``scripts/check_floorplan.py``)
+   * - D5
+     - The hold trim pass costs a removed buffer as its own delay plus
+       5 ps, which leaves out the joined wire and the driver's lighter
+       load, and it writes its database without checking hold, the
+       channel's density or the router's report. On the partition
+       ``lane_data[48]`` ended at 13.6 ps at FF against the pass's 20 ps,
+       and a result over 45% would pass the stage and fail later.
+     - serious
+     - The pass's result is judged by the final stage's extraction, the
+       floorplan check and the partition's sign-off, each of which stops
+       the build. Checks inside the pass itself are open and listed.
+     - ``make floorplan-final`` (44.5%); sign-off ``slack`` and ``routing``
+       on the trimmed partition (+7.3 ps hold, 0 violations)
+   * - D6
+     - The top's stages read the partition's timing views, but their
+       stamps hash only its abstract, so after the trim the top's layout
+       stands and nothing redoes its timing against the new views.
+     - serious
+     - The top's sign-off, flat timing in both modes at SS and FF and the
+       Gray table are run again on the trimmed partition. The stamps are
+       listed as open.
+     - top sign-off and ``make flat-checks`` on the trimmed partition
+       (func FF hold +5.1 ps flat)
+   * - D7
+     - The trimmed partition's database was made by a trial of the pass in
+       a folder of its own and copied into the build under the stage's
+       stamp, so make had not yet shown that it builds the same database.
+     - minor
+     - The same stage runs from a clean checkout, and its database is
+       compared with the copied one.
+     - ``make signoff`` from a clean checkout (lane stages compared by hash)

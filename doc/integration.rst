@@ -285,10 +285,11 @@ register arrival.
 
 The trunk stays within the plan's 270 ps to the partition pins. The table
 above is the clock tree stage's estimate for the flow of 7a92b3e. On the
-routed levels (the partition of the run record "Partition sign-off with four
-M7 pairs over it" and the top after its third change pass, run record "Third
-change pass on the routed top"), ``make flat-checks`` measured, with the
-flow's extraction of both:
+routed levels (the partition after its hold trim, run records "Hold delay
+trimmed in the partition's channel" and "Partition sign-off after the hold
+trim", and the top after its third change pass, run record "Third change
+pass on the routed top"), ``make flat-checks`` measured, with the flow's
+extraction of both:
 
 .. list-table::
    :header-rows: 1
@@ -300,27 +301,27 @@ flow's extraction of both:
      - 530.0 to 574.5 (553.2)
      - 317.4 to 349.3 (337.8)
    * - the registers of ``u_lane0`` to ``u_lane3``, means
-     - 537.1, 544.6, 549.2, 545.3
-     - 338.6, 345.4, 349.1, 345.7
+     - 537.1, 544.5, 549.1, 545.2
+     - 338.6, 345.3, 349.0, 345.6
    * - all 25,741 registers: insertion and skew
-     - 584.4 and 73.4
-     - 376.5 and 59.1
+     - 584.1 and 73.0
+     - 376.3 and 58.9
    * - the interface registers above ``u_lane0`` to ``u_lane3``: means
      - 542.3, 561.2, 561.8, 548.3
      - 329.1, 343.8, 342.3, 339.0
    * - the port registers of ``u_lane0`` to ``u_lane3``: means
-     - 542.3, 549.8, 554.4, 550.5
-     - 345.5, 352.3, 356.1, 352.6
+     - 541.9, 549.4, 554.1, 550.1
+     - 345.2, 352.0, 355.8, 352.3
    * - interface registers, worst from their partition's port registers
-     - 12.5, 22.6, 20.0, 11.4
-     - 28.1, 17.1, 20.9, 22.4
+     - 12.9, 23.0, 20.4, 11.1
+     - 27.8, 16.8, 20.6, 22.1
 
 Every target is met at both corners. The third change pass made the trunk's
 first two buffers and two of the lane 3 interface branch's delay cells SLVT
 and moved two port registers of ``u_port3`` to a nearer leaf; before it, the
 lane 3 branch sat up to 36.4 ps after its partition's port registers at SS
 and the flat insertion was 599.8 ps. The margin at FF on ``u_lane0`` is
-1.9 ps. A neighbour that times the boundary should use these routed
+2.2 ps. A neighbour that times the boundary should use these routed
 figures, not the estimates above.
 
 Each lane clock has no tree at the top. Its port lies on the partition's pin,
@@ -439,7 +440,8 @@ drops add:
      - 0.7%
      - 0.66% ``VDD``, 0.59% ``VSS``
      - sign-off ``ir`` alone on the routed partition, fed by four M7 pairs a
-       band period (run record "Four M7 pairs over the partitions")
+       band period (run records "Four M7 pairs over the partitions" and,
+       after the hold trim, "Partition sign-off after the hold trim")
    * - ``cdr_top``
      - 1.3%
      - 0.76% ``VDD``, 0.95% ``VSS``

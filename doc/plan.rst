@@ -628,8 +628,21 @@ facing the lane input registers in a 17 um channel between them. Each stack
 is about 34 x 60 um with its keep-outs, which are 4 um wide beside the pin
 edges so that the read bits can leave on M4 and M2. The channel carries a
 soft placement blockage of 40%, and the datapath runs north of the stacks to
-the ports on the north edge. Lane pins are on the south edge and every other
-pin on the north edge.
+the ports on the north edge. The lane word counts from the lane clock's edge
+at its pin, so each bit carries hold delay against the lane tree's
+insertion (about 129 ps at FF), and that delay stands next to the word's
+pins, under the channel. The clock tree stage's repair, sized on estimated
+wires, left the routed word a median 51.7 ps of hold slack at FF and the
+channel 48.1% full; a pass on the routed partition (``make lane-trim``)
+takes out or shrinks the hold buffers in the channel that the extracted
+paths do not need. That leaves the channel 44.5% full against the 45%
+target and every bit of the word at least 11.1 ps of hold at FF and 72.7 ps
+at SS, read on the flow's extraction, which gives the cuts no resistance
+(run record "Hold delay trimmed in the partition's channel"). The pass aims
+at 20 ps, but its allowance for a removed buffer's wire and load fell short
+by up to 6.4 ps, and the partition's sign-off, not the pass, judges the
+result. Lane pins are on the south edge and every other pin on the north
+edge.
 
 The top places the four partitions in a row flush with the south edge, each
 under its PHY's pins, with plain channels of about 10 um between them (at

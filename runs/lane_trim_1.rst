@@ -106,4 +106,5 @@ trimmed partition. The worst bit after the pass, ``lane_data[220]``
 2.3 ps to its rerouted neighbours. Of the trimmed bits the worst reads
 13.6 ps (``lane_data[48]``, 142.8 ps before): the removals' allowance of
 5 ps fell short by up to 6.4 ps, so the trimmed bits keep the repair's
-12 ps but not the pass's 20 ps.
+12 ps but not the pass's 20 ps. The partition's sign-off on this layout is
+:doc:`signoff_15`.

@@ -363,3 +363,21 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router)
      -
+   * - :doc:`signoff_15`
+     - ``cdr_lane``
+     - sign-off of :doc:`lane_trim_1` (PASS, 28 groups)
+     - +0.6 (sign-off)
+     - 0.0
+     - +7.3 (sign-off)
+     -
+     - 0 (router and DRC)
+     -
+   * - :doc:`signoff_16`
+     - ``cdr_top``
+     - sign-off of :doc:`top_eco3_1` with the trimmed partition (OPEN: only the two 'tool:' rows fail)
+     - +9.5 (sign-off)
+     - 0.0
+     - +5.1 (sign-off)
+     -
+     - 0 (router and DRC)
+     -

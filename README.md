@@ -8,19 +8,21 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**. The partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, runs/signoff_11.rst) and
-passes the release bars (`--release`, 29 groups, runs/release_1.rst). The top `cdr_top`, after a third change pass on
-its routed database (runs/top_eco3_1.rst, flow of 3a62f38), reads **SIGNOFF OPEN** (runs/signoff_14.rst): 27 groups
+The block is **not signed off**. The partition `cdr_lane`, after a pass that trims the surplus hold delay in its
+channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst). The top `cdr_top`, after a third change pass on
+its routed database (runs/top_eco3_1.rst, flow of 3a62f38), reads **SIGNOFF OPEN** with the trimmed partition
+(runs/signoff_16.rst, as in runs/signoff_14.rst before the trim): 27 groups
 pass, DRC and LVS among them, setup +9.5 ps and hold +5.1 ps, and the only failures are two faults of the sign-off
 command, listed as 'tool:' rows (the 1,036 lane-side nets that join a port to its partition's pin by abutment read as
 unrouted in `parasitics` and as bare ports in `port_buffers`), with the project's abutment check standing in. Only
-SIGNOFF PASS signs a level off. The project's own checks pass on the same layouts (flat timing, flat clock trees,
-Gray pointers, SLVT share, abutment, scan shift) but for one: the partition's channel density, 48.1% against 45%.
+SIGNOFF PASS signs a level off. Every project check passes on the same layouts (flat timing, flat clock trees, Gray
+pointers, SLVT share, floorplan, abutment, scan shift, four-state, crossbar equivalence; `make checks`), the partition's
+channel density among them at 44.5% against 45%.
 Every open item is in the table below and in `signoff/pending`.
 
 ![cdr_top as routed after its third change pass (runs/top_eco3_1.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
 
-![cdr_lane as signed off, laid out at ff3b64f](runs/cdr_lane_final.png)
+![cdr_lane as signed off after the hold trim (runs/lane_trim_1.rst): the register file stacks in the south half, the lane word's pins under the channel between them](runs/cdr_lane_final.png)
 
 ## Test
 
@@ -65,7 +67,7 @@ u_lane0's" and writes nothing.
 `make views` writes the hand-off views of both levels into `build/views/` (GDS, abstract LEF, netlist, Liberty and SPEF
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
 from the routed levels. The partition's views were built with `make views-lane` from its signed-off layout; the Gray
-table was built by `make gray-table` from the layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (commit 3a62f38),
+table was built by `make gray-table` from the layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38),
 and the top's views were built from that layout with `make views-top` (all eleven files). The top's abstract
 opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
 the partitions as views or flat.
@@ -83,30 +85,30 @@ that made it and the commit of the layout it ran on.
 | gate-level bench | all pass | 24 of 24 items on the routed partition (runs/signoff_10.rst) and on the top after its third change pass (runs/signoff_14.rst) | sign-off `gatesim` |
 | coverage, lines and branches | at least 90% | lane 100% and 98.7%; top 99.7% and 99.1% | sign-off `coverage`, same runs |
 | mutants caught | 85% all, 70% control | lane 100% and 95.0% (runs/signoff_10.rst); top 96.7% and 95.0% (2 survivors, runs/signoff_14.rst) | sign-off `mutants` |
-| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 48,157 synthesized | sign-off `size`, runs/signoff_11.rst, flow ff3b64f |
+| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 48,157 synthesized | sign-off `size`, runs/signoff_15.rst, flow f1d6415 |
 | cells, top | at most 48,000 planned (buffers and ties aside) | 47,147 logic cells (52,064 synthesized with buffers) | sign-off `size`, runs/signoff_9.rst; runs/top_route_4.rst |
-| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.4 ps setup, +7.3 ps hold | sign-off `slack`, runs/signoff_11.rst, flow ff3b64f |
+| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.6 ps setup (func SS), +7.3 ps hold (FF); the lane word +184.1 ps setup at SS and at least +11.1 ps hold at FF in the flow's reading | sign-off `slack`, runs/signoff_15.rst; runs/lane_trim_1.rst (flow f1d6415) |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
-| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +9.5 ps setup (func SS, `cap_ready`), +5.1 ps hold (func FF); -14.7 ps setup before the third change pass | sign-off `slack`, runs/signoff_14.rst (layout of runs/top_eco3_1.rst, 3a62f38), runs/signoff_13.rst |
-| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.2 ps, hold +14.8 ps; func FF hold +5.1 ps; shift met at SS and FF; before the third change pass func SS setup -7.1 ps on 24 endpoints | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 584.4 ps and 73.4 ps at SS, 376.5 ps and 59.1 ps at FF; 599.8 ps at SS before the third change pass | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
+| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +9.5 ps setup (func SS, `cap_ready`), +5.1 ps hold (func FF); -14.7 ps setup before the third change pass | sign-off `slack`, runs/signoff_16.rst and runs/signoff_14.rst (layout of runs/top_eco3_1.rst, 3a62f38), runs/signoff_13.rst |
+| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.7 ps, hold +14.8 ps; func FF hold +5.1 ps; shift met at SS and FF (setup +321.1 and +461.0 ps, hold +14.8 and +5.1 ps); before the third change pass func SS setup -7.1 ps on 24 endpoints | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 584.1 ps and 73.0 ps at SS, 376.3 ps and 58.9 ps at FF; 599.8 ps at SS before the third change pass | `scripts/clock_tree.tcl`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 245.9 ps and 45.1 ps flat at SS | `scripts/clock_tree.tcl`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
-| interface registers to their partition's port registers | within 30 ps | at SS 12.5, 22.6, 20.0 and 11.4 ps (`u_lane0` to `u_lane3`); at FF 28.1, 17.1, 20.9 and 22.4 ps; before the third change pass 34.5 and 36.4 ps at SS on `u_lane0` and `u_lane3` | same |
-| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
-| SLVT share | at most 35% | lane 14.6%, top 4.6%, flat 12.6% | `scripts/slvt_share.py`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
-| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met but the channel density, 48.1% against 45% (28.2% at placement) | `scripts/check_floorplan.py`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38); runs/signoff_12.rst |
-| scan shift | every chain | 5 of 5 chains on the routed partition (runs/signoff_12.rst), 24 of 24 and 26,965 flops on the top after its third change pass (727 s) | `tests/scan/run.sh`, runs/signoff_14.rst |
-| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_11.rst and runs/top_eco3_1.rst (3a62f38) |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 244.0 ps and 43.5 ps flat at SS, 150.2 ps and 34.7 ps at FF | `scripts/clock_tree.tcl`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| interface registers to their partition's port registers | within 30 ps | at SS 12.9, 23.0, 20.4 and 11.1 ps (`u_lane0` to `u_lane3`); at FF 27.8, 16.8, 20.6 and 22.1 ps; before the third change pass 34.5 and 36.4 ps at SS on `u_lane0` and `u_lane3` | same |
+| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| SLVT share | at most 35% | lane 14.7%, top 4.6%, flat 12.6% | `scripts/slvt_share.py`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, channel density 44.5% against 45% (48.1% before the hold trim) | `scripts/check_floorplan.py` (`make floorplan-final`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38); runs/lane_trim_1.rst |
+| scan shift | every chain | 5 of 5 chains and 5,159 flops on the trimmed partition (132 s), 24 of 24 and 26,965 flops on the top after its third change pass with it (878 s) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
-| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route and the change stage; top: 0 overflow at global route, 0 router violations after detailed route and all three change passes | runs/lane_route_7.rst, runs/top_route_5.rst, runs/top_eco3_1.rst |
-| DRC and LVS | pass | both pass on the partition and on the top after its third change pass (226 windows, 258 rules) | sign-off `drc`, `lvs`, runs/signoff_11.rst, runs/signoff_14.rst |
+| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route and all three change passes | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_5.rst, runs/top_eco3_1.rst |
+| DRC and LVS | pass | both pass on the trimmed partition (36 of 168 windows) and on the top after its third change pass with it (226 windows, 258 rules) | sign-off `drc`, `lvs`, runs/signoff_15.rst, runs/signoff_16.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | floorplan logs, runs/lane_route_6.rst, runs/top_route_4.rst |
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
-| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.77% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_11.rst (ff3b64f), runs/signoff_14.rst (3a62f38) |
-| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 300.6 ps at SS (`_53743_/Y`); 324.8 ps on `_58555_/Y` before the third change pass | sign-off `electrical`, runs/signoff_14.rst, runs/signoff_13.rst |
-| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 19.0 ps at SS, 14.9 at TT, 15.1 at FF; clock slew at TT 55.1 ps against 60 ps (75.41 ps before the third change pass) | sign-off `clocks`, runs/signoff_14.rst, runs/signoff_13.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_11.rst, layout ff3b64f), and PASS under `--release` (runs/release_1.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_11.rst, runs/release_1.rst, runs/signoff_14.rst (3a62f38) |
+| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS (runs/signoff_15.rst), fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.76% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_16.rst (3a62f38) |
+| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 300.6 ps at SS (`_53743_/Y`); 324.8 ps on `_58555_/Y` before the third change pass | sign-off `electrical`, runs/signoff_16.rst (the same pin and figure as runs/signoff_14.rst), runs/signoff_13.rst |
+| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 19.0 ps at SS (runs/signoff_16.rst and runs/signoff_14.rst), 14.9 at TT, 15.1 at FF (runs/signoff_14.rst); clock slew at TT 55.1 ps against 60 ps (75.41 ps before the third change pass) | sign-off `clocks`, runs/signoff_16.rst, runs/signoff_14.rst, runs/signoff_13.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_16.rst (top layout 3a62f38) |
 
 ## Open work
 
@@ -126,10 +128,15 @@ that made it and the commit of the layout it ran on.
   all four partitions without a repeater, and reach the partitions' pins at up to 446 ps at SS (runs/top_eco3_1.rst).
   The partition's timing view has no slew limit on those pins and takes the edge into its tables, and sign-off's
   `electrical` does not list them, but the partition was signed off with a BUFx4 driving each input.
-- The partition's channel between its register file stacks is 48.1% full against the 45% target on the routed partition,
-  filled by the lane word's hold delay near its pins (runs/signoff_12.rst); routing there is clean.
-- The partition passes with thin margins: setup +0.4 ps at SS and its drop 0.044% under its share on VDD
-  (runs/signoff_11.rst).
+- The partition's channel between its register file stacks is 44.5% full against the 45% target only after the hold
+  trim pass on the routed partition (runs/lane_trim_1.rst); the clock tree stage's hold repair fills it to 46.8%, and
+  the pass's allowance for a removed buffer fell short by up to 6.4 ps, so trimmed bits keep 13.6 ps of hold at FF
+  rather than the pass's 20 ps. The pass checks neither hold nor the channel's density nor the router's report on its
+  own result; the final stage, `make floorplan-final` and the partition's sign-off judge it (review case D5). A
+  shallower lane tree (eight stages from the pin to the word's registers, 134 ps at
+  FF) would need less hold delay there to begin with.
+- The partition passes with thin margins: setup +0.6 ps at SS and its drop 0.044% under its share on VDD
+  (runs/signoff_15.rst).
 - `make signoff` has not run from a clean checkout on this flow: the partition and the top were laid out in clones,
   stage by stage with the same make targets, and signed off from the main checkout. From the RTL it takes about 3 hours
   for the partition, 5 for the top and 2 for both sign-offs, more than one working session; a clean clone has built
@@ -196,7 +203,7 @@ Changes after the freeze:
 | command | result |
 |---|---|
 | `make lane-place` | `cdr_lane` synthesized, floorplanned, power grid, scan and placed in `build/cdr_lane/` |
-| `make lane-gds lane-views` | `cdr_lane` through clock tree, global and detailed route, extraction and GDS, and its hand-off views |
+| `make lane-gds lane-views` | `cdr_lane` through clock tree, global and detailed route, a change stage and a hold trim pass on extracted wires (`lane-eco`, `lane-trim`), GDS, and its hand-off views |
 | `make top-gds` | `cdr_top` with the partition's views, routed, three change passes on extracted wires (`top-eco`, `top-eco2`, and `top-eco3` on an extraction with the cuts' resistance), to GDS |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's checks |
 | `make lane-eco` | the change stage on the routed partition (extraction, repairs, reroute of the changed nets) |
