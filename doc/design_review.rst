@@ -326,4 +326,6 @@ of the hold trim pass on the routed partition against the requirements.
      - minor
      - The same stage runs from a clean checkout, and its database is
        compared with the copied one.
-     - ``make signoff`` from a clean checkout (lane stages compared by hash)
+     - the clean-checkout build of f1d6415: its trimmed and final partition
+       databases equal the copied ones byte for byte, and its GDS and SPEF
+       differ only in their dates

@@ -756,9 +756,10 @@ Hand-off views
 build folder and a log ``build/LEVEL/handoff_VIEW.log``. It needs the routed
 levels (``lane-final``, ``top-final``), their GDS and the partition's views.
 ``make views-lane`` and ``make views-top`` build one level each. The
-partition's views were built from its signed-off layout; the top's from its
-routed layout after its third change pass (commit 3a62f38), which reads
-SIGNOFF OPEN and is not signed off (see the README).
+partition's views were built from its signed-off layout after the hold trim
+(flow f1d6415); the top's from its routed layout after its third change
+pass (commit 3a62f38) with that partition, which reads SIGNOFF OPEN and is
+not signed off (see the README).
 
 .. list-table::
    :header-rows: 1

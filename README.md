@@ -66,9 +66,9 @@ u_lane0's" and writes nothing.
 
 `make views` writes the hand-off views of both levels into `build/views/` (GDS, abstract LEF, netlist, Liberty and SPEF
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
-from the routed levels. The partition's views were built with `make views-lane` from its signed-off layout; the Gray
-table was built by `make gray-table` from the layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38),
-and the top's views were built from that layout with `make views-top` (all eleven files). The top's abstract
+from the routed levels. One `make views` at 848abed built them from the layouts of runs/signoff_15.rst (partition,
+flow f1d6415, all eleven files) and runs/top_eco3_1.rst (top, flow 3a62f38; its GDS, Liberty and SDC views again for the
+new partition, its LEF, netlist and SPEF unchanged), and `make gray-table` built the Gray table from the same layouts. The top's abstract
 opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
 the partitions as views or flat.
 
