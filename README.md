@@ -139,8 +139,9 @@ that made it and the commit of the layout it ran on.
   (runs/signoff_15.rst).
 - `make signoff` has not run from a clean checkout on this flow: the partition and the top were laid out in clones,
   stage by stage with the same make targets, and signed off from the main checkout. From the RTL it takes about 3 hours
-  for the partition, 5 for the top and 2 for both sign-offs, more than one working session; a clean clone has built
-  the partition through global route.
+  for the partition, 5 for the top and 2 for both sign-offs, more than one working session. A clean clone of f1d6415
+  has built the partition through its views, with trimmed and final databases equal byte for byte to those signed
+  off here (GDS and SPEF differ only in their dates), and had started on the top's layout when this was written.
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
   the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
   with `scripts/check_abutment.py` and the partition's own `port_buffers` item standing in.
@@ -157,7 +158,9 @@ that made it and the commit of the layout it ran on.
   what differs are data outputs under a low valid, which the top ignores. The clock gate unit test
   (`tests/unit/clock_gates`) fails on both.
 - The top's clock tree, routing and change stages read the partition's Liberty views without listing them as stage
-  inputs, so a new partition view alone does not redo them; only its abstract LEF is an input (of the floorplan).
+  inputs, so a new partition view alone does not redo them; only its abstract LEF is an input (of the floorplan). After
+  the partition's hold trim the top's layout therefore stood, and its sign-off, flat timing and Gray table were run
+  again on the trimmed partition and pass (runs/signoff_16.rst, review case D6).
 - Every timing figure rests on the SRAMs' typical views.
 
 ## Release 1.0
