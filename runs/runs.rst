@@ -381,3 +381,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      -
+   * - :doc:`release_3`
+     - both
+     - release runs with the trimmed partition (``cdr_lane`` PASS, 29 groups; ``cdr_top`` unfinished)
+     - +0.6 / +9.5 (sign-off)
+     -
+     - +7.3 / +5.1 (sign-off)
+     -
+     -
+     -
