@@ -30,10 +30,19 @@ On the top of :doc:`signoff_16` (layout of :doc:`top_eco3_1` with the
 trimmed partition), from the same checkout, started at 10:18 at 5 jobs::
 
     signoff run signoff/cdr_top.toml --release -j 5 --out build/signoff/cdr_top_release
+    SIGNOFF FAIL cdr_top (not signed off): 28 passed; failed: parasitics, electrical;
+      not applicable: frozen, antenna, rebuilt, faults
 
-By 11:38 it had passed 23 groups (``slack``, ``clocks``, ``ir``, ``lvs``,
-``bench``, ``gatesim`` and ``rtl`` among them) and failed the two 'tool:'
-rows, ``parasitics`` and ``electrical`` (``port_buffers``), as the release
-bars read every open row; ``mutants`` was running, and ``drc`` had finished
-71 of its 226 windows, about 90 an hour beside the clean-checkout build.
-Its verdict is not part of this record.
+The run took 134 minutes beside the clean-checkout build, ``drc`` last at
+8,053 s (226 windows, passed) and ``mutants`` at 6,462 s. The release bars
+read every open row as failed, so the two 'tool:' rows of
+``signoff/pending`` fail it, read as in :doc:`signoff_16`: ``parasitics``
+(the 1,036 abutted lane-side nets, at SS, TT and FF) and ``electrical``
+(``port_buffers``, the 1,032 abutted lane inputs). Every other group
+passes, ``record`` among them (18 of 18 items against the figures that
+:doc:`signoff_16` wrote to ``runs/signoff.csv``). Its figures::
+
+    bench_lane_gbps=9.36 bench_decision_slots=10 synth_cells=52056 die_area_um2=1.1157e+05
+    core_area_um2=1.1157e+05 cell_area_um2=7016.5 wire_length_um=5.227e+05 power_mw=210.02
+    period_ns=1 setup_slack_ns=0.009532 hold_slack_ns=0.00507 timed_endpoints=29194
+    exceptions=10 excepted_endpoints=20 max_delays_ns=0.6 lane_gbps_per_slot=0.936

@@ -383,7 +383,7 @@ sign-off figure is the worst over both modes and corners.
      -
    * - :doc:`release_3`
      - both
-     - release runs with the trimmed partition (``cdr_lane`` PASS, 29 groups; ``cdr_top`` unfinished)
+     - release runs with the trimmed partition (``cdr_lane`` PASS, 29 groups; ``cdr_top`` FAIL on the two 'tool:' rows alone, 28 groups)
      - +0.6 / +9.5 (sign-off)
      -
      - +7.3 / +5.1 (sign-off)

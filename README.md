@@ -168,12 +168,10 @@ that made it and the commit of the layout it ran on.
 Release 1.0 is **not signed off**: `cdr_top` reads SIGNOFF OPEN and fails the release bars on two faults of the
 sign-off command. `cdr_lane` passes the release bars on its layout after the hold trim (`signoff run
 signoff/cdr_lane.toml --release`, SIGNOFF PASS with 29 groups, runs/release_3.rst, flow f1d6415, checkout 848abed).
-`cdr_top`'s last finished release run, on its layout after the third change pass (flow of 3a62f38) with the partition
-before the trim, reads SIGNOFF FAIL with 28 groups passed (runs/release_2.rst), since the release bars read every open
-row as failed; the rows of `signoff/pending` that stand against it are the two 'tool:' rows `cdr_top:parasitics` and
-`cdr_top:electrical:port_buffers`. Its release run with the trimmed partition had not finished when this was written
-(its DRC runs in 226 windows at 5 jobs); the plain sign-off of the same layouts reads the same two rows and nothing
-else (runs/signoff_16.rst). The views of the release are those that `make views` builds from the routed levels: the
+`cdr_top`'s release run on its layout after the third change pass (flow of 3a62f38) with the trimmed partition, from
+the same checkout, reads SIGNOFF FAIL with 28 groups passed, DRC among them (runs/release_3.rst), since the release bars
+read every open row as failed; the rows of `signoff/pending` that stand against it are the two 'tool:' rows
+`cdr_top:parasitics` and `cdr_top:electrical:port_buffers`, and nothing else. The views of the release are those that `make views` builds from the routed levels: the
 partition's from its layout after the hold trim, the top's from the layout of runs/top_eco3_1.rst with that partition.
 
 ## RTL freeze
