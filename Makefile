@@ -64,7 +64,7 @@ lane-groute: lane-cts
 	  constraints/cdr_lane_func.sdc -- '$(call stage,cdr_lane,flow/groute.tcl,groute)'
 
 lane-droute: lane-groute
-	@$(STAMP) $(LANE)/droute.stamp $(LANE)/groute.odb flow/droute.tcl -- \
+	@$(STAMP) $(LANE)/droute.stamp $(LANE)/groute.odb flow/droute.tcl flow/libraries.tcl -- \
 	  '$(call stage,cdr_lane,flow/droute.tcl,droute)'
 
 # Change on the routed partition, as on the top: on the first layout with
@@ -109,6 +109,12 @@ lane-views-place: lane-place
 	  '$(foreach view,lef slow fast,VIEW_STAGE=place VIEW=$(view) $(call stage,cdr_lane,flow/views.tcl,views_place_$(view)) && ) true'
 
 # top, with cdr_lane as a hardened macro
+# Every top stage after synthesis reads the partition's timing view of each
+# corner that it loads (flow/libraries.tcl), so its stamp hashes those views
+# with the script: a partition laid out again with the same abstract but
+# other timing redoes the top's layout.
+TOP_LIBRARIES = flow/libraries.tcl $(foreach corner,slow typical fast,$(LANE)/views/cdr_lane_$(corner).lib)
+
 # Synthesis reads the partition as a black box: its ports count, and the
 # timing view's arcs do not, since no cell of the partition is mapped. The
 # stamp hashes the abstract, which carries the same ports, so that a
@@ -121,7 +127,7 @@ top-synth: lane-views-place
 
 top-floorplan: top-synth lane-views
 	@$(STAMP) $(TOP)/floorplan.stamp $(TOP)/synth.v $(LANE)/views/cdr_lane.lef \
-	  flow/cdr_top/floorplan.tcl flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  flow/cdr_top/floorplan.tcl $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  '$(call stage,cdr_top,flow/cdr_top/floorplan.tcl,floorplan)'
 
 top-pdn: top-floorplan
@@ -133,28 +139,28 @@ top-scan: top-pdn
 	  '$(call stage,cdr_top,flow/scan.tcl,scan)'
 
 top-place: top-scan
-	@$(STAMP) $(TOP)/place.stamp $(TOP)/scan.odb flow/place.tcl flow/scan.tcl flow/libraries.tcl \
+	@$(STAMP) $(TOP)/place.stamp $(TOP)/scan.odb flow/place.tcl flow/scan.tcl $(TOP_LIBRARIES) \
 	  constraints/cdr_top_func.sdc -- '$(call stage,cdr_top,flow/place.tcl,place)'
 
 top-cts: top-place
-	@$(STAMP) $(TOP)/cts.stamp $(TOP)/place.odb flow/cts.tcl flow/cdr_top/cts_setup.tcl flow/libraries.tcl \
+	@$(STAMP) $(TOP)/cts.stamp $(TOP)/place.odb flow/cts.tcl flow/cdr_top/cts_setup.tcl $(TOP_LIBRARIES) \
 	  constraints/cdr_top_func.sdc -- '$(call stage,cdr_top,flow/cts.tcl,cts)'
 
 # Global route, then the hold misses that its repair leaves, path by path.
 top-groute: top-cts
-	@$(STAMP) $(TOP)/groute.stamp $(TOP)/cts.odb flow/groute.tcl flow/mend_hold.tcl flow/libraries.tcl \
+	@$(STAMP) $(TOP)/groute.stamp $(TOP)/cts.odb flow/groute.tcl flow/mend_hold.tcl $(TOP_LIBRARIES) \
 	  constraints/cdr_top_func.sdc -- '$(call stage,cdr_top,flow/groute.tcl,groute) && \
 	  $(call stage,cdr_top,flow/mend_hold.tcl,mend_hold)'
 
 top-droute: top-groute
-	@$(STAMP) $(TOP)/droute.stamp $(TOP)/groute.odb flow/droute.tcl -- \
+	@$(STAMP) $(TOP)/droute.stamp $(TOP)/groute.odb flow/droute.tcl $(TOP_LIBRARIES) -- \
 	  '$(call stage,cdr_top,flow/droute.tcl,droute)'
 
 # Change on the routed top: extraction in a session of its own, then the
 # repairs on the extracted wires and a route of the changed nets alone.
 top-eco: top-droute
 	@$(STAMP) $(TOP)/eco.stamp $(TOP)/route.odb flow/extract.tcl flow/eco.tcl \
-	  flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  '$(call stage,cdr_top,flow/extract.tcl,extract) && $(call stage,cdr_top,flow/eco.tcl,eco)'
 
 # A second change pass, on the first one's layout extracted again. The first
@@ -166,7 +172,7 @@ top-eco: top-droute
 top-eco2: top-eco
 	@mkdir -p $(TOP)/eco2
 	@$(STAMP) $(TOP)/eco2.stamp $(TOP)/eco.odb flow/extract.tcl flow/eco.tcl \
-	  flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  'cp $(TOP)/eco.odb $(TOP)/eco2/route.odb && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/extract.tcl > $(TOP)/eco2_extract.log 2>&1 && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/eco.tcl > $(TOP)/eco2.log 2>&1'
@@ -178,13 +184,13 @@ top-eco2: top-eco
 top-eco3: top-eco2
 	@mkdir -p $(TOP)/eco3
 	@$(STAMP) $(TOP)/eco3.stamp $(TOP)/eco2/eco.odb flow/cdr_top/extract.tcl flow/cdr_top/eco3.tcl \
-	  flow/libraries.tcl constraints/cdr_top_func.sdc -- \
+	  $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  'cp $(TOP)/eco2/eco.odb $(TOP)/eco3/route.odb && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/extract.tcl > $(TOP)/eco3_extract.log 2>&1 && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/eco3.tcl > $(TOP)/eco3.log 2>&1'
 
 top-final: top-eco3
-	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco3/eco.odb flow/final.tcl flow/libraries.tcl \
+	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco3/eco.odb flow/final.tcl $(TOP_LIBRARIES) \
 	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco3/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
 
 top-gds: top-final lane-gds

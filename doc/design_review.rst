@@ -315,10 +315,13 @@ of the hold trim pass on the routed partition against the requirements.
        stands and nothing redoes its timing against the new views.
      - serious
      - The top's sign-off, flat timing in both modes at SS and FF and the
-       Gray table are run again on the trimmed partition. The stamps are
-       listed as open.
+       Gray table are run again on the trimmed partition. Every top stage
+       after synthesis now hashes the partition's three timing views with
+       its scripts (``TOP_LIBRARIES`` in the Makefile), and the droute
+       stages hash the timing setup that they source.
      - top sign-off and ``make flat-checks`` on the trimmed partition
-       (func FF hold +5.1 ps flat)
+       (func FF hold +5.1 ps flat); the clean-checkout build of this
+       Makefile builds the top from the partition's own views
    * - D7
      - The trimmed partition's database was made by a trial of the pass in
        a folder of its own and copied into the build under the stage's

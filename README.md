@@ -157,10 +157,11 @@ that made it and the commit of the layout it ran on.
   is disabled, but its buffer is halted, so no word enters, and the accumulator is cleared within the nine-cycle drain;
   what differs are data outputs under a low valid, which the top ignores. The clock gate unit test
   (`tests/unit/clock_gates`) fails on both.
-- The top's clock tree, routing and change stages read the partition's Liberty views without listing them as stage
-  inputs, so a new partition view alone does not redo them; only its abstract LEF is an input (of the floorplan). After
-  the partition's hold trim the top's layout therefore stood, and its sign-off, flat timing and Gray table were run
-  again on the trimmed partition and pass (runs/signoff_16.rst, review case D6).
+- Until the Makefile of this commit, the top's stages read the partition's Liberty views without listing them as stage
+  inputs, so after the partition's hold trim the top's layout stood, and its sign-off, flat timing and Gray table were
+  run again on the trimmed partition (runs/signoff_16.rst, review case D6). Every top stage after synthesis now hashes
+  the three partition views. The figures in the table still come from that layout, until the clean-checkout build of
+  this Makefile, which builds the top from the partition's own views, has run through the top.
 - Every timing figure rests on the SRAMs' typical views.
 
 ## Release 1.0
