@@ -82,10 +82,46 @@ lane-eco: lane-droute
 lane-trim: lane-eco
 	@mkdir -p $(LANE)/trim
 	@$(STAMP) $(LANE)/trim.stamp $(LANE)/eco.odb flow/extract.tcl flow/cdr_lane/trim.tcl \
-	  flow/libraries.tcl constraints/cdr_lane_func.sdc -- \
-	  'cp $(LANE)/eco.odb $(LANE)/trim/route.odb && \
+	  flow/cdr_lane/trim_check.tcl scripts/check_floorplan.py flow/libraries.tcl constraints/cdr_lane_func.sdc -- \
+	  'rm -f $(LANE)/trim/eco.odb && cp $(LANE)/eco.odb $(LANE)/trim/route.odb && \
 	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/extract.tcl > $(LANE)/trim_extract.log 2>&1 && \
-	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/cdr_lane/trim.tcl > $(LANE)/trim.log 2>&1'
+	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/cdr_lane/trim.tcl > $(LANE)/trim.log 2>&1 && \
+	   $(call trim_check,$(LANE)/trim/trimmed.odb,$(LANE)/trim.log,$(LANE)/trim/check) && \
+	   mv $(LANE)/trim/trimmed.odb $(LANE)/trim/eco.odb'
+
+# The trim pass's result, judged before the stage hands it on: the layout
+# extracted again in folder $(3), timing at each corner in a session of its
+# own, and the floorplan check with the channel's density. $(1) is the
+# database and $(2) the pass's log.
+trim_check = mkdir -p $(3) && cp $(1) $(3)/route.odb && \
+  LEVEL=cdr_lane BUILD_DIR=$(3) $(OPENROAD) flow/extract.tcl > $(3)/extract.log 2>&1 && \
+  $(foreach corner,slow fast,CHECK_CORNER=$(corner) TRIM_LOG=$(2) TRIM_ENDPOINTS=$(LANE)/trim/trim_endpoints.txt \
+    LEVEL=cdr_lane BUILD_DIR=$(3) $(OPENROAD) flow/cdr_lane/trim_check.tcl > $(3)/check_$(corner).log 2>&1 && ) \
+  $(ODB_PYTHON) scripts/check_floorplan.py cdr_lane $(1) > $(3)/floorplan.log 2>&1
+
+# The trim check must fail on a layout without its hold buffers, on the
+# layout before the pass (the channel's density) and on a pass log that
+# reports routing violations.
+.PHONY: test-trim-check
+test-trim-check: lane-trim
+	LEVEL=cdr_lane $(OPENROAD) tests/cases/trim_overdone.tcl > $(LANE)/trim_overdone.log 2>&1
+	@rm -rf $(LANE)/trim/test_overdone
+	@if ( $(call trim_check,$(LANE)/trim/overdone.odb,$(LANE)/trim.log,$(LANE)/trim/test_overdone) ); then \
+	  echo "test-trim-check: the layout without hold buffers passed"; exit 1; fi
+	@cat $(LANE)/trim/test_overdone/check_*.log | grep "trim_check: FAIL: hold" || \
+	  { echo "test-trim-check: the layout without hold buffers failed, but not on hold"; exit 1; }
+	@if $(ODB_PYTHON) scripts/check_floorplan.py cdr_lane $(LANE)/eco.odb > $(LANE)/trim/test_untrimmed.log 2>&1; then \
+	  echo "test-trim-check: the layout before the pass passed"; exit 1; fi
+	@grep "^FAIL channel density" $(LANE)/trim/test_untrimmed.log || \
+	  { echo "test-trim-check: the layout before the pass failed, but not on the channel"; exit 1; }
+	@sed 's/Number of violations = 0\./Number of violations = 3./' $(LANE)/trim.log > $(LANE)/trim/test_violations.log
+	@if CHECK_CORNER=slow TRIM_LOG=$(LANE)/trim/test_violations.log TRIM_ENDPOINTS=$(LANE)/trim/trim_endpoints.txt \
+	  LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim/check $(OPENROAD) flow/cdr_lane/trim_check.tcl \
+	  > $(LANE)/trim/test_violations_check.log 2>&1; then \
+	  echo "test-trim-check: the log with routing violations passed"; exit 1; fi
+	@grep "trim_check: FAIL: routing violations 3" $(LANE)/trim/test_violations_check.log || \
+	  { echo "test-trim-check: the log with routing violations failed, but not on them"; exit 1; }
+	@echo "test-trim-check: all three bad inputs were caught"
 
 lane-final: lane-trim
 	@$(STAMP) $(LANE)/final.stamp $(LANE)/trim/eco.odb flow/final.tcl flow/libraries.tcl \
@@ -290,7 +326,7 @@ crossbar-equivalence:
 checks:
 	@mkdir -p $(CHECKS)
 	@rm -f $(CHECKS)/verdicts.txt
-	@for check in flat-checks slvt-check floorplan-final test-floorplan-final abutment-check scan-shift fourstate crossbar-equivalence; do \
+	@for check in flat-checks slvt-check floorplan-final test-floorplan-final test-trim-check abutment-check scan-shift fourstate crossbar-equivalence; do \
 	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then result=passed; else result=FAILED; fi; \
 	  echo "$$check $$result" | tee -a $(CHECKS)/verdicts.txt; \
 	done

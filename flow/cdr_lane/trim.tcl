@@ -267,6 +267,14 @@ foreach name $resized_names {
 }
 puts [format "trim: channel %.1f%% full after" [channel_density]]
 
+# The endpoints of every removed or resized buffer's path, for the check
+# that follows the pass (flow/cdr_lane/trim_check.tcl).
+set stream [open $build/trim_endpoints.txt w]
+foreach name [concat $removals $resized_names] {
+  puts $stream "$name [lindex [dict get $paths $name] 1]"
+}
+close $stream
+
 # Route again every net on a removed or resized buffer.
 set rerouted 0
 foreach name [lsort -unique $touched_nets] {
@@ -293,4 +301,5 @@ global_connect
 if {![design_is_routed]} {
   error "trim: the design has unrouted nets"
 }
-write_db $build/eco.odb
+# The stage checks this database before it hands it on as trim/eco.odb.
+write_db $build/trimmed.odb
