@@ -72,8 +72,9 @@ verdict [expr {$hold >= 0.0}] [format "hold at %s %.1f ps, floor 0" $corner $hol
 set stream [open $endpoint_list]
 set endpoints {}
 foreach line [split [read $stream] "\n"] {
-  if {[llength $line] == 2} {
-    lappend endpoints [lindex $line 1]
+  set space [string first " " $line]
+  if {$space > 0} {
+    lappend endpoints [string range $line [expr {$space + 1}] end]
   }
 }
 close $stream
