@@ -304,11 +304,15 @@ of the hold trim pass on the routed partition against the requirements.
        ``lane_data[48]`` ended at 13.6 ps at FF against the pass's 20 ps,
        and a result over 45% would pass the stage and fail later.
      - serious
-     - The pass's result is judged by the final stage's extraction, the
-       floorplan check and the partition's sign-off, each of which stops
-       the build. Checks inside the pass itself are open and listed.
-     - ``make floorplan-final`` (44.5%); sign-off ``slack`` and ``routing``
-       on the trimmed partition (+7.3 ps hold, 0 violations)
+     - The stage checks the pass's result before it hands it on: the
+       trimmed layout is extracted again and timed one corner a session
+       (setup at SS, hold at SS and FF, and the repair's 12 ps on every
+       endpoint that the pass changed), the router's and antenna
+       checker's last counts are read from the pass's log, and the
+       floorplan check runs on it. Any miss stops the stage.
+     - ``flow/cdr_lane/trim_check.tcl`` in ``make lane-trim``;
+       ``make test-trim-check`` (a layout without its hold buffers, the
+       layout before the pass, a log with routing violations)
    * - D6
      - The top's stages read the partition's timing views, but their
        stamps hash only its abstract, so after the trim the top's layout

@@ -390,3 +390,12 @@ sign-off figure is the worst over both modes and corners.
      -
      -
      -
+   * - :doc:`lane_trim_2`
+     - ``cdr_lane``
+     - hold trim with its own check, clean-checkout build of 94bfd1f (all checks passed; three bad inputs caught)
+     - +0.6
+     -
+     - +7.3
+     -
+     - 0 (router)
+     -

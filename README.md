@@ -53,11 +53,12 @@ project's checks cover what `signoff` does not measure:
 | scan shift | `make scan-shift`, `make test-scan-shift` | a chain that does not shift a pattern through in exactly its length, mixes clocks, or ends on a synchronizer |
 | four-state reset | `make fourstate` | any control output or control register unknown two cycles after reset, lanes enabled or all disabled |
 | crossbar equivalence | `make crossbar-equivalence` | any cycle where the lane crossbar and its pre-restructure copy differ |
+| partition hold trim | `make lane-trim` (`flow/cdr_lane/trim_check.tcl`), `make test-trim-check` | setup at SS or hold at SS or FF below 0, a changed endpoint under 12 ps of hold at either corner, a routing or antenna violation left by the pass, or a floorplan target missed, on the trimmed partition |
 | abutment | `make abutment-check` (`scripts/check_abutment.py`) | a signal net of the routed top without a wire that is not one port lying on its partition's pin; stands in for sign-off's `parasitics` on those nets |
 | clock gates | `tests/unit/clock_gates/run.sh` (in CI) | a gate that passes or blocks an edge against the specification's rule, on the capture ring and the lane partition |
 | partition feed points | `scripts/partition_feed_points.py` | partition copies that meet the top's M7 straps at different places |
 
-Each of them was seen to fail on a bad input: broken netlists (scan shift), a broken floorplan, a routed partition with one HB cell cut off its chain, a mutated crossbar, a
+Each of them was seen to fail on a bad input: broken netlists (scan shift), a broken floorplan, a routed partition with one HB cell cut off its chain, the trimmed partition without its hold buffers, the untrimmed partition and a trim log with routing violations, a mutated crossbar, a
 top without its clock tree (flat timing and clock trees), limits tightened below the measured figure (SLVT share,
 Gray pointers), an unrouted top and a port moved off its pin (abutment), and copies of the RTL with the capture or
 datapath gate's enable tied to 1 (`tests/unit/clock_gates/run.sh --stuck capture`, `--stuck datapath`). On the previous
@@ -131,9 +132,10 @@ that made it and the commit of the layout it ran on.
 - The partition's channel between its register file stacks is 44.5% full against the 45% target only after the hold
   trim pass on the routed partition (runs/lane_trim_1.rst); the clock tree stage's hold repair fills it to 46.8%, and
   the pass's allowance for a removed buffer fell short by up to 6.4 ps, so trimmed bits keep 13.6 ps of hold at FF
-  rather than the pass's 20 ps. The pass checks neither hold nor the channel's density nor the router's report on its
-  own result; the final stage, `make floorplan-final` and the partition's sign-off judge it (review case D5). A
-  shallower lane tree (eight stages from the pin to the word's registers, 134 ps at
+  rather than the pass's 20 ps. The stage now checks the pass's result before it hands it on (review case D5): the
+  trimmed layout extracted again, setup at SS, hold at SS and FF, at least the repair's 12 ps on every changed
+  endpoint, the router's and antenna checker's counts and the floorplan check (`flow/cdr_lane/trim_check.tcl`,
+  `make test-trim-check`), and passed on the clean-checkout partition (runs/lane_trim_2.rst). A shallower lane tree (eight stages from the pin to the word's registers, 134 ps at
   FF) would need less hold delay there to begin with.
 - The partition passes with thin margins: setup +0.6 ps at SS and its drop 0.044% under its share on VDD
   (runs/signoff_15.rst).
