@@ -399,3 +399,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router)
      -
+   * - :doc:`signoff_17`
+     - ``cdr_lane``
+     - sign-off from a clean checkout of 94bfd1f (PASS, 28 groups)
+     - +0.6 (sign-off)
+     -
+     - +7.3 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 6,938.4

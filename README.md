@@ -9,7 +9,8 @@ stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane p
 placed four times, and the top `cdr_top`.
 
 The block is **not signed off**. The partition `cdr_lane`, after a pass that trims the surplus hold delay in its
-channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst). The top `cdr_top`, after a third change pass on
+channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst), and a clean
+checkout of 94bfd1f rebuilt it from the RTL with the same figures and SIGNOFF PASS (runs/signoff_17.rst). The top `cdr_top`, after a third change pass on
 its routed database (runs/top_eco3_1.rst, flow of 3a62f38), reads **SIGNOFF OPEN** with the trimmed partition
 (runs/signoff_16.rst, as in runs/signoff_14.rst before the trim): 27 groups
 pass, DRC and LVS among them, setup +9.5 ps and hold +5.1 ps, and the only failures are two faults of the sign-off
@@ -109,7 +110,7 @@ that made it and the commit of the layout it ran on.
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS (runs/signoff_15.rst), fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.76% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_16.rst (3a62f38) |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 300.6 ps at SS (`_53743_/Y`); 324.8 ps on `_58555_/Y` before the third change pass | sign-off `electrical`, runs/signoff_16.rst (the same pin and figure as runs/signoff_14.rst), runs/signoff_13.rst |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 19.0 ps at SS (runs/signoff_16.rst and runs/signoff_14.rst), 14.9 at TT, 15.1 at FF (runs/signoff_14.rst); clock slew at TT 55.1 ps against 60 ps (75.41 ps before the third change pass) | sign-off `clocks`, runs/signoff_16.rst, runs/signoff_14.rst, runs/signoff_13.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_16.rst (top layout 3a62f38) |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; again from a clean checkout of 94bfd1f, runs/signoff_17.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_16.rst (top layout 3a62f38) |
 
 ## Open work
 
@@ -139,11 +140,11 @@ that made it and the commit of the layout it ran on.
   FF) would need less hold delay there to begin with.
 - The partition passes with thin margins: setup +0.6 ps at SS and its drop 0.044% under its share on VDD
   (runs/signoff_15.rst).
-- `make signoff` has not run from a clean checkout on this flow: the partition and the top were laid out in clones,
-  stage by stage with the same make targets, and signed off from the main checkout. From the RTL it takes about 3 hours
-  for the partition, 5 for the top and 2 for both sign-offs, more than one working session. A clean clone of f1d6415
-  has built the partition through its views, with trimmed and final databases equal byte for byte to those signed
-  off here (GDS and SPEF differ only in their dates), and had started on the top's layout when this was written.
+- `make signoff` has not yet finished from a clean checkout on this flow. A clone of 94bfd1f with an empty build
+  folder rebuilt the partition from its RTL in about 3 hours 25 minutes and signed it off with every figure equal to
+  runs/signoff_15.rst (runs/signoff_17.rst), and had reached the top's detailed route when this was written. The top's
+  layout takes about 5 hours more, and its sign-off about 1.5, so the top's figures in the table still come from the
+  layout of 3a62f38 built stage by stage.
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
   the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
   with `scripts/check_abutment.py` and the partition's own `port_buffers` item standing in.
