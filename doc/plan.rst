@@ -640,8 +640,11 @@ target and every bit of the word at least 11.1 ps of hold at FF and 72.7 ps
 at SS, read on the flow's extraction, which gives the cuts no resistance
 (run record "Hold delay trimmed in the partition's channel"). The pass aims
 at 20 ps, but its allowance for a removed buffer's wire and load fell short
-by up to 6.4 ps, and the partition's sign-off, not the pass, judges the
-result. Lane pins are on the south edge and every other pin on the north
+by up to 6.4 ps. The stage hands the result on only after a check on the
+trimmed layout extracted again: setup at SS and hold at SS and FF at 0 or
+better, at least the repair's 12 ps on every endpoint that the pass
+changed, no routing or antenna violation, and every floorplan target met
+(run record "Hold trim with its own check"). Lane pins are on the south edge and every other pin on the north
 edge.
 
 The top places the four partitions in a row flush with the south edge, each
