@@ -63,3 +63,6 @@ that the stages built one at a time is the one that a clean checkout
 builds. The control draw of the mutants differs with the command's version
 and still passes. The top of the same build was in detailed route when
 this was written.
+
+``make views-lane`` in the same clone then wrote all eleven of the
+partition's hand-off views in 8 minutes.
