@@ -408,3 +408,21 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      - 6,938.4
+   * - :doc:`signoff_18`
+     - both
+     - clean checkout of a1c2708: the partition signed off again (PASS, 28 groups); the top routed and changed three times
+     - +0.6 (sign-off)
+     -
+     - +7.3 (sign-off)
+     -
+     - 0 (router)
+     - 6,938.4
+   * - :doc:`release_4`
+     - ``cdr_lane``
+     - release run on the clean-checkout partition (PASS, 29 groups)
+     - +0.6 (sign-off)
+     -
+     - +7.3 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 6,938.4

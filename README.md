@@ -10,7 +10,7 @@ placed four times, and the top `cdr_top`.
 
 The block is **not signed off**. The partition `cdr_lane`, after a pass that trims the surplus hold delay in its
 channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst), and a clean
-checkout of 94bfd1f rebuilt it from the RTL with the same figures and SIGNOFF PASS (runs/signoff_17.rst). The top `cdr_top`, after a third change pass on
+checkout of 94bfd1f rebuilt it from the RTL with the same figures and SIGNOFF PASS (runs/signoff_17.rst, and again at a1c2708 in runs/signoff_18.rst). The top `cdr_top`, after a third change pass on
 its routed database (runs/top_eco3_1.rst, flow of 3a62f38), reads **SIGNOFF OPEN** with the trimmed partition
 (runs/signoff_16.rst, as in runs/signoff_14.rst before the trim): 27 groups
 pass, DRC and LVS among them, setup +9.5 ps and hold +5.1 ps, and the only failures are two faults of the sign-off
@@ -140,11 +140,13 @@ that made it and the commit of the layout it ran on.
   FF) would need less hold delay there to begin with.
 - The partition passes with thin margins: setup +0.6 ps at SS and its drop 0.044% under its share on VDD
   (runs/signoff_15.rst).
-- `make signoff` has not yet finished from a clean checkout on this flow. A clone of 94bfd1f with an empty build
-  folder rebuilt the partition from its RTL in about 3 hours 25 minutes and signed it off with every figure equal to
-  runs/signoff_15.rst (runs/signoff_17.rst), and had reached the top's detailed route when this was written. The top's
-  layout takes about 5 hours more, and its sign-off about 1.5, so the top's figures in the table still come from the
-  layout of 3a62f38 built stage by stage.
+- `make signoff` has not yet finished from a clean checkout on this flow. A clone with an empty build folder rebuilt
+  the partition from its RTL at 94bfd1f (runs/signoff_17.rst) and, moved to a1c2708 (which changes only documents and
+  run records), the top from its detailed route on: the partition reads SIGNOFF PASS again with the same figures and
+  passes the release bars (runs/signoff_18.rst, runs/release_4.rst), and the top's route and first two change passes
+  ended with no router violation. The top's third change pass, final stage, sign-off and the project's checks on that
+  build were still running when this was written, so the top's figures in the table still come from the layout of
+  3a62f38 built stage by stage.
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
   the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
   with `scripts/check_abutment.py` and the partition's own `port_buffers` item standing in.
