@@ -55,13 +55,17 @@ own views of this build:
      - no hold violation; setup -44.7 ps on 57 endpoints to +0.8 ps with
        19 threshold swaps; violations 155, 53, 31, 1, 1, 0
    * - third change pass
-     - about 40 min
+     - 73 min
      - before: setup at SS +1.2 ps, hold at FF +6.9 ps; the same two far
        clock sinks as :doc:`top_eco3_1` (``u_port3.stat_data[0]`` and
        ``[1]``, 85.3 and 86.1 um from their leaf) moved to a leaf 35 um
        away; the four named clock cells to SLVT (setup +2.6 ps, hold
        +7.4 ps at FF); 32 data cells to SLVT in one round, none left under
-       the 20 ps target; no pin over 304 ps; two clock nets routed again
+       the 20 ps target; no pin over 304 ps; two clock nets routed again,
+       violations 176, 21, 23, 0; 523,914 um of wire and 639,850 vias
+   * - final stage and GDS
+     - 3 min
+     - the final stage's own report: WNS and TNS 0.00 for setup and hold
 
 The third change pass's last line of setup, -674.4 ps after its slew step,
 is the known misreading of ``sta::worst_slack`` after ``replace_cell``
@@ -71,6 +75,15 @@ target.
 Still running
 -------------
 
-When this record was written the third change pass was in its detailed
-route, with the final stage, the GDS, the top's sign-off and the project's
-checks to follow. They are not yet judged here.
+The make was stopped as soon as the top's GDS was written (01:51), when it
+had just started the top's sign-off, and its last two steps were started
+again side by side as their own targets with the same recipes, with the
+release run beside them::
+
+    make -o lane-signoff top-signoff SIGNOFF_JOBS=7
+    make checks
+    make gray-table
+
+``-o lane-signoff`` keeps the partition's sign-off of this build rather than
+running it a third time. When this record was written they were running,
+and nothing of them is judged here.
