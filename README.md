@@ -21,7 +21,7 @@ pointers, SLVT share, floorplan, abutment, scan shift, four-state, crossbar equi
 channel density among them at 44.5% against 45%.
 Every open item is in the table below and in `signoff/pending`.
 
-![cdr_top as routed after its third change pass (runs/top_eco3_1.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
+![cdr_top as routed after its third change pass in the clean checkout of a1c2708 (runs/signoff_18.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
 
 ![cdr_lane as signed off after the hold trim (runs/lane_trim_1.rst): the register file stacks in the south half, the lane word's pins under the channel between them](runs/cdr_lane_final.png)
 
@@ -97,7 +97,7 @@ that made it and the commit of the layout it ran on.
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
 | lane clock insertion and skew | at most 350 ps and 80 ps | 244.0 ps and 43.5 ps flat at SS, 150.2 ps and 34.7 ps at FF | `scripts/clock_tree.tcl`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
 | interface registers to their partition's port registers | within 30 ps | at SS 12.9, 23.0, 20.4 and 11.1 ps (`u_lane0` to `u_lane3`); at FF 27.8, 16.8, 20.6 and 22.1 ps; before the third change pass 34.5 and 36.4 ps at SS on `u_lane0` and `u_lane3` | same |
-| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF, the same figures as on the layouts of f1d6415 and 3a62f38; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | SLVT share | at most 35% | lane 14.7%, top 4.6%, flat 12.6% | `scripts/slvt_share.py`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, channel density 44.5% against 45% (48.1% before the hold trim) | `scripts/check_floorplan.py` (`make floorplan-final`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38); runs/lane_trim_1.rst |
 | scan shift | every chain | 5 of 5 chains and 5,159 flops on the trimmed partition (132 s), 24 of 24 and 26,965 flops on the top after its third change pass with it (878 s) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
