@@ -285,11 +285,10 @@ register arrival.
 
 The trunk stays within the plan's 270 ps to the partition pins. The table
 above is the clock tree stage's estimate for the flow of 7a92b3e. On the
-routed levels (the partition after its hold trim, run records "Hold delay
-trimmed in the partition's channel" and "Partition sign-off after the hold
-trim", and the top after its third change pass, run record "Third change
-pass on the routed top"), ``make flat-checks`` measured, with the flow's
-extraction of both:
+routed levels that a clean checkout of a1c2708 built (the partition after
+its hold trim and the top after its third change pass, run record "Both
+levels from a clean checkout of a1c2708"), ``make flat-checks`` measured,
+with the flow's extraction of both:
 
 .. list-table::
    :header-rows: 1
@@ -298,31 +297,30 @@ extraction of both:
      - SS (ps)
      - FF (ps)
    * - the top's 6,329 registers, earliest to latest (mean)
-     - 530.0 to 574.5 (553.2)
-     - 317.4 to 349.3 (337.8)
+     - 526.4 to 575.2 (551.3)
+     - 315.2 to 352.9 (335.7)
    * - the registers of ``u_lane0`` to ``u_lane3``, means
-     - 537.1, 544.5, 549.1, 545.2
-     - 338.6, 345.3, 349.0, 345.6
+     - 537.4, 538.9, 547.3, 542.0
+     - 338.5, 339.9, 347.7, 343.2
    * - all 25,741 registers: insertion and skew
-     - 584.1 and 73.0
-     - 376.3 and 58.9
+     - 582.3 and 70.9
+     - 374.9 and 59.7
    * - the interface registers above ``u_lane0`` to ``u_lane3``: means
-     - 542.3, 561.2, 561.8, 548.3
-     - 329.1, 343.8, 342.3, 339.0
+     - 549.2, 562.8, 566.0, 558.5
+     - 332.1, 342.6, 343.7, 343.1
    * - the port registers of ``u_lane0`` to ``u_lane3``: means
-     - 541.9, 549.4, 554.1, 550.1
-     - 345.2, 352.0, 355.8, 352.3
+     - 542.3, 543.8, 552.3, 546.9
+     - 345.2, 346.6, 354.5, 349.9
    * - interface registers, worst from their partition's port registers
-     - 12.9, 23.0, 20.4, 11.1
-     - 27.8, 16.8, 20.6, 22.1
+     - 25.5, 25.2, 23.0, 20.9
+     - 26.7, 7.3, 13.9, 14.9
 
 Every target is met at both corners. The third change pass made the trunk's
 first two buffers and two of the lane 3 interface branch's delay cells SLVT
-and moved two port registers of ``u_port3`` to a nearer leaf; before it, the
-lane 3 branch sat up to 36.4 ps after its partition's port registers at SS
-and the flat insertion was 599.8 ps. The margin at FF on ``u_lane0`` is
-2.2 ps. A neighbour that times the boundary should use these routed
-figures, not the estimates above.
+and moved two port registers of ``u_port3`` to a nearer leaf. The thinnest
+margins are 3.3 ps at FF on ``u_lane0`` and 4.5 ps at SS on ``u_lane0``
+against the 30 ps limit. A neighbour that times the boundary should use
+these routed figures, not the estimates above.
 
 Each lane clock has no tree at the top. Its port lies on the partition's pin,
 and the partition's own tree drives its registers.
@@ -744,9 +742,10 @@ because with several corners loaded every view gets the slow
 clock-to-output. The constraints are read without their driving cells
 while the views are written, since ``write_timing_model`` would otherwise
 count the driving cell into every arc. The top's clock tree stage reads the
-partition's ``core_clk`` insertion from the slow and fast views. The top's
-later stages do not list the views among their inputs, so a new view alone
-does not redo them.
+partition's ``core_clk`` insertion from the slow and fast views. Every top
+stage after synthesis lists the three timing views among its inputs
+(``TOP_LIBRARIES`` in the Makefile), so a partition with new timing redoes
+the top's layout from its floorplan.
 
 Hand-off views
 --------------
@@ -756,10 +755,10 @@ Hand-off views
 build folder and a log ``build/LEVEL/handoff_VIEW.log``. It needs the routed
 levels (``lane-final``, ``top-final``), their GDS and the partition's views.
 ``make views-lane`` and ``make views-top`` build one level each. The
-partition's views were built from its signed-off layout after the hold trim
-(flow f1d6415); the top's from its routed layout after its third change
-pass (commit 3a62f38) with that partition, which reads SIGNOFF OPEN and is
-not signed off (see the README).
+views of both levels were built in the clean checkout of a1c2708: the
+partition's from its signed-off layout after the hold trim, the top's from
+its routed layout after its third change pass with that partition, which
+reads SIGNOFF OPEN and is not signed off (see the README).
 
 .. list-table::
    :header-rows: 1

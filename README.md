@@ -92,16 +92,16 @@ that made it and the commit of the layout it ran on.
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.6 ps setup (func SS), +7.3 ps hold (FF); the lane word +184.1 ps setup at SS and at least +11.1 ps hold at FF in the flow's reading | sign-off `slack`, runs/signoff_15.rst; runs/lane_trim_1.rst (flow f1d6415) |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +9.5 ps setup (func SS, `cap_ready`), +5.1 ps hold (func FF); -14.7 ps setup before the third change pass | sign-off `slack`, runs/signoff_16.rst and runs/signoff_14.rst (layout of runs/top_eco3_1.rst, 3a62f38), runs/signoff_13.rst |
-| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.7 ps, hold +14.8 ps; func FF hold +5.1 ps; shift met at SS and FF (setup +321.1 and +461.0 ps, hold +14.8 and +5.1 ps); before the third change pass func SS setup -7.1 ps on 24 endpoints | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 584.1 ps and 73.0 ps at SS, 376.3 ps and 58.9 ps at FF; 599.8 ps at SS before the third change pass | `scripts/clock_tree.tcl`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.7 ps, hold +18.9 ps; func FF setup +181.3 ps, hold +7.3 ps; shift met at SS and FF (setup +321.1 and +461.0 ps, hold +18.9 and +7.5 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 582.3 ps and 70.9 ps at SS, 374.9 ps and 59.7 ps at FF | `scripts/clock_tree.tcl`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 244.0 ps and 43.5 ps flat at SS, 150.2 ps and 34.7 ps at FF | `scripts/clock_tree.tcl`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
-| interface registers to their partition's port registers | within 30 ps | at SS 12.9, 23.0, 20.4 and 11.1 ps (`u_lane0` to `u_lane3`); at FF 27.8, 16.8, 20.6 and 22.1 ps; before the third change pass 34.5 and 36.4 ps at SS on `u_lane0` and `u_lane3` | same |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 244.0 ps and 43.5 ps flat at SS, 150.2 ps and 34.7 ps at FF | `scripts/clock_tree.tcl`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| interface registers to their partition's port registers | within 30 ps | at SS 25.5, 25.2, 23.0 and 20.9 ps (`u_lane0` to `u_lane3`); at FF 26.7, 7.3, 13.9 and 14.9 ps | same |
 | Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF, the same figures as on the layouts of f1d6415 and 3a62f38; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
-| SLVT share | at most 35% | lane 14.7%, top 4.6%, flat 12.6% | `scripts/slvt_share.py`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
-| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, channel density 44.5% against 45% (48.1% before the hold trim) | `scripts/check_floorplan.py` (`make floorplan-final`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38); runs/lane_trim_1.rst |
-| scan shift | every chain | 5 of 5 chains and 5,159 flops on the trimmed partition (132 s), 24 of 24 and 26,965 flops on the top after its third change pass with it (878 s) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
-| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of runs/signoff_15.rst (f1d6415) and runs/top_eco3_1.rst (3a62f38) |
+| SLVT share | at most 35% | lane 14.7%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, channel density 44.5% against 45% (48.1% before the hold trim) | `scripts/check_floorplan.py` (`make floorplan-final`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst); runs/lane_trim_1.rst |
+| scan shift | every chain | 5 of 5 chains and 5,159 flops on the partition (103 s), 24 of 24 and 26,965 flops on the top (557 s) | `tests/scan/run.sh` (`make scan-shift`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route and all three change passes | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_5.rst, runs/top_eco3_1.rst |
 | DRC and LVS | pass | both pass on the trimmed partition (36 of 168 windows) and on the top after its third change pass with it (226 windows, 258 rules) | sign-off `drc`, `lvs`, runs/signoff_15.rst, runs/signoff_16.rst |
@@ -167,6 +167,18 @@ that made it and the commit of the layout it ran on.
   run again on the trimmed partition (runs/signoff_16.rst, review case D6). Every top stage after synthesis now hashes
   the three partition views. The figures in the table still come from that layout, until the clean-checkout build of
   this Makefile, which builds the top from the partition's own views, has run through the top.
+- Shift-mode timing leaves the flops behind the clock gates untimed. With `scan_en` held at 1, OpenSTA finds no path to
+  or from them: the flat check's shift sessions list 19,624 `SI` and 12,596 `D` pins as unconstrained
+  (`build/checks/flat/flat_timing_shift_*.check`), among them the 632 flops behind the capture path gate and 4,748 of
+  each partition's 5,159 flops, and a session on the partition alone with its shift constraints finds no path to the
+  `D` or from the `QN` of `u_datapath.u_crossing_detector.denominator_2[132]`, whose clock pin reads `core_clk`. The
+  flat check writes these lists but does not fail on them, so its shift figures cover only the ungated flops. The
+  same paths are timed in functional mode, where no `SI` or `D` pin is unconstrained (hold +18.9 ps at SS and +7.3 ps
+  at FF flat, with the same clock trees, uncertainty and derates); the shift clock's setup on them is not timed. In the
+  partition's session, `report_disabled_edges` lists the `CLK` to `GCLK` arc of every clock gate (`ICGx2`) as
+  disabled by the constant `SE=1`, although a gate with `SE` high passes its clock; so no clock edge reaches the flops
+  behind the gates. Holding `scan_en` at 1 on the flops' `SE` pins alone, and not on the gates', is the likely fix; it
+  changes the shift constraints of both levels and has not been tried.
 - Every timing figure rests on the SRAMs' typical views.
 
 ## Release 1.0
