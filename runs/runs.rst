@@ -418,8 +418,8 @@ sign-off figure is the worst over both modes and corners.
      - 0 (router)
      - 6,938.4
    * - :doc:`release_4`
-     - ``cdr_lane``
-     - release run on the clean-checkout partition (PASS, 29 groups)
+     - both
+     - release runs on the clean-checkout layouts (``cdr_lane`` PASS, 29 groups; ``cdr_top`` stopped before ``drc`` ended, failing only its two 'tool:' rows until then)
      - +0.6 (sign-off)
      -
      - +7.3 (sign-off)

@@ -72,18 +72,74 @@ is the known misreading of ``sta::worst_slack`` after ``replace_cell``
 (:doc:`top_eco3_1`); its second setup round, which reads the paths, found no endpoint under the 20 ps
 target.
 
-Still running
--------------
+Sign-off and checks on the top
+------------------------------
 
 The make was stopped as soon as the top's GDS was written (01:51), when it
 had just started the top's sign-off, and its last two steps were started
 again side by side as their own targets with the same recipes, with the
-release run beside them::
+Gray table and the top's release run (:doc:`release_4`) beside them::
 
     make -o lane-signoff top-signoff SIGNOFF_JOBS=7
     make checks
     make gray-table
 
 ``-o lane-signoff`` keeps the partition's sign-off of this build rather than
-running it a third time. When this record was written they were running,
-and nothing of them is judged here.
+running it a third time.
+
+``make checks`` passed every check (exit 0, 02:38):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing
+     - func SS setup +12.7 ps, hold +18.9 ps; func FF setup +181.3 ps,
+       hold +7.3 ps; shift SS setup +321.1 ps, hold +18.9 ps; shift FF
+       setup +461.0 ps, hold +7.5 ps
+   * - flat clock trees
+     - ``core_clk`` 582.3 ps and 70.9 ps at SS, 374.9 ps and 59.7 ps at FF;
+       lane clocks 244.0 ps and 43.5 ps at SS, 150.2 ps and 34.7 ps at FF;
+       interface registers within 25.5 ps of their partition's port
+       registers at SS and 26.7 ps at FF
+   * - Gray pointers
+     - every crossing within its limits, the table's figures equal to those
+       of the layouts of f1d6415 and 3a62f38 (``make gray-table``)
+   * - SLVT share
+     - partition 14.7%, top 4.7%, flat 12.6%
+   * - floorplan
+     - all targets met at both levels, the partition's channel 44.5%, M7
+       33.8% reserved, 24 of 24 chains whole
+   * - trim check and its test
+     - the three bad inputs caught
+   * - abutment, scan shift, four-state, crossbar equivalence
+     - pass; scan shift 5 of 5 chains on the partition (103 s), 24 of 24
+       and 26,965 flops on the top (557 s)
+
+The flat check's shift sessions list 19,624 ``SI`` and 12,596 ``D`` pins as
+unconstrained (``flat_timing_shift_*.check``), which its verdict does not
+count. They are the flops behind the clock gates: the 632 behind the capture
+path gate and 4,748 of each partition's 5,159. A session on the partition
+alone with its shift constraints finds no path to the ``D`` or from the
+``QN`` of ``u_datapath.u_crossing_detector.denominator_2[132]``, and its
+``report_disabled_edges`` lists each ``ICGx2``'s ``CLK`` to ``GCLK`` arc as
+disabled by the constant ``SE=1``. The README lists this as open.
+
+The top's sign-off did not finish. At 01:59, 8 minutes in, the kernel
+killed its ``signoff`` process for memory (10.5 GB resident) and one of its
+OpenROAD sessions (10.5 GB) two minutes later, with the release run, the
+flat checks and the Gray table running beside it::
+
+    Out of memory: Killed process 19123 (python3) total-vm:14041640kB, anon-rss:10536608kB
+    cdr_top Killed
+
+The release run went on alone. Its ``drc`` had finished 37 of 226 windows
+after 38 minutes at 5 jobs, which would have taken it past the end of the
+session, so it was stopped at 02:50 and the top's sign-off was started
+again alone at 14 jobs::
+
+    make -o lane-signoff top-signoff SIGNOFF_JOBS=14
+
+Until it finishes, the top's sign-off figures in the README stay those of
+:doc:`signoff_16`.
