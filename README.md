@@ -143,10 +143,12 @@ that made it and the commit of the layout it ran on.
 - `make signoff` has not yet finished from a clean checkout on this flow. A clone with an empty build folder rebuilt
   the partition from its RTL at 94bfd1f (runs/signoff_17.rst) and, moved to a1c2708 (which changes only documents and
   run records), the top from its detailed route on: the partition reads SIGNOFF PASS again with the same figures and
-  passes the release bars (runs/signoff_18.rst, runs/release_4.rst), and the top's route and its three change passes
-  ended with no router violation and its GDS was written. The top's sign-off and the project's checks on that build
-  were still running when this was written, so the top's figures in the table still come from the layout of 3a62f38
-  built stage by stage.
+  passes the release bars (runs/signoff_18.rst, runs/release_4.rst), the top's route and its three change passes ended
+  with no router violation, and `make checks` passed every check on both layouts. The top's sign-off on that build was
+  killed for memory beside its release run and the checks, and the release run was stopped before its `drc` ended,
+  having failed only the two 'tool:' rows in 25 groups (runs/release_4.rst). So the top's sign-off figures in the table
+  still come from the layout of 3a62f38 built stage by stage (runs/signoff_16.rst), and the top's release run on the
+  clean layout is still to do.
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
   the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
   with `scripts/check_abutment.py` and the partition's own `port_buffers` item standing in.
