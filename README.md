@@ -68,9 +68,9 @@ u_lane0's" and writes nothing.
 
 `make views` writes the hand-off views of both levels into `build/views/` (GDS, abstract LEF, netlist, Liberty and SPEF
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
-from the routed levels. One `make views` at 848abed built them from the layouts of runs/signoff_15.rst (partition,
-flow f1d6415, all eleven files) and runs/top_eco3_1.rst (top, flow 3a62f38; its GDS, Liberty and SDC views again for the
-new partition, its LEF, netlist and SPEF unchanged), and `make gray-table` built the Gray table from the same layouts. The top's abstract
+from the routed levels. In the clean checkout of a1c2708 (runs/signoff_18.rst), `make views-lane` and `make
+views-top` built all eleven files of each level from the layouts that it built (8 minutes each), and `make gray-table`
+the Gray table from the same layouts. The top's abstract
 opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
 the partitions as views or flat.
 
@@ -186,13 +186,15 @@ that made it and the commit of the layout it ran on.
 ## Release 1.0
 
 Release 1.0 is **not signed off**: `cdr_top` reads SIGNOFF OPEN and fails the release bars on two faults of the
-sign-off command. `cdr_lane` passes the release bars on its layout after the hold trim (`signoff run
-signoff/cdr_lane.toml --release`, SIGNOFF PASS with 29 groups, runs/release_3.rst, flow f1d6415, checkout 848abed).
-`cdr_top`'s release run on its layout after the third change pass (flow of 3a62f38) with the trimmed partition, from
-the same checkout, reads SIGNOFF FAIL with 28 groups passed, DRC among them (runs/release_3.rst), since the release bars
-read every open row as failed; the rows of `signoff/pending` that stand against it are the two 'tool:' rows
-`cdr_top:parasitics` and `cdr_top:electrical:port_buffers`, and nothing else. The views of the release are those that `make views` builds from the routed levels: the
-partition's from its layout after the hold trim, the top's from the layout of runs/top_eco3_1.rst with that partition.
+sign-off command. `cdr_lane` passes the release bars on the partition that the clean checkout of a1c2708 built
+(`signoff run signoff/cdr_lane.toml --release`, SIGNOFF PASS with 29 groups, runs/release_4.rst, run from the main
+checkout at a1c2708), as it did on the same layout built stage by stage (runs/release_3.rst). The top's release run on
+the clean checkout's layout was stopped before its `drc` ended, having judged 25 groups and failed only the two
+'tool:' rows `cdr_top:parasitics` and `cdr_top:electrical:port_buffers` (runs/release_4.rst). The last complete release
+run of the top is on the layout of 3a62f38 with the trimmed partition: SIGNOFF FAIL with 28 groups passed, DRC among
+them, and the same two rows and nothing else failing (runs/release_3.rst), since the release bars read every open row
+as failed. The views of the release are those that `make views` builds from the routed levels, built from the clean
+checkout of a1c2708.
 
 ## RTL freeze
 
