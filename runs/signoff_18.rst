@@ -141,5 +141,57 @@ again alone at 14 jobs::
 
     make -o lane-signoff top-signoff SIGNOFF_JOBS=14
 
-Until it finishes, the top's sign-off figures in the README stay those of
-:doc:`signoff_16`.
+It ran alone and took 53 minutes, ``drc`` last at 3,149 s (226 windows,
+passed)::
+
+    signoff run signoff/cdr_top.toml -j 14 --out build/signoff/cdr_top
+    SIGNOFF OPEN cdr_top (not signed off): 27 passed; open: parasitics, electrical;
+      not applicable: lock, frozen, antenna, rebuilt, faults
+
+The only open rows are the two 'tool:' rows of ``signoff/pending``, read as
+in :doc:`signoff_16` (1,036 of 55,513 loaded nets without parasitics at SS,
+TT and FF; 1,032 abutted ports read as bare). ``levels`` passed on the
+partition's verdict of this build and ``record`` 18 of 18 items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - :doc:`signoff_16` (layout of 3a62f38)
+     - this run (clean checkout of a1c2708)
+   * - verdict
+     - OPEN, 27 groups pass
+     - OPEN, 27 groups pass
+   * - setup slack (func, SS)
+     - +9.5 ps
+     - +10.6 ps (``cap_ready`` to ``u_capture.cap_data[81]``)
+   * - hold slack (func, FF)
+     - +5.1 ps
+     - +7.5 ps (``u_parser.pin_word[41]`` to ``u_parser.reply_tags[73]``)
+   * - IR drop, VDD and VSS
+     - 0.76% and 0.95%
+     - 0.765% and 0.952%
+   * - worst slew at SS
+     - 300.6 ps
+     - 301 ps (``_53753_/Y``)
+   * - port registers from the mean at SS, TT, FF
+     - 19.0 ps at SS
+     - 22.6, 20.0 and 18.6 ps
+   * - clock slew at TT
+     - 55.1 ps
+     - 59.1 ps against 60 ps (``u_port3.lane_cfg_data[30]``)
+   * - power at the workload
+     - 210.02 mW
+     - 210.06 mW
+   * - mutants, full and control draw
+     - 96.7% and 95.0%
+     - 96.7% and 95.0%
+   * - cells placed, wire length
+     -
+     - 53,552, 523,915 um
+   * - DRC, LVS
+     - pass, pass
+     - pass, pass
+
+The clock slew at TT keeps 0.9 ps of margin, against 4.9 ps on the layout
+of 3a62f38.

@@ -10,15 +10,14 @@ placed four times, and the top `cdr_top`.
 
 The block is **not signed off**. The partition `cdr_lane`, after a pass that trims the surplus hold delay in its
 channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst), and a clean
-checkout of 94bfd1f rebuilt it from the RTL with the same figures and SIGNOFF PASS (runs/signoff_17.rst, and again at a1c2708 in runs/signoff_18.rst). The top `cdr_top`, after a third change pass on
-its routed database (runs/top_eco3_1.rst, flow of 3a62f38), reads **SIGNOFF OPEN** with the trimmed partition
-(runs/signoff_16.rst, as in runs/signoff_14.rst before the trim): 27 groups
-pass, DRC and LVS among them, setup +9.5 ps and hold +5.1 ps, and the only failures are two faults of the sign-off
-command, listed as 'tool:' rows (the 1,036 lane-side nets that join a port to its partition's pin by abutment read as
-unrouted in `parasitics` and as bare ports in `port_buffers`), with the project's abutment check standing in. Only
-SIGNOFF PASS signs a level off. Every project check passes on the same layouts (flat timing, flat clock trees, Gray
-pointers, SLVT share, floorplan, abutment, scan shift, four-state, crossbar equivalence; `make checks`), the partition's
-channel density among them at 44.5% against 45%.
+checkout of 94bfd1f rebuilt it from the RTL with the same figures and SIGNOFF PASS (runs/signoff_17.rst, and again at a1c2708 in runs/signoff_18.rst). The top `cdr_top`, rebuilt in the same clean checkout of a1c2708
+with its three change passes, reads **SIGNOFF OPEN** (runs/signoff_18.rst): 27 groups pass, DRC and LVS among them,
+setup +10.6 ps and hold +7.5 ps, and the only failures are two faults of the sign-off command, listed as 'tool:' rows
+(the 1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics` and as
+bare ports in `port_buffers`), with the project's abutment check standing in. Only SIGNOFF PASS signs a level off.
+Every project check passes on the same layouts (flat timing, flat clock trees, Gray pointers, SLVT share, floorplan,
+abutment, scan shift, four-state, crossbar equivalence; `make checks`), the partition's channel density among them at
+44.5% against 45%.
 Every open item is in the table below and in `signoff/pending`.
 
 ![cdr_top as routed after its third change pass in the clean checkout of a1c2708 (runs/signoff_18.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
@@ -91,7 +90,7 @@ that made it and the commit of the layout it ran on.
 | cells, top | at most 48,000 planned (buffers and ties aside) | 47,147 logic cells (52,064 synthesized with buffers) | sign-off `size`, runs/signoff_9.rst; runs/top_route_4.rst |
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.6 ps setup (func SS), +7.3 ps hold (FF); the lane word +184.1 ps setup at SS and at least +11.1 ps hold at FF in the flow's reading | sign-off `slack`, runs/signoff_15.rst; runs/lane_trim_1.rst (flow f1d6415) |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
-| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +9.5 ps setup (func SS, `cap_ready`), +5.1 ps hold (func FF); -14.7 ps setup before the third change pass | sign-off `slack`, runs/signoff_16.rst and runs/signoff_14.rst (layout of runs/top_eco3_1.rst, 3a62f38), runs/signoff_13.rst |
+| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +10.6 ps setup (func SS, `cap_ready`), +7.5 ps hold (func FF) | sign-off `slack`, runs/signoff_18.rst (clean checkout of a1c2708) |
 | flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.7 ps, hold +18.9 ps; func FF setup +181.3 ps, hold +7.3 ps; shift met at SS and FF (setup +321.1 and +461.0 ps, hold +18.9 and +7.5 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 582.3 ps and 70.9 ps at SS, 374.9 ps and 59.7 ps at FF | `scripts/clock_tree.tcl`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
@@ -104,13 +103,13 @@ that made it and the commit of the layout it ran on.
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route and all three change passes | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_5.rst, runs/top_eco3_1.rst |
-| DRC and LVS | pass | both pass on the trimmed partition (36 of 168 windows) and on the top after its third change pass with it (226 windows, 258 rules) | sign-off `drc`, `lvs`, runs/signoff_15.rst, runs/signoff_16.rst |
+| DRC and LVS | pass | both pass on the trimmed partition (36 of 168 windows) and on the top (226 windows) | sign-off `drc`, `lvs`, runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | floorplan logs, runs/lane_route_6.rst, runs/top_route_4.rst |
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
-| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS (runs/signoff_15.rst), fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.76% VDD and 0.95% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_16.rst (3a62f38) |
-| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 300.6 ps at SS (`_53743_/Y`); 324.8 ps on `_58555_/Y` before the third change pass | sign-off `electrical`, runs/signoff_16.rst (the same pin and figure as runs/signoff_14.rst), runs/signoff_13.rst |
-| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 19.0 ps at SS (runs/signoff_16.rst and runs/signoff_14.rst), 14.9 at TT, 15.1 at FF (runs/signoff_14.rst); clock slew at TT 55.1 ps against 60 ps (75.41 ps before the third change pass) | sign-off `clocks`, runs/signoff_16.rst, runs/signoff_14.rst, runs/signoff_13.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; again from a clean checkout of 94bfd1f, runs/signoff_17.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_16.rst (top layout 3a62f38) |
+| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.952% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_18.rst (clean checkout of a1c2708) |
+| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 301 ps at SS (`_53753_/Y`) | sign-off `electrical`, runs/signoff_18.rst (clean checkout of a1c2708) |
+| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 22.6 ps at SS, 20.0 at TT, 18.6 at FF; clock slew at TT 59.1 ps against 60 ps | sign-off `clocks`, runs/signoff_18.rst (clean checkout of a1c2708) |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
 
 ## Open work
 
@@ -140,15 +139,14 @@ that made it and the commit of the layout it ran on.
   FF) would need less hold delay there to begin with.
 - The partition passes with thin margins: setup +0.6 ps at SS and its drop 0.044% under its share on VDD
   (runs/signoff_15.rst).
-- `make signoff` has not yet finished from a clean checkout on this flow. A clone with an empty build folder rebuilt
-  the partition from its RTL at 94bfd1f (runs/signoff_17.rst) and, moved to a1c2708 (which changes only documents and
-  run records), the top from its detailed route on: the partition reads SIGNOFF PASS again with the same figures and
-  passes the release bars (runs/signoff_18.rst, runs/release_4.rst), the top's route and its three change passes ended
-  with no router violation, and `make checks` passed every check on both layouts. The top's sign-off on that build was
-  killed for memory beside its release run and the checks, and the release run was stopped before its `drc` ended,
-  having failed only the two 'tool:' rows in 25 groups (runs/release_4.rst). So the top's sign-off figures in the table
-  still come from the layout of 3a62f38 built stage by stage (runs/signoff_16.rst), and the top's release run on the
-  clean layout is still to do.
+- `make signoff` from a clean checkout ran in pieces: a clone with an empty build folder rebuilt the partition from its
+  RTL at 94bfd1f (runs/signoff_17.rst) and, moved to a1c2708 (which changes only documents and run records), the top
+  from its detailed route on, with `make -j 2 signoff`; after the top's GDS its last two steps ran as their own targets
+  (`make -o lane-signoff top-signoff`, `make checks`). The partition reads SIGNOFF PASS, the top SIGNOFF OPEN on its two
+  'tool:' rows alone, and every check passed (runs/signoff_18.rst). The top's first sign-off there was killed for
+  memory beside its release run, and the release run was stopped before its `drc` ended, having failed only the two
+  'tool:' rows in 25 groups (runs/release_4.rst); the top's release run on this layout is still to do. The top's clock
+  slew at TT keeps 0.9 ps of margin on this layout (59.1 ps against 60 ps).
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
   the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
   with `scripts/check_abutment.py` and the partition's own `port_buffers` item standing in.
