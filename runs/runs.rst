@@ -410,7 +410,7 @@ sign-off figure is the worst over both modes and corners.
      - 6,938.4
    * - :doc:`signoff_18`
      - both
-     - clean checkout of a1c2708: the partition signed off again (PASS, 28 groups); the top routed and changed three times
+     - clean checkout of a1c2708: the partition signed off again (PASS, 28 groups); the top routed, changed three times and signed off (OPEN, 27 groups, only the two 'tool:' rows failing); every project check passed
      - +0.6 (sign-off)
      -
      - +7.3 (sign-off)
