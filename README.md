@@ -162,11 +162,11 @@ that made it and the commit of the layout it ran on.
   is disabled, but its buffer is halted, so no word enters, and the accumulator is cleared within the nine-cycle drain;
   what differs are data outputs under a low valid, which the top ignores. The clock gate unit test
   (`tests/unit/clock_gates`) fails on both.
-- Until the Makefile of this commit, the top's stages read the partition's Liberty views without listing them as stage
-  inputs, so after the partition's hold trim the top's layout stood, and its sign-off, flat timing and Gray table were
-  run again on the trimmed partition (runs/signoff_16.rst, review case D6). Every top stage after synthesis now hashes
-  the three partition views. The figures in the table still come from that layout, until the clean-checkout build of
-  this Makefile, which builds the top from the partition's own views, has run through the top.
+- Until 16ad2fb, the top's stages read the partition's Liberty views without listing them as stage inputs, so after
+  the partition's hold trim the top's layout stood, and its sign-off, flat timing and Gray table were run again on the
+  trimmed partition (runs/signoff_16.rst, review case D6). Every top stage after synthesis now hashes the three
+  partition views, and the clean checkout of a1c2708 built the top from the trimmed partition's own views
+  (runs/signoff_18.rst), whose figures the table now gives.
 - Shift-mode timing leaves the flops behind the clock gates untimed. With `scan_en` held at 1, OpenSTA finds no path to
   or from them: the flat check's shift sessions list 19,624 `SI` and 12,596 `D` pins as unconstrained
   (`build/checks/flat/flat_timing_shift_*.check`), among them the 632 flops behind the capture path gate and 4,748 of
