@@ -94,13 +94,13 @@ reason = "Gray-coded elastic buffer pointers, each bit into its own sync_2ff; th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_buffer.core_request", "u_buffer.core_acknowledge", "u_buffer.lane_request", "u_buffer.lane_acknowledge"]
-reason = "four-phase reset handshake of the elastic buffer, one level signal into each sync_2ff"
+from = ["u_buffer.core_request", "u_buffer.core_acknowledge", "u_buffer.lane_request", "u_buffer.lane_acknowledge", "u_buffer.clear_request", "u_buffer.clear_acknowledge"]
+reason = "four-phase handshakes of the elastic buffer's reset and of its overflow clear, one level signal into each sync_2ff, each held until the other side's acknowledge returns"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_buffer.clear_toggle", "u_buffer.overflow_flag", "u_registers.lane_enable"]
-reason = "overflow clear toggle, sticky overflow flag and lane enable, level signals held for many cycles of the receiving clock, each into its own sync_2ff"
+from = ["u_buffer.overflow_flag", "u_registers.lane_enable"]
+reason = "sticky overflow flag and lane enable, each into its own sync_2ff; the flag is read as a status level and counted by its rising edges, and a disable shorter than a lane cycle that the lane side misses still empties the buffer through the reset handshake that it starts"
 
 [[crossing]]
 scheme = "reset"

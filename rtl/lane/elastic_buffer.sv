@@ -55,8 +55,8 @@ module elastic_buffer
   logic                   write_offered;
   logic                   write_enable;
   logic                   overflow_flag;
-  logic                   clear_toggle_sync;
-  logic                   clear_toggle_seen;
+  logic                   clear_request_sync;
+  logic                   clear_acknowledge;
 
   // core side
   logic                   core_request;
@@ -74,7 +74,11 @@ module elastic_buffer
   logic [EB_PTR_BITS-1:0] write_gray_sync;
   logic [EB_PTR_BITS-1:0] write_pointer_copy;
   logic                   read_enable;
-  logic                   clear_toggle;
+  logic                   clear_request;
+  logic                   clear_pending;
+  logic                   clear_request_next;
+  logic                   clear_pending_next;
+  logic                   clear_acknowledge_sync;
 
   // synchronize core signals to lane_clk
   sync_2ff u_core_request_sync (
@@ -95,10 +99,10 @@ module elastic_buffer
     .sync_out (lane_enable_sync)
   );
 
-  sync_2ff u_clear_toggle_sync (
+  sync_2ff u_clear_request_sync (
     .clk      (lane_clk),
-    .async_in (clear_toggle),
-    .sync_out (clear_toggle_sync)
+    .async_in (clear_request),
+    .sync_out (clear_request_sync)
   );
 
   sync_2ff #(.WIDTH(EB_PTR_BITS)) u_read_pointer_sync (
@@ -118,6 +122,12 @@ module elastic_buffer
     .clk      (core_clk),
     .async_in (lane_acknowledge),
     .sync_out (lane_acknowledge_sync)
+  );
+
+  sync_2ff u_clear_acknowledge_sync (
+    .clk      (core_clk),
+    .async_in (clear_acknowledge),
+    .sync_out (clear_acknowledge_sync)
   );
 
   sync_2ff u_overflow_sync (
@@ -181,23 +191,26 @@ module elastic_buffer
   end
 
   // sticky overflow flag
-  // A new overflow wins over a clear that arrives in the same cycle. The
-  // core's request also clears the flag, because it empties the buffer, and
-  // because a core reset returns the clear toggle to 0, which may look like
-  // a clear.
+  // The flag clears once, at the rise of the clear request. A new overflow
+  // wins over a clear in the same cycle. The core's reset request also
+  // clears the flag, because it empties the buffer.
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       overflow_flag <= 1'b0;
     end else if (write_offered && full) begin
       overflow_flag <= 1'b1;
-    end else if (core_request_sync || clear_toggle_sync != clear_toggle_seen) begin
+    end else if (core_request_sync || (clear_request_sync && !clear_acknowledge)) begin
       overflow_flag <= 1'b0;
     end
   end
 
-  // track the clear toggle
+  // acknowledge the clear request
   always_ff @(posedge lane_clk) begin
-    clear_toggle_seen <= clear_toggle_sync;
+    if (!lane_rst_n) begin
+      clear_acknowledge <= 1'b0;
+    end else begin
+      clear_acknowledge <= clear_request_sync;
+    end
   end
 
   // core request
@@ -257,11 +270,20 @@ module elastic_buffer
   end
 
   // overflow clear request
+  // A four-phase handshake carries each clear. A clear that arrives while
+  // the handshake is busy waits and raises the request again after it, since
+  // the lane side may already have cleared the flag for the earlier one.
+  assign clear_request_next = clear_request ? !clear_acknowledge_sync
+                                            : ((overflow_clear | clear_pending) & !clear_acknowledge_sync);
+  assign clear_pending_next = (overflow_clear | clear_pending) & !(clear_request_next & !clear_request);
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      clear_toggle <= 1'b0;
-    end else if (overflow_clear) begin
-      clear_toggle <= !clear_toggle;
+      clear_request <= 1'b0;
+      clear_pending <= 1'b0;
+    end else begin
+      clear_request <= clear_request_next;
+      clear_pending <= clear_pending_next;
     end
   end
 

@@ -52,6 +52,7 @@ module lane_registers
   logic [11:0]              margin;
   logic [31:0]              word_total;
   logic [31:0]              status_value;
+  logic [3:0]               settle_count;
 
   // port registers
   // The write port takes the reset at the pin, one cycle ahead of the logic
@@ -110,7 +111,20 @@ module lane_registers
     end
   end
 
-  assign running = lane_enable & !halted;
+  // Hold running low after every halt until the words read before it have
+  // left the pipeline. They reach the port registers up to eight cycles
+  // after their read, and a halt can be shorter than that.
+  localparam int SETTLE_CYCLES = 9;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || halted) begin
+      settle_count <= 4'(SETTLE_CYCLES);
+    end else if (settle_count != '0) begin
+      settle_count <= settle_count - 4'd1;
+    end
+  end
+
+  assign running = lane_enable & !halted & (settle_count == '0);
 
   // slip count and sticky bit
   // A clear that meets a slip keeps the slips of that word.

@@ -61,7 +61,7 @@ fi
 
 # register block
 note "build tb_registers"
-if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj_registers" \
+if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj_registers" \
     rtl/common/cdr_pkg.sv rtl/lane/lane_registers.sv tests/unit/lane_shell/tb_registers.sv \
     --top-module tb_registers > "$build/build_registers.log" 2>&1; then
   "$build/obj_registers/Vtb_registers" | tee "$build/tb_registers.log"
@@ -75,14 +75,14 @@ fi
 for variant in plain random; do
   if [ $variant = plain ]; then sync=rtl/common/sync_2ff.sv; else sync=tests/unit/lane_shell/models/sync_2ff.sv; fi
   note "build tb_lane ($variant synchronizer)"
-  if verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj_$variant" \
+  if verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj_$variant" \
       $common $sync $shell $datapath sim/models/fakeregfile_64x64.sv "$icg" tests/unit/lane_shell/tb_lane.sv \
       --top-module tb_lane > "$build/build_$variant.log" 2>&1; then
     for seed in ${SEEDS:-1 2 3}; do
       note "run tb_lane ($variant synchronizer, seed $seed)"
       if [ $variant = random ]; then race=+expect_race; else race=; fi
       "$build/obj_$variant/Vtb_lane" +seed=$seed +events=${EVENTS:-60} $race > "$build/tb_lane_${variant}_$seed.log" 2>&1
-      grep -e '^step' -e '^  ' -e '^ERROR' -e '^PASS' -e '^FAIL' "$build/tb_lane_${variant}_$seed.log" | head -60
+      awk '/^ERROR/ && ++errors > 10 { next } /^(step|  |ERROR|PASS|FAIL)/' "$build/tb_lane_${variant}_$seed.log"
       grep -q '^PASS' "$build/tb_lane_${variant}_$seed.log" || failed "tb_lane $variant seed $seed"
     done
   else

@@ -38,6 +38,39 @@ module tb_registers;
 
   int errors = 0;
 
+  // Words reach the partition's port registers eight cycles after their read,
+  // so running must stay low for eight cycles from the start of every halt,
+  // however short the halt. It must rise again soon after the halt ends.
+  localparam int PIPELINE_CYCLES = 8;
+  localparam int RISE_LIMIT = 16;
+
+  int halt_start_age = 1000;
+  int open_cycles = 0;
+  bit halted_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (halted && !halted_before) halt_start_age = 0;
+    else if (halt_start_age < 1000) halt_start_age++;
+    halted_before = halted;
+
+    if (running && (halted || !lane_enable)) begin
+      errors++;
+      $display("ERROR %0t ps: running high while halted or disabled", $time);
+    end
+    if (running && halt_start_age < PIPELINE_CYCLES) begin
+      errors++;
+      $display("ERROR %0t ps: running high %0d cycles after a halt began", $time, halt_start_age);
+    end
+
+    // count cycles since the halt ended
+    if (lane_enable && !halted && rst_n) open_cycles++;
+    else open_cycles = 0;
+    if (open_cycles == RISE_LIMIT + 1 && !running) begin
+      errors++;
+      $display("ERROR %0t ps: running still low %0d cycles after the halt ended", $time, RISE_LIMIT);
+    end
+  end
+
   task automatic check(input string name, input logic [31:0] actual, input logic [31:0] expected);
     if (actual !== expected) begin
       errors++;
@@ -129,6 +162,7 @@ module tb_registers;
     $display("step: enable and running");
     write(LANE_CONTROL, 32'h1);
     halted <= 1'b0;
+    repeat (RISE_LIMIT) @(negedge clk);
     expect_status(LANE_STATUS, 32'h3, "STATUS enabled");
     @(negedge clk);
     cfg_valid <= 1'b1;
@@ -199,6 +233,18 @@ module tb_registers;
     expect_status(LANE_OVERFLOW_COUNT, 32'd0, "OVERFLOW_COUNT after reset");
     overflow <= 1'b0;
     write(LANE_CONTROL, 32'h1);
+
+    // halts shorter than the pipeline, with the lane enabled
+    $display("step: running after short halts");
+    for (int length = 1; length <= PIPELINE_CYCLES + 1; length++) begin
+      @(negedge clk);
+      halted <= 1'b1;
+      repeat (length) @(negedge clk);
+      halted <= 1'b0;
+      if (length == 1) expect_status(LANE_STATUS, 32'h1, "STATUS read just after a halt of one cycle");
+      repeat (RISE_LIMIT + 2) @(negedge clk);
+      expect_status(LANE_STATUS, 32'h3, $sformatf("STATUS after a halt of %0d cycles", length));
+    end
 
     // eye margin, phase, unused addresses
     $display("step: eye margin, phase, unused");
