@@ -3,6 +3,7 @@
 module reset_sync (
   input  logic clk,
   input  logic async_rst_n,
+  output logic early_rst_n,
   output logic sync_rst_n
 );
 
@@ -15,6 +16,7 @@ module reset_sync (
     stage2 <= stage1;
   end
 
+  assign early_rst_n = stage1;
   assign sync_rst_n = stage2;
 
 endmodule

@@ -82,11 +82,14 @@ module cdr_lane
   logic [ACC_BITS-1:0]       phase;
 
   // synchronize the lane reset
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_lane_reset (
     .clk         (lane_clk),
     .async_rst_n (lane_rst_n),
+    .early_rst_n (),
     .sync_rst_n  (lane_reset_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // register the core reset at its pin
   always_ff @(posedge core_clk) begin

@@ -42,6 +42,7 @@ module cdr_top
   output logic [23:0]          scan_out
 );
 
+  logic                                 core_early_reset_n;
   logic                                 core_reset_n;
 
   // top registers
@@ -110,6 +111,7 @@ module cdr_top
   reset_sync u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
+    .early_rst_n (core_early_reset_n),
     .sync_rst_n  (core_reset_n)
   );
 
@@ -117,6 +119,7 @@ module cdr_top
   command_parser u_parser (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .ready_rst_n     (core_early_reset_n),
     .cmd_valid       (cmd_valid),
     .cmd_data        (cmd_data),
     .cmd_ready       (cmd_ready),

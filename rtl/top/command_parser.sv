@@ -5,6 +5,7 @@ module command_parser
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                ready_rst_n,
 
   // command stream pins
   input  logic                                cmd_valid,
@@ -114,11 +115,20 @@ module command_parser
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cmd_ready <= 1'b0;
       outstanding <= 3'd0;
     end else begin
-      cmd_ready <= (outstanding_next + 3'(cmd_ready)) < 3'(REPLY_DEPTH);
       outstanding <= outstanding_next;
+    end
+  end
+
+  // Drop ready a cycle ahead of rst_n, from the reset synchronizer's first stage, so that no
+  // command is accepted at the edge where rst_n clears the pin register. The first stage has
+  // a full cycle to settle before this flop samples it, as before the second stage.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !ready_rst_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      cmd_ready <= (outstanding_next + 3'(cmd_ready)) < 3'(REPLY_DEPTH);
     end
   end
 

@@ -90,13 +90,13 @@ module freq_integrator
     partial_high <= signed'({1'b0, ki[7:4]}) * sum;
   end
 
-  // The product is cleared while no error is in flight, so the integrator needs no valid of
-  // its own and never adds an unloaded product after a short reset.
+  // Clear the product in reset and while no error is in flight, so that F needs no valid of
+  // its own and a product of errors from before a reset never reaches F.
   always_ff @(posedge clk) begin
-    if (partial_valid) begin
-      product <= PRODUCT_BITS'(partial_low) + (PRODUCT_BITS'(partial_high) <<< 4);
-    end else begin
+    if (!rst_n || !partial_valid) begin
       product <= '0;
+    end else begin
+      product <= PRODUCT_BITS'(partial_low) + (PRODUCT_BITS'(partial_high) <<< 4);
     end
   end
 

@@ -1,10 +1,15 @@
 #!/usr/bin/env bash
 # Top unit tests: lint, Yosys read and two unit testbenches
 set -u
-cd "$(dirname "$0")/../../.."
-build=build/top_rtl
+
+# build and RTL folders, from BUILD and RTL_DIR when set
+repo=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$(realpath -m "${BUILD:-$repo/build/top_rtl}")
+rtl=$(realpath -m "${RTL_DIR:-$repo/rtl}")
+cd "$repo"
 mkdir -p "$build"
 status=0
+echo "rtl: $rtl"
 
 # clock gate cell model and black-box stubs, kept in the build folder only
 cat > "$build/ICGx2_ASAP7_75t_L.sv" <<'MODEL'
@@ -38,14 +43,19 @@ open(sys.argv[2], 'w').write(f"(* blackbox *)\nmodule {match.group(1)} ({match.g
 STUB
 done
 
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/cdr_top.json'))['files']))")
-top_units="rtl/top/command_parser.sv rtl/top/freq_integrator.sv rtl/top/lane_crossbar.sv rtl/top/pattern_trigger.sv rtl/top/capture_ring.sv rtl/top/lane_port_registers.sv rtl/top/cdr_top.sv"
+# take the design's file list with the RTL folder in place of rtl/
+files=$(python3 - "$rtl" <<'LIST'
+import json, sys
+names = json.load(open('designs/cdr_top.json'))['files']
+print(' '.join(sys.argv[1] + name[3:] if name.startswith('rtl/') else name for name in names))
+LIST
+)
 
 # lint cdr_top; warnings from other files do not count here
 echo "lint: verilator -Wall on cdr_top"
 verilator --lint-only -Wall $files sim/models/*.sv "$build/ICGx2_ASAP7_75t_L.sv" --top-module cdr_top \
   > "$build/lint.log" 2>&1
-lint_pattern='^%(Warning-[A-Z]+: rtl/top/|Error(-[A-Z]+)?: (rtl|sim)/)'
+lint_pattern="^%(Warning-[A-Z]+: $rtl/top/|Error(-[A-Z]+)?: ($rtl|sim)/)"
 lint_hits=$(grep -c -E "$lint_pattern" "$build/lint.log" || true)
 if [ "$lint_hits" -ne 0 ]; then
   grep -E "$lint_pattern" "$build/lint.log" | head -20
@@ -75,10 +85,10 @@ echo "icarus: elaborate cdr_top"
 iverilog -g2012 -o "$build/cdr_top.vvp" -s cdr_top $files sim/models/*.sv "$build/ICGx2_ASAP7_75t_L.sv" \
   > "$build/icarus.log" 2>&1
 icarus_rc=$?
-lane_errors=$(grep -c "^rtl/lane/.*error" "$build/icarus.log" || true)
-other_errors=$(grep "error" "$build/icarus.log" | grep -v -c -E "^rtl/lane/|error\(s\) during elaboration" || true)
+lane_errors=$(grep -c "^$rtl/lane/.*error" "$build/icarus.log" || true)
+other_errors=$(grep "error" "$build/icarus.log" | grep -v -c -E "^$rtl/lane/|error\(s\) during elaboration" || true)
 if [ "$other_errors" -ne 0 ] || { [ "$icarus_rc" -ne 0 ] && [ "$lane_errors" -eq 0 ]; }; then
-  grep "error" "$build/icarus.log" | grep -v "^rtl/lane/" | head -20
+  grep "error" "$build/icarus.log" | grep -v "^$rtl/lane/" | head -20
   echo "icarus: FAIL"
   status=1
 elif [ "$lane_errors" -ne 0 ]; then
@@ -92,8 +102,8 @@ run_test() {
   local name=$1
   shift
   echo "test $name: building"
-  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/$name" \
-      rtl/common/cdr_pkg.sv "$@" "tests/unit/top/$name.sv" --top-module "$name" -o "$name" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/$name" \
+      "$rtl/common/cdr_pkg.sv" "$@" "tests/unit/top/$name.sv" --top-module "$name" -o "$name" \
       > "$build/$name.build.log" 2>&1; then
     tail -20 "$build/$name.build.log"
     echo "test $name: FAIL (build)"
@@ -108,9 +118,10 @@ run_test() {
   fi
 }
 
-run_test tb_lane_crossbar rtl/top/lane_crossbar.sv rtl/top/pattern_trigger.sv
-run_test tb_top_control "$build/ICGx2_ASAP7_75t_L.sv" rtl/common/clock_gate.sv rtl/common/sram_1p_256x128.sv \
-  sim/models/fakeram_256x128.sv rtl/top/command_parser.sv rtl/top/freq_integrator.sv rtl/top/capture_ring.sv
+run_test tb_lane_crossbar "$rtl/top/lane_crossbar.sv" "$rtl/top/pattern_trigger.sv"
+# the control bench holds the whole top, with its own stand-in for the lane partition
+top_files=$(for name in $files; do case "$name" in "$rtl"/lane/*|*/cdr_pkg.sv) ;; *) echo "$name" ;; esac; done)
+run_test tb_top_control "$build/ICGx2_ASAP7_75t_L.sv" sim/models/*.sv $top_files
 
 if [ "$status" -eq 0 ]; then
   echo "TOP UNIT TESTS: PASS"

@@ -1,10 +1,11 @@
-// Command parser, integrator and capture ring unit test
+// Top control unit test
 
 module tb_top_control;
   import cdr_pkg::*;
 
   logic                                clk = 1'b0;
   logic                                rst_n = 1'b0;
+  logic                                ready_rst_n;
   logic                                cmd_valid = 1'b0;
   logic [63:0]                         cmd_data = '0;
   logic                                cmd_ready;
@@ -47,6 +48,10 @@ module tb_top_control;
   logic [LANES-1:0]                    perr_valid = '0;
   logic [LANES-1:0][PERR_BITS-1:0]     perr_value = '0;
 
+  // The unit parser takes ready's reset from rst_n itself. In the top it comes a cycle
+  // earlier, from the first synchronizer stage, which steps 10 and 11 check at the pins.
+  assign ready_rst_n = rst_n;
+
   command_parser u_parser (.*);
 
   freq_integrator u_integrator (
@@ -85,6 +90,79 @@ module tb_top_control;
   );
 
   always #1 clk = ~clk;
+
+  // top with stand-in lanes, for resets at its pins
+  logic         core_rst_n = 1'b0;
+  logic         top_cmd_valid = 1'b0;
+  logic [63:0]  top_cmd_data = '0;
+  logic         top_cmd_ready;
+  logic         top_cap_valid;
+  logic [127:0] top_cap_data;
+  logic [23:0]  top_scan_out;
+
+  cdr_top u_top (
+    .core_clk    (clk),
+    .core_rst_n  (core_rst_n),
+    .cmd_valid   (top_cmd_valid),
+    .cmd_data    (top_cmd_data),
+    .cmd_ready   (top_cmd_ready),
+    .cap_valid   (top_cap_valid),
+    .cap_data    (top_cap_data),
+    .cap_ready   (1'b1),
+    .lane_clk0   (1'b0),
+    .lane_clk1   (1'b0),
+    .lane_clk2   (1'b0),
+    .lane_clk3   (1'b0),
+    .lane_rst_n0 (1'b1),
+    .lane_rst_n1 (1'b1),
+    .lane_rst_n2 (1'b1),
+    .lane_rst_n3 (1'b1),
+    .lane_valid0 (1'b0),
+    .lane_valid1 (1'b0),
+    .lane_valid2 (1'b0),
+    .lane_valid3 (1'b0),
+    .lane_data0  ('0),
+    .lane_data1  ('0),
+    .lane_data2  ('0),
+    .lane_data3  ('0),
+    .scan_en     (1'b0),
+    .scan_in     ('0),
+    .scan_out    (top_scan_out)
+  );
+
+  // Count core_clk edges, and sample the top's streams at the falling edge, where the
+  // values that the next rising edge takes are settled.
+  int          top_edge = 0;
+  int          accept_edge [int];
+  logic [31:0] top_reply [int];
+  int          top_tag = 1;
+  bit          top_taken = 1'b0;
+  bit          top_stream = 1'b0;
+
+  always @(posedge clk) begin
+    top_edge++;
+  end
+
+  always @(negedge clk) begin
+    if (top_cmd_valid && top_cmd_ready) begin
+      accept_edge[int'(top_cmd_data[47:32])] = top_edge + 1;
+      top_taken = 1'b1;
+    end
+    if (top_cap_valid && top_cap_data[127]) begin
+      top_reply[int'(top_cap_data[79:64])] = top_cap_data[31:0];
+    end
+  end
+
+  // In stream mode present a READ_TOP of KI in every cycle, with a new tag once one is taken.
+  always @(posedge clk) begin
+    #0.1;
+    if (top_stream && (!top_cmd_valid || top_taken)) begin
+      top_cmd_valid = 1'b1;
+      top_cmd_data = {OP_READ_TOP, 4'd0, TOP_KI, 16'(top_tag), 32'd0};
+      top_tag++;
+      top_taken = 1'b0;
+    end
+  end
 
   // lanes: registers behind the port registers, status two cycles after its address
   logic [LANES-1:0][3:0]        port_stat_addr;
@@ -239,6 +317,44 @@ module tb_top_control;
     end
   endtask
 
+  // send one command to the top just after an edge and wait until it is taken
+  task automatic top_send(logic [3:0] opcode, logic [1:0] lane, logic [7:0] address, logic [31:0] data,
+                          output int tag);
+    int cycles;
+    @(posedge clk);
+    #0.1;
+    tag = top_tag;
+    top_tag++;
+    top_cmd_valid = 1'b1;
+    top_cmd_data = {opcode, 2'd0, lane, address, 16'(tag), data};
+    top_taken = 1'b0;
+    cycles = 0;
+    while (!top_taken && cycles < 100) begin
+      @(posedge clk);
+      cycles++;
+    end
+    #0.1;
+    top_cmd_valid = 1'b0;
+    if (!top_taken) begin
+      error($sformatf("top command %h not taken in 100 cycles", top_cmd_data));
+    end
+  endtask
+
+  task automatic top_read(logic [7:0] address, output logic [31:0] value);
+    int tag;
+    int cycles;
+    top_send(OP_READ_TOP, 2'd0, address, 32'd0, tag);
+    cycles = 0;
+    while (!top_reply.exists(tag) && cycles < 100) begin
+      @(posedge clk);
+      cycles++;
+    end
+    value = top_reply.exists(tag) ? top_reply[tag] : 32'hXXXX_XXXX;
+    if (!top_reply.exists(tag)) begin
+      error($sformatf("no reply to the top's read of %h", address));
+    end
+  endtask
+
   task automatic wait_state(logic [1:0] state, int limit);
     int cycles;
     cycles = 0;
@@ -288,6 +404,7 @@ module tb_top_control;
     end
     @(negedge clk);
     rst_n = 1'b1;
+    core_rst_n = 1'b1;
     cmd_valid = 1'b1;
     cmd_data = {OP_READ_TOP, 4'd0, TOP_ID, 16'hABCD, 32'd0};
     @(negedge clk);
@@ -553,6 +670,111 @@ module tb_top_control;
     write_top(TOP_CONTROL, 32'h0);
     expect_top(TOP_FREQ_WORD, 32'h0400_0000, "FREQ_WORD limited at the next update");
 
+    $display("step 10: core resets of 1, 2 and 3 cycles while every lane sends phase errors");
+    for (int trial = 0; trial < 9; trial++) begin
+      int length;
+      int tag;
+      real offset;
+      logic [31:0] status;
+      length = trial % 3 + 1;
+      offset = real'($urandom_range(1900, 100)) / 1000.0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        top_send(OP_WRITE_LANE, 2'(lane), {4'd0, LANE_KP}, 32'd32, tag);
+        top_send(OP_WRITE_LANE, 2'(lane), {4'd0, LANE_CONTROL}, 32'd1, tag);
+      end
+      repeat (30) @(posedge clk);
+      top_read(TOP_STATUS, status);
+      if (status[7:4] != 4'hF) begin
+        error($sformatf("running lanes %b before the reset", status[7:4]));
+      end
+      top_read(TOP_FREQ_WORD, value);
+      if (value == 32'h0334_8348) begin
+        error("FREQ_WORD still at its reset value, so no phase error reached the integrator");
+      end
+
+      // pull core_rst_n low for exactly the length, from a random point in the cycle
+      @(posedge clk);
+      #(offset);
+      core_rst_n = 1'b0;
+      #(2.0 * length);
+      core_rst_n = 1'b1;
+
+      // read once the reset has passed the synchronizer, apart from step 11's case
+      repeat (8) @(posedge clk);
+      top_read(TOP_FREQ_WORD, value);
+      if (value != 32'h0334_8348) begin
+        error($sformatf("FREQ_WORD %h after a %0d-cycle reset, expected 03348348", value, length));
+      end
+      top_read(TOP_STATUS, status);
+      if (status[7:4] != 4'h0) begin
+        error($sformatf("running lanes %b after the reset", status[7:4]));
+      end
+      $display("  %0d-cycle reset from %.1f ns into the cycle: FREQ_WORD %h", length, offset, value);
+    end
+
+    $display("step 11: a command in every cycle around core resets of 1, 2 and 3 cycles");
+    for (int length = 1; length <= 3; length++) begin
+      int tag;
+      int start;
+      int first_after;
+      int answered;
+      top_send(OP_WRITE_TOP, 2'd0, TOP_KI, 32'd99, tag);
+      top_read(TOP_KI, value);
+      if (value != 32'd99) begin
+        error($sformatf("KI reads %0d before the reset, expected 99", value));
+      end
+
+      // present reads from six cycles before the fall, which comes just after edge E0
+      accept_edge.delete();
+      top_stream = 1'b1;
+      repeat (6) @(posedge clk);
+      #0.1;
+      start = top_edge;
+      core_rst_n = 1'b0;
+      repeat (length) @(posedge clk);
+      #0.1;
+      core_rst_n = 1'b1;
+      repeat (12) @(posedge clk);
+      #0.05;
+      top_stream = 1'b0;
+      top_cmd_valid = 1'b0;
+      repeat (40) @(posedge clk);
+
+      // The synchronized reset acts at edges E3 to E(length + 2). Ready is set at the next
+      // edge, the first out of reset, so the first read after the reset is taken at E(length + 4).
+      first_after = 0;
+      answered = 0;
+      foreach (accept_edge[tag_index]) begin
+        int at;
+        at = accept_edge[tag_index] - start;
+        if (at >= 3 && at <= length + 2) begin
+          error($sformatf("%0d-cycle reset: a read taken at E%0d, while the command logic is in reset",
+                          length, at));
+        end
+        if (at >= 3 && (first_after == 0 || at < first_after)) begin
+          first_after = at;
+        end
+        if (at >= 3 && !top_reply.exists(tag_index)) begin
+          error($sformatf("%0d-cycle reset: no reply to the read taken at E%0d", length, at));
+        end else if (at >= 3 && top_reply[tag_index] != 32'd16) begin
+          error($sformatf("%0d-cycle reset: the read taken at E%0d returns %0d, expected 16", length, at,
+                          top_reply[tag_index]));
+        end else if (at >= 3) begin
+          answered++;
+        end
+        if (at < 3 && top_reply.exists(tag_index) && top_reply[tag_index] != 32'd99) begin
+          error($sformatf("%0d-cycle reset: the read taken at E%0d returns %0d, expected 99 or no reply",
+                          length, at, top_reply[tag_index]));
+        end
+      end
+      if (first_after != length + 4) begin
+        error($sformatf("%0d-cycle reset: first read taken from E3 on is at E%0d, expected E%0d", length,
+                        first_after, length + 4));
+      end
+      $display("  %0d-cycle reset: first read taken from E3 on is at E%0d, %0d reads answered with 16",
+               length, first_after, answered);
+    end
+
     if (change_flags < 6) begin
       error($sformatf("%0d lane change flags, expected at least 6", change_flags));
     end
@@ -567,9 +789,100 @@ module tb_top_control;
 
   // stop a hung run
   initial begin
-    #400000;
+    #500000;
     $display("FAIL tb_top_control: timeout");
     $finish;
   end
+
+endmodule
+
+// Lane partition stand-in
+
+module cdr_lane
+  import cdr_pkg::*;
+(
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                      lane_clk,
+  input  logic                      lane_rst_n,
+  input  logic                      lane_valid,
+  input  logic [WORD_BITS-1:0]      lane_data,
+  input  logic                      core_clk,
+  input  logic                      core_rst_n,
+  input  logic                      cfg_valid,
+  input  logic [CFG_ADDR_BITS-1:0]  cfg_addr,
+  input  logic [CFG_DATA_BITS-1:0]  cfg_data,
+  input  logic [CFG_ADDR_BITS-1:0]  stat_addr,
+  output logic [CFG_DATA_BITS-1:0]  stat_data,
+  output logic                      perr_valid,
+  output logic [PERR_BITS-1:0]      perr_value,
+  input  logic [ACC_BITS-1:0]       freq_word,
+  output logic                      dec_valid,
+  output logic [COUNT_BITS-1:0]     dec_count,
+  output logic [DECISION_SLOTS-1:0] dec_bits,
+  output logic [PHASE_BITS-1:0]     dec_phase,
+  output logic                      dec_slip,
+  output logic                      dec_running,
+  input  logic                      scan_en,
+  input  logic [4:0]                scan_in,
+  output logic [4:0]                scan_out
+  /* verilator lint_on UNUSEDSIGNAL */
+);
+
+  logic                     core_reset_n;
+  logic                     cfg_valid_pin;
+  logic [CFG_ADDR_BITS-1:0] cfg_addr_pin;
+  logic [CFG_DATA_BITS-1:0] cfg_data_pin;
+  logic [CFG_ADDR_BITS-1:0] stat_addr_pin;
+  logic                     enable;
+  logic [7:0]               kp;
+  logic [31:0]              status_value;
+
+  // register the pins
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_rst_n;
+    cfg_valid_pin <= cfg_valid;
+    cfg_addr_pin <= cfg_addr;
+    cfg_data_pin <= cfg_data;
+    stat_addr_pin <= stat_addr;
+  end
+
+  // enable and KP
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      enable <= 1'b0;
+      kp <= 8'd32;
+    end else if (cfg_valid_pin && cfg_addr_pin == LANE_CONTROL) begin
+      enable <= cfg_data_pin[0];
+    end else if (cfg_valid_pin && cfg_addr_pin == LANE_KP) begin
+      kp <= cfg_data_pin[7:0];
+    end
+  end
+
+  // status two cycles after its address
+  always_comb begin
+    case (stat_addr_pin)
+      LANE_STATUS: status_value = {30'd0, enable, enable};
+      LANE_CONFIG_KP: status_value = {24'd0, kp};
+      default: status_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    stat_data <= status_value;
+  end
+
+  // send a nonzero phase error and a full word in every cycle while enabled
+  always_ff @(posedge core_clk) begin
+    perr_valid <= core_reset_n && enable;
+    perr_value <= ($urandom_range(1, 0) == 1) ? PERR_BITS'($urandom_range(2000, 1)) : -PERR_BITS'($urandom_range(2000, 1));
+    dec_valid <= core_reset_n && enable;
+    dec_count <= COUNT_BITS'(DECISION_SLOTS);
+    dec_bits <= DECISION_SLOTS'($urandom);
+    dec_phase <= PHASE_BITS'($urandom);
+    dec_slip <= 1'b0;
+    dec_running <= core_reset_n && enable;
+  end
+
+  assign scan_out = '0;
 
 endmodule
