@@ -144,11 +144,15 @@ of the hold trim pass on the routed partition against the requirements.
        common advance stops, and a lane with a deskew of 64 overwrites
        unread bits after about 7 cycles.
      - serious
-     - When a fill passes 104 bits, the lanes ahead (40 or more bits
-       available) are left out if they are fewer than the others, else the
-       others are. They refill with the realign bit set.
+     - When a fill passes 104 bits, the lanes that got no decided bit in two
+       consecutive cycles of the last three are left out, or the others if they
+       are more. Of the others, a lane whose available count leads the smallest
+       of theirs by more than 40 bits is ahead, and the lanes ahead are left
+       out if they are fewer than the rest, else the rest are. They refill with
+       the realign bit set.
      - bench run ``stop``; model tests of a stopped lane and of a lane
-       that runs ahead
+       that runs ahead; crossbar unit test steps 9 and 10 (lanes in step
+       never left out, one or two starved lanes)
    * - S2
      - At the rated speed, jitter at a word boundary selects an eleventh
        center that ten slots cannot decide.

@@ -557,39 +557,70 @@ in the common advance, or it is filling.
   lane outputs its next c bits and advances by c.
 * A filling lane joins when it holds at least one bit and its available
   count reaches the smallest available count m of the included lanes (0 if
-  none). Its oldest bits
-  beyond m are discarded, so that its newest bit lines up with the others'.
-  It then sets its sticky realign bit and marks the entry.
+  none). Its oldest bits beyond m are discarded, so that its newest bit lines
+  up with the others'. It then sets its sticky realign bit and marks the
+  entry.
 * A lane whose ``dec_running`` is low is left out: its buffer is emptied and
   it is filling.
-* When an included lane's fill exceeds 104, an overflow is near. The lanes
-  ahead are the included lanes with an available count of 40 or more. If they
-  are at least as many as the other included lanes, the others are left out.
-  Otherwise the lanes ahead are left out. Either way the rest go on, aligned,
-  and a lane that is left out refills as above.
+* When an included lane's fill exceeds 104, an overflow is near. An included
+  lane that got no decided bit in two consecutive cycles of the last three,
+  that cycle included, is starving, and the others are supplied. If more
+  lanes are starving than supplied, the supplied lanes are left out.
+  Otherwise the starving lanes are left out, and the supplied lanes are
+  judged against the smallest available count s among them. A supplied lane
+  is ahead when its available count exceeds s by more than 40. If the lanes
+  ahead are at least as many as the other supplied lanes, those others are
+  left out, else the lanes ahead are. The rest go on, aligned, and a lane
+  that is left out refills as above.
 
-A lane in step never reaches an available count of 40, because its count
-swings by about two words with its idle cycles. A lane with a fill above 104
-always has a count above 40, because d(L) is at most 64, so at least one lane
-is ahead when an overflow is near. A lane whose clock or valid stops starves
-while the others fill, and a lane that runs ahead fills alone, so both are
-left out before any bit is overwritten. With two included lanes the tie
-leaves out the starved one, because a stopped lane is the likelier fault.
+The rule keeps the fill of every included lane at 116 bits or less at the
+start of each cycle, so the word of up to 12 bits written in the cycle never
+reaches the bits being read. A supplied lane that stays and is not ahead
+holds at most d(L) + s + 40 bits, which is at most 104 + s because d(L) is at
+most 64. When s is below 12 the common count is s, and the lane ends the
+cycle with at most 116 bits. When s is 12 or more, and when only lanes ahead
+stay, whose counts are above 40, the common count is 12, which no word
+exceeds, so no fill grows. Starving lanes that stay get no bits in the cycle.
+
+Starving lanes are found by the bits that reach them, because their counts
+cannot show them. The advance stalls with a starving lane, and the counts of
+lanes in step can differ by several words. At its rating a lane idles for
+one cycle in about 16 and never for two in a row, so it does not starve. A
+synchronizer that resolves late can delay a word by one cycle, which makes
+two idle cycles possible but rare. A lane whose clock or valid stops starves
+from its second cycle without a word, and a lane that has just restarted
+still starves in the cycle in which its first word is written. A lane that
+runs ahead of the others fills and is left out once it is ahead and
+outnumbered. When more lanes starve than are supplied, the supplied lanes
+look the same as lanes that run ahead, and they are left out.
+
+The margin at a deskew of 64 follows from the buffer. Of its 128 bits, 12
+are kept free for the word written in a cycle, which gives the limit of 116,
+and 12 more for a word written in a cycle in which the common count is 0,
+which gives the limit of 104 at which an overflow is near. A lane at a
+deskew of 64 holds 64 bits of deskew, so its count can lead s by
+104 - 64 = 40 bits before it is ahead. The available counts of lanes in step
+differ by up to two words, from the phases of their words and their idle
+cycles, and each join can add one word (see below). At ten slots two words
+are 20 bits, which leaves a margin of 20 bits, or two joins, before a lane in
+step is left out. At twelve slots the margin is 16 bits. A lane that is left
+out this way refills and rejoins with its realign bit set.
 
 Within a cycle the crossbar works on the fills at the start of the cycle in
 this order: lanes that are not running are left out, the overflow rule is
 applied, filling lanes join, the included lanes advance by c, and the new
 bits are written. A lane that is left out is emptied and cannot join in the
-same cycle. A filling lane keeps only its newest 116 bits, so that the word written in
-its join cycle cannot reach the bits being read. Every join,
+same cycle. A filling lane keeps only its newest 116 bits, so that the word
+written in its join cycle cannot reach the bits being read. Every join,
 including the first after a reset, sets the realign bit, because a lane that
-joins is aligned only to within one word.
+joins is aligned only to within one word of the included lane with the
+smallest available count at its join, so the errors of successive joins add.
 
 The phase travels with the word's first bit. For each word with n > 0, the
-lane queues the index of its first bit, ``dec_phase`` and ``dec_slip``. An
-entry reports for each lane the first word that starts within its c bits,
-with the bit's offset in the entry, and the OR of the slip marks of the words
-that start there.
+lane queues the index of its first bit, ``dec_phase`` and ``dec_slip``. This
+holds for words of every length, down to one bit. An entry reports for each
+lane the first word that starts within its c bits, with the bit's offset in
+the entry, and the OR of the slip marks of the words that start there.
 
 Pattern trigger
 ~~~~~~~~~~~~~~~

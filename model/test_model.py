@@ -661,6 +661,97 @@ def test_crossbar_leaves_out_lane_that_runs_ahead():
         assert item.lanes[0].bits == item.lanes[1].bits == item.lanes[2].bits
 
 
+def filled_crossbar(deskew, counts, fed=(1, 1, 1, 1), fed_before=(1, 1, 1, 1)):
+    """A crossbar with every lane included and holding its deskew plus count bits, and with
+    the lanes that got bits in the last cycle and the one before."""
+    crossbar = Crossbar(deskew=deskew)
+    for lane, count in enumerate(counts):
+        buffer = crossbar.buffers[lane]
+        buffer.write(deskew[lane] + count, 0, 0, 0)
+        buffer.included = True
+    crossbar.fed = [bool(value) for value in fed]
+    crossbar.fed_before = [bool(value) for value in fed_before]
+    return crossbar
+
+
+def test_crossbar_judges_counts_against_smallest_count():
+    word = Decision(1, 10, 0x155, 0, 0, 1)
+
+    # lanes in step with a fill of 106 at deskew 64, 12 to 3 bits ahead of the others
+    crossbar = filled_crossbar((0, 0, 0, 64), (30, 35, 39, 42))
+    crossbar.clock([word] * 4)
+    assert crossbar.included == 0xF
+
+    # a lead of 40 bits over the smallest count stays, one bit more is ahead and outnumbered
+    crossbar = filled_crossbar((0, 0, 0, 64), (6, 8, 9, 46))
+    crossbar.clock([word] * 4)
+    assert crossbar.included == 0xF
+    crossbar = filled_crossbar((0, 0, 0, 64), (6, 8, 9, 47))
+    crossbar.clock([word] * 4)
+    assert crossbar.included == 0x7
+
+
+def test_crossbar_outnumbered_lane_leaves():
+    word = Decision(1, 10, 0x155, 0, 0, 1)
+
+    # three supplied lanes ahead of a fourth that gets too few bits: the fourth leaves
+    crossbar = filled_crossbar((0, 0, 0, 0), (2, 108, 110, 112))
+    crossbar.clock([word] * 4)
+    assert crossbar.included == 0b1110
+
+    # one lane ahead of three leaves
+    crossbar = filled_crossbar((0, 0, 0, 0), (2, 4, 6, 112))
+    crossbar.clock([word] * 4)
+    assert crossbar.included == 0b0111
+
+
+def test_crossbar_leaves_out_starving_lanes_first():
+    word = Decision(1, 10, 0x155, 0, 0, 1)
+    quiet = Decision(dec_running=1)
+
+    # lanes 0 and 2 got no bits in this cycle or the last; lane 1 is near an overflow
+    crossbar = filled_crossbar((30, 63, 10, 50), (0, 45, 0, 35), fed=(0, 1, 0, 1))
+    crossbar.clock([quiet, word, quiet, word])
+    assert crossbar.included == 0b1010
+
+    # a lane idle in this cycle only is supplied
+    crossbar = filled_crossbar((30, 63, 10, 50), (10, 45, 0, 35), fed=(1, 1, 0, 1))
+    crossbar.clock([quiet, word, quiet, word])
+    assert crossbar.included == 0b1011
+
+    # a lane whose first word after two empty cycles lands now still starves
+    crossbar = filled_crossbar((0, 0, 0, 0), (0, 110, 110, 110), fed=(0, 1, 1, 1), fed_before=(0, 1, 1, 1))
+    crossbar.clock([word] * 4)
+    assert crossbar.included == 0b1110
+
+    # three starving lanes outnumber the lane that still gets words
+    crossbar = filled_crossbar((0, 0, 0, 64), (0, 0, 0, 45), fed=(0, 0, 0, 1))
+    crossbar.clock([quiet, quiet, quiet, word])
+    assert crossbar.included == 0b0111
+
+
+def test_crossbar_runs_on_with_two_starved_lanes():
+    bits = random_bits(12000, seed=16)
+    cycles = 1000
+    stop = (300, cycles)
+
+    # lanes 0 and 2 starve while lanes 1 and 3 run on, at idle phases where one of them
+    # passes a fill of 104 a few bits ahead of the other
+    for phase_1, phase_3 in ((0, 4), (2, 5), (11, 13)):
+        streams = [lane_stream(bits, 0, 3, cycles, stop=stop), lane_stream(bits, 0, phase_1, cycles),
+                   lane_stream(bits, 0, 7, cycles, stop=stop), lane_stream(bits, 0, phase_3, cycles)]
+        crossbar = Crossbar(deskew=(30, 63, 10, 50))
+        entries = [crossbar.clock([s[cycle] for s in streams]) for cycle in range(cycles)]
+        assert all(entries[cycle].lanes[lane].included for cycle in range(100, cycles) for lane in (1, 3))
+        assert all(item.lanes[1].joined == 0 and item.lanes[3].joined == 0 for item in entries[100:])
+        out = [cycle for cycle in range(stop[0], cycles)
+               if not entries[cycle].lanes[0].included and not entries[cycle].lanes[2].included]
+        assert out and out[0] < stop[0] + 20
+        decided = sum(item.count for item in entries[out[0] + 20:])
+        assert decided > 0.9 * 10 * (cycles - out[0] - 20) * 15 / 16
+        assert crossbar.overwrites == 0
+
+
 def test_lone_lane_stays():
     # the join drops the first word, and eleven words of ten bits pass 104 at 110
     words = [(10, 0x2AA, 0, 0)] * 30

@@ -12,7 +12,7 @@ BUFFER_BITS = 128
 FILLING_BITS = 116
 DESKEW_MAX = 64
 OVERFLOW_NEAR = 104
-AHEAD = 40
+AHEAD_LEAD = 40
 COUNT_MAX = 12
 CAPTURE_DEPTH = 1024
 F_MIN = 5 << 27
@@ -147,6 +147,8 @@ class Crossbar:
         self.realign = 0
         self.overwrites = 0
         self.running = 0
+        self.fed = [False] * LANES
+        self.fed_before = [False] * LANES
 
     def available(self, lane):
         return self.buffers[lane].fill - self.deskew[lane]
@@ -185,15 +187,31 @@ class Crossbar:
                 buffers[lane].empty()
                 left_out[lane] = True
 
-        # leave out the lanes ahead, or the others, when an overflow is near
+        # lanes that get decided bits in this cycle
+        landing = []
+        for lane in range(LANES):
+            decision = decisions[self.lane_map[lane]]
+            landing.append(bool(running[lane] and decision.dec_valid and decision.dec_count))
+
+        # When an overflow is near, leave out the supplied lanes if more lanes starve. Otherwise
+        # leave out the starving lanes, and of the supplied lanes the lanes ahead or the others.
         included = [lane for lane in range(LANES) if buffers[lane].included]
         if any(buffers[lane].fill > OVERFLOW_NEAR for lane in included):
-            ahead = [lane for lane in included if self.available(lane) >= AHEAD]
-            others = [lane for lane in included if lane not in ahead]
-            removed = others if len(ahead) >= len(others) else ahead
+            starving = [lane for lane in included
+                        if not self.fed[lane] and not (landing[lane] and self.fed_before[lane])]
+            supplied = [lane for lane in included if lane not in starving]
+            if len(starving) > len(supplied):
+                removed = supplied
+            else:
+                smallest = min(self.available(lane) for lane in supplied)
+                ahead = [lane for lane in supplied if self.available(lane) - smallest > AHEAD_LEAD]
+                others = [lane for lane in supplied if lane not in ahead]
+                removed = starving + (others if len(ahead) >= len(others) else ahead)
             for lane in removed:
                 buffers[lane].empty()
                 left_out[lane] = True
+        self.fed_before = self.fed
+        self.fed = landing
 
         # join filling lanes at the smallest available count
         included = [lane for lane in range(LANES) if buffers[lane].included]

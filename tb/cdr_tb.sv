@@ -930,10 +930,10 @@ module cdr_tb;
     end
   endtask
 
-  task automatic expect_realign(logic [3:0] expected, string what, logic [3:0] may = 4'b0000);
+  task automatic expect_realign(logic [3:0] expected, string what);
     logic [3:0] value;
     read_realign(value);
-    if ((value & ~may) != expected) begin
+    if (value != expected) begin
       fail($sformatf("REALIGN is %b after %s, expected %b", value, what, expected));
     end
   endtask
@@ -1462,17 +1462,9 @@ module cdr_tb;
   endtask
 
   // Lanes that left the common advance in the last capture and those that
-  // joined it again, against those that must and those that may. The
-  // overflow rule may leave out lanes in step while another one starves.
-  function automatic void expect_lane_events(logic [3:0] leaving, logic [3:0] joining, string what,
-                                             logic [3:0] may = 4'b0000);
+  // joined it again, against those that must
+  function automatic void expect_lane_events(logic [3:0] leaving, logic [3:0] joining, string what);
     for (int lane = 0; lane < 4; lane++) begin
-      if (may[lane]) begin
-        if (capture_absent[lane] != 0 && capture_joins[lane] == 0) begin
-          fail($sformatf("lane %0d was left out during %s and did not rejoin", lane, what));
-        end
-        continue;
-      end
       if (leaving[lane] != (capture_absent[lane] != 0)) begin
         fail($sformatf("lane %0d %s the common advance during %s", lane,
                        leaving[lane] ? "did not leave" : "left", what));
@@ -1829,7 +1821,7 @@ module cdr_tb;
     wait_cycles(300);
     expect_top(REG_STATUS, 32'hBF0, 32'hFF0, "STATUS with lane 2 starved");
     finish_capture("lane 2 clock stopped");
-    expect_lane_events(4'b0100, 4'b0000, "a clock stop", 4'b1011);
+    expect_lane_events(4'b0100, 4'b0000, "a clock stop");
     wait_ns(500.0);
 
     arm_capture(1'b1);
@@ -1841,8 +1833,8 @@ module cdr_tb;
     source_valid_run[1] = 1'b0;
     note("lane 1 valid stopped");
     finish_capture("lane 2 back, lane 1 valid stopped");
-    expect_lane_events(4'b0110, 4'b0100, "the clock restart and a valid stop", 4'b1001);
-    expect_realign(4'b0100, "the clock restart", 4'b1001);
+    expect_lane_events(4'b0110, 4'b0100, "the clock restart and a valid stop");
+    expect_realign(4'b0100, "the clock restart");
     wait_ns(500.0);
     lone_word_after_lane_reset(1);
 
@@ -1852,8 +1844,8 @@ module cdr_tb;
     relock_ns[1] = now_ns() + 700.0;
     note("lane 1 valid restored");
     finish_capture("lane 1 valid restored");
-    expect_lane_events(4'b0010, 4'b0010, "the valid restart", 4'b1101);
-    expect_realign(4'b0010, "the valid restart", 4'b1101);
+    expect_lane_events(4'b0010, 4'b0010, "the valid restart");
+    expect_realign(4'b0010, "the valid restart");
     wait_ns(700.0);
     capture("after the stops");
     expect_lane_events(4'b0000, 4'b0000, "steady traffic");

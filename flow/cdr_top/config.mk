@@ -33,3 +33,8 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 0
+
+# The crossbar keeps a phase for every bit of its four bit buffers, 5,120
+# bits that are meant as flops, above the flow's default check for an
+# accidental memory.
+export SYNTH_MEMORY_MAX_BITS = 8192

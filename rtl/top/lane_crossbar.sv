@@ -29,13 +29,12 @@ module lane_crossbar
   localparam int BUFFER_BITS = 128;
   localparam int POINTER_BITS = 7;
   localparam int FILL_BITS = 8;
-  localparam int BLOCKS = BUFFER_BITS / 4;
   localparam int FIELD_BITS = 30;
   localparam int PLACE_BITS = 24;
   localparam int SELECT_BITS = 32;
   localparam logic [FILL_BITS-1:0] NEAR_FILL = 8'd104;
   localparam logic [FILL_BITS-1:0] FILLING_MAX = 8'd116;
-  localparam logic signed [FILL_BITS:0] AHEAD_AVAILABLE = 9'sd40;
+  localparam logic signed [FILL_BITS+1:0] AHEAD_LEAD = 10'sd40;
   localparam logic [FILL_BITS-1:0] COMMON_MAX = 8'(SLOT_MAX);
 
   // mapped decisions
@@ -58,12 +57,17 @@ module lane_crossbar
   logic [SELECT_BITS-1:0]               w_mask_wide [LANES];
   logic [PHASE_BITS-1:0]                w_phase [LANES];
   logic [LANES-1:0]                     w_slip;
+  logic [LANES-1:0]                     landing;
+  logic [LANES-1:0]                     fed;
+  logic [LANES-1:0]                     fed_before;
+  logic [POINTER_BITS-1:0]              v_position [LANES];
+  logic [PHASE_BITS-1:0]                v_phase [LANES];
 
   // bit buffers
   logic [BUFFER_BITS-1:0]               buffer_bits [LANES];
   logic [BUFFER_BITS-1:0]               buffer_start [LANES];
   logic [BUFFER_BITS-1:0]               buffer_slip [LANES];
-  logic [PHASE_BITS-1:0]                block_phase [LANES][BLOCKS];
+  logic [PHASE_BITS-1:0]                start_phase [LANES][BUFFER_BITS];
   logic [3:0]                           byte_offset [LANES][BUFFER_BITS];
   logic [4:0]                           place_select [LANES][BUFFER_BITS];
   logic [BUFFER_BITS-1:0]               place_write [LANES];
@@ -79,6 +83,9 @@ module lane_crossbar
   logic [LANES-1:0]                     leave;
   logic [LANES-1:0]                     active;
   logic [LANES-1:0]                     full;
+  logic [LANES-1:0]                     starving;
+  logic [LANES-1:0]                     supplied;
+  logic signed [FILL_BITS+1:0]          lead [LANES][LANES];
   logic [LANES-1:0]                     ahead;
   logic [LANES-1:0]                     dropped;
   logic [LANES-1:0]                     kept;
@@ -108,8 +115,11 @@ module lane_crossbar
   logic signed [FILL_BITS:0]            available_next [LANES];
   logic [POINTER_BITS-1:0]              read_next [LANES];
   logic [POINTER_BITS-1:0]              position_next [LANES];
-  logic [2:0]                           active_count;
+  logic [2:0]                           starving_count;
+  logic [2:0]                           supplied_count;
   logic [2:0]                           ahead_count;
+  logic                                 starving_most;
+  logic                                 ahead_most;
   logic                                 near;
   logic                                 none_kept;
   logic [3:0]                           common;
@@ -118,7 +128,6 @@ module lane_crossbar
   logic [LANES*POINTER_BITS-1:0]        r_bits_position;
   logic [LANES*POINTER_BITS-1:0]        r_start_position;
   logic [LANES*POINTER_BITS-1:0]        r_slip_position;
-  logic [LANES*20-1:0]                  r_phase_block;
   logic [LANES-1:0]                     r_included;
   logic [LANES-1:0]                     r_joined;
   logic [3:0]                           r_count;
@@ -129,19 +138,18 @@ module lane_crossbar
   logic [SLOT_MAX-1:0]                  read_bits [LANES];
   logic [SLOT_MAX-1:0]                  read_starts [LANES];
   logic [SLOT_MAX-1:0]                  read_slips [LANES];
-  logic [PHASE_BITS-1:0]                window_phase [LANES][4];
+  logic [3:0]                           read_offset [LANES];
 
   // read bits on their way into the entry
   logic [LANES-1:0]                     s_included;
   logic [LANES-1:0]                     s_joined;
   logic [3:0]                           s_count;
-  logic [1:0]                           s_low [LANES];
   logic [SLOT_MAX-1:0]                  s_bits [LANES];
-  logic [SLOT_MAX-1:0]                  s_starts [LANES];
-  logic [SLOT_MAX-1:0]                  s_slips [LANES];
-  logic [PHASE_BITS-1:0]                s_phase [LANES][4];
-  logic [3:0]                           read_offset [LANES];
-  logic [1:0]                           start_block [LANES];
+  logic [LANES-1:0]                     s_started;
+  logic [LANES-1:0]                     s_slipped;
+  logic [3:0]                           s_offset [LANES];
+  logic [POINTER_BITS-1:0]              s_position [LANES];
+  logic [POINTER_BITS-1:0]              start_index [LANES];
   logic [PHASE_BITS-1:0]                read_phase [LANES];
   logic [FIELD_BITS-1:0]                field [LANES];
   logic [3:0]                           entry_count;
@@ -206,8 +214,7 @@ module lane_crossbar
     end
   end
 
-  // Place each word at its byte in the circular buffer, with its first bit marked. Its phase
-  // goes to the 4-bit block of that first bit, since words are longer than four bits.
+  // place each word at its byte in the circular buffer, with its first bit marked
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       w_bits_wide[lane] = SELECT_BITS'(w_bits[lane]);
@@ -232,36 +239,100 @@ module lane_crossbar
           buffer_slip[lane][position] <= place_start[lane][position] && w_slip[lane];
         end
       end
-      if (w_valid[lane]) begin
-        block_phase[lane][w_position[lane][6:2]] <= w_phase[lane];
+    end
+  end
+
+  // mark the words that bring decided bits
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      landing[lane] = w_valid[lane] && (w_count[lane] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fed <= '0;
+      fed_before <= '0;
+    end else begin
+      fed <= landing;
+      fed_before <= fed;
+    end
+  end
+
+  // Store each word's phase at the position of its first bit, one cycle after its bits. The
+  // phase is read a cycle after the bits, and a word landing next to a full buffer can start
+  // on the first bit just read.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      v_position[lane] <= w_position[lane];
+      v_phase[lane] <= w_phase[lane];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int position = 0; position < BUFFER_BITS; position++) begin
+        if (fed[lane] && (v_position[lane] == 7'(position))) begin
+          start_phase[lane][position] <= v_phase[lane];
+        end
       end
     end
   end
 
   // find the lanes that stay in the common advance
   always_comb begin
-    active_count = '0;
-    ahead_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       active[lane] = included[lane] && !leave[lane];
       full[lane] = active[lane] && (fill[lane] > NEAR_FILL);
-      ahead[lane] = active[lane] && (available[lane] >= AHEAD_AVAILABLE);
-      active_count = active_count + 3'(active[lane]);
+    end
+  end
+
+  assign near = |full;
+
+  // A lane starves after two cycles running without decided bits, up to this cycle. A lane at
+  // its rating idles for one cycle at most, while lanes in step can trail one another by
+  // several words, so the counts alone cannot tell a starving lane.
+  always_comb begin
+    starving_count = '0;
+    supplied_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      starving[lane] = active[lane] && !fed[lane] && (!landing[lane] || !fed_before[lane]);
+      supplied[lane] = active[lane] && !starving[lane];
+      starving_count = starving_count + 3'(starving[lane]);
+      supplied_count = supplied_count + 3'(supplied[lane]);
+    end
+  end
+
+  // A supplied lane is ahead when its count leads the smallest count of the supplied lanes by
+  // more than 40, which is the same as leading any one of them by that much.
+  always_comb begin
+    ahead_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahead[lane] = 1'b0;
+      for (int other = 0; other < LANES; other++) begin
+        lead[lane][other] = (FILL_BITS+2)'(available[lane]) - (FILL_BITS+2)'(available[other]);
+        ahead[lane] = ahead[lane] || (supplied[other] && (lead[lane][other] > AHEAD_LEAD));
+      end
+      ahead[lane] = ahead[lane] && supplied[lane];
       ahead_count = ahead_count + 3'(ahead[lane]);
     end
   end
 
-  // An overflow is near: leave out the other lanes if the lanes ahead are at least as many,
-  // else the lanes ahead. Either way those lanes are emptied.
-  assign near = |full;
+  // With an overflow near, leave out the supplied lanes if more lanes starve. Otherwise leave
+  // out the starving lanes, and of the supplied lanes the others if the lanes ahead are at
+  // least as many, else the lanes ahead. Every lane left out is emptied.
+  assign starving_most = starving_count > supplied_count;
+  assign ahead_most = {ahead_count, 1'b0} >= {1'b0, supplied_count};
 
   always_comb begin
     if (!near) begin
       dropped = '0;
-    end else if ({ahead_count, 1'b0} >= {1'b0, active_count}) begin
-      dropped = active & ~ahead;
+    end else if (starving_most) begin
+      dropped = supplied;
+    end else if (ahead_most) begin
+      dropped = starving | (supplied & ~ahead);
     end else begin
-      dropped = ahead;
+      dropped = starving | ahead;
     end
   end
 
@@ -453,22 +524,17 @@ module lane_crossbar
   end
 
   // Each read position drives several hundred select inputs, so it is registered once for
-  // each buffer and once for each phase block. The keep stops synthesis from merging the copies.
+  // each buffer. The keep stops synthesis from merging the copies.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       r_bits_position[POINTER_BITS*lane+:POINTER_BITS] <= position_next[lane];
       r_start_position[POINTER_BITS*lane+:POINTER_BITS] <= position_next[lane];
       r_slip_position[POINTER_BITS*lane+:POINTER_BITS] <= position_next[lane];
-      for (int block = 0; block < 4; block++) begin
-        r_phase_block[20*lane+5*block+:5] <= position_next[lane][POINTER_BITS-1:2];
-      end
     end
   end
 
-  // Read the common count of bits: a byte-aligned window first, then the bit within the byte.
-  // The phases of the four blocks that the read bits can start in are taken in the same cycle,
-  // since a word landing in the next cycle can overwrite a block.
+  // read the common count of bits, a byte-aligned window first, then the bit within the byte
   assign r_mask = SLOT_MAX'((13'd1 << r_count) - 13'd1);
 
   always_comb begin
@@ -479,8 +545,17 @@ module lane_crossbar
       read_bits[lane] = SLOT_MAX'(window_bits[lane] >> r_bits_position[POINTER_BITS*lane+:3]) & r_mask;
       read_starts[lane] = SLOT_MAX'(window_start[lane] >> r_start_position[POINTER_BITS*lane+:3]) & r_mask;
       read_slips[lane] = SLOT_MAX'(window_slip[lane] >> r_slip_position[POINTER_BITS*lane+:3]) & r_mask;
-      for (int block = 0; block < 4; block++) begin
-        window_phase[lane][block] = block_phase[lane][5'(r_phase_block[20*lane+5*block+:5] + 5'(block))];
+    end
+  end
+
+  // find the first word start in the read bits
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_offset[lane] = '0;
+      for (int index = SLOT_MAX - 1; index >= 0; index--) begin
+        if (read_starts[lane][index]) begin
+          read_offset[lane] = 4'(index);
+        end
       end
     end
   end
@@ -499,29 +574,21 @@ module lane_crossbar
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      s_low[lane] <= r_bits_position[POINTER_BITS*lane+:2];
       s_bits[lane] <= read_bits[lane];
-      s_starts[lane] <= read_starts[lane];
-      s_slips[lane] <= read_slips[lane];
-      for (int block = 0; block < 4; block++) begin
-        s_phase[lane][block] <= window_phase[lane][block];
-      end
+      s_started[lane] <= |read_starts[lane];
+      s_slipped[lane] <= |read_slips[lane];
+      s_offset[lane] <= read_offset[lane];
+      s_position[lane] <= r_start_position[POINTER_BITS*lane+:POINTER_BITS];
     end
   end
 
-  // The first word start in the read bits gives the offset and the phase.
+  // take the phase stored at the first word start
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      read_offset[lane] = '0;
-      for (int index = SLOT_MAX - 1; index >= 0; index--) begin
-        if (s_starts[lane][index]) begin
-          read_offset[lane] = 4'(index);
-        end
-      end
-      start_block[lane] = 2'(({2'd0, s_low[lane]} + read_offset[lane]) >> 2);
-      read_phase[lane] = (|s_starts[lane]) ? s_phase[lane][start_block[lane]] : '0;
+      start_index[lane] = s_position[lane] + POINTER_BITS'(s_offset[lane]);
+      read_phase[lane] = s_started[lane] ? start_phase[lane][start_index[lane]] : '0;
       if (s_included[lane]) begin
-        field[lane] = {1'b1, s_joined[lane], |s_slips[lane], |s_starts[lane], read_offset[lane],
+        field[lane] = {1'b1, s_joined[lane], s_slipped[lane], s_started[lane], s_offset[lane],
                        read_phase[lane], s_bits[lane]};
       end else begin
         field[lane] = '0;

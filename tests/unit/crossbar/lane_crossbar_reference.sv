@@ -1,4 +1,4 @@
-// Lane crossbar before the common-count restructure, kept as the equivalence reference
+// Lane crossbar equivalence reference
 
 module lane_crossbar_reference
   import cdr_pkg::*;
@@ -28,13 +28,11 @@ module lane_crossbar_reference
   localparam int BUFFER_BITS = 128;
   localparam int POINTER_BITS = 7;
   localparam int FILL_BITS = 8;
-  localparam int BLOCKS = BUFFER_BITS / 4;
   localparam int FIELD_BITS = 30;
   localparam int PLACE_BITS = 24;
   localparam int SELECT_BITS = 32;
   localparam logic [FILL_BITS-1:0] NEAR_FILL = 8'd104;
   localparam logic [FILL_BITS-1:0] FILLING_MAX = 8'd116;
-  localparam logic signed [FILL_BITS:0] AHEAD_AVAILABLE = 9'sd40;
   localparam logic [FILL_BITS-1:0] COMMON_MAX = 8'(SLOT_MAX);
 
   // mapped decisions
@@ -63,7 +61,7 @@ module lane_crossbar_reference
   logic [BUFFER_BITS-1:0]               buffer_bits [LANES];
   logic [BUFFER_BITS-1:0]               buffer_start [LANES];
   logic [BUFFER_BITS-1:0]               buffer_slip [LANES];
-  logic [PHASE_BITS-1:0]                block_phase [LANES][BLOCKS];
+  logic [PHASE_BITS-1:0]                bit_phase [LANES][BUFFER_BITS];
   logic [3:0]                           byte_offset [LANES][BUFFER_BITS];
   logic [4:0]                           place_select [LANES][BUFFER_BITS];
   logic [BUFFER_BITS-1:0]               place_write [LANES];
@@ -78,6 +76,10 @@ module lane_crossbar_reference
   logic [LANES-1:0]                     leave;
   logic [LANES-1:0]                     active;
   logic [LANES-1:0]                     full;
+  logic [LANES-1:0]                     fed;
+  logic [LANES-1:0]                     fed_before;
+  logic [LANES-1:0]                     starving;
+  logic [LANES-1:0]                     supplied;
   logic [LANES-1:0]                     ahead;
   logic [LANES-1:0]                     dropped;
   logic [LANES-1:0]                     kept;
@@ -88,9 +90,11 @@ module lane_crossbar_reference
   logic [FILL_BITS-1:0]                 landed [LANES];
   logic [FILL_BITS-1:0]                 discard [LANES];
   logic [FILL_BITS-1:0]                 step [LANES];
-  logic [2:0]                           active_count;
+  logic [2:0]                           starving_count;
+  logic [2:0]                           supplied_count;
   logic [2:0]                           ahead_count;
   logic                                 near;
+  logic signed [FILL_BITS:0]            smallest_supplied;
   logic [FILL_BITS-1:0]                 smallest;
   logic [FILL_BITS-1:0]                 common;
 
@@ -98,7 +102,7 @@ module lane_crossbar_reference
   logic [LANES*POINTER_BITS-1:0]        r_bits_position;
   logic [LANES*POINTER_BITS-1:0]        r_start_position;
   logic [LANES*POINTER_BITS-1:0]        r_slip_position;
-  logic [LANES*20-1:0]                  r_phase_block;
+  logic [LANES*POINTER_BITS-1:0]        r_phase_position;
   logic [LANES-1:0]                     r_included;
   logic [LANES-1:0]                     r_joined;
   logic [3:0]                           r_count;
@@ -109,20 +113,18 @@ module lane_crossbar_reference
   logic [SLOT_MAX-1:0]                  read_bits [LANES];
   logic [SLOT_MAX-1:0]                  read_starts [LANES];
   logic [SLOT_MAX-1:0]                  read_slips [LANES];
-  logic [PHASE_BITS-1:0]                window_phase [LANES][4];
+  logic [3:0]                           first_offset [LANES];
+  logic [PHASE_BITS-1:0]                first_phase [LANES];
 
   // read bits on their way into the entry
   logic [LANES-1:0]                     s_included;
   logic [LANES-1:0]                     s_joined;
   logic [3:0]                           s_count;
-  logic [1:0]                           s_low [LANES];
   logic [SLOT_MAX-1:0]                  s_bits [LANES];
   logic [SLOT_MAX-1:0]                  s_starts [LANES];
   logic [SLOT_MAX-1:0]                  s_slips [LANES];
-  logic [PHASE_BITS-1:0]                s_phase [LANES][4];
-  logic [3:0]                           read_offset [LANES];
-  logic [1:0]                           start_block [LANES];
-  logic [PHASE_BITS-1:0]                read_phase [LANES];
+  logic [3:0]                           s_offset [LANES];
+  logic [PHASE_BITS-1:0]                s_phase [LANES];
   logic [FIELD_BITS-1:0]                field [LANES];
   logic [3:0]                           entry_count;
   logic [FIELD_BITS-1:0]                entry_field [LANES];
@@ -193,8 +195,7 @@ module lane_crossbar_reference
     end
   end
 
-  // Place each word at its byte in the circular buffer, with its first bit marked. Its phase
-  // goes to the 4-bit block of that first bit, since words are longer than four bits.
+  // place each word at its byte in the circular buffer, with its first bit marked and its phase there
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       w_bits_wide[lane] = SELECT_BITS'(w_bits[lane]);
@@ -219,37 +220,72 @@ module lane_crossbar_reference
           buffer_slip[lane][position] <= place_start[lane][position] && w_slip[lane];
         end
       end
-      if (w_valid[lane]) begin
-        block_phase[lane][w_position[lane][6:2]] <= w_phase[lane];
+      if (w_valid[lane] && w_count[lane] != '0) begin
+        bit_phase[lane][w_position[lane]] <= w_phase[lane];
       end
     end
   end
 
   // find the lanes that stay in the common advance
   always_comb begin
-    active_count = '0;
-    ahead_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       available[lane] = signed'({1'b0, fill[lane]}) - signed'(9'(deskew_copy[lane]));
       active[lane] = included[lane] && !leave[lane];
       full[lane] = active[lane] && (fill[lane] > NEAR_FILL);
-      ahead[lane] = active[lane] && (available[lane] >= AHEAD_AVAILABLE);
-      active_count = active_count + 3'(active[lane]);
+    end
+  end
+
+  assign near = |full;
+
+  // a lane starves after two cycles running without decided bits, up to this cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fed <= '0;
+      fed_before <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        fed[lane] <= w_valid[lane] && (w_count[lane] != '0);
+      end
+      fed_before <= fed;
+    end
+  end
+
+  always_comb begin
+    starving_count = '0;
+    supplied_count = '0;
+    smallest_supplied = 9'sd255;
+    for (int lane = 0; lane < LANES; lane++) begin
+      starving[lane] = active[lane] && !fed[lane] && (!(w_valid[lane] && (w_count[lane] != '0)) || !fed_before[lane]);
+      supplied[lane] = active[lane] && !starving[lane];
+      starving_count = starving_count + 3'(starving[lane]);
+      supplied_count = supplied_count + 3'(supplied[lane]);
+      if (supplied[lane] && available[lane] < smallest_supplied) begin
+        smallest_supplied = available[lane];
+      end
+    end
+  end
+
+  // a supplied lane is ahead when its count leads the smallest supplied count by more than 40
+  always_comb begin
+    ahead_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahead[lane] = supplied[lane] && (int'(available[lane]) - int'(smallest_supplied) > 40);
       ahead_count = ahead_count + 3'(ahead[lane]);
     end
   end
 
-  // An overflow is near: leave out the other lanes if the lanes ahead are at least as many,
-  // else the lanes ahead. Either way those lanes are emptied.
-  assign near = |full;
-
+  // With an overflow near, the supplied lanes are left out if more lanes starve. Otherwise the
+  // starving lanes are left out, and of the supplied lanes the others if the lanes ahead are
+  // at least as many, else the lanes ahead.
   always_comb begin
     if (!near) begin
       dropped = '0;
-    end else if ({ahead_count, 1'b0} >= {1'b0, active_count}) begin
-      dropped = active & ~ahead;
+    end else if (starving_count > supplied_count) begin
+      dropped = supplied;
+    end else if (2 * int'(ahead_count) >= int'(supplied_count)) begin
+      dropped = starving | (supplied & ~ahead);
     end else begin
-      dropped = ahead;
+      dropped = starving | ahead;
     end
   end
 
@@ -343,23 +379,18 @@ module lane_crossbar_reference
     end
   end
 
-  // Each read position drives several hundred select inputs, so it is registered once for
-  // each buffer and once for each phase block. The keep stops synthesis from merging the copies.
-  (* keep *)
+  // register the read position of each buffer
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       r_bits_position[POINTER_BITS*lane+:POINTER_BITS] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
       r_start_position[POINTER_BITS*lane+:POINTER_BITS] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
       r_slip_position[POINTER_BITS*lane+:POINTER_BITS] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
-      for (int block = 0; block < 4; block++) begin
-        r_phase_block[20*lane+5*block+:5] <= 5'((read_pointer[lane] + POINTER_BITS'(discard[lane])) >> 2);
-      end
+      r_phase_position[POINTER_BITS*lane+:POINTER_BITS] <= read_pointer[lane] + POINTER_BITS'(discard[lane]);
     end
   end
 
-  // Read the common count of bits: a byte-aligned window first, then the bit within the byte.
-  // The phases of the four blocks that the read bits can start in are taken in the same cycle,
-  // since a word landing in the next cycle can overwrite a block.
+  // Read the common count of bits, a byte-aligned window first, then the bit within the byte.
+  // The phase of the first word start is taken in the same cycle, before the next word lands.
   assign r_mask = SLOT_MAX'((13'd1 << r_count) - 13'd1);
 
   always_comb begin
@@ -370,9 +401,13 @@ module lane_crossbar_reference
       read_bits[lane] = SLOT_MAX'(window_bits[lane] >> r_bits_position[POINTER_BITS*lane+:3]) & r_mask;
       read_starts[lane] = SLOT_MAX'(window_start[lane] >> r_start_position[POINTER_BITS*lane+:3]) & r_mask;
       read_slips[lane] = SLOT_MAX'(window_slip[lane] >> r_slip_position[POINTER_BITS*lane+:3]) & r_mask;
-      for (int block = 0; block < 4; block++) begin
-        window_phase[lane][block] = block_phase[lane][5'(r_phase_block[20*lane+5*block+:5] + 5'(block))];
+      first_offset[lane] = '0;
+      for (int index = SLOT_MAX - 1; index >= 0; index--) begin
+        if (read_starts[lane][index]) begin
+          first_offset[lane] = 4'(index);
+        end
       end
+      first_phase[lane] = bit_phase[lane][7'(r_phase_position[POINTER_BITS*lane+:POINTER_BITS] + 7'(first_offset[lane]))];
     end
   end
 
@@ -390,30 +425,20 @@ module lane_crossbar_reference
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      s_low[lane] <= r_bits_position[POINTER_BITS*lane+:2];
       s_bits[lane] <= read_bits[lane];
       s_starts[lane] <= read_starts[lane];
       s_slips[lane] <= read_slips[lane];
-      for (int block = 0; block < 4; block++) begin
-        s_phase[lane][block] <= window_phase[lane][block];
-      end
+      s_offset[lane] <= first_offset[lane];
+      s_phase[lane] <= first_phase[lane];
     end
   end
 
-  // The first word start in the read bits gives the offset and the phase.
+  // the first word start in the read bits gives the offset and the phase
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      read_offset[lane] = '0;
-      for (int index = SLOT_MAX - 1; index >= 0; index--) begin
-        if (s_starts[lane][index]) begin
-          read_offset[lane] = 4'(index);
-        end
-      end
-      start_block[lane] = 2'(({2'd0, s_low[lane]} + read_offset[lane]) >> 2);
-      read_phase[lane] = (|s_starts[lane]) ? s_phase[lane][start_block[lane]] : '0;
       if (s_included[lane]) begin
-        field[lane] = {1'b1, s_joined[lane], |s_slips[lane], |s_starts[lane], read_offset[lane],
-                       read_phase[lane], s_bits[lane]};
+        field[lane] = {1'b1, s_joined[lane], |s_slips[lane], |s_starts[lane], s_offset[lane],
+                       (|s_starts[lane]) ? s_phase[lane] : PHASE_BITS'(0), s_bits[lane]};
       end else begin
         field[lane] = '0;
       end

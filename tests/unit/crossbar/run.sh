@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane crossbar against its pre-restructure reference, cycle by cycle
+# Lane crossbar against its plain reference, cycle by cycle
 set -u
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD:-$repo/build/crossbar_equivalence}
@@ -10,7 +10,7 @@ mkdir -p "$build"
 cd "$repo"
 
 echo "build: $rtl against tests/unit/crossbar/lane_crossbar_reference.sv"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" \
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --Mdir "$build/obj" \
     rtl/common/cdr_pkg.sv "$rtl" tests/unit/crossbar/lane_crossbar_reference.sv \
     tests/unit/crossbar/tb_crossbar_equivalence.sv --top-module tb_crossbar_equivalence \
     > "$build/build.log" 2>&1; then

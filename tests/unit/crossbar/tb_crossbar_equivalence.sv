@@ -91,9 +91,12 @@ module tb_crossbar_equivalence;
   longint      mismatches;
   longint      joins;
   longint      overflows;
+  longint      starvations;
+  longint      ahead_drops;
   longint      trims;
   longint      leaves;
   longint      full_advances;
+  longint      overwrites;
   longint      resets;
 
   function automatic logic [7:0] random_permutation();
@@ -109,6 +112,7 @@ module tb_crossbar_equivalence;
     return map;
   endfunction
 
+  // The command parser limits every deskew to 64, so the crossbar never sees more.
   function automatic logic [6:0] random_deskew();
     int pick;
     pick = $urandom_range(99, 0);
@@ -116,8 +120,8 @@ module tb_crossbar_equivalence;
       return 7'd0;
     end else if (pick < 30) begin
       return 7'd64;
-    end else if (pick < 35) begin
-      return 7'($urandom_range(127, 65));
+    end else if (pick < 40) begin
+      return 7'($urandom_range(64, 56));
     end
     return 7'($urandom_range(64, 0));
   endfunction
@@ -231,6 +235,12 @@ module tb_crossbar_equivalence;
     if (u_reference.near && (u_reference.dropped != '0)) begin
       overflows++;
     end
+    if ((u_reference.dropped & u_reference.starving) != '0) begin
+      starvations++;
+    end
+    if ((u_reference.dropped & u_reference.ahead) != '0) begin
+      ahead_drops++;
+    end
     if (u_reference.trimming != '0) begin
       trims++;
     end
@@ -239,6 +249,17 @@ module tb_crossbar_equivalence;
     end
     if (u_reference.common == 8'(SLOT_MAX)) begin
       full_advances++;
+    end
+
+    // a word landing on the bits being read of a lane that stays overwrites them
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (u_reference.kept[lane] && int'(u_reference.fill[lane]) + int'(u_reference.landed[lane]) > 128) begin
+        overwrites++;
+        if (overwrites <= 10) begin
+          $display("OVERWRITE cycle %0d: lane %0d holds %0d bits and %0d land", cycles, lane,
+                   u_reference.fill[lane], u_reference.landed[lane]);
+        end
+      end
     end
   endtask
 
@@ -282,14 +303,17 @@ module tb_crossbar_equivalence;
       drive_cycle();
       cycles++;
       if (cycles % progress == 0) begin
-        $display("  cycle %0d: checked %0d, joins %0d, overflow drops %0d, trims %0d, leaves %0d, full advances %0d, resets %0d",
-                 cycles, checked, joins, overflows, trims, leaves, full_advances, resets);
+        $display("  cycle %0d: checked %0d, joins %0d, overflow drops %0d (starving %0d, ahead %0d), trims %0d, leaves %0d, full advances %0d, resets %0d",
+                 cycles, checked, joins, overflows, starvations, ahead_drops, trims, leaves, full_advances, resets);
       end
     end
 
     // a run that never reaches a case has not tested it
-    if (mismatches == 0 && (joins == 0 || overflows == 0 || trims == 0 || leaves == 0 || full_advances == 0)) begin
+    if (mismatches == 0 && (joins == 0 || overflows == 0 || starvations == 0 || ahead_drops == 0 || trims == 0
+                            || leaves == 0 || full_advances == 0)) begin
       $display("FAIL seed %0d: a case was never reached", seed);
+    end else if (overwrites != 0) begin
+      $display("FAIL seed %0d: %0d overwrites of bits being read", seed, overwrites);
     end else if (mismatches != 0) begin
       $display("FAIL seed %0d: %0d mismatches in %0d cycles", seed, mismatches, checked);
     end else begin

@@ -4,6 +4,14 @@ module tb_lane_crossbar;
   import cdr_pkg::*;
 
   localparam int STREAM_BITS = 1 << 16;
+  localparam int STREAM_MASK = STREAM_BITS - 1;
+  localparam int RECENT_BITS = 1024;
+
+  // lane and core clock periods in 0.1 ps
+  localparam int LANE_PERIOD = 10663;
+  localparam int CORE_PERIOD = 10000;
+
+  typedef enum {REFERENCE, SHORT_WORDS, LANE_CLOCKED} traffic_t;
 
   logic                                 clk = 1'b0;
   logic                                 rst_n = 1'b0;
@@ -54,17 +62,32 @@ module tb_lane_crossbar;
     end
   end
 
-  // source stream shared by all lanes, with word starts and slips per physical lane
+  // Source stream shared by all lanes, circular, with word starts, slips and phases per
+  // physical lane. Positions grow without limit and are masked into the arrays.
   bit      stream [STREAM_BITS];
   bit      word_start [LANES][STREAM_BITS];
   bit      word_slip [LANES][STREAM_BITS];
+  logic [PHASE_BITS-1:0] word_phase [LANES][STREAM_BITS];
+  int      phase_position [LANES][1 << PHASE_BITS];
   int      position [LANES];
   int      reference;
+  int      lane_time [LANES];
+  traffic_t traffic = REFERENCE;
   bit      lockstep = 1'b1;
   bit      starve [LANES];
+  int      word_counts [DECISION_SLOTS + 1];
   int      errors = 0;
   int      entries = 0;
   int      fires = 0;
+
+  // logical lanes that must stay included, and the lanes that broke that
+  logic [LANES-1:0] watched = '0;
+  logic [LANES-1:0] broken = '0;
+  string   watch_label;
+  int      failed_trials;
+  int      phase_errors = 0;
+  int      lowerings = 300;
+  int      starvations = 100;
 
   // checker state per logical lane
   bit      tracking [LANES];
@@ -77,42 +100,86 @@ module tb_lane_crossbar;
   bit      check_alignment;
   int      alignment_tolerance;
 
+  // print the first errors of each step
+  int      printed = 0;
+
   task automatic error(string text);
     errors++;
-    if (errors < 20) begin
+    printed++;
+    if (printed <= 12) begin
       $display("ERROR %0t: %s", $time, text);
     end
   endtask
+
+  // draw a phase that no recent word of the lane carries
+  function automatic logic [PHASE_BITS-1:0] fresh_phase(int lane);
+    logic [PHASE_BITS-1:0] phase;
+    do begin
+      phase = PHASE_BITS'($urandom);
+    end while (phase_position[lane][phase] > position[lane] - RECENT_BITS);
+    return phase;
+  endfunction
 
   // drive one word per lane per cycle
   task automatic drive_cycle();
     int count [LANES];
     int lag;
-    reference += ($urandom_range(15, 0) == 0) ? 0 : 10;
-    lag = $urandom_range(6, 0);
-    for (int lane = 0; lane < LANES; lane++) begin
-      int target;
-      if (!lockstep) begin
-        lag = $urandom_range(12, 0);
+
+    // A clocked lane sends a full word in each of its own cycles, 1,066.3 ps against the
+    // core's 1,000 ps, and loses the words that come while it is starved.
+    if (traffic == LANE_CLOCKED) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        count[lane] = 0;
+        lane_time[lane] += CORE_PERIOD;
+        if (lane_time[lane] >= LANE_PERIOD) begin
+          lane_time[lane] -= LANE_PERIOD;
+          count[lane] = DECISION_SLOTS;
+        end
+        if (starve[lane] || !dec_running[lane]) begin
+          position[lane] += count[lane];
+          count[lane] = 0;
+        end
       end
-      target = reference - lag;
-      count[lane] = 0;
-      if (!starve[lane] && dec_running[lane] && target - position[lane] >= 6) begin
-        count[lane] = (target - position[lane] > DECISION_SLOTS) ? DECISION_SLOTS : target - position[lane];
+    end else begin
+      reference += (traffic == SHORT_WORDS) ? $urandom_range(8, 0) : (($urandom_range(15, 0) == 0) ? 0 : 10);
+      lag = $urandom_range(6, 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        int target;
+        if (!lockstep) begin
+          lag = $urandom_range(12, 0);
+        end
+        target = reference - lag;
+        count[lane] = 0;
+        if (starve[lane] || !dec_running[lane]) begin
+          continue;
+        end
+        if (traffic == SHORT_WORDS && target > position[lane]) begin
+          count[lane] = $urandom_range(DECISION_SLOTS, 1);
+          count[lane] = (target - position[lane] < count[lane]) ? target - position[lane] : count[lane];
+        end else if (traffic == REFERENCE && target - position[lane] >= 6) begin
+          count[lane] = (target - position[lane] > DECISION_SLOTS) ? DECISION_SLOTS : target - position[lane];
+        end
       end
     end
+
+    // place the words in the source record
     for (int lane = 0; lane < LANES; lane++) begin
       dec_valid[lane] = count[lane] != 0;
       dec_count[lane] = COUNT_BITS'(count[lane]);
-      dec_phase[lane] = PHASE_BITS'(position[lane]);
       dec_slip[lane] = ($urandom_range(7, 0) == 0);
       dec_bits[lane] = '0;
-      for (int bit_index = 0; bit_index < count[lane]; bit_index++) begin
-        dec_bits[lane][bit_index] = stream[position[lane] + bit_index];
-      end
       if (count[lane] != 0) begin
-        word_start[lane][position[lane]] = 1'b1;
-        word_slip[lane][position[lane]] = dec_slip[lane];
+        dec_phase[lane] = fresh_phase(lane);
+        phase_position[lane][dec_phase[lane]] = position[lane];
+        word_counts[count[lane]]++;
+      end
+      for (int bit_index = 0; bit_index < count[lane]; bit_index++) begin
+        int at;
+        at = (position[lane] + bit_index) & STREAM_MASK;
+        dec_bits[lane][bit_index] = stream[at];
+        word_start[lane][at] = (bit_index == 0);
+        word_slip[lane][at] = (bit_index == 0) && dec_slip[lane];
+        word_phase[lane][at] = dec_phase[lane];
       end
       position[lane] += count[lane];
     end
@@ -150,6 +217,14 @@ module tb_lane_crossbar;
       int physical;
       field = entry[30*lane+:30];
       physical = int'(lane_map[2*lane+:2]);
+      if (watched[lane] && !broken[lane] && !field[29]) begin
+        error($sformatf("%s: lane %0d left out", watch_label, lane));
+        broken[lane] = 1'b1;
+      end
+      if (watched[lane] && !broken[lane] && field[28]) begin
+        error($sformatf("%s: lane %0d joined again", watch_label, lane));
+        broken[lane] = 1'b1;
+      end
       if (!field[29]) begin
         if (field != 30'd0) begin
           error($sformatf("lane %0d left out but field %h", lane, field));
@@ -169,14 +244,15 @@ module tb_lane_crossbar;
         error($sformatf("lane %0d bits above the count", lane));
       end
 
-      // find the stream index from the first word start
+      // find the stream index from the phase of the first word start
       if (!tracking[lane] && field[26]) begin
-        longint candidate;
-        candidate = position[physical] - ((position[physical] - longint'(field[21:12])) % 1024);
-        while (candidate > position[physical]) begin
-          candidate -= 1024;
+        int start;
+        start = phase_position[physical][field[21:12]];
+        if (start <= position[physical] - RECENT_BITS) begin
+          error($sformatf("lane %0d joins with phase %0d, which no recent word carries", lane, field[21:12]));
+          continue;
         end
-        index[lane] = candidate - longint'(field[25:22]);
+        index[lane] = longint'(start) - longint'(field[25:22]);
         tracking[lane] = 1'b1;
       end
       if (!tracking[lane]) begin
@@ -188,18 +264,22 @@ module tb_lane_crossbar;
         bit found;
         bit slip;
         int offset;
+        logic [PHASE_BITS-1:0] phase;
         found = 1'b0;
+        phase = '0;
         slip = 1'b0;
         offset = 0;
         for (int bit_index = 0; bit_index < count; bit_index++) begin
-          longint at;
-          at = index[lane] + bit_index;
+          int at;
+          at = int'(index[lane] + bit_index) & STREAM_MASK;
           if (field[bit_index] != stream[at]) begin
-            error($sformatf("lane %0d bit %0d of entry %0d differs from stream bit %0d", lane, bit_index, entries, at));
+            error($sformatf("lane %0d bit %0d of entry %0d differs from stream bit %0d", lane, bit_index, entries,
+                            index[lane] + bit_index));
           end
           if (word_start[physical][at]) begin
             if (!found) begin
               offset = bit_index;
+              phase = word_phase[physical][at];
             end
             found = 1'b1;
             slip |= word_slip[physical][at];
@@ -208,9 +288,10 @@ module tb_lane_crossbar;
         if (field[26] != found || field[27] != slip) begin
           error($sformatf("lane %0d start %0d slip %0d, expected %0d %0d", lane, field[26], field[27], found, slip));
         end
-        if (found && (int'(field[25:22]) != offset || field[21:12] != PHASE_BITS'(index[lane] + offset))) begin
-          error($sformatf("lane %0d offset %0d phase %0d, expected %0d %0d", lane, field[25:22], field[21:12],
-                          offset, PHASE_BITS'(index[lane] + offset)));
+        if (found && (int'(field[25:22]) != offset || field[21:12] != phase)) begin
+          phase_errors++;
+          error($sformatf("lane %0d entry %0d offset %0d phase %0d, expected %0d %0d", lane, entries, field[25:22],
+                          field[21:12], offset, phase));
         end
         if (!found && field[25:12] != 14'd0) begin
           error($sformatf("lane %0d offset or phase without a word start", lane));
@@ -263,6 +344,39 @@ module tb_lane_crossbar;
     $display("  %s: included %b realign %b", label, included, realign);
   endtask
 
+  task automatic wait_included(logic [3:0] value, int limit, string label);
+    int cycles;
+    cycles = 0;
+    while (included != value && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (included != value) begin
+      error($sformatf("%s: included %b after %0d cycles, expected %b", label, included, limit, value));
+    end
+  endtask
+
+  // wait for a logical lane to leave and join again
+  task automatic wait_rejoin(int lane, string label);
+    int cycles;
+    cycles = 0;
+    while (included[lane] && cycles < 20) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (included[lane]) begin
+      error($sformatf("%s: lane %0d did not leave", label, lane));
+    end
+    cycles = 0;
+    while (!included[lane] && cycles < 200) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!included[lane]) begin
+      error($sformatf("%s: lane %0d did not join again", label, lane));
+    end
+  endtask
+
   task automatic clear_realign();
     @(negedge clk);
     realign_clear = 4'hF;
@@ -277,22 +391,34 @@ module tb_lane_crossbar;
     for (int lane = 0; lane < LANES; lane++) begin
       position[lane] = 0;
       starve[lane] = 1'b0;
+      lane_time[lane] = 0;
+      for (int phase = 0; phase < (1 << PHASE_BITS); phase++) begin
+        phase_position[lane][phase] = -(1 << 30);
+      end
     end
     reference = 0;
     check_alignment = 1'b0;
     alignment_tolerance = 0;
+    if ($value$plusargs("lowerings=%d", lowerings)) begin
+      $display("lowerings: %0d", lowerings);
+    end
+    if ($value$plusargs("starvations=%d", starvations)) begin
+      $display("starvations: %0d", starvations);
+    end
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     dec_running = 4'hF;
     driving = 1'b1;
 
     $display("step 1: start in step with no deskew");
+    printed = 0;
     run(40);
     expect_included(4'hF, "after start");
     check_alignment = 1'b1;
     run(200);
 
     $display("step 2: lanes idle on different cycles");
+    printed = 0;
     lockstep = 1'b0;
     run(1000);
     alignment_tolerance = SLOT_MAX;
@@ -305,6 +431,7 @@ module tb_lane_crossbar;
     end
 
     $display("step 3: deskew 0, 16, 40, 64");
+    printed = 0;
     lockstep = 1'b1;
     check_alignment = 1'b0;
     @(negedge clk);
@@ -316,6 +443,7 @@ module tb_lane_crossbar;
     run(1000);
 
     $display("step 4: lane 2 stops running, then runs ten cycles before its first word");
+    printed = 0;
     dec_running[2] = 1'b0;
     run(20);
     expect_included(4'hB, "lane 2 out");
@@ -338,6 +466,7 @@ module tb_lane_crossbar;
     run(200);
 
     $display("step 5: lane 1 starves");
+    printed = 0;
     starve[1] = 1'b1;
     run(30);
     expect_included(4'hD, "lane 1 starved");
@@ -351,11 +480,12 @@ module tb_lane_crossbar;
     run(200);
 
     $display("step 6: three lanes starve, lane 3 runs ahead");
+    printed = 0;
     check_alignment = 1'b0;
     starve[0] = 1'b1;
     starve[1] = 1'b1;
     starve[2] = 1'b1;
-    run(60);
+    wait_included(4'h7, 60, "lane 3 ahead");
     expect_included(4'h7, "lane 3 ahead");
     starve[0] = 1'b0;
     starve[1] = 1'b0;
@@ -364,6 +494,7 @@ module tb_lane_crossbar;
     expect_included(4'hF, "all back");
 
     $display("step 7: all lanes stop, then remap, physical lane 1 late, and trigger on a pattern");
+    printed = 0;
     dec_running = 4'h0;
     run(10);
     expect_included(4'h0, "all stopped");
@@ -386,6 +517,125 @@ module tb_lane_crossbar;
     mask = 64'hFFFF_0000_0000_0000;
     pattern = 64'h1234_0000_0000_0000;
     run(400);
+
+    $display("step 8: words of every length from 1 to %0d, each with its own phase", DECISION_SLOTS);
+    printed = 0;
+    check_alignment = 1'b0;
+    traffic = SHORT_WORDS;
+    for (int count = 0; count <= DECISION_SLOTS; count++) begin
+      word_counts[count] = 0;
+    end
+    phase_errors = 0;
+    watch_label = "short words";
+    broken = '0;
+    watched = 4'hF;
+    run(1500);
+    watched = 4'h0;
+    for (int count = 1; count <= DECISION_SLOTS; count++) begin
+      if (word_counts[count] < 100) begin
+        error($sformatf("only %0d words of %0d bits", word_counts[count], count));
+      end
+    end
+    $display("  words of 1 to %0d bits: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, wrong phases %0d", DECISION_SLOTS,
+             word_counts[1], word_counts[2], word_counts[3], word_counts[4], word_counts[5], word_counts[6],
+             word_counts[7], word_counts[8], word_counts[9], word_counts[10], phase_errors);
+
+    $display("step 9: lanes on their own clocks, deskew 28 10 29 and 60 to 64, DESKEW2 raised and lowered %0d times",
+             lowerings);
+    printed = 0;
+    traffic = LANE_CLOCKED;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_time[lane] = $urandom_range(LANE_PERIOD - 1, 0);
+    end
+    deskew = {7'd60, 7'd29, 7'd10, 7'd28};
+    wait_included(4'hF, 100, "clocked start");
+    run(20);
+    failed_trials = 0;
+    for (int trial = 0; trial < lowerings; trial++) begin
+      int raised;
+
+      // step DESKEW3 through 60 to 64, so the untouched lane runs closest to a full buffer
+      if (trial % 60 == 59 && deskew[3] < 7'd64) begin
+        deskew[3] = deskew[3] + 7'd1;
+        wait_rejoin(3, "DESKEW3 step");
+        run(20);
+      end
+
+      raised = $urandom_range(63, 30);
+      broken = '0;
+      watch_label = $sformatf("DESKEW2 raised to %0d", raised);
+      watched = 4'hB;
+      deskew[2] = 7'(raised);
+      wait_rejoin(2, watch_label);
+      run(10);
+      clear_realign();
+      watch_label = $sformatf("DESKEW2 lowered from %0d", raised);
+      deskew[2] = 7'd29;
+      wait_rejoin(2, watch_label);
+      run(40);
+      if (realign != 4'h4) begin
+        error($sformatf("%s: realign %b, expected 0100", watch_label, realign));
+      end
+      watched = 4'h0;
+      failed_trials += int'(broken != 4'h0);
+    end
+    $display("  %0d of %0d trials with another lane leaving", failed_trials, lowerings);
+
+    $display("step 10: random deskews, one or two lanes starved, %0d times", starvations);
+    printed = 0;
+    failed_trials = 0;
+    for (int trial = 0; trial < starvations; trial++) begin
+      logic [3:0] starved;
+      int cycles;
+      starved = 4'(1 << $urandom_range(3, 0));
+      if ($urandom_range(1, 0) == 1) begin
+        starved |= 4'(1 << $urandom_range(3, 0));
+      end
+
+      // give one running lane a deskew of 56 to 64, so that it nears an overflow first
+      for (int lane = 0; lane < LANES; lane++) begin
+        deskew[lane] = 7'($urandom_range(64, 0));
+      end
+      begin
+        int high;
+        do begin
+          high = $urandom_range(3, 0);
+        end while (starved[high]);
+        deskew[high] = 7'($urandom_range(64, 56));
+      end
+      if (trial == 0) begin
+        starved = 4'b0101;
+        deskew = {7'd50, 7'd10, 7'd63, 7'd30};
+      end
+      run(2);
+      wait_included(4'hF, 100, "new deskews");
+      run(20);
+      clear_realign();
+      cycles = $urandom_range(80, 30);
+      broken = '0;
+      watch_label = $sformatf("starved %b for %0d cycles, deskew %0d %0d %0d %0d", starved, cycles,
+                              deskew[0], deskew[1], deskew[2], deskew[3]);
+      // stop the words of the starved logical lanes at their physical lanes
+      watched = ~starved;
+      for (int lane = 0; lane < LANES; lane++) begin
+        starve[lane_map[2*lane+:2]] = starved[lane];
+      end
+      run(cycles);
+      if ((included & starved) != 4'h0) begin
+        error($sformatf("%s: included %b", watch_label, included));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        starve[lane] = 1'b0;
+      end
+      wait_included(4'hF, 100, watch_label);
+      run(20);
+      if ((realign & ~starved) != 4'h0) begin
+        error($sformatf("%s: realign %b", watch_label, realign));
+      end
+      watched = 4'h0;
+      failed_trials += int'(broken != 4'h0);
+    end
+    $display("  %0d of %0d trials with a running lane leaving", failed_trials, starvations);
 
     $display("checked bits per lane: %0d %0d %0d %0d, joins %0d %0d %0d %0d, triggers %0d",
              checked_bits[0], checked_bits[1], checked_bits[2], checked_bits[3],
