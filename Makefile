@@ -124,7 +124,7 @@ test-trim-check: lane-trim
 	@echo "test-trim-check: all three bad inputs were caught"
 
 lane-final: lane-trim
-	@$(STAMP) $(LANE)/final.stamp $(LANE)/trim/eco.odb flow/final.tcl flow/libraries.tcl \
+	@$(STAMP) $(LANE)/final.stamp $(LANE)/trim/eco.odb flow/final.tcl flow/cut_resistance.tcl flow/libraries.tcl \
 	  constraints/cdr_lane_func.sdc -- 'ROUTED_DB=trim/eco.odb $(call stage,cdr_lane,flow/final.tcl,final)'
 
 lane-gds: lane-final
@@ -219,14 +219,14 @@ top-eco2: top-eco
 # (flow/cdr_top/eco3.tcl says why each).
 top-eco3: top-eco2
 	@mkdir -p $(TOP)/eco3
-	@$(STAMP) $(TOP)/eco3.stamp $(TOP)/eco2/eco.odb flow/cdr_top/extract.tcl flow/cdr_top/eco3.tcl \
+	@$(STAMP) $(TOP)/eco3.stamp $(TOP)/eco2/eco.odb flow/cdr_top/extract.tcl flow/cut_resistance.tcl flow/cdr_top/eco3.tcl \
 	  $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  'cp $(TOP)/eco2/eco.odb $(TOP)/eco3/route.odb && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/extract.tcl > $(TOP)/eco3_extract.log 2>&1 && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/eco3.tcl > $(TOP)/eco3.log 2>&1'
 
 top-final: top-eco3
-	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco3/eco.odb flow/final.tcl $(TOP_LIBRARIES) \
+	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco3/eco.odb flow/final.tcl flow/cut_resistance.tcl $(TOP_LIBRARIES) \
 	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco3/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
 
 top-gds: top-final lane-gds

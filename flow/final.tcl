@@ -38,9 +38,10 @@ write_verilog $build/final.v -remove_cells $physical_only
 write_verilog -include_pwr_gnd $build/final_pg.v -remove_cells $physical_only
 write_def $build/final.def
 
-# extract, one SPEF per corner
+# extract with the cuts' resistance, one SPEF per corner
 # ASAP7 has a single set of extraction rules, so both corners get the same
-# parasitics.
+# parasitics. The database above keeps the technology's cuts as read.
+source flow/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/final.spef
