@@ -556,12 +556,17 @@ What the neighbours must do:
   first stage samples it. A shorter pulse may be missed.
 * Drive each reset free of glitches, since any low pulse is a reset. It may
   come from any clock or none.
-* Expect ``cmd_ready`` and ``cap_valid`` at 0 while ``core_rst_n`` is low. A
-  command presented in the first cycle after the release waits and is
-  accepted in the fourth.
+* Expect ``cmd_ready`` and ``cap_valid`` to fall within three cycles of
+  ``core_rst_n`` falling, because the reset passes the top's two-flop
+  synchronizer, and to stay 0 until the reset has passed it again. A command
+  accepted before ``cmd_ready`` falls is lost with the reset. A command
+  presented in the first cycle after the release of a reset of two cycles or
+  more waits and is accepted in the fourth.
 * Expect lane K's words to be dropped while ``lane_rst_nK`` is low and for
   about six cycles of each clock after its release, while the buffer's reset
-  handshake runs. A lane whose clock is stopped never completes the
+  handshake runs. Words sampled at the first two ``lane_clkK`` edges after
+  ``lane_rst_nK`` falls may still be written and processed, because the reset
+  passes the partition's two-flop synchronizer. A lane whose clock is stopped never completes the
   handshake, so its ``dec_running`` stays low.
 
 Either reset may be asserted alone, at any time and for any length from one

@@ -155,7 +155,8 @@ Partition ports
      - out
      - 1
      - north
-     - lane enabled and both sides of its buffer out of reset and handshake
+     - lane enabled, both sides of its buffer out of reset and handshake,
+       and the words read before the last halt out of the pipeline
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 5, 5
@@ -210,8 +211,9 @@ A command is one 64-bit word on the command stream.
      -
      - ignored, no reply
 
-A write to an address that does not exist is ignored. A read of an address
-that does not exist replies with 0. Writes take effect in command order, and
+Bits 59:58, bits 57:56 of top opcodes and bits 55:52 of lane opcodes are
+ignored. A write to an address that does not exist is ignored. A read of an
+address that does not exist replies with 0. Writes take effect in command order, and
 a read sees every write that was accepted before it.
 
 Replies
@@ -234,11 +236,19 @@ A reply is one beat on the ``cap_`` stream.
      - 0
 
 Replies keep command order. A pending reply takes the next beat of the stream,
-ahead of capture data. ``cmd_ready`` is 0 while four replies are pending or
-in flight, and during a core reset.
+ahead of capture data. With ``cap_ready`` at 1 a reply moves 3 cycles after
+its read is accepted, or 9 for a ``READ_LANE`` or a ``READ_TOP`` of 0x10 to
+0x13. ``cmd_ready`` is 1 while fewer than three replies are pending or in
+flight, and can be 0 while three are. ``cmd_ready`` and ``cap_valid`` fall
+within three cycles of ``core_rst_n`` falling, because the reset passes the
+top's two-flop synchronizer, and a command accepted before ``cmd_ready``
+falls is lost with the reset.
 
 Top registers
 -------------
+
+Bits outside the listed fields of a top or lane register read 0 and are
+ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +306,8 @@ Top registers
      - ``CAPTURE``
      - write
      -
-     - 0: arm; 1: force trigger; 2: abort. Reads 0
+     - value written: 0 arms, 1 forces a trigger, 2 aborts; other values are
+       ignored. Reads 0
    * - 0x10
      - ``STATUS``
      - read
@@ -354,7 +365,10 @@ Writes use ``WRITE_LANE`` with the address in bits 51:48. Reads use
    * - 0x3
      - ``EYE_WINDOW``
      - 10
-     - 4:0 w, eye monitor window of 2^w words, 0 to 20
+     - 4:0 w, eye monitor window of 2^w words, 0 to 31. Windows count the
+       words processed since the core reset. A write does not restart the
+       window, which ends with its 2^w-th word, or with the next word if it
+       has passed that already
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +388,8 @@ Writes use ``WRITE_LANE`` with the address in bits 51:48. Reads use
      - 31:0 rising edges of the synchronized overflow flag, saturating
    * - 0x3
      - ``EYE_MARGIN``
-     - 11:0 smallest margin of the last window
+     - 11:0 smallest margin of the last window; 0 until the first window
+       ends, and 4,095 for a window without a decided center
    * - 0x4
      - ``WORD_COUNT``
      - 31:0 words processed by the datapath, wrapping
@@ -457,9 +472,11 @@ and checks its outcome.
        not yet been loaded
      - ``readout``
    * - read of a register followed by a write to it
-     - the reply's value is taken six cycles after the read is accepted, so
-       a write accepted in between can show in the reply. Wait for the reply
-       before you write the register that you read
+     - a ``READ_TOP`` outside 0x10 to 0x13 takes its value in the cycle
+       after it is accepted, so the write never shows. A ``READ_LANE`` or a
+       ``READ_TOP`` of 0x10 to 0x13 takes it six cycles after acceptance, so
+       a write accepted in between can show. Wait for the reply before you
+       write the register that you read
      - none; the bench waits for every reply
    * - arm while armed or triggered
      - capture restarts from the arm; entries written before are lost
@@ -497,9 +514,11 @@ and checks its outcome.
        integrator's limits gives the lane's rules for every value
      - ``workload``, for the integrator
    * - command in the first cycle after ``core_rst_n`` rises
-     - it waits, because ``cmd_ready`` stays 0 until the reset has passed the
-       top's synchronizer, and is accepted in the fourth cycle. It sees every
-       register at its reset value
+     - after a reset of two cycles or more it waits, because ``cmd_ready``
+       stays 0 until the reset has passed the top's synchronizer, and is
+       accepted in the fourth cycle. It sees every register at its reset
+       value. After a reset of one cycle ``cmd_ready`` can still be 1 in that
+       cycle, and a command accepted then is lost with the reset
      - ``reset``
    * - lane reset in mid-traffic
      - the lane leaves the common advance at once and refills after the
@@ -514,7 +533,9 @@ and checks its outcome.
      - dropped, because the handshake still halts the buffer
      - ``stop``
    * - lane disable in mid-traffic
-     - as a lane reset; its buffer is emptied by the handshake
+     - as a lane reset; its buffer is emptied by the handshake. No word is
+       read from the fifth edge after the disable is accepted, and which of
+       the words read before then reach the aligned stream is free
      - ``disable``
    * - overflow clear meeting a new overflow
      - the flag stays set

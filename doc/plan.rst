@@ -217,8 +217,10 @@ Eye monitor
 
 For each decided center the margin is \|amp - 16 thr\|. The monitor keeps the
 smallest margin over a window of 2^w words (w from the lane register
-``EYE_WINDOW``, 0 to 20), and at the end of each window copies it to
-``EYE_MARGIN`` and starts again.
+``EYE_WINDOW``, 0 to 31), and at the end of each window copies it to
+``EYE_MARGIN`` and starts again. Windows count the words processed since the
+core reset. A write of ``EYE_WINDOW`` does not restart the window, which ends
+with its 2^w-th word, or with the next word if it has passed that already.
 
 Periods outside the integrator's limits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -380,15 +382,25 @@ pointer synchronizer has one stage more than the request synchronizer, so a
 pointer that was cleared together with a rising request never reaches the
 other side before the request. While the core side is halted, the datapath
 receives no words, A is set to 0 and the held samples to 0. Words already
-read finish their way through the pipeline. After a disable the datapath clock gates stay open for nine more cycles,
+read finish their way through the pipeline, and whether the last of them
+step from their own A or from A = 0 is free. After a disable the datapath clock gates stay open for nine more cycles,
 until the last word read has left the pipeline, so that they never close
 while a valid flop behind them is set. These words are counted in
 ``WORD_COUNT`` and leave the partition while ``dec_running`` is low, so the
-top ignores them.
+top ignores them. After every halt ``dec_running`` stays low for nine more
+cycles, until the last word read before the halt has passed the port
+registers, because a halt can be shorter than the pipeline.
 
 The sticky overflow flag is set by a dropped word on a full buffer and
 cleared by a clear request or by the core's request, which empties the
-buffer. A new overflow wins over a clear in the same cycle.
+buffer. A new overflow wins over a clear in the same cycle. At the rated
+clocks an overflow needs ``core_clk`` stopped or slower than the lane clock.
+Each clear crosses to the lane side as a four-phase request and acknowledge,
+and clears the flag once, at the rise of the synchronized request. A clear
+that arrives while the handshake runs waits for it and then raises the
+request again. A clear acts when its request reaches the lane side, so a
+clear that waits while ``core_clk`` is stopped also clears an overflow that
+happens before the clock returns.
 
 P must lie above 32 / (``DECISION_SLOTS`` + 2) samples, 2.67 at ten slots.
 Below it a word drops more than two UI, A falls further with every word, and
@@ -418,8 +430,11 @@ own ``reset_sync``.
        ``dec_running`` of lane K falls, so the crossbar leaves lane K out and
        marks it, and refills it on return; all other lanes run on, aligned
 
-While ``core_rst_n`` is low ``cmd_ready`` and ``cap_valid`` are 0. A command
-in the first cycle after the reset ends is accepted. A lane word in the first
+``cmd_ready`` and ``cap_valid`` fall within three cycles of ``core_rst_n``
+falling, because the reset passes the top's two-flop synchronizer, and a
+command accepted before ``cmd_ready`` falls is lost with the reset. A command
+in the first cycle after a reset of two cycles or more waits and is accepted
+in the fourth. A lane word in the first
 ``lane_clk`` cycle after ``lane_rst_nK`` ends is dropped, because the buffer is
 still halted by the handshake, which takes about six cycles of each clock.
 
@@ -639,7 +654,8 @@ Four ``fakeram_256x128`` banks form 1,024 entries, bank = address bits 9:8.
 Arming restarts the write address at 0 and samples ``PRE_TRIGGER``. While
 armed, one entry is written in every cycle. A trigger is taken once
 ``PRE_TRIGGER`` entries have been written since arming. A pattern match before
-then is ignored, and a forced trigger is held until then. The trigger entry is at ``TRIGGER_ADDRESS``, 1,023 - ``PRE_TRIGGER``
+then is ignored, and a forced trigger is held until then. A forced trigger
+while the ring is idle is ignored. The trigger entry is at ``TRIGGER_ADDRESS``, 1,023 - ``PRE_TRIGGER``
 entries follow, and capture stops. The 1,024 entries are then read out in
 order from ``TRIGGER_ADDRESS`` - ``PRE_TRIGGER`` on the ``cap_`` stream.
 Status replies share the stream and take the next beat.
