@@ -196,7 +196,7 @@ checkout of a1c2708.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 1b22d17 (below), the top's at 9f276a9. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at d739109. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
@@ -204,6 +204,9 @@ Changes after the freeze:
 | commit | unit | reason |
 |---|---|---|
 | 1b22d17 | `phase_accumulator` | the partition's sign-off `rtl` check: 43 of 5,440 registers' next states differed, because the unpacked arrays `multiple_31` and `multiple_28` were read as memories and their flops named by merged words; the registered multiples are now packed, with the same function |
+| 19b4a09 | `lane_registers`, `elastic_buffer` | `tests/unit/lane_shell`: after a lane reset of 1 to 8 lane cycles, words read before the halt left the partition with `dec_running` at 1 (`tb_lane` step "short halts", `tb_registers` step "running after short halts"); two overflow clears in consecutive cycles left the sticky flag set (`tb_lane` step "overflow clears") |
+| 76a5998 | `freq_integrator`, `command_parser`, `cdr_top`, `reset_sync`, `cdr_lane` | `tests/unit/top/tb_top_control.sv`: a core reset of one cycle left `FREQ_WORD` off `FREQ_INIT` (step 10); a command accepted at the edge at which the reset clears the command logic was lost (step 11). The partition's RTL changes only in the synchronizer's new output, which it leaves open |
+| d739109 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: words of three bits or fewer reported the next word's phase (step 8); with one or two lanes starved a running lane was left out (step 10) |
 
 ## Contents
 
