@@ -16,7 +16,7 @@ DATA = re.compile(
     r'|capture_entry|cap_data|skid_data|reply_hold_data|reply_tags|reply_values|pin_word'
     r'|group_minimum|error|product|partial_high|partial_low|sum|r_phase_block|r_bits_position'
     r'|r_slip_position|r_start_position|write_data|write_address|status_address|read_address'
-    r'|read_physical|read_slot|read_lane|slip_count|x_slip|w_slip|eye_margin)$')
+    r'|read_physical|read_slot|read_lane|slip_count|x_slip|w_slip|eye_margin|s_started|s_slipped)$')
 
 SIMPLE = re.compile(r'^[A-Za-z_][A-Za-z0-9_]*$')
 
