@@ -28,6 +28,12 @@ synthesize = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
 # one OpenROAD stage of a level, logged in its build folder
 stage = LEVEL=$(1) BUILD_DIR=build/$(1) $(OPENROAD) $(2) > build/$(1)/$(3).log 2>&1
 
+# A change pass $(1), run again while its route adds a net to tear up to the
+# list $(2) and says so in its log $(3) (flow/route_changes.tcl), at most
+# four times. The list starts empty.
+retry_route = rm -f $(2) && for attempt in 1 2 3 4; do $(1) && break; \
+  grep -q "route_changes: torn up next time" $(3) && [ $$attempt -lt 4 ] || exit 1; done
+
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute lane-eco
 .PHONY: lane-trim lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
 .PHONY: top-groute top-droute top-eco top-eco2 top-eco3 top-final top-gds
@@ -71,9 +77,10 @@ lane-droute: lane-groute
 # the lane word timed from the pin (lane_route_7), one bit of the word missed
 # setup at SS by 37 ps through its hold delay once routed.
 lane-eco: lane-droute
-	@$(STAMP) $(LANE)/eco.stamp $(LANE)/route.odb flow/extract.tcl flow/eco.tcl \
+	@$(STAMP) $(LANE)/eco.stamp $(LANE)/route.odb flow/extract.tcl flow/eco.tcl flow/route_changes.tcl \
 	  flow/libraries.tcl constraints/cdr_lane_func.sdc -- \
-	  '$(call stage,cdr_lane,flow/extract.tcl,extract) && $(call stage,cdr_lane,flow/eco.tcl,eco)'
+	  '$(call stage,cdr_lane,flow/extract.tcl,extract) && \
+   $(call retry_route,$(call stage,cdr_lane,flow/eco.tcl,eco),$(LANE)/eco_torn_nets.txt,$(LANE)/eco.log)'
 
 # A pass that takes out the hold delay that the partition's channel holds
 # beyond the word's need, on the change stage's layout extracted again
@@ -81,11 +88,11 @@ lane-eco: lane-droute
 # stage's result, in a folder of its own.
 lane-trim: lane-eco
 	@mkdir -p $(LANE)/trim
-	@$(STAMP) $(LANE)/trim.stamp $(LANE)/eco.odb flow/extract.tcl flow/cdr_lane/trim.tcl \
+	@$(STAMP) $(LANE)/trim.stamp $(LANE)/eco.odb flow/extract.tcl flow/cdr_lane/trim.tcl flow/route_changes.tcl \
 	  flow/cdr_lane/trim_check.tcl scripts/check_floorplan.py flow/libraries.tcl constraints/cdr_lane_func.sdc -- \
 	  'rm -f $(LANE)/trim/eco.odb && cp $(LANE)/eco.odb $(LANE)/trim/route.odb && \
 	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/extract.tcl > $(LANE)/trim_extract.log 2>&1 && \
-	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/cdr_lane/trim.tcl > $(LANE)/trim.log 2>&1 && \
+	   $(call retry_route,LEVEL=cdr_lane BUILD_DIR=$(LANE)/trim $(OPENROAD) flow/cdr_lane/trim.tcl > $(LANE)/trim.log 2>&1,$(LANE)/trim/trim_torn_nets.txt,$(LANE)/trim.log) && \
 	   $(call trim_check,$(LANE)/trim/trimmed.odb,$(LANE)/trim.log,$(LANE)/trim/check) && \
 	   mv $(LANE)/trim/trimmed.odb $(LANE)/trim/eco.odb'
 
@@ -195,9 +202,10 @@ top-droute: top-groute
 # Change on the routed top: extraction in a session of its own, then the
 # repairs on the extracted wires and a route of the changed nets alone.
 top-eco: top-droute
-	@$(STAMP) $(TOP)/eco.stamp $(TOP)/route.odb flow/extract.tcl flow/eco.tcl \
+	@$(STAMP) $(TOP)/eco.stamp $(TOP)/route.odb flow/extract.tcl flow/eco.tcl flow/route_changes.tcl \
 	  $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
-	  '$(call stage,cdr_top,flow/extract.tcl,extract) && $(call stage,cdr_top,flow/eco.tcl,eco)'
+	  '$(call stage,cdr_top,flow/extract.tcl,extract) && \
+   $(call retry_route,$(call stage,cdr_top,flow/eco.tcl,eco),$(TOP)/eco_torn_nets.txt,$(TOP)/eco.log)'
 
 # A second change pass, on the first one's layout extracted again. The first
 # pass's own edits move hold at FF: on the clean-checkout top of c631420, a
@@ -207,11 +215,11 @@ top-eco: top-droute
 # is the first pass's result.
 top-eco2: top-eco
 	@mkdir -p $(TOP)/eco2
-	@$(STAMP) $(TOP)/eco2.stamp $(TOP)/eco.odb flow/extract.tcl flow/eco.tcl \
+	@$(STAMP) $(TOP)/eco2.stamp $(TOP)/eco.odb flow/extract.tcl flow/eco.tcl flow/route_changes.tcl \
 	  $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  'cp $(TOP)/eco.odb $(TOP)/eco2/route.odb && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/extract.tcl > $(TOP)/eco2_extract.log 2>&1 && \
-	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/eco.tcl > $(TOP)/eco2.log 2>&1'
+	   $(call retry_route,LEVEL=cdr_top BUILD_DIR=$(TOP)/eco2 $(OPENROAD) flow/eco.tcl > $(TOP)/eco2.log 2>&1,$(TOP)/eco2/eco_torn_nets.txt,$(TOP)/eco2.log)'
 
 # A third pass, for the top alone, on an extraction whose cuts have their
 # resistance as at sign-off: threshold swaps for setup and on named clock
@@ -219,11 +227,11 @@ top-eco2: top-eco
 # (flow/cdr_top/eco3.tcl says why each).
 top-eco3: top-eco2
 	@mkdir -p $(TOP)/eco3
-	@$(STAMP) $(TOP)/eco3.stamp $(TOP)/eco2/eco.odb flow/cdr_top/extract.tcl flow/cut_resistance.tcl flow/cdr_top/eco3.tcl \
+	@$(STAMP) $(TOP)/eco3.stamp $(TOP)/eco2/eco.odb flow/cdr_top/extract.tcl flow/cut_resistance.tcl flow/cdr_top/eco3.tcl flow/route_changes.tcl \
 	  $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  'cp $(TOP)/eco2/eco.odb $(TOP)/eco3/route.odb && \
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/extract.tcl > $(TOP)/eco3_extract.log 2>&1 && \
-	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/eco3.tcl > $(TOP)/eco3.log 2>&1'
+	   $(call retry_route,LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/eco3.tcl > $(TOP)/eco3.log 2>&1,$(TOP)/eco3/eco3_torn_nets.txt,$(TOP)/eco3.log)'
 
 top-final: top-eco3
 	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco3/eco.odb flow/final.tcl flow/cut_resistance.tcl $(TOP_LIBRARIES) \

@@ -119,7 +119,8 @@ foreach inst $changed {
 }
 puts "eco: $rerouted wires removed for rerouting"
 global_route -end_incremental
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+source flow/route_changes.tcl
+route_changes $build/eco_drc.rpt $build/eco_torn_nets.txt
 check_antennas -report_file $build/eco_antennas.rpt
 
 # fill and supplies, as after the first route

@@ -285,7 +285,8 @@ foreach name [lsort -unique $touched_nets] {
 }
 puts "trim: $rerouted wires removed for rerouting"
 global_route -end_incremental
-detailed_route -output_drc $build/trim_drc.rpt -verbose 1
+source flow/route_changes.tcl
+route_changes $build/trim_drc.rpt $build/trim_torn_nets.txt
 check_antennas -report_file $build/trim_antennas.rpt
 
 # fill and supplies, as after the first route

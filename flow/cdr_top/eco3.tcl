@@ -397,7 +397,8 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "eco3: $rerouted wires removed for rerouting"
 global_route -end_incremental
-detailed_route -output_drc $build/eco3_drc.rpt -verbose 1
+source flow/route_changes.tcl
+route_changes $build/eco3_drc.rpt $build/eco3_torn_nets.txt
 check_antennas -report_file $build/eco3_antennas.rpt
 
 # fill and supplies, as after the first route
