@@ -426,3 +426,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      - 6,938.4
+   * - :doc:`rtl_mends_1`
+     - both
+     - six RTL mends; ``cdr_lane`` laid out again (change stage stopped by DRT-1231, route torn up and run again); ``cdr_top`` placed in a scratch folder on the partition's placement views
+     - -28.6 (``cdr_lane`` before its change stage); 0.0 (``cdr_top`` placed)
+     -
+     - 0.0 (``cdr_lane``); -8.0 (``cdr_top`` placed)
+     - 1 (``cdr_lane``)
+     - 0 (``cdr_lane`` router)
+     - 73,161 (``cdr_top``)

@@ -8,7 +8,15 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**. The partition `cdr_lane`, after a pass that trims the surplus hold delay in its
+The block is **not signed off**, and **its layouts and sign-off figures predate the current RTL**. Six faults found
+by directed simulation were mended at 19b4a09, 76a5998 and d739109 (listed under RTL freeze, each with the unit test
+that failed before it), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
+Neither level has been laid out and signed off on that RTL yet: the partition's layout was under way and the top's
+had not started when this was written, and a placement of the top with the partition's placement views met setup
+at 0.00 ps with all floorplan targets met (runs/rtl_mends_1.rst). The rest of this section and the table below give
+the layouts of a1c2708, built from the RTL before the mends.
+
+On those layouts, the partition `cdr_lane`, after a pass that trims the surplus hold delay in its
 channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst), and a clean
 checkout of 94bfd1f rebuilt it from the RTL with the same figures and SIGNOFF PASS (runs/signoff_17.rst, and again at a1c2708 in runs/signoff_18.rst). The top `cdr_top`, rebuilt in the same clean checkout of a1c2708
 with its three change passes, reads **SIGNOFF OPEN** (runs/signoff_18.rst): 27 groups pass, DRC and LVS among them,
@@ -78,6 +86,11 @@ the partitions as views or flat.
 Timing rests on the SRAMs' typical views, so every timing figure is an estimate. Each figure names the run or record
 that made it and the commit of the layout it ran on.
 
+The layout figures are of the RTL before 19b4a09. On the current RTL (d739109), the function groups of sign-off
+pass at both levels: benches 16 of 16 and 19 of 19, coverage 100% and 98.8% (partition) and 99.6% and 98.8% (top),
+mutants 100% and 95.0% (partition, one survivor) and 90.0% and 95.0% (top, four survivors); the top synthesizes to 66,303 cells
+against 72,000 allowed (runs/rtl_mends_1.rst).
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | partition sign-off bench `workload`, runs/signoff_5.rst, RTL 1b22d17 |
@@ -112,6 +125,27 @@ that made it and the commit of the layout it ran on.
 | full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
 
 ## Open work
+
+- Both levels are to be laid out and signed off again on the RTL of d739109 with the hand-off extraction of 4cd1a84,
+  and the README's table, the Gray pointer table and the project's checks taken again from that layout
+  (runs/rtl_mends_1.rst). The partition's change stage met a router fault (DRT-1231 on an unchanged flop's pin, even
+  with no cell changed); the change passes now tear up a pin's net and run again when it happens
+  (`flow/route_changes.tcl`), which is untried on the top.
+- The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 66,303 cells against the
+  72,000 that `size` allows, up from 52,064.
+- The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
+  starving. A lane at its rating idles for one cycle in about 16, but a synchronizer that resolves late can make two
+  idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills. With three lanes
+  starved, the one running lane is still left out, by the majority rule.
+- The crossbar unit test's step 9 (lanes in step, one lane's deskew raised and lowered 300 times) never reproduced the
+  leave of an untouched lane in step on the RTL before the mend, so that case has no failing test; step 10 (one or two
+  starved lanes) is the mend's failing test.
+- New mutant survivors at the top: `running` without its enable and halt terms (caught by the partition's unit test,
+  not by the top bench) and a crossbar read pointer taken from another lane where a lane holds or empties (no test
+  yet).
+- After a core reset of one cycle, a command presented in the cycle after the release can still be accepted while
+  `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
+  `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
 
 - The top's tree meets its flat targets through its third change pass, which swapped four clock cells to their SLVT
   twins on the routed database (runs/top_eco3_1.rst). The branches themselves are still LVT and scale 1.8 to 1.9 times
