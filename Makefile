@@ -35,7 +35,7 @@ retry_route = rm -f $(2) && for attempt in 1 2 3 4; do $(1) && break; \
   grep -q "route_changes: torn up next time" $(3) && [ $$attempt -lt 4 ] || exit 1; done
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute lane-eco
-.PHONY: lane-trim lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
+.PHONY: lane-trim lane-clock lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
 .PHONY: top-groute top-droute top-eco top-eco2 top-eco3 top-final top-gds
 .PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
@@ -130,9 +130,20 @@ test-trim-check: lane-trim
 	  { echo "test-trim-check: the log with routing violations failed, but not on them"; exit 1; }
 	@echo "test-trim-check: all three bad inputs were caught"
 
-lane-final: lane-trim
-	@$(STAMP) $(LANE)/final.stamp $(LANE)/trim/eco.odb flow/final.tcl flow/cut_resistance.tcl flow/libraries.tcl \
-	  constraints/cdr_lane_func.sdc -- 'ROUTED_DB=trim/eco.odb $(call stage,cdr_lane,flow/final.tcl,final)'
+# Clock sinks over the slew target at TT moved to a nearer leaf buffer, on
+# the trimmed partition extracted with the cuts' resistance (the top's
+# extraction script, which serves any level), in a folder of its own.
+lane-clock: lane-trim
+	@mkdir -p $(LANE)/clock
+	@$(STAMP) $(LANE)/clock.stamp $(LANE)/trim/eco.odb flow/cdr_top/extract.tcl flow/cut_resistance.tcl \
+	  flow/cdr_lane/clock_sinks.tcl flow/route_changes.tcl flow/libraries.tcl constraints/cdr_lane_func.sdc -- \
+	  'rm -f $(LANE)/clock/eco.odb && cp $(LANE)/trim/eco.odb $(LANE)/clock/route.odb && \
+	   LEVEL=cdr_lane BUILD_DIR=$(LANE)/clock $(OPENROAD) flow/cdr_top/extract.tcl > $(LANE)/clock_extract.log 2>&1 && \
+	   $(call retry_route,LEVEL=cdr_lane BUILD_DIR=$(LANE)/clock $(OPENROAD) flow/cdr_lane/clock_sinks.tcl > $(LANE)/clock.log 2>&1,$(LANE)/clock/clock_torn_nets.txt,$(LANE)/clock.log)'
+
+lane-final: lane-clock
+	@$(STAMP) $(LANE)/final.stamp $(LANE)/clock/eco.odb flow/final.tcl flow/cut_resistance.tcl flow/libraries.tcl \
+	  constraints/cdr_lane_func.sdc -- 'ROUTED_DB=clock/eco.odb $(call stage,cdr_lane,flow/final.tcl,final)'
 
 lane-gds: lane-final
 	@$(STAMP) $(LANE)/gds.stamp $(LANE)/final.def flow/gds.sh -- 'flow/gds.sh cdr_lane'

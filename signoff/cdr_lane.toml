@@ -105,9 +105,9 @@ reason = "sticky overflow flag and lane enable, each into its own sync_2ff; the 
 [[crossing]]
 scheme = "reset"
 from = ["lane_rst_n"]
-to = ["u_lane_reset.stage1"]
+to = ["u_lane_reset.early_rst_n"]
 modes = ["func"]
-reason = "the lane reset is asynchronous from the PHY and released through reset_sync"
+reason = "the lane reset is asynchronous from the PHY and released through reset_sync, whose first stage the netlist names by the net of its early_rst_n output, which the partition leaves open"
 
 # The configuration registers are at most 8 bits wide, and the write bus carries the
 # top's 32-bit register word.

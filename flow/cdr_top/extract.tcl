@@ -1,10 +1,10 @@
-# Extraction of the routed top with the resistance of each cut
+# Extraction of a routed level with the resistance of each cut
 
 # The flow's own extraction (flow/extract.tcl) gives the cuts no resistance.
 # On the top of runs/top_route_5.rst that put one net's slew over its limit
 # at sign-off that the change passes had read under it, so the top's third
-# change pass reads the wires as sign-off does. Like flow/extract.tcl, it
-# writes no database.
+# change pass and the partition's clock sink pass read the wires as
+# sign-off does. Like flow/extract.tcl, it writes no database.
 set build $::env(BUILD_DIR)
 read_db $build/route.odb
 set corners {slow}
