@@ -157,6 +157,40 @@ route through ``flow/route_changes.tcl``: on DRT-1231 the pass lists the
 pin's net and stops, and the Makefile runs it again, tearing up every listed
 net before the route, at most four times.
 
+The second attempt of the change stage tore up ``net4927`` and went
+through (511 violations after the first iteration, 0 at the end), and the
+hold trim pass routed its 594 nets without the fault. The trim check
+passed: setup at SS +1.7 ps, hold at SS +27.9 ps, every changed endpoint at
+least 60.5 ps of hold at SS, 0 router and antenna violations, channel 42.4%
+full, every floorplan target met.
+
+Sign-off of that partition (``signoff run signoff/cdr_lane.toml -j 6``)
+ran 29 groups and failed three::
+
+    FAIL  crossings    4 of 6 items passed
+        fail unlisted/func: lane_rst_n (asynchronous) to u_lane_reset.early_rst_n (lane_clk)
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 64.225 ps (at most 60), u_datapath.u_crossing_detector.word[126]$_DFF_P_/CLK
+    FAIL  record       16 of 17 items passed
+        fail wire_length_um: 3.756e+05, recorded as 3.8352e+05
+
+Every other group passed, among them slack (setup +1.7 ps at SS, hold
++4.9 ps at FF), DRC, LVS, IR (0.656%), gatesim (24 of 24) and power
+(41.9 mW). The crossing is the reset synchronizer's first stage, which
+synthesis now names by the net of the new ``early_rst_n`` output; the reset
+entries of both levels take that name (ec18aab), and the partition's
+``crossings`` group then passed, 6 of 6. The record fails because the
+layout moved its figures, so the next run records them (``--record``). The
+clock slew miss is a far sink: the flop lay 22 um from its leaf buffer on a
+net of four sinks, with another leaf of the same gated clock 4.1 um away.
+The new stage ``lane-clock`` (``flow/cdr_lane/clock_sinks.tcl``), after the
+hold trim, moves every clock sink over 58 ps at TT to the nearest other leaf
+of its clock if that is at most half as far, and routes the two leaf nets
+again::
+
+    clock_sinks: u_datapath.u_crossing_detector.word\[126\]$_DFF_P_ (64.2 ps at TT, 22.0 um) moved to clkbuf_leaf_175_clk_detect (4.1 um)
+    clock_sinks: u_datapath.u_crossing_detector.crossing_2\[2\]$_DFF_P_ (59.2 ps at TT, 18.8 um) moved to clkbuf_leaf_178_clk_detect (2.1 um)
+
 Top placement with the partition's placement views
 --------------------------------------------------
 

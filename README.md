@@ -11,9 +11,12 @@ placed four times, and the top `cdr_top`.
 The block is **not signed off**, and **its layouts and sign-off figures predate the current RTL**. Six faults found
 by directed simulation were mended at 19b4a09, 76a5998 and d739109 (listed under RTL freeze, each with the unit test
 that failed before it), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
-Neither level has been laid out and signed off on that RTL yet: the partition's layout was under way and the top's
-had not started when this was written, and a placement of the top with the partition's placement views met setup
-at 0.00 ps with all floorplan targets met (runs/rtl_mends_1.rst). The rest of this section and the table below give
+Neither level has been signed off on that RTL yet. The partition's first layout from it failed only three of 29
+sign-off groups (a far clock sink's slew at TT, the reset synchronizer's first stage under a new name, and the
+record of its moved figures); the flow now moves such sinks to a nearer leaf (`lane-clock`) and the crossing entries
+take the new name, and the partition was being routed again when this was written. The top's layout had reached its
+clock tree on the partition's earlier views (setup 0.00 ps), and a placement of it met every floorplan target
+(runs/rtl_mends_1.rst). The rest of this section and the table below give
 the layouts of a1c2708, built from the RTL before the mends.
 
 On those layouts, the partition `cdr_lane`, after a pass that trims the surplus hold delay in its
@@ -130,7 +133,8 @@ against 72,000 allowed (runs/rtl_mends_1.rst).
   and the README's table, the Gray pointer table and the project's checks taken again from that layout
   (runs/rtl_mends_1.rst). The partition's change stage met a router fault (DRT-1231 on an unchanged flop's pin, even
   with no cell changed); the change passes now tear up a pin's net and run again when it happens
-  (`flow/route_changes.tcl`), which is untried on the top.
+  (`flow/route_changes.tcl`), which worked on the partition and is untried on the top. The partition's clock sink
+  pass (`lane-clock`) is new and has not yet been through sign-off.
 - The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 66,303 cells against the
   72,000 that `size` allows, up from 52,064.
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
