@@ -435,3 +435,12 @@ sign-off figure is the worst over both modes and corners.
      - 1 (``cdr_lane``)
      - 0 (``cdr_lane`` router)
      - 73,161 (``cdr_top``)
+   * - :doc:`signoff_19`
+     - ``cdr_lane``
+     - sign-off on the mended RTL, after the clock sink pass (SIGNOFF PASS, 28 groups)
+     - +1.5 (sign-off)
+     -
+     - +4.9 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 6,868.3

@@ -1,19 +1,19 @@
 name,figure,value
 cdr_lane,bench_decision_slots,10
 cdr_lane,bench_lane_gbps,9.36
-cdr_lane,cell_area_um2,6938.43
+cdr_lane,cell_area_um2,6868.3
 cdr_lane,core_area_um2,14334.5
 cdr_lane,die_area_um2,14595.2
 cdr_lane,excepted_endpoints,92
 cdr_lane,exceptions,14
-cdr_lane,hold_slack_ns,0.007284
+cdr_lane,hold_slack_ns,0.004927
 cdr_lane,max_delays_ns,0.6
 cdr_lane,period_ns,1
-cdr_lane,power_mw,41.8773
-cdr_lane,setup_slack_ns,0.000623
-cdr_lane,synth_cells,48157
-cdr_lane,timed_endpoints,21432
-cdr_lane,wire_length_um,383523
+cdr_lane,power_mw,41.9126
+cdr_lane,setup_slack_ns,0.001516
+cdr_lane,synth_cells,48102
+cdr_lane,timed_endpoints,21460
+cdr_lane,wire_length_um,375454
 cdr_top,bench_decision_slots,10
 cdr_top,bench_lane_gbps,9.36
 cdr_top,cell_area_um2,7016.48

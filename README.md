@@ -11,10 +11,9 @@ placed four times, and the top `cdr_top`.
 The block is **not signed off**, and **its layouts and sign-off figures predate the current RTL**. Six faults found
 by directed simulation were mended at 19b4a09, 76a5998 and d739109 (listed under RTL freeze, each with the unit test
 that failed before it), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
-Neither level has been signed off on that RTL yet. The partition's first layout from it failed only three of 29
-sign-off groups (a far clock sink's slew at TT, the reset synchronizer's first stage under a new name, and the
-record of its moved figures); the flow now moves such sinks to a nearer leaf (`lane-clock`) and the crossing entries
-take the new name, and the partition was being routed again when this was written. The top's layout had reached its
+On that RTL the partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, setup +1.5 ps at SS, hold +4.9 ps at FF,
+runs/signoff_19.rst), after a new pass that moves far clock sinks to a nearer leaf (`lane-clock`) mended its one
+timing miss, a clock slew of 64.2 ps at TT. The top is not signed off on it. The top's layout had reached its
 clock tree on the partition's earlier views (setup 0.00 ps), and a placement of it met every floorplan target
 (runs/rtl_mends_1.rst). The rest of this section and the table below give
 the layouts of a1c2708, built from the RTL before the mends.
@@ -125,7 +124,7 @@ against 72,000 allowed (runs/rtl_mends_1.rst).
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.952% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_18.rst (clean checkout of a1c2708) |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 301 ps at SS (`_53753_/Y`) | sign-off `electrical`, runs/signoff_18.rst (clean checkout of a1c2708) |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 22.6 ps at SS, 20.0 at TT, 18.6 at FF; clock slew at TT 59.1 ps against 60 ps | sign-off `clocks`, runs/signoff_18.rst (clean checkout of a1c2708) |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
+| full sign-off | SIGNOFF PASS at both levels | on the RTL of d739109: `cdr_lane` **SIGNOFF PASS**, 28 groups, setup +1.5 ps, hold +4.9 ps, IR 0.656%, clock slew at TT 50.6 ps (runs/signoff_19.rst); `cdr_top` not yet laid out to the end. On the RTL before the mends: `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
 
 ## Open work
 
@@ -134,7 +133,7 @@ against 72,000 allowed (runs/rtl_mends_1.rst).
   (runs/rtl_mends_1.rst). The partition's change stage met a router fault (DRT-1231 on an unchanged flop's pin, even
   with no cell changed); the change passes now tear up a pin's net and run again when it happens
   (`flow/route_changes.tcl`), which worked on the partition and is untried on the top. The partition's clock sink
-  pass (`lane-clock`) is new and has not yet been through sign-off.
+  pass (`lane-clock`) moved two sinks and the partition then passed sign-off (runs/signoff_19.rst).
 - The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 66,303 cells against the
   72,000 that `size` allows, up from 52,064.
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
