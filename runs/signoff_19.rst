@@ -47,6 +47,13 @@ placement::
 The same partition without the clock sink pass failed ``clocks`` on one
 sink at 64.2 ps at TT, and ``crossings`` on the renamed reset stage
 (:doc:`rtl_mends_1`). The record group only wrote the figures in this run,
-since they moved with the layout; ``runs/signoff.csv`` holds them. The
-partition's release bars have not been run on this layout, and neither the
-top's sign-off nor the project's flat checks, which need the top.
+since they moved with the layout; ``runs/signoff.csv`` holds them.
+
+The release bars on the same layout, from the main checkout at c59ca70
+(``signoff run signoff/cdr_lane.toml --release -j 6``, beside the top's
+global route)::
+
+    SIGNOFF PASS cdr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's sign-off and the project's flat checks, which need the top, have
+not run on the mended RTL.

@@ -221,7 +221,8 @@ against 72,000 allowed (runs/rtl_mends_1.rst).
 ## Release 1.0
 
 Release 1.0 is **not signed off**: `cdr_top` reads SIGNOFF OPEN and fails the release bars on two faults of the
-sign-off command. `cdr_lane` passes the release bars on the partition that the clean checkout of a1c2708 built
+sign-off command, and it has not been laid out to the end on the mended RTL. On that RTL, `cdr_lane` passes the
+release bars (SIGNOFF PASS, 29 groups, runs/signoff_19.rst). The rest of this section is of the layouts of a1c2708. `cdr_lane` passes the release bars on the partition that the clean checkout of a1c2708 built
 (`signoff run signoff/cdr_lane.toml --release`, SIGNOFF PASS with 29 groups, runs/release_4.rst, run from the main
 checkout at a1c2708), as it did on the same layout built stage by stage (runs/release_3.rst). The top's release run on
 the clean checkout's layout was stopped before its `drc` ended, having judged 25 groups and failed only the two
