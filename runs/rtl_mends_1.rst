@@ -215,5 +215,37 @@ with the partition's placement views in place of its final ones:
      - all met (``scripts/check_floorplan.py``)
 
 These are estimates on placement parasitics and the partition's placement
-timing; the top's own layout from the partition's final views had not
-started when this record was written.
+timing.
+
+Top layout on the signed-off partition
+--------------------------------------
+
+``make top-gds`` on the partition of :doc:`signoff_19`, beside the
+partition's sign-off, reached global route; the detailed route had started
+and was stopped with the session (about 1 h 48 min on earlier layouts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, TNS at SS
+     - hold WNS at SS
+   * - placement
+     - -20.4 ps, -88.1 ps (``u_lane0/scan_in[4]``; ``core_clk`` -2.8 ps at the
+       crossbar's available counts)
+     - -7.2 ps
+   * - clock tree
+     - 0.00 ps
+     - -54.9 ps, before hold repair
+   * - global route, before repair
+     - -57.8 ps, -2,503 ps
+     - -40.1 ps
+   * - global route, after repair and ``mend_hold``
+     - -1.3 ps, -3.1 ps
+     - -9.8 ps, on the command pin registers ``u_parser.pin_word``, where
+       ``mend_hold`` found no load pin with the setup slack for a hold cell
+
+Global route ended with 0 overflow (17.96% of the resources used). The
+crossbar's new loop is among the worst setup paths from placement on,
+within 3 ps of closure. The hold misses on ``pin_word`` are left to the
+change passes after detailed route, as on earlier layouts.
