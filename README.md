@@ -8,13 +8,13 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**, and **its layouts and sign-off figures predate the current RTL**. Six faults found
+The block is **not signed off**, and **most figures below predate the current RTL**. Six faults found
 by directed simulation were mended at 19b4a09, 76a5998 and d739109 (listed under RTL freeze, each with the unit test
 that failed before it), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
 On that RTL the partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, setup +1.5 ps at SS, hold +4.9 ps at FF,
 runs/signoff_19.rst), after a new pass that moves far clock sinks to a nearer leaf (`lane-clock`) mended its one
-timing miss, a clock slew of 64.2 ps at TT. The top is not signed off on it. The top's layout had reached its
-clock tree on the partition's earlier views (setup 0.00 ps), and a placement of it met every floorplan target
+timing miss, a clock slew of 64.2 ps at TT. The top is not signed off on it. The top's layout on the signed-off partition reached global route with 0 overflow,
+setup -1.3 ps and hold -9.8 ps before its change passes, and its placement met every floorplan target
 (runs/rtl_mends_1.rst). The rest of this section and the table below give
 the layouts of a1c2708, built from the RTL before the mends.
 
