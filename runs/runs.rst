@@ -444,3 +444,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      - 6,868.3
+   * - :doc:`top_route_6`
+     - ``cdr_top``
+     - detailed route and the three change passes on the mended RTL and the partition of :doc:`signoff_19` (first pass stopped twice by DRT-1231, through on the third attempt)
+     - -5.26 (final report, cut resistance)
+     - -14.45
+     - 0.0 (final report)
+     - 0
+     - 0 (router)
+     - 73,755

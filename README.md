@@ -13,10 +13,11 @@ by directed simulation were mended at 19b4a09, 76a5998 and d739109 (listed under
 that failed before it), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
 On that RTL the partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, setup +1.5 ps at SS, hold +4.9 ps at FF,
 runs/signoff_19.rst), after a new pass that moves far clock sinks to a nearer leaf (`lane-clock`) mended its one
-timing miss, a clock slew of 64.2 ps at TT. The top is not signed off on it. The top's layout on the signed-off partition reached global route with 0 overflow,
-setup -1.3 ps and hold -9.8 ps before its change passes, and its placement met every floorplan target
-(runs/rtl_mends_1.rst). The rest of this section and the table below give
-the layouts of a1c2708, built from the RTL before the mends.
+timing miss, a clock slew of 64.2 ps at TT. The top is laid out on it to GDS, through detailed route (0 violations)
+and its three change passes, and is **not signed off**: the flow's final report reads setup **-5.26 ps** at SS on six
+crossbar endpoints, all on the loop from the available counts to the next fill, every cell on the worst path already
+SLVT; hold is met (runs/top_route_6.rst, flow of 3709e47). The rest of this section and the table below give
+the layouts of a1c2708, built from the RTL before the mends, except where a row names the mended RTL.
 
 On those layouts, the partition `cdr_lane`, after a pass that trims the surplus hold delay in its
 channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst), and a clean
@@ -30,9 +31,9 @@ abutment, scan shift, four-state, crossbar equivalence; `make checks`), the part
 44.5% against 45%.
 Every open item is in the table below and in `signoff/pending`.
 
-![cdr_top as routed after its third change pass in the clean checkout of a1c2708 (runs/signoff_18.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
+![cdr_top on the mended RTL after its third change pass (runs/top_route_6.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
 
-![cdr_lane as signed off after the hold trim (runs/lane_trim_1.rst): the register file stacks in the south half, the lane word's pins under the channel between them](runs/cdr_lane_final.png)
+![cdr_lane on the mended RTL as signed off (runs/signoff_19.rst): the register file stacks in the south half, the lane word's pins under the channel between them](runs/cdr_lane_final.png)
 
 ## Test
 
@@ -124,16 +125,17 @@ against 72,000 allowed (runs/rtl_mends_1.rst).
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.952% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_18.rst (clean checkout of a1c2708) |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 301 ps at SS (`_53753_/Y`) | sign-off `electrical`, runs/signoff_18.rst (clean checkout of a1c2708) |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 22.6 ps at SS, 20.0 at TT, 18.6 at FF; clock slew at TT 59.1 ps against 60 ps | sign-off `clocks`, runs/signoff_18.rst (clean checkout of a1c2708) |
-| full sign-off | SIGNOFF PASS at both levels | on the RTL of d739109: `cdr_lane` **SIGNOFF PASS**, 28 groups, setup +1.5 ps, hold +4.9 ps, IR 0.656%, clock slew at TT 50.6 ps (runs/signoff_19.rst); `cdr_top` not yet laid out to the end. On the RTL before the mends: `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
+| full sign-off | SIGNOFF PASS at both levels | on the RTL of d739109: `cdr_lane` **SIGNOFF PASS**, 28 groups, setup +1.5 ps, hold +4.9 ps, IR 0.656%, clock slew at TT 50.6 ps (runs/signoff_19.rst); `cdr_top` laid out to GDS, flow's final report setup -5.26 ps at SS (runs/top_route_6.rst), sign-off result not yet recorded. On the RTL before the mends: `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
 
 ## Open work
 
-- Both levels are to be laid out and signed off again on the RTL of d739109 with the hand-off extraction of 4cd1a84,
-  and the README's table, the Gray pointer table and the project's checks taken again from that layout
-  (runs/rtl_mends_1.rst). The partition's change stage met a router fault (DRT-1231 on an unchanged flop's pin, even
-  with no cell changed); the change passes now tear up a pin's net and run again when it happens
-  (`flow/route_changes.tcl`), which worked on the partition and is untried on the top. The partition's clock sink
-  pass (`lane-clock`) moved two sinks and the partition then passed sign-off (runs/signoff_19.rst).
+- The top is to be signed off on the RTL of d739109 with the hand-off extraction of 4cd1a84, and the README's table,
+  the Gray pointer table and the project's checks taken again from that layout. The top's layout on the signed-off
+  partition misses setup by 5.26 ps at SS on six crossbar endpoints after its three change passes
+  (runs/top_route_6.rst): every cell on the worst path is already SLVT, so the next pass sizes cells on the
+  extraction with cut resistance or moves the launch or capture registers to another leaf, as each endpoint's hold
+  allows. The router's DRT-1231 on unchanged nets stopped the top's first change pass twice; tearing up each named
+  net and routing again (`flow/route_changes.tcl`) got it through on the third attempt, at about 35 minutes an attempt.
 - The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 66,303 cells against the
   72,000 that `size` allows, up from 52,064.
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
