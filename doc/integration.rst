@@ -529,8 +529,9 @@ releases.
      - what is reset
      - what keeps running
    * - ``core_rst_n``
-     - ``u_core_reset`` in the top, then one register beside each partition
-       (``u_portK``) and one at the partition's ``core_rst_n`` pin
+     - ``u_core_reset`` in the top and one register after it for the top's
+       logic, then one register beside each partition (``u_portK``) and one
+       at the partition's ``core_rst_n`` pin
      - all ``core_clk`` logic: registers to their defaults, the capture ring
        to idle, the integrator to ``FREQ_INIT``, the crossbar empty, each
        lane's core side

@@ -409,9 +409,13 @@ the lane is outside its range.
 Reset behaviour of each domain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All resets are synchronous. ``core_rst_n`` passes the top's ``reset_sync`` and
-reaches the partitions from there. Each ``lane_rst_n`` passes the partition's
-own ``reset_sync``.
+All resets are synchronous. ``core_rst_n`` passes the top's ``reset_sync``,
+whose first stage feeds only its second, and the top's logic resets from one
+register after the synchronizer's output. That output clears ``cmd_ready`` at
+once and ``cap_valid`` at the next edge, so that neither stream moves at an
+edge where the logic resets. The partitions see the core reset from the top's
+port registers. Each ``lane_rst_n`` passes the partition's own
+``reset_sync``.
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.early_rst_n"]
 modes = ["func"]
-reason = "the core reset is asynchronous and released through the top's reset_sync, whose first stage the netlist names by the net of its early_rst_n output, which also clears cmd_ready a cycle ahead of the logic"
+reason = "the core reset is asynchronous and released through the top's reset_sync, whose first stage the netlist names by the net of its early_rst_n output, which the top leaves open"
 
 [[crossing]]
 scheme = "other"

@@ -5,6 +5,7 @@ module capture_ring
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    valid_rst_n,
   input  logic                    scan_en,
 
   // aligned entries and the pattern trigger
@@ -328,13 +329,22 @@ module capture_ring
     end
   end
 
+  // valid_rst_n is the reset synchronizer's output, a cycle ahead of rst_n, so that cap_valid
+  // falls at the first edge that sees it low and is 0 in the cycle before each edge at which
+  // rst_n resets the ring
+  always_ff @(posedge clk) begin
+    if (!rst_n || !valid_rst_n) begin
+      cap_valid <= 1'b0;
+    end else if (output_free) begin
+      cap_valid <= reply_next || skid_keep || capture_fire;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cap_valid <= 1'b0;
       reply_hold_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (output_free) begin
-      cap_valid <= reply_next || skid_keep || capture_fire;
       reply_hold_valid <= 1'b0;
       skid_valid <= reply_next && (skid_keep || capture_fire);
     end else begin

@@ -42,7 +42,7 @@ module cdr_top
   output logic [23:0]          scan_out
 );
 
-  logic                                 core_early_reset_n;
+  logic                                 core_sync_reset_n;
   logic                                 core_reset_n;
 
   // top registers
@@ -107,19 +107,28 @@ module cdr_top
   logic [LANES-1:0]                     lane_dec_slip;
   logic [LANES-1:0]                     lane_dec_running;
 
-  // synchronize the core reset
+  // Synchronize the core reset. Its first stage feeds the second alone, as a
+  // synchronizer's must. The logic resets from one more flop, so that
+  // cmd_ready, which falls with the synchronizer's output, is 0 in the cycle
+  // before every edge at which the command logic resets.
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
-    .early_rst_n (core_early_reset_n),
-    .sync_rst_n  (core_reset_n)
+    .early_rst_n (),
+    .sync_rst_n  (core_sync_reset_n)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  always_ff @(posedge core_clk) begin
+    core_reset_n <= core_sync_reset_n;
+  end
 
   // commands, registers and replies
   command_parser u_parser (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
-    .ready_rst_n     (core_early_reset_n),
+    .ready_rst_n     (core_sync_reset_n),
     .cmd_valid       (cmd_valid),
     .cmd_data        (cmd_data),
     .cmd_ready       (cmd_ready),
@@ -200,6 +209,7 @@ module cdr_top
   capture_ring u_capture (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .valid_rst_n     (core_sync_reset_n),
     .scan_en         (scan_en),
     .entry           (entry),
     .fire            (fire),

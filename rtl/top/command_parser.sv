@@ -67,6 +67,7 @@ module command_parser
   logic                   write_lane;
   logic                   issue;
   logic [2:0]             outstanding;
+  logic                   ready_held;
   logic [2:0]             outstanding_next;
   logic                   reply_pop;
 
@@ -121,16 +122,22 @@ module command_parser
     end
   end
 
-  // Drop ready a cycle ahead of rst_n, from the reset synchronizer's first stage, so that no
-  // command is accepted at the edge where rst_n clears the pin register. The first stage has
-  // a full cycle to settle before this flop samples it, as before the second stage.
+  // ready_rst_n is the reset synchronizer's output, and rst_n the same a cycle later. Ready
+  // falls with ready_rst_n, so it is 0 in the cycle before each edge at which rst_n clears
+  // the pin register, and no command is accepted at such an edge. The first edge that sees
+  // ready_rst_n high is the last edge of the logic's reset, which empties the reply count,
+  // so ready rises there and the first command after a reset is accepted at the next edge.
   always_ff @(posedge clk) begin
-    if (!rst_n || !ready_rst_n) begin
-      cmd_ready <= 1'b0;
+    if (!ready_rst_n) begin
+      ready_held <= 1'b0;
+    end else if (!rst_n) begin
+      ready_held <= 1'b1;
     end else begin
-      cmd_ready <= (outstanding_next + 3'(cmd_ready)) < 3'(REPLY_DEPTH);
+      ready_held <= (outstanding_next + 3'(cmd_ready)) < 3'(REPLY_DEPTH);
     end
   end
+
+  assign cmd_ready = ready_held && ready_rst_n;
 
   // decode
   assign write_top = beat && (opcode == OP_WRITE_TOP);

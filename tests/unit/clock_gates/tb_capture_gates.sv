@@ -10,6 +10,10 @@ module tb_capture_gates;
 
   logic                    clk = 1'b0;
   logic                    rst_n = 1'b0;
+  logic                    valid_rst_n;
+
+  // the ring's output reset follows its reset in this test
+  assign valid_rst_n = rst_n;
   logic                    scan_en = 1'b0;
   logic [CAPTURE_BITS-1:0] entry = '0;
   logic                    fire = 1'b0;

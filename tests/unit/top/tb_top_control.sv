@@ -70,6 +70,7 @@ module tb_top_control;
   capture_ring u_capture (
     .clk             (clk),
     .rst_n           (rst_n),
+    .valid_rst_n     (rst_n),
     .scan_en         (scan_en),
     .entry           (entry),
     .fire            (fire),
