@@ -453,3 +453,12 @@ sign-off figure is the worst over both modes and corners.
      - 0
      - 0 (router)
      - 73,755
+   * - :doc:`signoff_20`
+     - ``cdr_top``
+     - sign-off of :doc:`top_route_6` (crossings and slack fail, parasitics and electrical open on their 'tool:' rows, killed for memory before drc ended); the top's reset changed at 18ea470
+     - -5.26 (sign-off)
+     -
+     - -5.06 (sign-off)
+     -
+     - no result
+     -

@@ -9,15 +9,19 @@ stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane p
 placed four times, and the top `cdr_top`.
 
 The block is **not signed off**, and **most figures below predate the current RTL**. Six faults found
-by directed simulation were mended at 19b4a09, 76a5998 and d739109 (listed under RTL freeze, each with the unit test
-that failed before it), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
+by directed simulation were mended at 19b4a09, 76a5998 and d739109, and the top's reset changed again at 18ea470
+(listed under RTL freeze), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
 On that RTL the partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, setup +1.5 ps at SS, hold +4.9 ps at FF,
 runs/signoff_19.rst), after a new pass that moves far clock sinks to a nearer leaf (`lane-clock`) mended its one
-timing miss, a clock slew of 64.2 ps at TT. The top is laid out on it to GDS, through detailed route (0 violations)
-and its three change passes, and is **not signed off**: the flow's final report reads setup **-5.26 ps** at SS on six
-crossbar endpoints, all on the loop from the available counts to the next fill, every cell on the worst path already
-SLVT; hold is met (runs/top_route_6.rst, flow of 3709e47). The rest of this section and the table below give
-the layouts of a1c2708, built from the RTL before the mends, except where a row names the mended RTL.
+timing miss, a clock slew of 64.2 ps at TT. The top was laid out on it to GDS from the RTL of d739109 (0 router
+violations after its three change passes, runs/top_route_6.rst), and its sign-off (runs/signoff_20.rst) failed
+`crossings`, because the mend of a one-cycle reset's lost command fed the reset synchronizer's first stage into
+`cmd_ready`, and `slack`: setup -5.26 ps at SS on six crossbar endpoints, every cell on the worst path already SLVT, and
+hold -5.06 ps at FF on the command pin registers from `cmd_data`. Twenty other groups passed, LVS, IR, clocks and the
+gate-level bench among them, and the run was killed for memory before DRC ended. The RTL of 18ea470 resets the top's
+logic one flop after the synchronizer and takes `cmd_ready` and `cap_valid` from its output; the top is to be laid out
+again from it. The rest of this section and the table below give the layouts of a1c2708, built from the RTL before
+the mends, except where a row names the mended RTL.
 
 On those layouts, the partition `cdr_lane`, after a pass that trims the surplus hold delay in its
 channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst), and a clean
@@ -125,17 +129,23 @@ against 72,000 allowed (runs/rtl_mends_1.rst).
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.952% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_18.rst (clean checkout of a1c2708) |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 301 ps at SS (`_53753_/Y`) | sign-off `electrical`, runs/signoff_18.rst (clean checkout of a1c2708) |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 22.6 ps at SS, 20.0 at TT, 18.6 at FF; clock slew at TT 59.1 ps against 60 ps | sign-off `clocks`, runs/signoff_18.rst (clean checkout of a1c2708) |
-| full sign-off | SIGNOFF PASS at both levels | on the RTL of d739109: `cdr_lane` **SIGNOFF PASS**, 28 groups, setup +1.5 ps, hold +4.9 ps, IR 0.656%, clock slew at TT 50.6 ps (runs/signoff_19.rst); `cdr_top` laid out to GDS, flow's final report setup -5.26 ps at SS (runs/top_route_6.rst), sign-off result not yet recorded. On the RTL before the mends: `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
+| full sign-off | SIGNOFF PASS at both levels | on the RTL of d739109: `cdr_lane` **SIGNOFF PASS**, 28 groups, setup +1.5 ps, hold +4.9 ps, IR 0.656%, clock slew at TT 50.6 ps (runs/signoff_19.rst); `cdr_top` on the RTL of d739109 **not signed off**: `crossings` (the reset synchronizer's first stage fed `cmd_ready`, changed at 18ea470) and `slack` (setup -5.26 ps at SS, hold -5.06 ps at FF) failed, DRC has no result (runs/signoff_20.rst). On the RTL before the mends: `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
 
 ## Open work
 
-- The top is to be signed off on the RTL of d739109 with the hand-off extraction of 4cd1a84, and the README's table,
-  the Gray pointer table and the project's checks taken again from that layout. The top's layout on the signed-off
-  partition misses setup by 5.26 ps at SS on six crossbar endpoints after its three change passes
-  (runs/top_route_6.rst): every cell on the worst path is already SLVT, so the next pass sizes cells on the
-  extraction with cut resistance or moves the launch or capture registers to another leaf, as each endpoint's hold
-  allows. The router's DRT-1231 on unchanged nets stopped the top's first change pass twice; tearing up each named
-  net and routing again (`flow/route_changes.tcl`) got it through on the third attempt, at about 35 minutes an attempt.
+- The top is to be laid out again from the RTL of 18ea470 and signed off, and the README's table, the Gray pointer
+  table and the project's checks taken again from that layout. On the layout of d739109 (runs/top_route_6.rst,
+  runs/signoff_20.rst) setup missed by 5.26 ps at SS on six crossbar endpoints after the three change passes, every
+  cell on the worst path already SLVT, with 73 ps or more of hold at those registers and 79 ps or more of setup after
+  them, so a later clock at those registers is open; and hold missed by 5.06 ps at FF on the command pin registers
+  from `cmd_data`, which sign-off counts from a register 56 ps earlier on the tree than those registers, where the
+  flow's passes read +5.2 ps. Both want a change in the flow before the next layout. The router's DRT-1231 on
+  unchanged nets stopped the top's first change pass twice; tearing up each named net and routing again
+  (`flow/route_changes.tcl`) got it through on the third attempt, at about 35 minutes an attempt.
+- The top's sign-off needs the machine to itself: beside another sign-off's function groups, its process was killed
+  for memory (25.6 GB resident) while DRC ran (runs/signoff_20.rst).
+- `reset_sync` keeps an `early_rst_n` output (its first stage), which both levels leave open, since the partition's
+  layout was signed off with it; a synchronizer's first stage must feed its second stage alone.
 - The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 66,303 cells against the
   72,000 that `size` allows, up from 52,064.
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
@@ -236,7 +246,7 @@ checkout of a1c2708.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at d739109. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 18ea470. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
@@ -247,6 +257,7 @@ Changes after the freeze:
 | 19b4a09 | `lane_registers`, `elastic_buffer` | `tests/unit/lane_shell`: after a lane reset of 1 to 8 lane cycles, words read before the halt left the partition with `dec_running` at 1 (`tb_lane` step "short halts", `tb_registers` step "running after short halts"); two overflow clears in consecutive cycles left the sticky flag set (`tb_lane` step "overflow clears") |
 | 76a5998 | `freq_integrator`, `command_parser`, `cdr_top`, `reset_sync`, `cdr_lane` | `tests/unit/top/tb_top_control.sv`: a core reset of one cycle left `FREQ_WORD` off `FREQ_INIT` (step 10); a command accepted at the edge at which the reset clears the command logic was lost (step 11). The partition's RTL changes only in the synchronizer's new output, which it leaves open |
 | d739109 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: words of three bits or fewer reported the next word's phase (step 8); with one or two lanes starved a running lane was left out (step 10) |
+| 18ea470 | `cdr_top`, `command_parser`, `capture_ring` | sign-off `crossings` on the top laid out from d739109 (runs/signoff_20.rst): the reset synchronizer's first stage fed `cmd_ready` as well as the second stage. The top's logic now resets one flop after the synchronizer's output, which drops `cmd_ready` at once and `cap_valid` at the next edge; `tb_top_control.sv` steps 10 and 11 pass unchanged |
 
 ## Contents
 
