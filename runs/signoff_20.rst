@@ -55,8 +55,10 @@ still accepted at E5, E6 or E7. On that RTL, in a separate checkout:
 
 * ``tests/unit/top/run.sh`` passed (steps 10 and 11 as before), and so did
   the clock gate tests and the four-state run;
-* the top bench passed 19 of 19 and coverage passed
-  (``signoff run --only lock,design,bench,coverage,mutants``);
+* ``signoff run --only lock,design,bench,coverage,mutants -j 4``: design,
+  bench (19 of 19), coverage and mutants passed (lock not applicable in that
+  checkout); of 51 mutants, 44 were caught, 3 hung, 1 was equivalent and 3
+  survived: 11, 18 and 102 of the list above (numbered as in that run);
 * ``signoff run --early`` on the new synthesized netlist (66,325 cells)
   passed its three groups;
 * ``crossings`` on the new netlist linked into an unplaced database passed

@@ -96,7 +96,8 @@ that made it and the commit of the layout it ran on.
 The layout figures are of the RTL before 19b4a09. On the current RTL (d739109), the function groups of sign-off
 pass at both levels: benches 16 of 16 and 19 of 19, coverage 100% and 98.8% (partition) and 99.6% and 98.8% (top),
 mutants 100% and 95.0% (partition, one survivor) and 90.0% and 95.0% (top, four survivors); the top synthesizes to 66,303 cells
-against 72,000 allowed (runs/rtl_mends_1.rst).
+against 72,000 allowed (runs/rtl_mends_1.rst). On the RTL of 18ea470 the top's function groups pass again (bench 19 of 19, coverage, mutants with
+survivors 11, 18 and 102) and it synthesizes to 66,325 cells (runs/signoff_20.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
