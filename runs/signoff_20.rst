@@ -58,7 +58,7 @@ still accepted at E5, E6 or E7. On that RTL, in a separate checkout:
 * ``signoff run --only lock,design,bench,coverage,mutants -j 4``: design,
   bench (19 of 19), coverage and mutants passed (lock not applicable in that
   checkout); of 51 mutants, 44 were caught, 3 hung, 1 was equivalent and 3
-  survived: 11, 18 and 102 of the list above (numbered as in that run);
+  survived: 11, 18 and 102, the same changes as in :doc:`rtl_mends_1`;
 * ``signoff run --early`` on the new synthesized netlist (66,325 cells)
   passed its three groups;
 * ``crossings`` on the new netlist linked into an unplaced database passed
