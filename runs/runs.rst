@@ -462,3 +462,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - no result
      -
+   * - :doc:`top_route_7`
+     - ``cdr_top``
+     - synthesis to global route on the RTL of 18ea470
+     - 0.00 (after repair)
+     - 0.00
+     - -15.0 (after ``mend_hold``)
+     - 0
+     - not routed
+     - 73,676 (clock tree stage)

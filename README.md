@@ -20,7 +20,8 @@ violations after its three change passes, runs/top_route_6.rst), and its sign-of
 hold -5.06 ps at FF on the command pin registers from `cmd_data`. Twenty other groups passed, LVS, IR, clocks and the
 gate-level bench among them, and the run was killed for memory before DRC ended. The RTL of 18ea470 resets the top's
 logic one flop after the synchronizer and takes `cmd_ready` and `cap_valid` from its output; the top is to be laid out
-again from it. The rest of this section and the table below give the layouts of a1c2708, built from the RTL before
+again from it, and has reached global route (0 overflow, setup 0.00 ps, hold -15.0 ps on the stream input registers,
+runs/top_route_7.rst). The rest of this section and the table below give the layouts of a1c2708, built from the RTL before
 the mends, except where a row names the mended RTL.
 
 On those layouts, the partition `cdr_lane`, after a pass that trims the surplus hold delay in its
