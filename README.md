@@ -19,8 +19,8 @@ violations after its three change passes, runs/top_route_6.rst), and its sign-of
 `cmd_ready`, and `slack`: setup -5.26 ps at SS on six crossbar endpoints, every cell on the worst path already SLVT, and
 hold -5.06 ps at FF on the command pin registers from `cmd_data`. Twenty other groups passed, LVS, IR, clocks and the
 gate-level bench among them, and the run was killed for memory before DRC ended. The RTL of 18ea470 resets the top's
-logic one flop after the synchronizer and takes `cmd_ready` and `cap_valid` from its output; the top is to be laid out
-again from it, and has reached global route (0 overflow, setup 0.00 ps, hold -15.0 ps on the stream input registers,
+logic one flop after the synchronizer and takes `cmd_ready` and `cap_valid` from its output; the top's new layout
+from it has reached global route (0 overflow, setup 0.00 ps, hold -15.0 ps on the stream input registers,
 runs/top_route_7.rst). The rest of this section and the table below give the layouts of a1c2708, built from the RTL before
 the mends, except where a row names the mended RTL.
 
