@@ -145,14 +145,15 @@ of the hold trim pass on the routed partition against the requirements.
        unread bits after about 7 cycles.
      - serious
      - When a fill passes 104 bits, the lanes that got no decided bit in two
-       consecutive cycles of the last three are left out, or the others if they
-       are more. Of the others, a lane whose available count leads the smallest
+       consecutive cycles of the last three are left out, however many. Of the
+       others, a lane whose available count leads the smallest
        of theirs by more than 40 bits is ahead, and the lanes ahead are left
        out if they are fewer than the rest, else the rest are. They refill with
        the realign bit set.
      - bench run ``stop``; model tests of a stopped lane and of a lane
-       that runs ahead; crossbar unit test steps 9 and 10 (lanes in step
-       never left out, one or two starved lanes)
+       that runs ahead; crossbar unit test steps 6, 9, 10, 11 and 12 (three
+       starved lanes, lanes in step never left out, one or two starved lanes,
+       joins of lanes that carry the same bits, a single running lane)
    * - S2
      - At the rated speed, jitter at a word boundary selects an eleventh
        center that ten slots cannot decide.

@@ -574,18 +574,19 @@ in the common advance, or it is filling.
 * In each cycle the common count c is the smallest available count of the
   included lanes, at most 12 (0 when no lane is included). Every included
   lane outputs its next c bits and advances by c.
-* A filling lane joins when it holds at least one bit and its available
-  count reaches the smallest available count m of the included lanes (0 if
-  none). Its oldest bits beyond m are discarded, so that its newest bit lines
-  up with the others'. It then sets its sticky realign bit and marks the
-  entry.
+* The oldest lane is the included lane that joined first, the lower index
+  first among lanes that joined in one cycle. A filling lane joins when it
+  holds at least one bit and its available count reaches the oldest lane's
+  available count m, while the oldest lane stays in the cycle and m + d(L) is
+  at most 104; with no lane included it joins at m = 0. Its oldest bits
+  beyond m are discarded, so that its newest bit lines up with the oldest
+  lane's. It then sets its sticky realign bit and marks the entry.
 * A lane whose ``dec_running`` is low is left out: its buffer is emptied and
   it is filling.
 * When an included lane's fill exceeds 104, an overflow is near. An included
   lane that got no decided bit in two consecutive cycles of the last three,
-  that cycle included, is starving, and the others are supplied. If more
-  lanes are starving than supplied, the supplied lanes are left out.
-  Otherwise the starving lanes are left out, and the supplied lanes are
+  that cycle included, is starving, and the others are supplied. The
+  starving lanes are left out, however many, and the supplied lanes are
   judged against the smallest available count s among them. A supplied lane
   is ahead when its available count exceeds s by more than 40. If the lanes
   ahead are at least as many as the other supplied lanes, those others are
@@ -599,7 +600,8 @@ holds at most d(L) + s + 40 bits, which is at most 104 + s because d(L) is at
 most 64. When s is below 12 the common count is s, and the lane ends the
 cycle with at most 116 bits. When s is 12 or more, and when only lanes ahead
 stay, whose counts are above 40, the common count is 12, which no word
-exceeds, so no fill grows. Starving lanes that stay get no bits in the cycle.
+exceeds, so no fill grows. A lane joins with at most 104 bits and a word
+of at most 12, so it ends its join cycle with at most 116.
 
 Starving lanes are found by the bits that reach them, because their counts
 cannot show them. The advance stalls with a starving lane, and the counts of
@@ -610,20 +612,26 @@ two idle cycles possible but rare. A lane whose clock or valid stops starves
 from its second cycle without a word, and a lane that has just restarted
 still starves in the cycle in which its first word is written. A lane that
 runs ahead of the others fills and is left out once it is ahead and
-outnumbered. When more lanes starve than are supplied, the supplied lanes
-look the same as lanes that run ahead, and they are left out.
+outnumbered. A lane that gets decided bits is not starving however many
+others are, so a single running lane stays while the others starve and
+leave.
 
 The margin at a deskew of 64 follows from the buffer. Of its 128 bits, 12
 are kept free for the word written in a cycle, which gives the limit of 116,
 and 12 more for a word written in a cycle in which the common count is 0,
 which gives the limit of 104 at which an overflow is near. A lane at a
 deskew of 64 holds 64 bits of deskew, so its count can lead s by
-104 - 64 = 40 bits before it is ahead. The available counts of lanes in step
-differ by up to two words, from the phases of their words and their idle
-cycles, and each join can add one word (see below). At ten slots two words
-are 20 bits, which leaves a margin of 20 bits, or two joins, before a lane in
-step is left out. At twelve slots the margin is 16 bits. A lane that is left
-out this way refills and rejoins with its realign bit set.
+104 - 64 = 40 bits before it is ahead. For two lanes in step, the
+difference of the bits landed moves within one word as the phases of their
+words and their idle cycles turn. A join sets the joining lane's count to
+the oldest lane's at one point of that movement, so the count of a lane in
+step stays within one word of the oldest lane's, and the counts of two lanes
+in step within two words, however many joins came before, since every join
+is made against the same lane while it stays. At ten slots two words are 20
+bits, which leaves a margin of 20 bits before a lane in step is left out. At
+twelve slots the margin is 16 bits. A lane that is left out this way
+refills and rejoins with its realign bit set. A filling lane whose deskew
+is too large for the oldest lane's count waits until that count falls.
 
 Within a cycle the crossbar works on the fills at the start of the cycle in
 this order: lanes that are not running are left out, the overflow rule is
@@ -632,8 +640,7 @@ bits are written. A lane that is left out is emptied and cannot join in the
 same cycle. A filling lane keeps only its newest 116 bits, so that the word
 written in its join cycle cannot reach the bits being read. Every join,
 including the first after a reset, sets the realign bit, because a lane that
-joins is aligned only to within one word of the included lane with the
-smallest available count at its join, so the errors of successive joins add.
+joins is aligned only to within one word of the oldest lane.
 
 The phase travels with the word's first bit. For each word with n > 0, the
 lane queues the index of its first bit, ``dec_phase`` and ``dec_slip``. This

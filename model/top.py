@@ -149,6 +149,11 @@ class Crossbar:
         self.running = 0
         self.fed = [False] * LANES
         self.fed_before = [False] * LANES
+        # cycle of each lane's last join, and the included lanes emptied by a write since the
+        # last cycle, which still count as included in the cycle that follows
+        self.cycle = 0
+        self.joined_at = [0] * LANES
+        self.leaving = 0
 
     def available(self, lane):
         return self.buffers[lane].fill - self.deskew[lane]
@@ -162,13 +167,18 @@ class Crossbar:
             physical = (value >> (2 * lane)) & 3
             if physical != self.lane_map[lane]:
                 self.lane_map[lane] = physical
-                self.buffers[lane].empty()
+                self.leave(lane)
 
     def set_deskew(self, lane, value):
         value = min(DESKEW_MAX, value & 0x7F)
         if value != self.deskew[lane]:
             self.deskew[lane] = value
-            self.buffers[lane].empty()
+            self.leave(lane)
+
+    def leave(self, lane):
+        if self.buffers[lane].included:
+            self.leaving |= 1 << lane
+        self.buffers[lane].empty()
 
     def clear_realign(self, mask):
         self.realign &= ~mask & 0xF
@@ -180,6 +190,12 @@ class Crossbar:
         left_out = [False] * LANES
         running = [decisions[self.lane_map[lane]].dec_running for lane in range(LANES)]
         self.running = sum(1 << p for p in range(LANES) if decisions[p].dec_running)
+
+        # the included lane that joined first, the lower index on a tie
+        started = [lane for lane in range(LANES)
+                   if buffers[lane].included or self.leaving >> lane & 1]
+        oldest = min(started, key=lambda lane: (self.joined_at[lane], lane), default=None)
+        self.leaving = 0
 
         # leave out lanes that are not running
         for lane in range(LANES):
@@ -193,15 +209,15 @@ class Crossbar:
             decision = decisions[self.lane_map[lane]]
             landing.append(bool(running[lane] and decision.dec_valid and decision.dec_count))
 
-        # When an overflow is near, leave out the supplied lanes if more lanes starve. Otherwise
-        # leave out the starving lanes, and of the supplied lanes the lanes ahead or the others.
+        # When an overflow is near, leave out the starving lanes, however many, and of the
+        # supplied lanes the lanes ahead or the others.
         included = [lane for lane in range(LANES) if buffers[lane].included]
         if any(buffers[lane].fill > OVERFLOW_NEAR for lane in included):
             starving = [lane for lane in included
                         if not self.fed[lane] and not (landing[lane] and self.fed_before[lane])]
             supplied = [lane for lane in included if lane not in starving]
-            if len(starving) > len(supplied):
-                removed = supplied
+            if not supplied:
+                removed = starving
             else:
                 smallest = min(self.available(lane) for lane in supplied)
                 ahead = [lane for lane in supplied if self.available(lane) - smallest > AHEAD_LEAD]
@@ -213,19 +229,29 @@ class Crossbar:
         self.fed_before = self.fed
         self.fed = landing
 
-        # join filling lanes at the smallest available count
+        # Join filling lanes at the oldest included lane's count while that lane stays, if the
+        # count with the joining lane's deskew is at most 104; with no lane included, at 0.
         included = [lane for lane in range(LANES) if buffers[lane].included]
-        smallest = min((self.available(lane) for lane in included), default=0)
+        if not included:
+            reference = 0
+        elif oldest in included:
+            reference = self.available(oldest)
+        else:
+            reference = None
         joined = [False] * LANES
         for lane in range(LANES):
             buffer = buffers[lane]
-            if buffer.included or left_out[lane]:
+            if buffer.included or left_out[lane] or reference is None:
                 continue
-            if buffer.fill > 0 and self.available(lane) >= smallest:
-                buffer.drop_oldest(self.available(lane) - smallest)
+            if included and reference + self.deskew[lane] > OVERFLOW_NEAR:
+                continue
+            if buffer.fill > 0 and self.available(lane) >= reference:
+                buffer.drop_oldest(self.available(lane) - reference)
                 buffer.included = True
                 joined[lane] = True
+                self.joined_at[lane] = self.cycle
                 self.realign |= 1 << lane
+        self.cycle += 1
 
         # advance the included lanes by the common count
         included = [lane for lane in range(LANES) if buffers[lane].included]

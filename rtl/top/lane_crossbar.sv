@@ -90,13 +90,17 @@ module lane_crossbar
   logic [LANES-1:0]                     dropped;
   logic [LANES-1:0]                     kept;
   logic [LANES-1:0]                     minimum;
+  logic [LANES-1:0]                     earlier [LANES];
+  logic [LANES-1:0]                     oldest;
+  logic [FILL_BITS-1:0]                 oldest_count;
+  logic [LANES-1:0]                     fits;
   logic [LANES-1:0]                     reached;
   logic [LANES-1:0]                     joining;
   logic [LANES-1:0]                     advancing;
   logic [LANES-1:0]                     included_copy;
   logic [LANES-1:0]                     at_most [LANES];
   logic [3:0]                           capped [LANES];
-  logic [FILL_BITS-1:0]                 excess [LANES];
+  logic [FILL_BITS-1:0]                 join_excess [LANES];
   logic [FILL_BITS-1:0]                 landed [LANES];
   logic [FILL_BITS-1:0]                 fill_landed [LANES];
   logic [FILL_BITS-1:0]                 deskew_landed [LANES];
@@ -115,10 +119,8 @@ module lane_crossbar
   logic signed [FILL_BITS:0]            available_next [LANES];
   logic [POINTER_BITS-1:0]              read_next [LANES];
   logic [POINTER_BITS-1:0]              position_next [LANES];
-  logic [2:0]                           starving_count;
   logic [2:0]                           supplied_count;
   logic [2:0]                           ahead_count;
-  logic                                 starving_most;
   logic                                 ahead_most;
   logic                                 near;
   logic                                 none_kept;
@@ -293,12 +295,10 @@ module lane_crossbar
   // its rating idles for one cycle at most, while lanes in step can trail one another by
   // several words, so the counts alone cannot tell a starving lane.
   always_comb begin
-    starving_count = '0;
     supplied_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       starving[lane] = active[lane] && !fed[lane] && (!landing[lane] || !fed_before[lane]);
       supplied[lane] = active[lane] && !starving[lane];
-      starving_count = starving_count + 3'(starving[lane]);
       supplied_count = supplied_count + 3'(supplied[lane]);
     end
   end
@@ -318,17 +318,14 @@ module lane_crossbar
     end
   end
 
-  // With an overflow near, leave out the supplied lanes if more lanes starve. Otherwise leave
-  // out the starving lanes, and of the supplied lanes the others if the lanes ahead are at
-  // least as many, else the lanes ahead. Every lane left out is emptied.
-  assign starving_most = starving_count > supplied_count;
+  // With an overflow near, leave out the starving lanes, however many, and of the supplied
+  // lanes the others if the lanes ahead are at least as many, else the lanes ahead. Every
+  // lane left out is emptied.
   assign ahead_most = {ahead_count, 1'b0} >= {1'b0, supplied_count};
 
   always_comb begin
     if (!near) begin
       dropped = '0;
-    end else if (starving_most) begin
-      dropped = supplied;
     end else if (ahead_most) begin
       dropped = starving | (supplied & ~ahead);
     end else begin
@@ -367,22 +364,58 @@ module lane_crossbar
     common = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       capped[lane] = (available[lane][FILL_BITS-1:0] > COMMON_MAX) ? 4'(COMMON_MAX) : available[lane][3:0];
-      excess[lane] = available[lane][FILL_BITS-1:0] - FILL_BITS'(capped[lane]);
       common = common | ({4{minimum[lane]}} & capped[lane]);
     end
   end
 
-  // Join a filling lane once it holds as many bits as the smallest kept lane, dropping its
-  // oldest bits beyond that. An empty lane waits for its first word, because a lane that
-  // joined before its decisions arrive would stall the others by its pipeline delay.
-  // An included lane never has a negative count, so the join test reuses the pairwise
-  // compares, and with no lane kept it only needs the sign.
+  // The included lane that joined first is the reference of every join, so that the error
+  // of one join never carries into the next. earlier[a][b] is set when lane a joined before
+  // lane b, the lower index first when both joined in one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          earlier[lane][other] <= (lane < other);
+        end
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = 0; other < LANES; other++) begin
+          if (joining[lane] || joining[other]) begin
+            earlier[lane][other] <= !joining[lane] || (joining[other] && (lane < other));
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    oldest_count = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      oldest[lane] = included[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane) begin
+          oldest[lane] = oldest[lane] && !(included[other] && earlier[other][lane]);
+        end
+      end
+      oldest_count = oldest_count | ({FILL_BITS{oldest[lane]}} & available[lane][FILL_BITS-1:0]);
+    end
+  end
+
+  // Join a filling lane once it holds as many bits as the oldest included lane, dropping its
+  // oldest bits beyond that, while that lane stays and the count with the joining lane's
+  // deskew is at most 104, so that the lane ends its join cycle with at most 116 bits. An
+  // empty lane waits for its first word, because a lane that joined before its decisions
+  // arrive would stall the others by its pipeline delay. An included lane never has a
+  // negative count, so the join test reuses the pairwise compares, and with no lane kept it
+  // only needs the sign.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
+      fits[lane] = ({1'b0, oldest_count} + (FILL_BITS+1)'(deskew_copy[lane])) <= {1'b0, NEAR_FILL};
       reached[lane] = none_kept && !available[lane][FILL_BITS];
       for (int other = 0; other < LANES; other++) begin
         if (other != lane) begin
-          reached[lane] = reached[lane] || (minimum[other] && at_most[other][lane]);
+          reached[lane] = reached[lane] || (oldest[other] && kept[other] && fits[lane] && at_most[other][lane]);
         end
       end
       joining[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0) && reached[lane];
@@ -392,8 +425,11 @@ module lane_crossbar
 
   // Form the next fill, count and pointers of an advancing lane for each lane that can be
   // the minimum. The bits of a lane end at the previous write pointer, so a joining lane
-  // reads from that pointer less its deskew and the minimum count.
+  // reads from that pointer less its deskew and the oldest lane's count.
   always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      join_excess[lane] = oldest_count - FILL_BITS'(capped[lane]);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
       fill_landed[lane] = fill[lane] + landed[lane];
@@ -406,10 +442,10 @@ module lane_crossbar
           candidate_pointer[lane][other] = read_pointer[lane] + POINTER_BITS'(capped[other]);
           candidate_position[lane][other] = read_pointer[lane];
         end else begin
-          candidate_fill[lane][other] = deskew_landed[lane] + excess[other];
-          candidate_available[lane][other] = signed'({1'b0, landed[lane]}) + signed'({1'b0, excess[other]});
-          candidate_pointer[lane][other] = deskew_pointer[lane] - excess[other][POINTER_BITS-1:0];
-          candidate_position[lane][other] = deskew_pointer[lane] - available[other][POINTER_BITS-1:0];
+          candidate_fill[lane][other] = deskew_landed[lane] + join_excess[other];
+          candidate_available[lane][other] = signed'({1'b0, landed[lane]}) + signed'({1'b0, join_excess[other]});
+          candidate_pointer[lane][other] = deskew_pointer[lane] - join_excess[other][POINTER_BITS-1:0];
+          candidate_position[lane][other] = deskew_pointer[lane] - oldest_count[POINTER_BITS-1:0];
         end
       end
     end

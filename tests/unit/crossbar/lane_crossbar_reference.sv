@@ -90,12 +90,17 @@ module lane_crossbar_reference
   logic [FILL_BITS-1:0]                 landed [LANES];
   logic [FILL_BITS-1:0]                 discard [LANES];
   logic [FILL_BITS-1:0]                 step [LANES];
-  logic [2:0]                           starving_count;
   logic [2:0]                           supplied_count;
   logic [2:0]                           ahead_count;
   logic                                 near;
   logic signed [FILL_BITS:0]            smallest_supplied;
   logic [FILL_BITS-1:0]                 smallest;
+  logic [31:0]                          cycle;
+  logic [31:0]                          join_cycle [LANES];
+  logic                                 have_oldest;
+  logic                                 oldest_kept;
+  logic [1:0]                           oldest_lane;
+  logic [FILL_BITS-1:0]                 reference_count;
   logic [FILL_BITS-1:0]                 common;
 
   // reads
@@ -251,13 +256,11 @@ module lane_crossbar_reference
   end
 
   always_comb begin
-    starving_count = '0;
     supplied_count = '0;
     smallest_supplied = 9'sd255;
     for (int lane = 0; lane < LANES; lane++) begin
       starving[lane] = active[lane] && !fed[lane] && (!(w_valid[lane] && (w_count[lane] != '0)) || !fed_before[lane]);
       supplied[lane] = active[lane] && !starving[lane];
-      starving_count = starving_count + 3'(starving[lane]);
       supplied_count = supplied_count + 3'(supplied[lane]);
       if (supplied[lane] && available[lane] < smallest_supplied) begin
         smallest_supplied = available[lane];
@@ -274,14 +277,11 @@ module lane_crossbar_reference
     end
   end
 
-  // With an overflow near, the supplied lanes are left out if more lanes starve. Otherwise the
-  // starving lanes are left out, and of the supplied lanes the others if the lanes ahead are
-  // at least as many, else the lanes ahead.
+  // With an overflow near, the starving lanes are left out, and of the supplied lanes the
+  // others if the lanes ahead are at least as many, else the lanes ahead.
   always_comb begin
     if (!near) begin
       dropped = '0;
-    end else if (starving_count > supplied_count) begin
-      dropped = supplied;
     end else if (2 * int'(ahead_count) >= int'(supplied_count)) begin
       dropped = starving | (supplied & ~ahead);
     end else begin
@@ -313,8 +313,40 @@ module lane_crossbar_reference
 
   assign common = (smallest > COMMON_MAX) ? COMMON_MAX : smallest;
 
-  // Join a filling lane once it holds as many bits as the smallest kept lane, dropping its
-  // oldest bits beyond that. An empty lane waits for its first word, because a lane that
+  // the cycle of each lane's last join; the included lane with the earliest is the oldest,
+  // the lower index on a tie
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        join_cycle[lane] <= '0;
+      end
+    end else begin
+      cycle <= cycle + 32'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (joining[lane]) begin
+          join_cycle[lane] <= cycle;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    have_oldest = 1'b0;
+    oldest_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (included[lane] && (!have_oldest || join_cycle[lane] < join_cycle[oldest_lane])) begin
+        have_oldest = 1'b1;
+        oldest_lane = 2'(lane);
+      end
+    end
+    oldest_kept = have_oldest && kept[oldest_lane];
+    reference_count = oldest_kept ? available[oldest_lane][FILL_BITS-1:0] : '0;
+  end
+
+  // Join a filling lane once it holds as many bits as the oldest included lane, while that
+  // lane is kept and its count with the joining lane's deskew is at most 104, dropping its
+  // oldest bits beyond that; with no lane kept, at a count of 0. An empty lane waits for its first word, because a lane that
   // joined before its decisions arrive would stall the others by its pipeline delay.
   // A filling lane keeps its newest 116 bits rather than 128, so that the word landing in
   // a join cycle never wraps onto the bits being read.
@@ -322,12 +354,14 @@ module lane_crossbar_reference
     for (int lane = 0; lane < LANES; lane++) begin
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
       joining[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0)
-                      && (available[lane] >= signed'({1'b0, smallest}));
+                      && ((oldest_kept && int'(reference_count) + int'(deskew_copy[lane]) <= 104)
+                          || (kept == '0))
+                      && (available[lane] >= signed'({1'b0, reference_count}));
       trimming[lane] = !included[lane] && !leave[lane] && !joining[lane]
                        && (fill[lane] + landed[lane] > FILLING_MAX);
       advancing[lane] = kept[lane] || joining[lane];
       if (joining[lane]) begin
-        discard[lane] = available[lane][FILL_BITS-1:0] - smallest;
+        discard[lane] = available[lane][FILL_BITS-1:0] - reference_count;
       end else if (trimming[lane]) begin
         discard[lane] = fill[lane] + landed[lane] - FILLING_MAX;
       end else if (dropped[lane]) begin

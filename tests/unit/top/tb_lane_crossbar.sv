@@ -88,6 +88,8 @@ module tb_lane_crossbar;
   int      phase_errors = 0;
   int      lowerings = 300;
   int      starvations = 100;
+  int      rounds = 120;
+  int      lone_trials = 20;
 
   // checker state per logical lane
   bit      tracking [LANES];
@@ -99,6 +101,17 @@ module tb_lane_crossbar;
   bit      expect_fire;
   bit      check_alignment;
   int      alignment_tolerance;
+
+  // lanes that must stay within a word of a lane that no write touches, and entries that
+  // must carry bits
+  bit      check_anchor;
+  int      anchor_lane;
+  int      anchor_worst;
+  bit      expect_bits;
+  int      bits_seen;
+  longint  lane_key [LANES];
+  logic [6:0] join_deskew [LANES];
+  bit      key_valid [LANES];
 
   // print the first errors of each step
   int      printed = 0;
@@ -212,9 +225,13 @@ module tb_lane_crossbar;
 
     aligned_valid = 1'b0;
     aligned = 0;
+    if (expect_bits) begin
+      bits_seen += count;
+    end
     for (int lane = 0; lane < LANES; lane++) begin
       logic [29:0] field;
       int physical;
+      key_valid[lane] = 1'b0;
       field = entry[30*lane+:30];
       physical = int'(lane_map[2*lane+:2]);
       if (watched[lane] && !broken[lane] && !field[29]) begin
@@ -236,6 +253,7 @@ module tb_lane_crossbar;
       if (field[28]) begin
         joins[lane]++;
         tracking[lane] = 1'b0;
+        join_deskew[lane] = deskew[lane];
       end else if (!was_included[lane]) begin
         error($sformatf("lane %0d included without a join mark", lane));
       end
@@ -299,6 +317,9 @@ module tb_lane_crossbar;
         checked_bits[lane] += count;
       end
 
+      lane_key[lane] = index[lane] + longint'(join_deskew[lane]);
+      key_valid[lane] = 1'b1;
+
       // lanes stay aligned by deskew, exactly when they joined in step, else within a word
       if (check_alignment) begin
         longint key;
@@ -310,6 +331,25 @@ module tb_lane_crossbar;
         aligned_valid = 1'b1;
       end
       index[lane] += count;
+    end
+
+    // every lane within one word of the anchor lane
+    if (check_anchor && key_valid[anchor_lane]) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        longint shift;
+        if (lane == anchor_lane || !key_valid[lane]) begin
+          continue;
+        end
+        shift = lane_key[lane] - lane_key[anchor_lane];
+        shift = (shift < 0) ? -shift : shift;
+        if (shift > anchor_worst) begin
+          anchor_worst = int'(shift);
+        end
+        if (shift > DECISION_SLOTS) begin
+          error($sformatf("lane %0d %0d bits from lane %0d", lane, lane_key[lane] - lane_key[anchor_lane],
+                          anchor_lane));
+        end
+      end
     end
   endtask
 
@@ -405,6 +445,14 @@ module tb_lane_crossbar;
     if ($value$plusargs("starvations=%d", starvations)) begin
       $display("starvations: %0d", starvations);
     end
+    if ($value$plusargs("rounds=%d", rounds)) begin
+      $display("rounds: %0d", rounds);
+    end
+    check_anchor = 1'b0;
+    anchor_lane = 3;
+    anchor_worst = 0;
+    expect_bits = 1'b0;
+    bits_seen = 0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     dec_running = 4'hF;
@@ -479,14 +527,14 @@ module tb_lane_crossbar;
     check_alignment = 1'b1;
     run(200);
 
-    $display("step 6: three lanes starve, lane 3 runs ahead");
+    $display("step 6: three lanes starve, lane 3 runs on");
     printed = 0;
     check_alignment = 1'b0;
     starve[0] = 1'b1;
     starve[1] = 1'b1;
     starve[2] = 1'b1;
-    wait_included(4'h7, 60, "lane 3 ahead");
-    expect_included(4'h7, "lane 3 ahead");
+    wait_included(4'h8, 60, "lane 3 alone");
+    expect_included(4'h8, "lane 3 alone");
     starve[0] = 1'b0;
     starve[1] = 1'b0;
     starve[2] = 1'b0;
@@ -636,6 +684,84 @@ module tb_lane_crossbar;
       failed_trials += int'(broken != 4'h0);
     end
     $display("  %0d of %0d trials with a running lane leaving", failed_trials, starvations);
+
+    $display("step 11: lanes in step with the same bits, DESKEW0 to DESKEW2 in turn raised and lowered %0d times",
+             rounds);
+    printed = 0;
+    dec_running = 4'h0;
+    run(10);
+    for (int lane = 0; lane < LANES; lane++) begin
+      position[lane] = position[3];
+      lane_time[lane] = $urandom_range(LANE_PERIOD - 1, 0);
+    end
+    deskew = '0;
+    dec_running = 4'hF;
+    run(2);
+    wait_included(4'hF, 100, "same bits, deskew 0");
+    run(40);
+    anchor_worst = 0;
+    check_anchor = 1'b1;
+    broken = '0;
+    watch_label = "lane 3 never written";
+    watched = 4'h8;
+    for (int turn = 0; turn < rounds; turn++) begin
+      int lane;
+      lane = turn % 3;
+      deskew[lane] = 7'($urandom_range(63, 20));
+      run(300);
+      deskew[lane] = '0;
+      run(300);
+      if (included != 4'hF) begin
+        error($sformatf("round %0d: included %b", turn, included));
+      end
+    end
+    watched = 4'h0;
+    check_anchor = 1'b0;
+    $display("  largest shift from lane 3: %0d bits, lane 3 left out: %0d", anchor_worst, int'(broken[3]));
+
+    $display("step 12: three lanes starved at random deskews, %0d times", lone_trials);
+    printed = 0;
+    failed_trials = 0;
+    for (int trial = 0; trial < lone_trials; trial++) begin
+      int lone;
+      lone = $urandom_range(3, 0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        deskew[lane] = 7'($urandom_range(64, 0));
+      end
+      if (trial == 0) begin
+        lone = 0;
+        deskew = {7'd13, 7'd34, 7'd18, 7'd43};
+      end
+      run(2);
+      wait_included(4'hF, 100, "new deskews");
+      run(500);
+      clear_realign();
+      broken = '0;
+      watch_label = $sformatf("lane %0d alone, deskew %0d %0d %0d %0d", lone, deskew[0], deskew[1], deskew[2],
+                              deskew[3]);
+      watched = 4'(1 << lone);
+      for (int lane = 0; lane < LANES; lane++) begin
+        starve[lane_map[2*lane+:2]] = (lane != lone);
+      end
+      wait_included(4'(1 << lone), 100, watch_label);
+      // the lane goes on at its rate of ten bits in 1,066.3 ps, 9,378 bits in 1,000 cycles
+      run(2);
+      bits_seen = 0;
+      expect_bits = 1'b1;
+      run(1000);
+      expect_bits = 1'b0;
+      if (included != 4'(1 << lone) || bits_seen < 9000) begin
+        error($sformatf("%s: included %b, %0d bits in 1,000 entries", watch_label, included, bits_seen));
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        starve[lane] = 1'b0;
+      end
+      wait_included(4'hF, 200, watch_label);
+      watched = 4'h0;
+      failed_trials += int'(broken != 4'h0 || included != 4'hF);
+    end
+    $display("  %0d of %0d trials with the running lane leaving or the starved lanes staying", failed_trials,
+             lone_trials);
 
     $display("checked bits per lane: %0d %0d %0d %0d, joins %0d %0d %0d %0d, triggers %0d",
              checked_bits[0], checked_bits[1], checked_bits[2], checked_bits[3],
