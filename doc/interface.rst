@@ -239,7 +239,8 @@ Replies keep command order. A pending reply takes the next beat of the stream,
 ahead of capture data. With ``cap_ready`` at 1 a reply moves 3 cycles after
 its read is accepted, or 9 for a ``READ_LANE`` or a ``READ_TOP`` of 0x10 to
 0x13. ``cmd_ready`` is 1 while fewer than three replies are pending or in
-flight, and can be 0 while three are. ``cmd_ready`` and ``cap_valid`` fall
+flight, and can be 0 while three are; a reply still counts in the cycle
+after its beat moves. ``cmd_ready`` and ``cap_valid`` fall
 within three cycles of ``core_rst_n`` falling, because the reset passes the
 top's two-flop synchronizer, and a command accepted before ``cmd_ready``
 falls is lost with the reset.
