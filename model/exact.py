@@ -2,6 +2,7 @@
 
 import random
 from dataclasses import dataclass
+from typing import NamedTuple
 
 from .lane import Lane, DECISION_SLOTS, ONE, grid
 from .top import Crossbar, Decision
@@ -154,49 +155,78 @@ def plan_segments(count=84, seed=7):
     return segments
 
 
-def plan_solo_segments(lane=2, periods=(3.63, 3.26, 3.98), words=44):
-    """Segments run after the pattern captures. Every lane restarts and takes a
-    few words, so that the others are included and nearly empty; then one lane
-    receives words alone at each period, restarted so that it joins on its
-    first word, and is left out each time its fill passes the overflow limit."""
+def plan_solo_segments(lane=2, periods=(3.63, 3.26, 3.98, 3.41), words=44):
+    """Segments run after the pattern captures, two for each period. In the
+    first every lane restarts and takes a few words, so that all four are
+    included and empty. In the second one lane, restarted so that it joins on
+    its first word, receives words alone while the others starve, and its fill
+    passes 104 once, which leaves the idle lanes out. These periods pass 104 at
+    106, 108, 105 and 112."""
     threshold = (128, 128, 128, 128)
     eye_window = (2, 2, 2, 2)
     others = 0xF & ~(1 << lane)
-    segments = [Segment(fixed_period(periods[0]), 8, 12, (0, 0, 0, 0), threshold, eye_window,
-                        restart=0xF)]
+    segments = []
     for period in periods:
+        # With the gains at 0 and a common restart every lane decides as many
+        # bits in each word, so the lanes run empty together
+        segments.append(Segment(fixed_period(period), 8, 12, (0, 0, 0, 0), threshold, eye_window,
+                                restart=0xF))
+
         segments.append(Segment(fixed_period(period), words, 12, (0, 0, 0, 0), threshold,
                                 eye_window, restart=1 << lane, idle=others))
     return segments
 
 
-def solo_stays(decisions, lane, spacing=13):
+class SoloRun(NamedTuple):
+    landed: int
+    fill: int
+    dropped: int
+    stays: bool
+
+
+def solo_run(decisions, lane, spacing=13):
     """Run a lane's decisions through the crossbar model, one every spacing
-    cycles, with the other lanes included and empty. Returns for each stay
-    of the lane in the common advance the words that landed in it and the
-    fill at which it was left out."""
+    cycles, with the other lanes included and empty. Once the lane's fill
+    passes 104 the starving idle lanes are left out. Returns the words that
+    landed in the lane from its join to that entry, its fill there, the bits
+    that its join dropped, and whether it then stays included to the end with
+    the idle lanes out. Returns None when the idle lanes are never left out."""
     crossbar = Crossbar()
-    for index, buffer in enumerate(crossbar.buffers):
-        buffer.included = index != lane
+    idle = [index for index in range(LANES) if index != lane]
+    for index in idle:
+        crossbar.buffers[index].included = True
+    buffer = crossbar.buffers[lane]
     quiet = Decision(dec_valid=0)
-    stays = []
     landed = 0
+    dropped = 0
+    found = None
+    stays = True
     for decision in decisions:
         for cycle in range(spacing):
             inputs = [quiet] * LANES
             if cycle == 0:
                 inputs[lane] = Decision(1, *decision)
-            buffer = crossbar.buffers[lane]
             included = buffer.included
             fill = buffer.fill
-            crossbar.clock(inputs)
-            if included and not buffer.included:
-                stays.append((landed, fill))
+            base = buffer.base
+            entry = crossbar.clock(inputs)
+
+            # note the join and the entry that leaves the idle lanes out
             if not included and buffer.included:
                 landed = 0
+                dropped = buffer.base - base - entry.count
+            if found is None and not any(crossbar.buffers[index].included for index in idle):
+                found = (landed, fill, dropped)
+
+            # check that the lone lane stays and the idle lanes stay out
+            if found is not None:
+                if not buffer.included or any(crossbar.buffers[index].included for index in idle):
+                    stays = False
             if cycle == 0 and buffer.included:
                 landed += 1
-    return stays
+    if found is None:
+        return None
+    return SoloRun(*found, stays)
 
 
 def watch_eye(lane):

@@ -10,7 +10,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
 from model.lane import Lane, word_of
-from model.exact import plan_segments, plan_solo_segments, run_segments, solo_stays, packed
+from model.exact import plan_segments, plan_solo_segments, run_segments, solo_run, packed
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -390,33 +390,39 @@ def exact_case_words(name):
 
 
 def solo_case_words(name, segments, decided, first_decision):
-    """Stays in the common advance of a lane that receives words alone: the
-    words that land in each and the fill that leaves it out. The outcome
-    must not depend on the word spacing, and the fills must pass the limit
-    of 104 at 105, 106, 108 and 112 or more, so that each bit of the fill
-    decides at least one of them."""
-    stays = []
+    """For each segment in which a lane receives words alone: the words that
+    land in it from its join to the entry that leaves the idle lanes out, its
+    fill there, the bits that its join drops and its first decided word. The
+    outcome must not depend on the word spacing, and the fills must pass the
+    limit of 104 at 105, 106, 108 and 112 or more, so that each bit of the
+    fill decides at least one of them."""
+    runs = []
     for s, segment in enumerate(segments):
         if not segment.idle:
             continue
         lane = (~segment.idle & 0xF).bit_length() - 1
+        first = first_decision[s][lane]
         end = first_decision[s + 1][lane] if s + 1 < len(segments) else len(decided[lane])
-        stream = decided[lane][first_decision[s][lane]:end]
-        found = [solo_stays(stream, lane, spacing) for spacing in SOLO_SPACINGS]
+        stream = decided[lane][first:end]
+        found = [solo_run(stream, lane, spacing) for spacing in SOLO_SPACINGS]
         if any(other != found[0] for other in found[1:]):
             raise SystemExit(f"{name}: segment {s} depends on the word spacing: {found}")
-        stays += [(s, lane, landed, fill) for landed, fill in found[0]]
-        print(f"{name}: segment {s}, lane {lane} alone, left out after "
-              f"{', '.join(str(landed) for landed, _ in found[0])} words at fills "
-              f"{', '.join(str(fill) for _, fill in found[0])}")
-    fills = {fill for _, _, _, fill in stays}
+        run = found[0]
+        if run is None or not run.stays:
+            raise SystemExit(f"{name}: segment {s}, lane {lane} alone: the idle lanes are not "
+                             f"left out for good ({run})")
+        runs.append((s, lane, run, first))
+        print(f"{name}: segment {s}, lane {lane} alone, idle lanes left out after {run.landed} "
+              f"words at fill {run.fill}, {run.dropped} bits dropped at the join")
+    fills = {run.fill for _, _, run, _ in runs}
     if not {105, 106, 108} <= fills or max(fills, default=0) < 112:
-        raise SystemExit(f"{name}: the lone lane is left out at fills {sorted(fills)} only")
-    if EXACT_STAY_BASE + len(stays) > EXACT_DECISION_BASE:
-        raise SystemExit(f"{name}: {len(stays)} stays do not fit in the case")
-    words = {EXACT_STAY_COUNT: len(stays)}
-    for index, (s, lane, landed, fill) in enumerate(stays):
-        words[EXACT_STAY_BASE + index] = s | lane << 8 | landed << 16 | fill << 24
+        raise SystemExit(f"{name}: the lone lane passes 104 at fills {sorted(fills)} only")
+    if EXACT_STAY_BASE + len(runs) > EXACT_DECISION_BASE:
+        raise SystemExit(f"{name}: {len(runs)} lone lane runs do not fit in the case")
+    words = {EXACT_STAY_COUNT: len(runs)}
+    for index, (s, lane, run, first) in enumerate(runs):
+        words[EXACT_STAY_BASE + index] = (s | lane << 8 | run.landed << 16 | run.fill << 24
+                                          | run.dropped << 32 | first << 40)
     return words
 
 

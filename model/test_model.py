@@ -18,7 +18,7 @@ from model.entry import (Entry, LaneField, decode_command, design_id, is_reply, 
 from model.stimulus import nrz_words, random_bits
 from model.top import (ARMED, F_MAX, F_MIN, IDLE, READOUT, CaptureRing, Crossbar, Decision,
                        FrequencyIntegrator, PatternTrigger, System, Top)
-from model.exact import Segment, fixed_period, run_segments, solo_stays
+from model.exact import Segment, SoloRun, fixed_period, run_segments, solo_run
 
 
 def contains(sequence, part):
@@ -797,13 +797,17 @@ def test_crossbar_runs_on_with_two_starved_lanes():
 
 
 def test_lone_lane_stays():
-    # the join drops the first word, and eleven words of ten bits pass 104 at 110
+    # the join drops the first word, eleven words of ten bits pass 104 at 110, and then the
+    # idle lanes leave while the lone lane stays to the end
     words = [(10, 0x2AA, 0, 0)] * 30
-    assert solo_stays(words, 2) == [(11, 110), (11, 110)]
-    assert solo_stays(words, 2, spacing=30) == solo_stays(words, 2)
+    assert solo_run(words, 2) == SoloRun(landed=11, fill=110, dropped=10, stays=True)
+    assert solo_run(words, 2, spacing=30) == solo_run(words, 2)
 
     # nine-bit words reach 108 after twelve
-    assert solo_stays([(9, 0x155, 0, 0)] * 14, 1) == [(12, 108)]
+    assert solo_run([(9, 0x155, 0, 0)] * 14, 1) == SoloRun(landed=12, fill=108, dropped=9, stays=True)
+
+    # eleven words of nine bits stay below the limit, so the idle lanes stay included
+    assert solo_run([(9, 0x155, 0, 0)] * 12, 1) is None
 
 
 def test_idle_lanes_take_no_words():

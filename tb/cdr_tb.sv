@@ -2540,18 +2540,28 @@ module cdr_tb;
     end
   endtask
 
-  // A lane that receives words alone while the others are included and empty
-  // is left out each time its fill passes 104, and joins again on its next
-  // word. Each stay lasts as many words as the model's crossbar gives.
+  // A lane that receives words alone while the others are included and idle
+  // joins on its first word. Once its fill passes 104 the starving idle lanes
+  // are left out, as many words after the join as the model's crossbar gives,
+  // and never join again. The lone lane stays included to the end of the
+  // capture and keeps every later bit of the segment.
   task automatic exact_solo_check(int segment);
-    logic [63:0] stay;
+    logic [63:0] run;
     logic [29:0] field;
-    logic [29:0] previous;
-    int expected [$];
-    string fills;
+    longint decision;
+    bit captured [$];
+    bit expected_bits [$];
+    int landed;
+    int fill;
+    int dropped;
+    int first_word;
     int lane;
     int joined;
-    int stays;
+    bit lone_left;
+    int left;
+    int idle_in;
+    int count;
+    int bit_errors;
     real spacing;
     real words;
     wait_readout(ENTRIES);
@@ -2561,58 +2571,102 @@ module cdr_tb;
       return;
     end
 
-    // stays of this segment in the case
+    // read this segment's lone lane run from the case
     lane = -1;
-    fills = "";
     for (int index = 0; index < int'(case_word[EXACT_STAY_COUNT]); index++) begin
-      stay = case_word[EXACT_STAY_BASE + index];
-      if (int'(stay[7:0]) == segment) begin
-        lane = int'(stay[9:8]);
-        expected.push_back(int'(stay[23:16]));
-        fills = {fills, $sformatf(" %0d", stay[31:24])};
+      run = case_word[EXACT_STAY_BASE + index];
+      if (int'(run[7:0]) == segment) begin
+        lane = int'(run[9:8]);
+        landed = int'(run[23:16]);
+        fill = int'(run[31:24]);
+        dropped = int'(run[39:32]);
+        first_word = int'(run[55:40]);
       end
     end
     if (lane < 0) begin
-      fail($sformatf("segment %0d has idle lanes but no stays in the case", segment));
+      fail($sformatf("segment %0d has idle lanes but no lone lane run in the case", segment));
       return;
     end
 
-    // measure each stay from its join to the entry that leaves the lane out
-    spacing = real'(exact_field(segment, 2)) / lane_frequency_ghz(lane) / capture_period_ns;
+    // find the join and the entry that leaves the idle lanes out
     joined = -1;
-    stays = 0;
-    for (int entry = 1; entry < ENTRIES; entry++) begin
+    lone_left = 1'b0;
+    left = -1;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       field = field_of(entry, lane);
-      previous = field_of(entry - 1, lane);
+      idle_in = 0;
       for (int other = 0; other < 4; other++) begin
         check_no_start("lone lane capture", entry, other);
-        if (other != lane && !readout[entry][30*other + 29]) begin
-          fail($sformatf("segment %0d: lane %0d left out in entry %0d while lane %0d fills alone", segment,
-                         other, entry, lane));
+        if (other != lane && readout[entry][30*other + 29]) begin
+          idle_in++;
         end
       end
       if (field[28]) begin
-        joined = entry;
-      end
-      if (previous[29] && !field[29] && joined >= 0) begin
-        words = real'(entry - joined) / spacing;
-        if (stays >= expected.size()) begin
-          fail($sformatf("segment %0d: lane %0d left out in entry %0d, after the model's %0d stays", segment,
-                         lane, entry, expected.size()));
-        end else if (words > expected[stays] + 0.5 || words < expected[stays] - 0.5) begin
-          fail($sformatf("segment %0d: lane %0d left out %0.1f words after its join in entry %0d, the model after %0d",
-                         segment, lane, words, joined, expected[stays]));
+        if (joined < 0) begin
+          joined = entry;
+        end else if (!lone_left) begin
+          fail($sformatf("segment %0d: lane %0d joins again in entry %0d", segment, lane, entry));
         end
-        stays++;
-        joined = -1;
+      end
+      if (joined >= 0 && !field[29] && !lone_left) begin
+        fail($sformatf("segment %0d: lane %0d left out in entry %0d, after its join in entry %0d", segment, lane,
+                       entry, joined));
+        lone_left = 1'b1;
+      end
+      if (joined >= 0 && !lone_left) begin
+        count = int'(readout[entry][123:120]);
+        for (int i = 0; i < count; i++) begin
+          captured.push_back(field[i]);
+        end
+      end
+      if (left < 0 && idle_in < 3) begin
+        left = entry;
+        if (idle_in != 0) begin
+          fail($sformatf("segment %0d: %0d of the idle lanes left out in entry %0d", segment, 3 - idle_in,
+                         entry));
+        end
+      end else if (left >= 0 && idle_in != 0) begin
+        fail($sformatf("segment %0d: %0d idle lanes included in entry %0d, after they were left out in entry %0d",
+                       segment, idle_in, entry, left));
+        break;
       end
     end
-    if (stays != expected.size()) begin
-      fail($sformatf("segment %0d: lane %0d left out %0d times, the model %0d times", segment, lane, stays,
-                     expected.size()));
+    if (joined < 0 || left < 0 || left < joined) begin
+      fail($sformatf("segment %0d: lane %0d joins in entry %0d and the idle lanes leave in entry %0d", segment,
+                     lane, joined, left));
+      return;
     end
-    note($sformatf("segment %0d: lane %0d alone, left out %0d times, at fills%s in the model", segment, lane,
-                   stays, fills));
+
+    // compare the words from the join to the leave with the model
+    spacing = real'(exact_field(segment, 2)) / lane_frequency_ghz(lane) / capture_period_ns;
+    words = real'(left - joined) / spacing;
+    if (words > landed + 0.5 || words < landed - 0.5) begin
+      fail($sformatf("segment %0d: idle lanes left out %0.1f words after lane %0d joined in entry %0d, the model after %0d",
+                     segment, words, lane, joined, landed));
+    end
+
+    // compare the lone lane's bits after its join with the segment's decisions
+    for (int w = 0; w < int'(exact_field(segment, 1)); w++) begin
+      decision = exact_decision(lane, first_word + w);
+      for (int j = 0; j < int'(decision[19:16]); j++) begin
+        expected_bits.push_back(decision[j]);
+      end
+    end
+    for (int j = 0; j < dropped && expected_bits.size() > 0; j++) begin
+      void'(expected_bits.pop_front());
+    end
+    bit_errors = 0;
+    for (int j = 0; j < captured.size() && j < expected_bits.size(); j++) begin
+      if (captured[j] != expected_bits[j]) begin
+        bit_errors++;
+      end
+    end
+    if (bit_errors > 0 || captured.size() != expected_bits.size()) begin
+      fail($sformatf("segment %0d: lane %0d captured %0d bits after its join with %0d errors, the model keeps %0d",
+                     segment, lane, captured.size(), bit_errors, expected_bits.size()));
+    end
+    note($sformatf("segment %0d: lane %0d alone, idle lanes left out %0.1f words after its join at fill %0d in the model, %0d bits kept",
+                   segment, lane, words, fill, captured.size()));
   endtask
 
   // After a core reset the trigger history is 0, so a pattern of fifteen
