@@ -35,15 +35,33 @@ set dbu [$block getDbUnitsPerMicron]
 # slack that a pin must keep after the cell's delay at SS.
 set hold_margin 12
 set setup_margin 5
-# HB2xp67 at SS, with its fanout of one: about 75 ps; 90 ps is taken, for
-# the wire and the slower input slew at the loaded pin.
-set cell HB2xp67_ASAP7_75t_R
-set cell_delay_ss 90
-unset_dont_use [get_lib_cells */$cell]
 
-proc hold_misses {margin} {
-  return [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $margin -sort_by_slack]
+# Paths from the stream inputs get 12 ps more. Sign-off counts these inputs
+# from the register nearest the mean clock arrival on its own extraction,
+# which sat 10 to 11 ps earlier at FF than the one the flow's sessions
+# choose (runs/signoff_20.rst: +5.2 ps here, -5.1 ps at sign-off).
+set stream_margin 24
+set stream_inputs [lmap port [get_ports {cmd_valid cmd_data[*] cap_ready}] {get_full_name $port}]
+
+# Hold cells with their delay at SS and a fanout of one, with room for the
+# wire and the slower input slew at the loaded pin: HB2xp67 about 75 ps,
+# taken as 90; HB1xp67 about 40 ps, taken as 55, where the larger one would
+# take more setup slack than the pin has.
+set cells {HB2xp67_ASAP7_75t_R 90 HB1xp67_ASAP7_75t_R 55}
+foreach {cell delay} $cells {
+  unset_dont_use [get_lib_cells */$cell]
+}
+
+proc hold_misses {margin stream_margin stream_inputs} {
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                 -slack_max $stream_margin -sort_by_slack] {
+    set start [get_full_name [get_property $end startpoint]]
+    if {[get_property $end slack] < $margin || $start in $stream_inputs} {
+      lappend misses $end
+    }
+  }
+  return $misses
 }
 
 set before [dict create]
@@ -54,8 +72,8 @@ foreach inst [$block getInsts] {
 set inserted 0
 set left {}
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set misses [hold_misses $hold_margin]
-  puts "mend_hold: pass $pass, [llength $misses] endpoints under $hold_margin ps"
+  set misses [hold_misses $hold_margin $stream_margin $stream_inputs]
+  puts "mend_hold: pass $pass, [llength $misses] endpoints under $hold_margin ps, or $stream_margin ps from the stream inputs"
   if {![llength $misses]} break
   # Read every path's pins first, then choose, then insert: a slack query
   # or an insertion ends the paths found (OpenSTA's PathEnd points then
@@ -65,7 +83,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     lappend walks [list [get_full_name [get_property $end endpoint]] \
       [lmap point [lreverse [get_property $end points]] {get_full_name [get_property $point pin]}]]
   }
-  set chosen {}
+  set chosen [dict create]
   set left {}
   foreach walk $walks {
     lassign $walk endpoint names
@@ -75,26 +93,31 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       if {[string first / $name] < 0} continue
       set pin [get_pins $name]
       if {[get_property $pin direction] ne "input"} continue
-      if {$name in $chosen} { set found 1; break }
+      if {[dict exists $chosen $name]} { set found 1; break }
       set slack [get_property $pin slack_max]
-      if {$slack eq "" || $slack < $setup_margin + $cell_delay_ss} continue
-      lappend chosen $name
-      set found 1
-      break
+      if {$slack eq ""} continue
+      foreach {cell delay} $cells {
+        if {$slack >= $setup_margin + $delay} {
+          dict set chosen $name $cell
+          set found 1
+          break
+        }
+      }
+      if {$found} break
     }
     if {!$found} {
       lappend left $endpoint
     }
   }
-  puts "mend_hold: pass $pass, hold cells on [llength $chosen] pins"
-  if {![llength $chosen]} break
+  puts "mend_hold: pass $pass, hold cells on [dict size $chosen] pins"
+  if {![dict size $chosen]} break
   # The placer places each new cell at its load as it goes in. It is set
   # up after the paths are read, which its set-up ends.
   if {$pass == 1} {
     global_route -start_incremental
     detailed_placement
   }
-  foreach name $chosen {
+  dict for {name cell} $chosen {
     set pin [get_pins $name]
     set inst [[sta::sta_to_db_pin $pin] getInst]
     set box [$inst getBBox]
@@ -105,7 +128,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       -buffer_name mend_hold_$inserted -net_name mend_hold_net_$inserted
   }
 }
-set_dont_use [get_lib_cells */$cell]
+foreach {cell delay} $cells {
+  set_dont_use [get_lib_cells */$cell]
+}
 puts "mend_hold: $inserted hold cells inserted"
 if {[llength $left]} {
   puts "mend_hold: no load pin with the setup slack for a hold cell on: [lsort -unique $left]"

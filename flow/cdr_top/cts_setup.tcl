@@ -138,6 +138,65 @@ if {[dict size $lane_pins] != 4} {
 puts "cts_setup: core_clk drives 4 partitions, [llength $gates] clock gates,\
  [llength [concat {*}[dict values $interface]]] interface registers and [llength $registers] other sinks"
 
+# The first flops of the command stream and capture-ready inputs hang on
+# branches of their own, tuned to arrive stream_lead earlier than the other
+# registers. Sign-off counts these inputs from the register nearest the mean
+# arrival, with the derates on both whole clock paths and an external
+# minimum of -55 ps, so at the mean their hold at FF wants more data delay
+# than their setup at SS leaves room for: -5.1 ps of hold at sign-off with
+# 94 ps of setup left in the flow's reading (runs/signoff_20.rst). An earlier
+# clock gives a ps of hold at FF for about 1.7 ps of setup at SS, a hold
+# cell for about 2.8. The lead stays well inside the 50 ps within which
+# port registers must sit of the mean arrival.
+set stream_lead {slow 30.0 fast 18.0}
+# The first flops are found by walking the netlist from the ports through
+# standard cells that are not flops.
+proc is_flop {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match {*DFF*} $master] || [string match {SDF*} $master]}
+}
+set stream_first {}
+set seen {}
+set nets {}
+foreach name {cmd_valid cap_ready} {
+  lappend nets [[$block findBTerm $name] getNet]
+}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^cmd_data\[\d+\]$} [$bterm getName]]} {
+    lappend nets [$bterm getNet]
+  }
+}
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    if {[is_flop $inst]} {
+      dict set stream_first [$inst getName] 1
+    } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend nets [$out getNet]
+        }
+      }
+    }
+  }
+}
+set stream {}
+set others {}
+foreach iterm $registers {
+  if {[dict exists $stream_first [[$iterm getInst] getName]]} {
+    lappend stream $iterm
+  } else {
+    lappend others $iterm
+  }
+}
+set registers $others
+puts "cts_setup: [llength $stream] first flops of the stream inputs on branches of their own"
+
 # trunk
 # An H-tree from the port to the four partition pins: the port runs down to
 # a centre point above the row of partitions, which feeds a point between
@@ -236,8 +295,13 @@ set regions {0 {} 1 {} 2 {} 3 {}}
 foreach iterm $registers {
   dict lappend regions [nearest_lane $iterm] $iterm
 }
+set stream_regions {0 {} 1 {} 2 {} 3 {}}
+foreach iterm $stream {
+  dict lappend stream_regions [nearest_lane $iterm] $iterm
+}
 foreach lane {0 1 2 3} {
-  foreach kind {interface registers} sinks [list [dict get $interface $lane] [dict get $regions $lane]] {
+  foreach kind {interface registers stream} sinks [list [dict get $interface $lane] [dict get $regions $lane] \
+                                                   [dict get $stream_regions $lane]] {
     if {[llength $sinks] == 0} continue
     set name ${kind}_lane$lane
     lassign [centroid $sinks] x y
@@ -247,7 +311,7 @@ foreach lane {0 1 2 3} {
       $iterm connect [output_net $driver]
     }
     lappend leaf_nets [[output_net $driver] getName]
-    dict set branches $name [dict create lane [expr {$kind eq "interface" ? $lane : "all"}] \
+    dict set branches $name [dict create lane [dict get [list interface $lane registers all stream stream] $kind] \
       tap [dict get $taps $lane] input [$driver findITerm A] end [list $x $y] cells {} \
       sinks [lmap iterm $sinks {pin_name $iterm}]]
   }
@@ -353,9 +417,10 @@ proc arrival {pins} {
 }
 
 # Return each branch's targets: the partition's register arrival for
-# interface registers, and the mean of the four for every other sink.
+# interface registers, the mean of the four for every other sink, and that
+# mean less stream_lead for the stream inputs' first flops.
 proc targets {} {
-  global insertion_slow insertion_fast
+  global insertion_slow insertion_fast stream_lead
   set targets {}
   set total {slow 0.0 fast 0.0}
   foreach lane {0 1 2 3} {
@@ -368,6 +433,7 @@ proc targets {} {
     }
   }
   dict set targets all $total
+  dict set targets stream [dict map {corner time} $total {expr {$time - [dict get $stream_lead $corner]}}]
   return $targets
 }
 

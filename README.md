@@ -152,11 +152,13 @@ survivors 11, 18 and 102) and it synthesizes to 66,325 cells (runs/signoff_20.rs
   72,000 that `size` allows, up from 52,064.
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
   starving. A lane at its rating idles for one cycle in about 16, but a synchronizer that resolves late can make two
-  idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills. With three lanes
-  starved, the one running lane is still left out, by the majority rule.
-- The crossbar unit test's step 9 (lanes in step, one lane's deskew raised and lowered 300 times) never reproduced the
-  leave of an untouched lane in step on the RTL before the mend, so that case has no failing test; step 10 (one or two
-  starved lanes) is the mend's failing test.
+  idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills.
+- A join lines a lane up with the oldest included lane only to within one word. In the crossbar unit test's step 11
+  (lanes in step carrying the same bits, 240 joins) the largest shift from the untouched lane is 10 bits, the whole
+  word. The model test `test_crossbar_deskew` is kept as an expected failure: with idle cycles at different phases,
+  lane 3 joins a word below the oldest lane, where the rule of joining at the smallest count had lined it up exactly.
+- A filling lane joins only while the oldest lane's count plus its own deskew is at most 104; a lane with a large
+  deskew waits while the oldest lane's count is high. No test measures how long it can wait.
 - New mutant survivors at the top: `running` without its enable and halt terms (caught by the partition's unit test,
   not by the top bench) and a crossbar read pointer taken from another lane where a lane holds or empties (no test
   yet).
