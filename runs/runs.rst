@@ -471,3 +471,12 @@ sign-off figure is the worst over both modes and corners.
      - 0
      - not routed
      - 73,676 (clock tree stage)
+   * - :doc:`top_route_8`
+     - ``cdr_top``
+     - synthesis to global route on the RTL of 00fc5a1, stream inputs on an earlier branch
+     - 0.00 (after repair)
+     - 0.00
+     - 0.00 (after ``mend_hold``, 12 ps margin, 24 on stream inputs)
+     - 0
+     - routing
+     - 73,631 (clock tree stage)

@@ -1,0 +1,48 @@
+The top from the RTL of 00fc5a1, to global route
+================================================
+
+``make top-groute`` on the RTL of 00fc5a1 (the crossbar's joins against the
+oldest included lane, starving lanes left out however many) with the flow of
+ff0df2a and the partition of :doc:`signoff_19`, at 8 threads, from
+synthesis. Both changes of ff0df2a are in this run: the stream inputs' first
+flops on branches of their own, tuned earlier than the other registers, and
+24 ps of hold margin in ``mend_hold`` on paths from those inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 65,544 cells (59,253 without buffers and ties)
+   * - placement, after repair
+     - setup WNS -19.0 ps, TNS -76.0 ps at SS, on the lane chains' inputs
+       ``u_laneK/scan_in[4]`` before the tree, as on :doc:`top_route_7`;
+       ``core_clk`` +3.8 ps at ``u_crossbar.r_slip_position[6]``; hold
+       -10.1 ps before the tree; 73,097 um2 (66%)
+   * - clock tree, before its repair
+     - setup -54.0 ps, hold -55.2 ps
+   * - clock tree, after its repair
+     - setup 0.00 ps, hold -27.2 ps on ``u_capture.cap_data[77]`` (the
+       capture registers, now on the earlier stream branch); 73,631 um2
+   * - global route, before repair
+     - setup -43.8 ps (TNS -1,059 ps), worst ``u_crossbar.entry_field``,
+       hold -28.2 ps
+   * - global route, after repair
+     - setup 0.00 ps, hold -28.1 ps (TNS -103 ps)
+   * - ``mend_hold``
+     - 26 hold cells on 26 pins, every endpoint reached; setup 0.00 ps,
+       hold 0.00 ps with every endpoint at 12 ps or more, and 24 ps or
+       more on paths from the stream inputs; the stream inputs' tightest
+       setup +9.0 ps (``u_capture.skid_valid``) and +13.7 ps
+       (``u_parser.pin_word[15]``)
+
+The clock tree's set-up put the 197 first flops of ``cmd_valid``,
+``cmd_data`` and ``cap_ready`` on two branches of their own, 66 sinks
+nearest lane 1 and 131 nearest lane 2, at 548 to 551 ps at SS and 320 to 323
+ps at FF in its placement estimate, against 582 to 596 and 342 to 355 ps for
+the other registers' branches.
+
+Global route ended with 0 overflow (16.56% of the resources used). The
+stage's figures are estimates on global-route parasitics. Detailed route
+started from this database (``make top-gds``).
