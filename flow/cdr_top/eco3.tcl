@@ -58,6 +58,11 @@ foreach corner $corners {
 set setup_target 20.0
 # Hold: no swap may leave a pin with less than this at any corner.
 set hold_floor 8.0
+# Paths from the stream inputs keep 12 ps more, as in mend_hold: sign-off
+# counts them from a reference register up to 11 ps earlier at FF than the
+# flow's sessions choose (runs/signoff_20.rst).
+set stream_floor 20.0
+set stream_inputs [lmap port [get_ports {cmd_valid cmd_data[*] cap_ready}] {get_full_name $port}]
 # Clock sinks farther than this from their leaf buffer move (85 um gave
 # 75.4 ps at TT against 60 ps; the next farthest, at 56 um, stays).
 set far_sink_um 60.0
@@ -196,7 +201,8 @@ report_state "after the clock cells"
 
 # 3. Setup: data cells on paths short of the target at SS take their SLVT
 # twin, the cells with the most hold slack first, each kept only where its
-# output keeps the hold floor at every corner.
+# output keeps the hold floor at every corner (the stream floor on paths
+# from the stream inputs).
 proc data_cell {inst} {
   set name [get_full_name $inst]
   if {[regexp {^(clkbuf|clkload|clock_)} $name]} {
@@ -231,7 +237,11 @@ proc setup_work {target file} {
       if {![data_cell [get_cells $name]]} continue
       lappend cells [list $name [dict get $point pin]]
     }
-    lappend work [list $endpoint $cells]
+    set floor $::hold_floor
+    if {[dict get $check startpoint] in $::stream_inputs} {
+      set floor $::stream_floor
+    }
+    lappend work [list $endpoint $cells $floor]
   }
   return $work
 }
@@ -241,7 +251,7 @@ for {set round 1} {$round <= 6} {incr round} {
   set work [setup_work $setup_target $build/eco3_paths.json]
   set progress 0
   foreach item $work {
-    lassign $item endpoint_name cells
+    lassign $item endpoint_name cells floor
     set endpoint [get_pins $endpoint_name]
     if {[get_property $endpoint slack_max] >= $setup_target} continue
     set candidates {}
@@ -251,12 +261,12 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
       lassign $candidate hold name pin_name
-      if {$hold < $hold_floor} break
+      if {$hold < $floor} break
       set old [get_property [get_cells $name] ref_name]
       set new [slvt_twin $old]
       if {$new eq ""} continue
       replace_cell [get_cells $name] $new
-      if {[get_property [get_pins $pin_name] slack_min] < $hold_floor} {
+      if {[get_property [get_pins $pin_name] slack_min] < $floor} {
         replace_cell [get_cells $name] $old
         continue
       }
