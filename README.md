@@ -98,7 +98,9 @@ The layout figures are of the RTL before 19b4a09. On the current RTL (d739109), 
 pass at both levels: benches 16 of 16 and 19 of 19, coverage 100% and 98.8% (partition) and 99.6% and 98.8% (top),
 mutants 100% and 95.0% (partition, one survivor) and 90.0% and 95.0% (top, four survivors); the top synthesizes to 66,303 cells
 against 72,000 allowed (runs/rtl_mends_1.rst). On the RTL of 18ea470 the top's function groups pass again (bench 19 of 19, coverage, mutants with
-survivors 11, 18 and 102) and it synthesizes to 66,325 cells (runs/signoff_20.rst).
+survivors 11, 18 and 102) and it synthesizes to 66,325 cells (runs/signoff_20.rst). On the RTL of 00fc5a1 the top's
+function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% and 90.0% with survivors 11, 18, 100 and
+104) and it synthesizes to 65,544 cells, 59,253 without buffers and ties (runs/rtl_mends_2.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -159,9 +161,9 @@ survivors 11, 18 and 102) and it synthesizes to 66,325 cells (runs/signoff_20.rs
   lane 3 joins a word below the oldest lane, where the rule of joining at the smallest count had lined it up exactly.
 - A filling lane joins only while the oldest lane's count plus its own deskew is at most 104; a lane with a large
   deskew waits while the oldest lane's count is high. No test measures how long it can wait.
-- New mutant survivors at the top: `running` without its enable and halt terms (caught by the partition's unit test,
-  not by the top bench) and a crossbar read pointer taken from another lane where a lane holds or empties (no test
-  yet).
+- Mutant survivors at the top on the RTL of 00fc5a1 (runs/rtl_mends_2.rst): `running` without its enable and halt
+  terms (caught by the partition's unit test, not by the top bench), and the pattern trigger's history not cleared by
+  the core reset (no test yet), besides the two clock enables below.
 - After a core reset of one cycle, a command presented in the cycle after the release can still be accepted while
   `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
   `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
@@ -250,7 +252,7 @@ checkout of a1c2708.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 18ea470. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 00fc5a1. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
@@ -262,6 +264,7 @@ Changes after the freeze:
 | 76a5998 | `freq_integrator`, `command_parser`, `cdr_top`, `reset_sync`, `cdr_lane` | `tests/unit/top/tb_top_control.sv`: a core reset of one cycle left `FREQ_WORD` off `FREQ_INIT` (step 10); a command accepted at the edge at which the reset clears the command logic was lost (step 11). The partition's RTL changes only in the synchronizer's new output, which it leaves open |
 | d739109 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: words of three bits or fewer reported the next word's phase (step 8); with one or two lanes starved a running lane was left out (step 10) |
 | 18ea470 | `cdr_top`, `command_parser`, `capture_ring` | sign-off `crossings` on the top laid out from d739109 (runs/signoff_20.rst): the reset synchronizer's first stage fed `cmd_ready` as well as the second stage. The top's logic now resets one flop after the synchronizer's output, which drops `cmd_ready` at once and `cap_valid` at the next edge; `tb_top_control.sv` steps 10 and 11 pass unchanged |
+| 00fc5a1 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and 240 joins of three of them, the untouched lane was left out and drifted 100 bits from the others, since each join took the smallest count as its reference (step 11); with three lanes starved, the running lane was left out and the starved ones kept (step 12, and step 6 now expects the running lane alone). Joins now take the oldest included lane as their reference, and starving lanes are left out however many |
 
 ## Contents
 
