@@ -111,7 +111,7 @@ function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% an
 | coverage, lines and branches | at least 90% | lane 100% and 98.7%; top 99.7% and 99.1% | sign-off `coverage`, same runs |
 | mutants caught | 85% all, 70% control | lane 100% and 95.0% (runs/signoff_10.rst); top 96.7% and 95.0% (2 survivors, runs/signoff_14.rst) | sign-off `mutants` |
 | cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 48,157 synthesized | sign-off `size`, runs/signoff_15.rst, flow f1d6415 |
-| cells, top | at most 48,000 planned (buffers and ties aside) | 47,147 logic cells (52,064 synthesized with buffers) | sign-off `size`, runs/signoff_9.rst; runs/top_route_4.rst |
+| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 59,253 logic cells (65,544 synthesized with buffers) on the RTL of 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | synthesis of runs/top_route_8.rst (counted from `synth_stat.txt`); runs/signoff_9.rst for the earlier figure |
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.6 ps setup (func SS), +7.3 ps hold (FF); the lane word +184.1 ps setup at SS and at least +11.1 ps hold at FF in the flow's reading | sign-off `slack`, runs/signoff_15.rst; runs/lane_trim_1.rst (flow f1d6415) |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +10.6 ps setup (func SS, `cap_ready`), +7.5 ps hold (func FF) | sign-off `slack`, runs/signoff_18.rst (clean checkout of a1c2708) |
@@ -150,8 +150,9 @@ function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% an
   for memory (25.6 GB resident) while DRC ran (runs/signoff_20.rst).
 - `reset_sync` keeps an `early_rst_n` output (its first stage), which both levels leave open, since the partition's
   layout was signed off with it; a synchronizer's first stage must feed its second stage alone.
-- The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 66,303 cells against the
-  72,000 that `size` allows, up from 52,064.
+- The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 65,544 cells (59,253
+  without buffers and ties) against its planned 48,000 logic cells, up from 52,064; a miss of the plan, within the
+  72,000 that sign-off's `size` allows.
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
   starving. A lane at its rating idles for one cycle in about 16, but a synchronizer that resolves late can make two
   idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills.
