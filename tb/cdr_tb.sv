@@ -73,6 +73,9 @@ module cdr_tb;
   // entries from the start of a lane reset to the first entry that leaves the lane out
   localparam int LEAVE_ENTRIES = 12;
 
+  // entries kept ahead of the trigger when it follows a core reset
+  localparam int HISTORY_PRE_TRIGGER = 32;
+
   // ports
   logic         core_clk;
   logic         core_rst_n;
@@ -2703,6 +2706,128 @@ module cdr_tb;
     note("trigger history cleared by the core reset");
   endtask
 
+  // Release words with THRESHOLD at 0 on every lane, so that every decided bit is 1
+  task automatic exact_ones(int words);
+    int last;
+    int waited;
+    for (int lane = 0; lane < 4; lane++) begin
+      last = issue(OP_WRITE_LANE, lane, LANE_THRESHOLD, 32'd0);
+    end
+    wait_accepted(last);
+    for (int lane = 0; lane < 4; lane++) begin
+      exact_threshold[lane] = 128;
+      exact_gap[lane] = 1;
+      exact_wait[lane] = 0;
+      exact_remaining[lane] = words;
+    end
+    waited = 0;
+    while ((exact_remaining[0] | exact_remaining[1] | exact_remaining[2] | exact_remaining[3]) != 0
+           && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail("the sources never sent their words of ones");
+    end
+    wait_cycles(60);
+  endtask
+
+  // After a core reset the trigger history is 0, even where every lane decided
+  // only ones before it. The trigger entry must be the first one that the
+  // trigger model matches with fifteen zeros ahead of the first bit.
+  task automatic exact_history_after_ones(logic [63:0] pattern, string what);
+    int first;
+    int last;
+    int position;
+    int count;
+    int first_bits;
+    int last_bits;
+    int first_hit;
+    int zeros;
+    logic [31:0] value;
+    core_reset(4, {OP_NOP, 60'd0}, first);
+    for (int lane = 0; lane < 4; lane++) begin
+      last = issue(OP_WRITE_LANE, lane, LANE_CONTROL, 32'd1);
+    end
+    wait_accepted(last);
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_running(lane);
+    end
+
+    // arm, and send the words once the pre-trigger entries are written
+    write_top(REG_PRE_TRIGGER, 32'(HISTORY_PRE_TRIGGER));
+    set_pattern(pattern, 64'h7FFF_7FFF_7FFF_7FFF);
+    arm_capture(1'b0);
+    wait_cycles(HISTORY_PRE_TRIGGER + 8);
+    exact_ones(30);
+    read_top(REG_STATUS, value);
+    if (value[1:0] == STATE_ARMED) begin
+      fail($sformatf("no trigger on %s after a core reset that followed ones", what));
+      write_top(REG_CAPTURE, 32'd2);
+      expect_capture_state(STATE_IDLE, "after an abort while armed");
+      return;
+    end
+    wait_readout(ENTRIES);
+    wait_cycles(8);
+    readout_open = 1'b0;
+    if (readout_count != ENTRIES) begin
+      return;
+    end
+
+    // run the trigger model over the readout, fifteen zeros ahead of its first bit
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 15; i++) begin
+        stream[lane][i] = 1'b0;
+      end
+    end
+    position = 15;
+    first_bits = -1;
+    last_bits = -1;
+    first_hit = -1;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      count = int'(readout[entry][123:120]);
+      count = (count > 12) ? 12 : count;
+      entry_position[entry] = position;
+      entry_count[entry] = count;
+      for (int i = 0; i < count; i++) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          stream[lane][position + i] = readout[entry][30*lane + i];
+        end
+      end
+      position += count;
+      if (count > 0) begin
+        if (first_bits < 0) begin
+          first_bits = entry;
+        end
+        last_bits = entry;
+      end
+      if (first_hit < 0 && pattern_hit(entry)) begin
+        first_hit = entry;
+      end
+    end
+    if (first_bits <= 0 || first_hit != HISTORY_PRE_TRIGGER) begin
+      fail($sformatf("%s triggers in readout entry %0d after a core reset, where the first bits are in entry %0d and a cleared history first matches in entry %0d",
+                     what, HISTORY_PRE_TRIGGER, first_bits, first_hit));
+    end
+
+    // check that every lane ends on fifteen ones
+    if (last_bits < 0 || last_bits >= ENTRIES - 64) begin
+      fail($sformatf("the words of ones run to readout entry %0d, past the end of the capture", last_bits));
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        zeros = 0;
+        for (int i = position - 15; i < position; i++) begin
+          zeros += stream[lane][i] ? 0 : 1;
+        end
+        if (zeros != 0) begin
+          fail($sformatf("lane %0d ends with %0d zeros in its last fifteen bits, expected ones", lane, zeros));
+        end
+      end
+    end
+    note($sformatf("%s after a core reset: first bits in readout entry %0d, trigger in entry %0d", what,
+                   first_bits, HISTORY_PRE_TRIGGER));
+  endtask
+
   task automatic run_exact();
     int segments;
     int late_first;
@@ -2770,6 +2895,11 @@ module cdr_tb;
     end
     wait_commands_done();
     exact_history_check();
+
+    // end on ones ahead of each core reset, so that a history kept through it holds ones
+    exact_ones(30);
+    exact_history_after_ones(64'h7FFF_7FFF_7FFF_7FFF, "fifteen ones ahead of the newest bit");
+    exact_history_after_ones(64'd0, "fifteen zeros ahead of the newest bit");
   endtask
 
 
