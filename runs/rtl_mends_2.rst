@@ -46,5 +46,9 @@ Other checks on the RTL of 00fc5a1 and the bench of a8dff74:
   its enable and halt terms), 18 (the capture clock gate's enable stuck at
   1), 100 (the pattern trigger's history not cleared by the core reset),
   104 (a partition's datapath clock enable stuck at 1).
+* With the bench of c5ce1d5 (a check of the trigger history after a
+  core reset that follows ones), sign-off's mutants group, run the same
+  way: 93.3% of all (28 of 30, 1 equivalent) and 95% of control (19 of
+  20); survivors 11, 18 and 104. Mutant 100 now fails the ``exact`` run.
 * Synthesis of the top: 65,544 cells, 59,253 without buffers and ties
   (:doc:`top_route_8`).

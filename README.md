@@ -100,7 +100,8 @@ mutants 100% and 95.0% (partition, one survivor) and 90.0% and 95.0% (top, four 
 against 72,000 allowed (runs/rtl_mends_1.rst). On the RTL of 18ea470 the top's function groups pass again (bench 19 of 19, coverage, mutants with
 survivors 11, 18 and 102) and it synthesizes to 66,325 cells (runs/signoff_20.rst). On the RTL of 00fc5a1 the top's
 function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% and 90.0% with survivors 11, 18, 100 and
-104) and it synthesizes to 65,544 cells, 59,253 without buffers and ties (runs/rtl_mends_2.rst).
+104; with the bench of c5ce1d5, 93.3% and 95.0% with survivors 11, 18 and 104) and it synthesizes to 65,544 cells,
+59,253 without buffers and ties (runs/rtl_mends_2.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -163,8 +164,9 @@ function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% an
 - A filling lane joins only while the oldest lane's count plus its own deskew is at most 104; a lane with a large
   deskew waits while the oldest lane's count is high. No test measures how long it can wait.
 - Mutant survivors at the top on the RTL of 00fc5a1 (runs/rtl_mends_2.rst): `running` without its enable and halt
-  terms (caught by the partition's unit test, not by the top bench), and the pattern trigger's history not cleared by
-  the core reset (no test yet), besides the two clock enables below.
+  terms (caught by the partition's unit test, not by the top bench), besides the two clock enables below. The
+  pattern trigger's history left uncleared by the core reset survived too, until the bench's check of it after a reset
+  that follows ones (mutants then 93.3% and 95.0%).
 - After a core reset of one cycle, a command presented in the cycle after the release can still be accepted while
   `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
   `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
