@@ -118,7 +118,10 @@ proc output_net {inst} {
 # 1. Far clock sinks. A leaf net of the tree builder is named
 # clknet_<level>_<index>__leaf_<branch net>, and its driver
 # clkbuf_<level>_<index>__f_<branch net>; a sink moves to the nearest other
-# leaf buffer of the same branch net, if that is at most half as far.
+# leaf buffer of the same branch net, if that is at most half as far. The
+# registers' branches near each partition share one target arrival, so a
+# sink of one of them may move to a leaf of another: on the top of 00fc5a1,
+# u_capture.bank_enable[2] lay 91.6 um from the one leaf of its small branch.
 set moved 0
 foreach net [$block getNets] {
   if {![regexp {^clknet_\d+_\d+__leaf_(.+)$} [$net getName] -> branch]} continue
@@ -136,8 +139,12 @@ foreach net [$block getNets] {
     if {$far <= $far_sink_um} continue
     set best NULL
     set best_distance $far
+    set pattern "clkbuf_*__f_$branch"
+    if {[regexp {^clock_net_branch_registers_lane\d$} $branch]} {
+      set pattern "clkbuf_*__f_clock_net_branch_registers_lane\[0-3\]"
+    }
     foreach other [$block getInsts] {
-      if {![string match "clkbuf_*__f_$branch" [$other getName]] || $other eq $driver} continue
+      if {![string match $pattern [$other getName]] || $other eq $driver} continue
       set near [distance_um $sink $other]
       if {$near < $best_distance} {
         set best $other
@@ -145,7 +152,7 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq "NULL" || $best_distance > $far / 2} {
-      error "eco3: [$sink getName] lies $far um from its leaf buffer, and no leaf of $branch is half as far"
+      error "eco3: [$sink getName] lies $far um from its leaf buffer, and no leaf that it may take is half as far"
     }
     set target [output_net $best]
     $iterm disconnect
