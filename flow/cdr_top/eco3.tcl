@@ -120,8 +120,11 @@ proc output_net {inst} {
 # clkbuf_<level>_<index>__f_<branch net>; a sink moves to the nearest other
 # leaf buffer of the same branch net, if that is at most half as far. The
 # registers' branches near each partition share one target arrival, so a
-# sink of one of them may move to a leaf of another: on the top of 00fc5a1,
-# u_capture.bank_enable[2] lay 91.6 um from the one leaf of its small branch.
+# sink of one of them may move to a leaf of another. Where no such leaf is
+# half as far, the sink gets a leaf buffer of its own beside it, of its
+# leaf's cell and on its leaf's input net, so that its path keeps the same
+# stages: on the top of 00fc5a1, u_capture.bank_enable[2] lay 91.6 um from
+# the one leaf of its small branch.
 set moved 0
 foreach net [$block getNets] {
   if {![regexp {^clknet_\d+_\d+__leaf_(.+)$} [$net getName] -> branch]} continue
@@ -152,7 +155,27 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq "NULL" || $best_distance > $far / 2} {
-      error "eco3: [$sink getName] lies $far um from its leaf buffer, and no leaf that it may take is half as far"
+      set parent [[$driver findITerm A] getNet]
+      if {$parent eq "NULL"} {
+        error "eco3: leaf buffer [$driver getName] has no input net"
+      }
+      set name eco3_leaf_[$sink getName]
+      regsub -all {[^A-Za-z0-9_]} $name _ name
+      set leaf [odb::dbInst_create $block [$driver getMaster] $name]
+      lassign [centre $sink] x y
+      $leaf setLocation $x $y
+      $leaf setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block ${name}_net]
+      $leaf_net setSigType CLOCK
+      [$leaf findITerm A] connect $parent
+      [$leaf findITerm Y] connect $leaf_net
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend touched_nets $net $parent
+      puts [format "eco3: clock sink %s (%.1f um from %s) given leaf buffer %s on %s" [$sink getName] \
+        $far [$driver getName] $name [$parent getName]]
+      incr moved
+      continue
     }
     set target [output_net $best]
     $iterm disconnect
