@@ -473,10 +473,10 @@ sign-off figure is the worst over both modes and corners.
      - 73,676 (clock tree stage)
    * - :doc:`top_route_8`
      - ``cdr_top``
-     - synthesis to global route on the RTL of 00fc5a1, stream inputs on an earlier branch
-     - 0.00 (after repair)
+     - synthesis to the third change pass on the RTL of 00fc5a1, stream inputs on an earlier branch (third pass, final stage and GDS not finished)
+     - +2.1 (third pass, before its edits, cut resistance)
      - 0.00
-     - 0.00 (after ``mend_hold``, 12 ps margin, 24 on stream inputs)
+     - +5.7 (third pass, before its edits)
      - 0
-     - routing
+     - 0 (router, after two change passes)
      - 73,631 (clock tree stage)

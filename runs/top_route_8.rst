@@ -44,5 +44,42 @@ ps at FF in its placement estimate, against 582 to 596 and 342 to 355 ps for
 the other registers' branches.
 
 Global route ended with 0 overflow (16.56% of the resources used). The
-stage's figures are estimates on global-route parasitics. Detailed route
-started from this database (``make top-gds``).
+stage's figures are estimates on global-route parasitics.
+
+Detailed route and the change passes
+------------------------------------
+
+``make top-gds`` from the global-route database above, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - detailed route
+     - 0 violations, 0 antenna violations, 667,686 um of wire, 1 h 27 min
+       (peak 23.6 GB)
+   * - first change pass, on its extraction, before its repair
+     - setup -4.68 ps, hold -10.11 ps
+   * - first change pass
+     - 28 hold buffers, 10 slew buffers, 4 cells resized (42 cells, 49
+       nets routed again); the route stopped once with DRT-1231 on
+       ``net1799``, which the pass had not changed, and went through on the
+       second attempt with that net torn up (0 violations, 39 min)
+   * - second change pass, on its extraction, before its repair
+     - setup and hold met in its reading
+   * - second change pass
+     - 1 hold buffer; route 0 violations
+   * - third change pass, on the extraction with the cuts' resistance,
+       before its edits
+     - setup +2.1 ps at SS, hold +5.7 ps at FF, +9.3 ps at TT, +11.2 ps at
+       SS
+
+The third pass stopped twice in its first step (far clock sinks):
+``u_capture.bank_enable[2]`` lies 91.6 um from the one leaf buffer of the
+small registers branch near lane 3 (91 sinks), with no leaf of that branch,
+nor of another registers branch, half as far. The pass now gives such a sink
+a leaf buffer of its own (da0b244). On its third
+start the new leaf buffer read hold at FF -0.8 ps on the pass's estimate
+before the new net is routed, and the pass went on to its setup swaps. The
+third pass, the final stage and the GDS were not finished in this record.

@@ -138,15 +138,17 @@ function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% an
 
 ## Open work
 
-- The top is to be laid out again from the RTL of 18ea470 and signed off, and the README's table, the Gray pointer
-  table and the project's checks taken again from that layout. On the layout of d739109 (runs/top_route_6.rst,
-  runs/signoff_20.rst) setup missed by 5.26 ps at SS on six crossbar endpoints after the three change passes, every
-  cell on the worst path already SLVT, with 73 ps or more of hold at those registers and 79 ps or more of setup after
-  them, so a later clock at those registers is open; and hold missed by 5.06 ps at FF on the command pin registers
-  from `cmd_data`, which sign-off counts from a register 56 ps earlier on the tree than those registers, where the
-  flow's passes read +5.2 ps. Both want a change in the flow before the next layout. The router's DRT-1231 on
-  unchanged nets stopped the top's first change pass twice; tearing up each named net and routing again
-  (`flow/route_changes.tcl`) got it through on the third attempt, at about 35 minutes an attempt.
+- The top is laid out again from the RTL of 00fc5a1 (runs/top_route_8.rst): 0 overflow at global route, 0 router
+  violations after detailed route and two change passes, and on the extraction with the cuts' resistance setup +2.1 ps
+  at SS and hold +5.7 ps at FF before the third pass. The third pass, the final stage, the GDS, the top's sign-off, `make
+  checks`, `make gray-table`, `make views` and this table's layout rows are still to come from that layout; until then
+  the table's layout figures are of the earlier layouts that each row names, and the top is not signed off. The flow
+  for this layout clocks the stream inputs' first flops on branches of their own, tuned earlier than the other
+  registers, and keeps 24 ps of hold (20 in the third pass) on paths from those inputs, for sign-off's hold miss of
+  5.06 ps there on the layout of d739109 (runs/signoff_20.rst). The crossbar's setup miss on that layout (5.26 ps) has
+  no change of its own: the crossbar's loop changed with 00fc5a1, and the placed top read +3.8 ps on it. The
+  router's DRT-1231 on an unchanged net stopped the first change pass once; tearing it up and routing again
+  (`flow/route_changes.tcl`) got it through on the second attempt.
 - The top's sign-off needs the machine to itself: beside another sign-off's function groups, its process was killed
   for memory (25.6 GB resident) while DRC ran (runs/signoff_20.rst).
 - `reset_sync` keeps an `early_rst_n` output (its first stage), which both levels leave open, since the partition's
