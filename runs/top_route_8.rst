@@ -81,5 +81,11 @@ small registers branch near lane 3 (91 sinks), with no leaf of that branch,
 nor of another registers branch, half as far. The pass now gives such a sink
 a leaf buffer of its own (da0b244). On its third
 start the new leaf buffer read hold at FF -0.8 ps on the pass's estimate
-before the new net is routed, and the pass went on to its setup swaps. The
-third pass, the final stage and the GDS were not finished in this record.
+before the new net is routed. The pass then swapped 4 named clock cells and
+38 data cells to SLVT (37 endpoints under its 20 ps setup target at first, 1
+after) and one slow driver (``_066402_``, 216 ps after its swap), after
+which the timer read setup at SS as -738.8 ps, the same kind of reading as
+the -759.8 ps after the earlier layout's third pass (the README's
+weaknesses). Its route of the changed nets was running when this record was
+written; the third pass's result, the final stage and the GDS are not in
+this record.
