@@ -36,7 +36,7 @@ retry_route = rm -f $(2) && for attempt in 1 2 3 4; do $(1) && break; \
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute lane-eco
 .PHONY: lane-trim lane-clock lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
-.PHONY: top-groute top-droute top-eco top-eco2 top-eco3 top-final top-gds
+.PHONY: top-groute top-droute top-eco top-eco2 top-eco3 top-scan-end top-final top-gds
 .PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
 # lane partition
@@ -244,9 +244,17 @@ top-eco3: top-eco2
 	   LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/extract.tcl > $(TOP)/eco3_extract.log 2>&1 && \
 	   $(call retry_route,LEVEL=cdr_top BUILD_DIR=$(TOP)/eco3 $(OPENROAD) flow/cdr_top/eco3.tcl > $(TOP)/eco3.log 2>&1,$(TOP)/eco3/eco3_torn_nets.txt,$(TOP)/eco3.log)'
 
-top-final: top-eco3
-	@$(STAMP) $(TOP)/final.stamp $(TOP)/eco3/eco.odb flow/final.tcl flow/cut_resistance.tcl $(TOP_LIBRARIES) \
-	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=eco3/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
+# The chain end pass: no scan chain may end on a synchronizer's first stage
+# (flow/cdr_top/scan_end.tcl says why the scan stage's stitcher misses one).
+top-scan-end: top-eco3
+	@mkdir -p $(TOP)/scan_end
+	@$(STAMP) $(TOP)/scan_end.stamp $(TOP)/eco3/eco.odb flow/cdr_top/scan_end.tcl flow/route_changes.tcl -- \
+	  'cp $(TOP)/eco3/eco.odb $(TOP)/scan_end/route.odb && \
+	   $(call retry_route,LEVEL=cdr_top BUILD_DIR=$(TOP)/scan_end $(OPENROAD) flow/cdr_top/scan_end.tcl > $(TOP)/scan_end.log 2>&1,$(TOP)/scan_end/scan_end_torn_nets.txt,$(TOP)/scan_end.log)'
+
+top-final: top-scan-end
+	@$(STAMP) $(TOP)/final.stamp $(TOP)/scan_end/eco.odb flow/final.tcl flow/cut_resistance.tcl $(TOP_LIBRARIES) \
+	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=scan_end/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
 
 top-gds: top-final lane-gds
 	@$(STAMP) $(TOP)/gds.stamp $(TOP)/final.def $(LANE)/final.gds flow/gds.sh -- 'flow/gds.sh cdr_top'

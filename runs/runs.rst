@@ -473,10 +473,28 @@ sign-off figure is the worst over both modes and corners.
      - 73,676 (clock tree stage)
    * - :doc:`top_route_8`
      - ``cdr_top``
-     - synthesis to the third change pass on the RTL of 00fc5a1, stream inputs on an earlier branch (third pass, final stage and GDS not finished)
-     - +2.1 (third pass, before its edits, cut resistance)
+     - synthesis to GDS on the RTL of 00fc5a1, stream inputs on an earlier branch, three change passes and the chain end pass
+     - +13.6 (final report, cut resistance)
      - 0.00
-     - +5.7 (third pass, before its edits)
+     - +5.7 (final report)
      - 0
-     - 0 (router, after two change passes)
+     - 0 (router, after every pass)
      - 73,631 (clock tree stage)
+   * - :doc:`signoff_21`
+     - ``cdr_top``
+     - sign-off of :doc:`top_route_8` before its chain end pass (crossings fails on chain 20's end, levels on the partition's report older than the top's RTL; parasitics and electrical open on their 'tool:' rows)
+     - +12.4 (sign-off)
+     -
+     - +5.6 (sign-off)
+     -
+     - 0 (DRC)
+     - 73,504 (cells and macros)
+   * - :doc:`signoff_22`
+     - ``cdr_lane``
+     - sign-off of the partition of :doc:`signoff_19` on the RTL of 00fc5a1 (SIGNOFF PASS, 28 groups)
+     - +1.5 (sign-off)
+     -
+     - +4.9 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 6,868.3

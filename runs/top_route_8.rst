@@ -86,6 +86,65 @@ before the new net is routed. The pass then swapped 4 named clock cells and
 after) and one slow driver (``_066402_``, 216 ps after its swap), after
 which the timer read setup at SS as -738.8 ps, the same kind of reading as
 the -759.8 ps after the earlier layout's third pass (the README's
-weaknesses). Its route of the changed nets was running when this record was
-written; the third pass's result, the final stage and the GDS are not in
-this record.
+weaknesses).
+
+Third pass's route, final stage and GDS
+---------------------------------------
+
+``make top-gds`` again from the second pass's database, at 8 threads (the
+third pass's earlier start had been stopped during its route). The pass made
+the same edits as above, then routed the two nets that its new leaf buffer
+changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - third pass, route
+     - 0 violations after five iterations (841 after the first), 0 antenna
+       violations, 667,731 um of wire, 39 min (peak 27.3 GB)
+   * - final stage, on the extraction with the cuts' resistance, SS and FF
+       loaded
+     - setup +13.6 ps at SS (``u_crossbar.available[3][1]`` to
+       ``u_crossbar.available[1][3]``), hold +5.6 ps at FF
+       (``u_crossbar.buffer_start[3][84]/SI``), no negative slack in any
+       group
+   * - GDS
+     - ``build/cdr_top/final.gds`` written with the partitions' GDS merged
+
+The -0.8 ps hold that the third pass read on its estimate of the unrouted
+leaf net is not in the final stage's reading. Sign-off of this layout
+(:doc:`signoff_21`) failed ``crossings`` on chain 20, which ended on the core
+reset synchronizer's first stage.
+
+Chain end pass
+--------------
+
+``make top-gds`` again, which ran the new chain end pass
+(``flow/cdr_top/scan_end.tcl``) on the third pass's database, then the final
+stage and the GDS, at 8 threads beside the partition's sign-off (6 jobs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - chain end pass
+     - chain 20 ended on ``u_core_reset.early_rst_n$_DFF_P_`` and now ends
+       on ``u_crossbar.buffer_bits[3][43]``; chains 21 to 23 end on other
+       flops, and chains 0 to 19 leave the partitions; 3 nets routed again,
+       0 violations after five iterations (31 after the first), 0 antenna
+       violations, 37 min (peak 25.7 GB)
+   * - final stage, on the extraction with the cuts' resistance, SS and FF
+       loaded
+     - setup +13.6 ps at SS, hold +5.7 ps at FF
+       (``u_crossbar.buffer_start[3][84]/SI``), no negative slack in any
+       group
+   * - GDS
+     - written, partitions merged
+
+The picture above is of this last database.
+
+.. image:: cdr_top_final.png
+   :alt: cdr_top of 00fc5a1 after its chain end pass: the four partitions along the south edge, the top's logic and capture RAMs in the north strip
