@@ -6,7 +6,10 @@ import re
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]|\S")
 DECLARATION = re.compile(r"\b(input|output|inout)\b\s*(?:wire|logic|reg)?\s*"
                          r"(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(\\\S+|[A-Za-z_][\w$]*)")
-SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|[./\\])stage1(\[\d+\])?(\$|$)")
+# A synchronizer's first stage: the register stage1 of reset_sync or
+# sync_2ff, or reset_sync's early_rst_n output, whose name synthesis gives
+# that register where the output exists.
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|[./\\])(stage1|early_rst_n)(\\?\[\d+\\?\])?(\$|$)")
 
 
 class NetlistError(Exception):

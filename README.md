@@ -76,7 +76,7 @@ project's checks cover what `signoff` does not measure:
 
 Each of them was seen to fail on a bad input: broken netlists (scan shift), a broken floorplan, a routed partition with one HB cell cut off its chain, the trimmed partition without its hold buffers, the untrimmed partition and a trim log with routing violations, a mutated crossbar, a
 top without its clock tree (flat timing and clock trees), limits tightened below the measured figure (SLVT share,
-Gray pointers), an unrouted top and a port moved off its pin (abutment), and copies of the RTL with the capture or
+Gray pointers), an unrouted top and a port moved off its pin (abutment), the top's routed database with a chain that ends on the core reset synchronizer's first stage (floorplan check and scan trace, runs/signoff_21.rst), and copies of the RTL with the capture or
 datapath gate's enable tied to 1 (`tests/unit/clock_gates/run.sh --stuck capture`, `--stuck datapath`). On the previous
 top grid (bands of 6.4 um every 19.2 um), the feed point script stops with "u_lane1's VDD crossings differ from
 u_lane0's" and writes nothing.
@@ -292,7 +292,7 @@ Changes after the freeze:
 |---|---|
 | `make lane-place` | `cdr_lane` synthesized, floorplanned, power grid, scan and placed in `build/cdr_lane/` |
 | `make lane-gds lane-views` | `cdr_lane` through clock tree, global and detailed route, a change stage and a hold trim pass on extracted wires (`lane-eco`, `lane-trim`), GDS, and its hand-off views |
-| `make top-gds` | `cdr_top` with the partition's views, routed, three change passes on extracted wires (`top-eco`, `top-eco2`, and `top-eco3` on an extraction with the cuts' resistance), to GDS |
+| `make top-gds` | `cdr_top` with the partition's views, routed, three change passes on extracted wires (`top-eco`, `top-eco2`, and `top-eco3` on an extraction with the cuts' resistance), the chain end pass (`top-scan-end`, no scan chain ends on a synchronizer's first stage), to GDS |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's checks |
 | `make lane-eco` | the change stage on the routed partition (extraction, repairs, reroute of the changed nets) |
 | `make views` | the hand-off views of both levels in `build/views/` (`make views-lane`, `make views-top` for one level) |
