@@ -21,12 +21,12 @@ cdr_top,core_area_um2,111571
 cdr_top,die_area_um2,111571
 cdr_top,excepted_endpoints,20
 cdr_top,exceptions,10
-cdr_top,hold_slack_ns,0.00558
+cdr_top,hold_slack_ns,0.005728
 cdr_top,lane_gbps_per_slot,0.936
 cdr_top,max_delays_ns,0.6
 cdr_top,period_ns,1
-cdr_top,power_mw,217.665
-cdr_top,setup_slack_ns,0.012428
+cdr_top,power_mw,217.667
+cdr_top,setup_slack_ns,0.012534
 cdr_top,synth_cells,65536
 cdr_top,timed_endpoints,43742
-cdr_top,wire_length_um,667731
+cdr_top,wire_length_um,667735

@@ -88,13 +88,14 @@ u_core_reset.early_rst_n$_DFF_P_`` (a session on this layout's
 since a change there would lay the top out again from its scan stage.
 
 The project's own chain checks knew a first stage by the name ``stage1``
-alone too, and so did not see this chain end. The floorplan check
-(``scripts/check_floorplan.py``) and the scan trace ahead of the shift
-simulation (``tests/scan/trace_chains.py``) now take ``early_rst_n`` as well.
-On the third pass's database (``build/cdr_top/eco3/eco.odb``, before the
-chain end pass) both fail on chain 20::
+alone too, and so did not see this chain end. The scan trace ahead of the
+shift simulation (``tests/scan/trace_chains.py``) now takes ``early_rst_n``
+as well. A version of the floorplan check (``scripts/check_floorplan.py``)
+with the same rule was tried and not kept: the partition's hold trim stage
+hashes that script, and the change started the trim pass again (it was
+stopped, and the partition's databases put back as they were). On the third
+pass's database (``build/cdr_top/eco3/eco.odb``, before the chain end pass)
+both fail on chain 20::
 
     FAIL scan chain 20: 2492 flops, 0 not on core_clk, ends at scan_out True, last u_core_reset.early_rst_n$_DFF_P_
     20  cdr_top/scan_out[20]   core_clk     2492       2492        -  FAIL: ends on a synchronizer's first stage, \u_core_reset.early_rst_n$_DFF_P_
-
-The partition's sign-off is run again on the current RTL for ``levels``.

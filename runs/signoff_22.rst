@@ -46,3 +46,15 @@ SIGNOFF_FLAGS=--record``, started at 14:14 beside the top's chain end pass
 The layout figures are unchanged, as the layout is. The mutants are drawn
 on the partition's RTL and judged by the top's bench, which changed with
 00fc5a1 and c5ce1d5; the control mutant that survived before is caught.
+
+Release run
+-----------
+
+``signoff run signoff/cdr_lane.toml --release -j 6 --out
+build/signoff/cdr_lane_release`` on the same partition and RTL, after the
+run above (the report of 12-26 in that folder was moved out of the build
+first)::
+
+    SIGNOFF PASS cdr_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the same figures as the run above.

@@ -8,37 +8,21 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**, and **most figures below predate the current RTL**. Six faults found
-by directed simulation were mended at 19b4a09, 76a5998 and d739109, and the top's reset changed again at 18ea470
-(listed under RTL freeze), and the hand-off SPEF of both levels is now extracted with the cuts' resistance (4cd1a84).
-On that RTL the partition `cdr_lane` reads **SIGNOFF PASS** (28 groups, setup +1.5 ps at SS, hold +4.9 ps at FF,
-runs/signoff_19.rst), after a new pass that moves far clock sinks to a nearer leaf (`lane-clock`) mended its one
-timing miss, a clock slew of 64.2 ps at TT. The top was laid out on it to GDS from the RTL of d739109 (0 router
-violations after its three change passes, runs/top_route_6.rst), and its sign-off (runs/signoff_20.rst) failed
-`crossings`, because the mend of a one-cycle reset's lost command fed the reset synchronizer's first stage into
-`cmd_ready`, and `slack`: setup -5.26 ps at SS on six crossbar endpoints, every cell on the worst path already SLVT, and
-hold -5.06 ps at FF on the command pin registers from `cmd_data`. Twenty other groups passed, LVS, IR, clocks and the
-gate-level bench among them, and the run was killed for memory before DRC ended. The RTL of 18ea470 resets the top's
-logic one flop after the synchronizer and takes `cmd_ready` and `cap_valid` from its output; the top's new layout
-from it has reached global route (0 overflow, setup 0.00 ps, hold -15.0 ps on the stream input registers,
-runs/top_route_7.rst). The rest of this section and the table below give the layouts of a1c2708, built from the RTL before
-the mends, except where a row names the mended RTL.
-
-On those layouts, the partition `cdr_lane`, after a pass that trims the surplus hold delay in its
-channel (runs/lane_trim_1.rst, flow of f1d6415), reads **SIGNOFF PASS** (28 groups, runs/signoff_15.rst), and a clean
-checkout of 94bfd1f rebuilt it from the RTL with the same figures and SIGNOFF PASS (runs/signoff_17.rst, and again at a1c2708 in runs/signoff_18.rst). The top `cdr_top`, rebuilt in the same clean checkout of a1c2708
-with its three change passes, reads **SIGNOFF OPEN** (runs/signoff_18.rst): 27 groups pass, DRC and LVS among them,
-setup +10.6 ps and hold +7.5 ps, and the only failures are two faults of the sign-off command, listed as 'tool:' rows
-(the 1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics` and as
-bare ports in `port_buffers`), with the project's abutment check standing in. Only SIGNOFF PASS signs a level off.
-Every project check passes on the same layouts (flat timing, flat clock trees, Gray pointers, SLVT share, floorplan,
-abutment, scan shift, four-state, crossbar equivalence; `make checks`), the partition's channel density among them at
-44.5% against 45%.
+The block is **not signed off**. On the current RTL (00fc5a1), the partition `cdr_lane` reads **SIGNOFF PASS**
+(28 groups, setup +1.5 ps at SS, hold +4.9 ps at FF, runs/signoff_22.rst; its release run passes with 29 groups). The
+top `cdr_top`, laid out once from that RTL on the signed-off partition (runs/top_route_8.rst: 0 overflow at global
+route, 0 router violations after detailed route, three change passes and a chain end pass), reads **SIGNOFF OPEN**
+(runs/signoff_23.rst): 27 groups pass, DRC, LVS, crossings and levels among them, setup +12.5 ps at SS and hold
++5.7 ps at FF, and the only groups not passed are two faults of the sign-off command, listed as 'tool:' rows (the
+1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics`, and the
+1,032 abutted inputs as bare ports in `port_buffers`), with the project's abutment check standing in. Only SIGNOFF
+PASS signs a level off. The top's logic cells miss the plan (59,253 against 48,000), listed in the table below. The
+project's own checks on these layouts are in the table, each row naming its run.
 Every open item is in the table below and in `signoff/pending`.
 
-![cdr_top on the mended RTL after its third change pass (runs/top_route_6.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
+![cdr_top on the RTL of 00fc5a1 after its chain end pass (runs/top_route_8.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
 
-![cdr_lane on the mended RTL as signed off (runs/signoff_19.rst): the register file stacks in the south half, the lane word's pins under the channel between them](runs/cdr_lane_final.png)
+![cdr_lane as signed off (runs/signoff_19.rst, runs/signoff_22.rst): the register file stacks in the south half, the lane word's pins under the channel between them](runs/cdr_lane_final.png)
 
 ## Test
 
@@ -76,7 +60,7 @@ project's checks cover what `signoff` does not measure:
 
 Each of them was seen to fail on a bad input: broken netlists (scan shift), a broken floorplan, a routed partition with one HB cell cut off its chain, the trimmed partition without its hold buffers, the untrimmed partition and a trim log with routing violations, a mutated crossbar, a
 top without its clock tree (flat timing and clock trees), limits tightened below the measured figure (SLVT share,
-Gray pointers), an unrouted top and a port moved off its pin (abutment), the top's routed database with a chain that ends on the core reset synchronizer's first stage (floorplan check and scan trace, runs/signoff_21.rst), and copies of the RTL with the capture or
+Gray pointers), an unrouted top and a port moved off its pin (abutment), the top's routed database with a chain that ends on the core reset synchronizer's first stage (scan trace, runs/signoff_21.rst), and copies of the RTL with the capture or
 datapath gate's enable tied to 1 (`tests/unit/clock_gates/run.sh --stuck capture`, `--stuck datapath`). On the previous
 top grid (bands of 6.4 um every 19.2 um), the feed point script stops with "u_lane1's VDD crossings differ from
 u_lane0's" and writes nothing.
@@ -94,28 +78,23 @@ the partitions as views or flat.
 Timing rests on the SRAMs' typical views, so every timing figure is an estimate. Each figure names the run or record
 that made it and the commit of the layout it ran on.
 
-The layout figures are of the RTL before 19b4a09. On the current RTL (d739109), the function groups of sign-off
-pass at both levels: benches 16 of 16 and 19 of 19, coverage 100% and 98.8% (partition) and 99.6% and 98.8% (top),
-mutants 100% and 95.0% (partition, one survivor) and 90.0% and 95.0% (top, four survivors); the top synthesizes to 66,303 cells
-against 72,000 allowed (runs/rtl_mends_1.rst). On the RTL of 18ea470 the top's function groups pass again (bench 19 of 19, coverage, mutants with
-survivors 11, 18 and 102) and it synthesizes to 66,325 cells (runs/signoff_20.rst). On the RTL of 00fc5a1 the top's
-function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% and 90.0% with survivors 11, 18, 100 and
-104; with the bench of c5ce1d5, 93.3% and 95.0% with survivors 11, 18 and 104) and it synthesizes to 65,544 cells,
-59,253 without buffers and ties (runs/rtl_mends_2.rst).
+The figures are of the RTL of 00fc5a1: the partition as laid out from 76a5998 (its RTL has not changed since) and
+signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00fc5a1 with the flow of 78b814c
+(runs/top_route_8.rst, runs/signoff_23.rst), except where a row names another run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | partition sign-off bench `workload`, runs/signoff_5.rst, RTL 1b22d17 |
-| throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | same |
-| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_10.rst and runs/signoff_14.rst |
-| gate-level bench | all pass | 24 of 24 items on the routed partition (runs/signoff_10.rst) and on the top after its third change pass (runs/signoff_14.rst) | sign-off `gatesim` |
-| coverage, lines and branches | at least 90% | lane 100% and 98.7%; top 99.7% and 99.1% | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 100% and 95.0% (runs/signoff_10.rst); top 96.7% and 95.0% (2 survivors, runs/signoff_14.rst) | sign-off `mutants` |
-| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 48,157 synthesized | sign-off `size`, runs/signoff_15.rst, flow f1d6415 |
+| lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | sign-off bench `workload` at both levels, runs/signoff_22.rst and runs/signoff_23.rst |
+| throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | runs/signoff_23.rst |
+| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_22.rst and runs/signoff_23.rst |
+| gate-level bench | all pass | 24 of 24 items on the routed partition and on the routed top | sign-off `gatesim`, same runs |
+| coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.6% and 98.9% | sign-off `coverage`, same runs |
+| mutants caught | 85% all, 70% control | lane 100% and 100%; top 93.3% and 95.0% (survivors 11, 18 and 104, listed under Open work) | sign-off `mutants`, same runs |
+| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 44,076 logic cells (48,102 synthesized with buffers and ties) | sign-off `size`, runs/signoff_22.rst |
 | cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 59,253 logic cells (65,544 synthesized with buffers) on the RTL of 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | synthesis of runs/top_route_8.rst (counted from `synth_stat.txt`); runs/signoff_9.rst for the earlier figure |
-| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +0.6 ps setup (func SS), +7.3 ps hold (FF); the lane word +184.1 ps setup at SS and at least +11.1 ps hold at FF in the flow's reading | sign-off `slack`, runs/signoff_15.rst; runs/lane_trim_1.rst (flow f1d6415) |
-| setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -182.9 ps, all on the lane word's ports with the partition's views before its change stage, 0.0 ps at the clock tree stage (flow aa5a4a3) | runs/lane_route_7.rst, runs/top_route_4.rst |
-| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +10.6 ps setup (func SS, `cap_ready`), +7.5 ps hold (func FF) | sign-off `slack`, runs/signoff_18.rst (clean checkout of a1c2708) |
+| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_22.rst |
+| setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
+| setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
 | flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.7 ps, hold +18.9 ps; func FF setup +181.3 ps, hold +7.3 ps; shift met at SS and FF (setup +321.1 and +461.0 ps, hold +18.9 and +7.5 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 582.3 ps and 70.9 ps at SS, 374.9 ps and 59.7 ps at FF | `scripts/clock_tree.tcl`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
@@ -127,30 +106,32 @@ function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% an
 | scan shift | every chain | 5 of 5 chains and 5,159 flops on the partition (103 s), 24 of 24 and 26,965 flops on the top (557 s) | `tests/scan/run.sh` (`make scan-shift`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
-| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route and all three change passes | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_5.rst, runs/top_eco3_1.rst |
-| DRC and LVS | pass | both pass on the trimmed partition (36 of 168 windows) and on the top (226 windows) | sign-off `drc`, `lvs`, runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
-| outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | floorplan logs, runs/lane_route_6.rst, runs/top_route_4.rst |
+| global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route, the three change passes and the chain end pass | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_8.rst |
+| DRC and LVS | pass | both pass on the partition (36 of 168 windows) and on the top (226 of 1,127 windows) | sign-off `drc`, `lvs`, runs/signoff_22.rst, runs/signoff_23.rst |
+| outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | sign-off `placement`, runs/signoff_22.rst, runs/signoff_23.rst |
 | `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
-| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.952% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_15.rst (f1d6415), runs/signoff_18.rst (clean checkout of a1c2708) |
-| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 301 ps at SS (`_53753_/Y`) | sign-off `electrical`, runs/signoff_18.rst (clean checkout of a1c2708) |
-| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 22.6 ps at SS, 20.0 at TT, 18.6 at FF; clock slew at TT 59.1 ps against 60 ps | sign-off `clocks`, runs/signoff_18.rst (clean checkout of a1c2708) |
-| full sign-off | SIGNOFF PASS at both levels | on the RTL of d739109: `cdr_lane` **SIGNOFF PASS**, 28 groups, setup +1.5 ps, hold +4.9 ps, IR 0.656%, clock slew at TT 50.6 ps (runs/signoff_19.rst); `cdr_top` on the RTL of d739109 **not signed off**: `crossings` (the reset synchronizer's first stage fed `cmd_ready`, changed at 18ea470) and `slack` (setup -5.26 ps at SS, hold -5.06 ps at FF) failed, DRC has no result (runs/signoff_20.rst). On the RTL before the mends: `cdr_lane`: **SIGNOFF PASS**, 28 groups (runs/signoff_15.rst, layout f1d6415; from clean checkouts of 94bfd1f and a1c2708, runs/signoff_17.rst and runs/signoff_18.rst); `cdr_top`: **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows fail (`parasitics`, `electrical:port_buffers`) | runs/signoff_15.rst, runs/signoff_18.rst (clean checkout of a1c2708) |
+| IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.953% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_22.rst, runs/signoff_23.rst |
+| slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 289.8 ps at SS (`_066407_/Y`) | sign-off `electrical`, runs/signoff_23.rst |
+| port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 38.8 ps at SS, 32.5 at TT, 28.1 at FF; clock slew at TT 54.8 ps against 60 ps | sign-off `clocks`, runs/signoff_23.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane` **SIGNOFF PASS**, 28 groups (29 in its release run), on the RTL of 00fc5a1 (runs/signoff_22.rst); `cdr_top` **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows are open (`parasitics`, `electrical:port_buffers`) (runs/signoff_23.rst). Before the chain end pass the top failed `crossings` on a scan chain that ended on the core reset's first stage (runs/signoff_21.rst) | runs/signoff_22.rst, runs/signoff_23.rst |
 
 ## Open work
 
-- The top is laid out again from the RTL of 00fc5a1 (runs/top_route_8.rst): 0 overflow at global route, 0 router
-  violations after detailed route and two change passes, and on the extraction with the cuts' resistance setup +2.1 ps
-  at SS and hold +5.7 ps at FF before the third pass. The third pass, the final stage, the GDS, the top's sign-off, `make
-  checks`, `make gray-table`, `make views` and this table's layout rows are still to come from that layout; until then
-  the table's layout figures are of the earlier layouts that each row names, and the top is not signed off. The flow
-  for this layout clocks the stream inputs' first flops on branches of their own, tuned earlier than the other
-  registers, and keeps 24 ps of hold (20 in the third pass) on paths from those inputs, for sign-off's hold miss of
-  5.06 ps there on the layout of d739109 (runs/signoff_20.rst). The crossbar's setup miss on that layout (5.26 ps) has
-  no change of its own: the crossbar's loop changed with 00fc5a1, and the placed top read +3.8 ps on it. The
-  router's DRT-1231 on an unchanged net stopped the first change pass once; tearing it up and routing again
-  (`flow/route_changes.tcl`) got it through on the second attempt.
-- The top's sign-off needs the machine to itself: beside another sign-off's function groups, its process was killed
-  for memory (25.6 GB resident) while DRC ran (runs/signoff_20.rst).
+- The top is not signed off: its sign-off reads SIGNOFF OPEN, with every group passed but `parasitics` and
+  `electrical:port_buffers`, whose pending rows start with 'tool:' (runs/signoff_23.rst, and below).
+- The scan stage's stitcher (`flow/scan.tcl`) knows a synchronizer's first stage by the name `stage1` alone. In the
+  top's netlist the core reset's first stage takes the name of `reset_sync`'s `early_rst_n` output, and the top's
+  chain 20 ended on it, which sign-off's `crossings` failed (runs/signoff_21.rst). The chain end pass
+  (`flow/cdr_top/scan_end.tcl`, `make top-scan-end`) mends it on the routed database, and knows the stage by both
+  names; the stitcher is unchanged, since a change there lays the top out again from its scan stage. The partition's
+  chains end on other flops by their placement order alone (its `crossings` passes, runs/signoff_22.rst). The scan
+  trace of `make scan-shift` knows both names; the floorplan check's chain rule (`scripts/check_floorplan.py`) still
+  knows `stage1` alone, since the partition's hold trim stage hashes that script and a change to it runs the trim
+  pass again.
+- The top's sign-off needs most of the machine's memory: beside another sign-off's function groups its process was
+  killed at 25.6 GB while DRC ran (runs/signoff_20.rst). The runs since had only the partition's sign-off beside them.
+- Every change pass in `flow/` still runs in the top's and the partition's builds; none is kept only for an earlier
+  layout.
 - `reset_sync` keeps an `early_rst_n` output (its first stage), which both levels leave open, since the partition's
   layout was signed off with it; a synchronizer's first stage must feed its second stage alone.
 - The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 65,544 cells (59,253
@@ -243,17 +224,12 @@ function groups pass (bench 19 of 19, coverage 99.6% and 98.9%, mutants 93.3% an
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**: `cdr_top` reads SIGNOFF OPEN and fails the release bars on two faults of the
-sign-off command, and it has not been laid out to the end on the mended RTL. On that RTL, `cdr_lane` passes the
-release bars (SIGNOFF PASS, 29 groups, runs/signoff_19.rst). The rest of this section is of the layouts of a1c2708. `cdr_lane` passes the release bars on the partition that the clean checkout of a1c2708 built
-(`signoff run signoff/cdr_lane.toml --release`, SIGNOFF PASS with 29 groups, runs/release_4.rst, run from the main
-checkout at a1c2708), as it did on the same layout built stage by stage (runs/release_3.rst). The top's release run on
-the clean checkout's layout was stopped before its `drc` ended, having judged 25 groups and failed only the two
-'tool:' rows `cdr_top:parasitics` and `cdr_top:electrical:port_buffers` (runs/release_4.rst). The last complete release
-run of the top is on the layout of 3a62f38 with the trimmed partition: SIGNOFF FAIL with 28 groups passed, DRC among
-them, and the same two rows and nothing else failing (runs/release_3.rst), since the release bars read every open row
-as failed. The views of the release are those that `make views` builds from the routed levels, built from the clean
-checkout of a1c2708.
+Release 1.0 is **not signed off**: `cdr_top` reads SIGNOFF OPEN on two faults of the sign-off command, which the
+release bars read as failed. On the RTL of 00fc5a1, `cdr_lane` passes the release bars (`signoff run
+signoff/cdr_lane.toml --release`, SIGNOFF PASS with 29 groups, runs/signoff_22.rst). The top's release run on its
+layout of 00fc5a1 is not done; the last complete one, on the layout of 3a62f38, read SIGNOFF FAIL with 28 groups
+passed and only the same two 'tool:' rows failing (runs/release_3.rst). The views of the release are those that `make
+views` builds from the routed levels.
 
 ## RTL freeze
 
