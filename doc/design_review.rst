@@ -192,7 +192,10 @@ of the hold trim pass on the routed partition against the requirements.
        change pass" (31.8 to 94.3 ps), which C2
        and the designed trunk address; met at SS and FF after the third
        change pass (22.6 ps at SS, 28.1 ps at FF, run record "Third change
-       pass on the routed top")
+       pass on the routed top"); on the top of 00fc5a1 met at FF (9.5 to
+       13.3 ps) and **missed** at SS (34.9 to 59.0 ps, run record "Top
+       sign-off of the RTL of 00fc5a1 after the chain end pass", listed in
+       the README's open work)
    * - C1
      - The ``core_clk`` budgets of the partition allowed 30 ps between the
        two clocks, while an interface register may also sit up to 30 ps
@@ -222,7 +225,8 @@ of the hold trim pass on the routed partition against the requirements.
        that of its subtree, at both corners, and the sinks behind it are
        balanced. The gating check is budgeted on the enable.
      - flat clock tree script (``scripts/clock_tree.tcl``) at SS and FF, in
-       ``make flat-checks``
+       ``make flat-checks``; on the top of 00fc5a1 the insertion is 369.8 ps
+       at FF and **600.4 ps at SS**, a miss listed in the README's open work
    * - C3
      - The first flops of the command stream and the flat reference register
        in a partition share only the clock root. The 5% variation on about

@@ -285,10 +285,11 @@ register arrival.
 
 The trunk stays within the plan's 270 ps to the partition pins. The table
 above is the clock tree stage's estimate for the flow of 7a92b3e. On the
-routed levels that a clean checkout of a1c2708 built (the partition after
-its hold trim and the top after its third change pass, run record "Both
-levels from a clean checkout of a1c2708"), ``make flat-checks`` measured,
-with the flow's extraction of both:
+routed levels of the RTL of 00fc5a1 (the partition as signed off, run record
+"Partition sign-off on the RTL of 00fc5a1", and the top after its three
+change passes and its chain end pass, run record "Top sign-off of the RTL of
+00fc5a1 after the chain end pass"), ``make flat-checks`` measured, with the
+extraction of both levels with the cuts' resistance:
 
 .. list-table::
    :header-rows: 1
@@ -296,31 +297,34 @@ with the flow's extraction of both:
    * - ``core_clk``, flat, routed
      - SS (ps)
      - FF (ps)
-   * - the top's 6,329 registers, earliest to latest (mean)
-     - 526.4 to 575.2 (551.3)
-     - 315.2 to 352.9 (335.7)
+   * - the top's 9,966 registers, earliest to latest (mean)
+     - 520.4 to 600.4 (562.5)
+     - 312.6 to 369.8 (343.1)
    * - the registers of ``u_lane0`` to ``u_lane3``, means
-     - 537.4, 538.9, 547.3, 542.0
-     - 338.5, 339.9, 347.7, 343.2
-   * - all 25,741 registers: insertion and skew
-     - 582.3 and 70.9
-     - 374.9 and 59.7
+     - 538.0, 536.5, 542.5, 541.7
+     - 339.6, 338.1, 342.9, 342.3
+   * - all 29,406 registers: insertion and skew
+     - 600.4 and 103.4
+     - 369.8 and 58.2
    * - the interface registers above ``u_lane0`` to ``u_lane3``: means
-     - 549.2, 562.8, 566.0, 558.5
-     - 332.1, 342.6, 343.7, 343.1
+     - 570.2, 574.0, 572.5, 557.4
+     - 343.8, 347.6, 347.6, 343.1
    * - the port registers of ``u_lane0`` to ``u_lane3``: means
-     - 542.3, 543.8, 552.3, 546.9
-     - 345.2, 346.6, 354.5, 349.9
+     - 530.4, 528.9, 534.9, 534.1
+     - 341.2, 339.7, 344.6, 343.9
    * - interface registers, worst from their partition's port registers
-     - 25.5, 25.2, 23.0, 20.9
-     - 26.7, 7.3, 13.9, 14.9
+     - 55.6, 59.0, 51.3, 34.9
+     - 9.8, 13.3, 9.5, 9.9
 
-Every target is met at both corners. The third change pass made the trunk's
-first two buffers and two of the lane 3 interface branch's delay cells SLVT
-and moved two port registers of ``u_port3`` to a nearer leaf. The thinnest
-margins are 3.3 ps at FF on ``u_lane0`` and 4.5 ps at SS on ``u_lane0``
-against the 30 ps limit. A neighbour that times the boundary should use
-these routed figures, not the estimates above.
+At FF every target is met. At SS three are missed: the insertion (600.4 ps
+against 595 ps), the skew (103.4 ps against 100 ps) and the interface
+registers' offset (34.9 to 59.0 ps against 30 ps). The top's registers run
+about 20 to 26 ps later than the partitions' at SS and match them at FF: the
+clock tree stage tunes each branch on the mean of its SS and FF errors, and
+the top's LVT branch and delay cells scale more between the corners than the
+partition's tree. Sign-off's own clock check passes (port registers within
+38.8 ps of the mean arrival at SS). A neighbour that times the boundary
+should use these routed figures, not the estimates above.
 
 Each lane clock has no tree at the top. Its port lies on the partition's pin,
 and the partition's own tree drives its registers.
@@ -761,10 +765,10 @@ Hand-off views
 build folder and a log ``build/LEVEL/handoff_VIEW.log``. It needs the routed
 levels (``lane-final``, ``top-final``), their GDS and the partition's views.
 ``make views-lane`` and ``make views-top`` build one level each. The
-views of both levels were built in the clean checkout of a1c2708: the
-partition's from its signed-off layout after the hold trim, the top's from
-its routed layout after its third change pass with that partition, which
-reads SIGNOFF OPEN and is not signed off (see the README).
+views of both levels were last built on the RTL of 00fc5a1: the
+partition's from its signed-off layout, the top's from its routed layout
+after its chain end pass with that partition, which reads SIGNOFF OPEN and
+is not signed off (see the README).
 
 .. list-table::
    :header-rows: 1

@@ -45,10 +45,10 @@ project's checks cover what `signoff` does not measure:
 
 | check | command | what it fails on |
 |---|---|---|
-| flat timing, both modes, SS and FF | `make flat-checks` (`scripts/flat_run.py`) | negative slack anywhere in the flat design (both netlists, a SPEF per partition copy) |
+| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +6.3 ps, hold +11.2 ps; func FF setup +209.3 ps, hold +3.0 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +11.2 and +6.0 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_22.rst and runs/signoff_23.rst (build/checks, flow 9b271bf) |
 | flat clock trees | same, `scripts/clock_tree.tcl` | `core_clk` insertion over 595 ps or skew over 100 ps flat, a lane clock over 350 ps or 80 ps, an interface register over 30 ps from its partition's port registers |
 | Gray pointer table | same, `scripts/gray_pointers.tcl` | a pointer bit over 600 ps or a spread over 200 ps, in any partition copy, at SS or FF |
-| SLVT share | `make slvt-check` | more than 35% SLVT cells at a level or flat |
+| SLVT share | at most 35% | lane 15.3%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, same layouts |
 | floorplan and scan targets | `make floorplan-final`, `make check-floorplan`, `make test-floorplan-final` | utilization, keep-outs, pin sides, macro orientation, channels, the M7 reservation, chains (followed through BUF and HB cells), routing layers |
 | scan shift | `make scan-shift`, `make test-scan-shift` | a chain that does not shift a pattern through in exactly its length, mixes clocks, or ends on a synchronizer |
 | four-state reset | `make fourstate` | any control output or control register unknown two cycles after reset, lanes enabled or all disabled |
@@ -67,9 +67,9 @@ u_lane0's" and writes nothing.
 
 `make views` writes the hand-off views of both levels into `build/views/` (GDS, abstract LEF, netlist, Liberty and SPEF
 at SS, TT and FF, and the SDC of each mode), and `make gray-table` the Gray pointer table (`doc/gray_pointers.rst`)
-from the routed levels. In the clean checkout of a1c2708 (runs/signoff_18.rst), `make views-lane` and `make
-views-top` built all eleven files of each level from the layouts that it built (8 minutes each), and `make gray-table`
-the Gray table from the same layouts. The top's abstract
+from the routed levels. On the layouts of runs/signoff_22.rst and runs/signoff_23.rst, `make
+views` built all eleven files of each level (the partition's up to date from its layout, the top's written anew, each
+corner's Liberty in a session of its own), and `make gray-table` the Gray table. The top's abstract
 opens the 24 reserved M7 bands. The integration notes (`doc/integration.rst`) list each view and how to read the top with
 the partitions as views or flat.
 
@@ -96,15 +96,15 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
 | flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.7 ps, hold +18.9 ps; func FF setup +181.3 ps, hold +7.3 ps; shift met at SS and FF (setup +321.1 and +461.0 ps, hold +18.9 and +7.5 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | 582.3 ps and 70.9 ps at SS, 374.9 ps and 59.7 ps at FF | `scripts/clock_tree.tcl`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | **missed at SS**: 600.4 ps and 103.4 ps at SS (the top's registers 520.4 to 600.4 ps, the partitions' 497.1 to 571.7 ps); met at FF, 369.8 ps and 58.2 ps. Cause under Open work | `scripts/clock_tree.tcl`, same layouts |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 244.0 ps and 43.5 ps flat at SS, 150.2 ps and 34.7 ps at FF | `scripts/clock_tree.tcl`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
-| interface registers to their partition's port registers | within 30 ps | at SS 25.5, 25.2, 23.0 and 20.9 ps (`u_lane0` to `u_lane3`); at FF 26.7, 7.3, 13.9 and 14.9 ps | same |
-| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF, the same figures as on the layouts of f1d6415 and 3a62f38; table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 240.2 ps and 40.2 ps flat at SS, 145.0 ps and 30.0 ps at FF | `scripts/clock_tree.tcl`, same layouts |
+| interface registers to their partition's port registers | within 30 ps | **missed at SS**: 55.6, 59.0, 51.3 and 34.9 ps (`u_lane0` to `u_lane3`); met at FF, 9.8, 13.3, 9.5 and 9.9 ps. Cause under Open work | same |
+| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF: slowest bit 152.6 ps, widest spread 63.9 ps (both at SS); table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | SLVT share | at most 35% | lane 14.7%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
-| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, channel density 44.5% against 45% (48.1% before the hold trim) | `scripts/check_floorplan.py` (`make floorplan-final`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst); runs/lane_trim_1.rst |
+| floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
 | scan shift | every chain | 5 of 5 chains and 5,159 flops on the partition (103 s), 24 of 24 and 26,965 flops on the top (557 s) | `tests/scan/run.sh` (`make scan-shift`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
-| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, same layouts |
 | four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route, the three change passes and the chain end pass | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_8.rst |
 | DRC and LVS | pass | both pass on the partition (36 of 168 windows) and on the top (226 of 1,127 windows) | sign-off `drc`, `lvs`, runs/signoff_22.rst, runs/signoff_23.rst |
@@ -154,10 +154,18 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
   `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
   `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
 
-- The top's tree meets its flat targets through its third change pass, which swapped four clock cells to their SLVT
-  twins on the routed database (runs/top_eco3_1.rst). The branches themselves are still LVT and scale 1.8 to 1.9 times
-  from FF to SS against the partition's 1.56 (runs/top_cts_1.rst); the interface registers of `u_lane0` sit 28.1 ps
-  from their partition's port registers at FF against 30 ps. A top laid out again should build the branches in SLVT.
+- The flat clock check misses at SS on the top of 00fc5a1 (`make flat-checks`, build/checks): `core_clk` insertion
+  600.4 ps against 595 ps, skew 103.4 ps against 100 ps, and the interface registers 34.9 to 59.0 ps from their
+  partition's port registers against 30 ps. At FF every target is met (the interface registers within 13.3 ps), and
+  sign-off's `clocks` passes (port registers within 38.8 ps of the mean at SS). The top's registers arrive at 562.5 ps
+  mean at SS against the partitions' 536.5 to 542.5 ps, and at 343.1 ps at FF against 338.1 to 342.9 ps: the clock
+  tree stage tunes each branch on the mean of its SS and FF errors, and the top's LVT branch and delay cells scale
+  more from FF to SS than the partition's tree (1.8 to 1.9 times against 1.56, runs/top_cts_1.rst), so the routed
+  tree runs late at SS alone. The earlier layout met these targets only after its third change pass swapped the
+  trunk's two buffers and two delay cells of lane 3's interface branch to SLVT (runs/top_eco3_1.rst); the same
+  pass made those four swaps on this layout, but the trunk's two buffers clock the partitions and the top alike, and
+  no other branch's cells are on its list. Building the branches in SLVT, or a change pass that swaps each interface branch's delay cells, are
+  the known mends; neither is done.
 - Setup at the top rests on the stream inputs' reference register: sign-off picks the register nearest the mean
   arrival at each corner on its own, and its choice at SS arrives 11.3 ps after the one that the flow's sessions make,
   so the third change pass swapped cells to +20 ps in its own reading to leave +9.5 ps at sign-off
