@@ -59,3 +59,45 @@ SRAMs'), bench 9.36 Gb/s a lane at 10 slots, coverage 99.6% of lines and
 Against :doc:`signoff_21`, the chain end pass moved setup at SS by +0.1 ps
 and hold at FF by +0.1 ps, and took ``crossings`` to pass. The two 'tool:'
 rows were tried again in this run and read as before.
+
+The project's checks on the same layouts
+----------------------------------------
+
+``make checks``, ``make gray-table`` and ``make views`` at 9b271bf, after
+the sign-off above (``build/checks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, both modes, SS and FF
+     - met: func SS setup +6.3 ps, hold +11.2 ps; func FF setup +209.3
+       ps, hold +3.0 ps; shift SS +343.2 and +11.2 ps, shift FF +468.2 and
+       +6.0 ps
+   * - flat clock trees, FF
+     - met: ``core_clk`` 369.8 ps insertion, 58.2 ps skew; interface
+       registers 9.8, 13.3, 9.5 and 9.9 ps from their partition's port
+       registers; lane clocks 145.0 ps and 30.0 ps
+   * - flat clock trees, SS
+     - **missed**: ``core_clk`` insertion 600.4 ps against 595 ps, skew
+       103.4 ps against 100 ps; interface registers 55.6, 59.0, 51.3 and
+       34.9 ps against 30 ps; lane clocks met, 240.2 ps and 40.2 ps. The
+       top's 9,966 registers arrive at 562.5 ps mean against the
+       partitions' 536.5 to 542.5 ps (343.1 ps against 338.1 to 342.9 ps
+       at FF)
+   * - Gray pointers
+     - met: slowest bit 152.6 ps, widest spread 63.9 ps
+   * - SLVT share
+     - lane 15.3%, top 4.7%, flat 12.6%
+   * - floorplan, scan and M7 targets
+     - all met at both levels (24 of 24 chains at the top, the partition's
+       channel density 42.4%)
+   * - abutment
+     - 1,036 nets connect by abutment, none fails; the self-test's moved
+       port fails
+   * - views
+     - eleven files a level; the top's written anew
+
+``make flat-checks`` therefore fails, on its SS clock session alone. So
+``make checks`` fails too; the README lists the miss with its cause.
