@@ -101,3 +101,12 @@ the sign-off above (``build/checks``):
 
 ``make flat-checks`` therefore fails, on its SS clock session alone. So
 ``make checks`` fails too; the README lists the miss with its cause.
+
+The rest of ``make checks``: scan shift passed (the partition's 5 chains and
+5,166 flops in 46 s; the top's 24 chains with its four partitions, 30,630
+flops, 679 s in all), the four-state reset run passed, and the crossbar
+equivalence passed (4 seeds of 2,000,000 cycles). ``test-trim-check``
+failed: its input, the partition's trim pass log, had been cut short by an
+interrupted start of the trim pass in the same session (the partition's
+databases were put back), and the check's third case found no routing
+count in it ("the log with routing violations failed, but not on them").

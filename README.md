@@ -50,8 +50,8 @@ project's checks cover what `signoff` does not measure:
 | Gray pointer table | same, `scripts/gray_pointers.tcl` | a pointer bit over 600 ps or a spread over 200 ps, in any partition copy, at SS or FF |
 | SLVT share | at most 35% | lane 15.3%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, same layouts |
 | floorplan and scan targets | `make floorplan-final`, `make check-floorplan`, `make test-floorplan-final` | utilization, keep-outs, pin sides, macro orientation, channels, the M7 reservation, chains (followed through BUF and HB cells), routing layers |
-| scan shift | `make scan-shift`, `make test-scan-shift` | a chain that does not shift a pattern through in exactly its length, mixes clocks, or ends on a synchronizer |
-| four-state reset | `make fourstate` | any control output or control register unknown two cycles after reset, lanes enabled or all disabled |
+| scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
+| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 00fc5a1 (runs/signoff_23.rst) |
 | crossbar equivalence | `make crossbar-equivalence` | any cycle where the lane crossbar and its pre-restructure copy differ |
 | partition hold trim | `make lane-trim` (`flow/cdr_lane/trim_check.tcl`), `make test-trim-check` | setup at SS or hold at SS or FF below 0, a changed endpoint under 12 ps of hold at either corner, a routing or antenna violation left by the pass, or a floorplan target missed, on the trimmed partition |
 | abutment | `make abutment-check` (`scripts/check_abutment.py`) | a signal net of the routed top without a wire that is not one port lying on its partition's pin; stands in for sign-off's `parasitics` on those nets |
