@@ -178,16 +178,16 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
   all four partitions without a repeater, and reach the partitions' pins at up to 446 ps at SS (runs/top_eco3_1.rst).
   The partition's timing view has no slew limit on those pins and takes the edge into its tables, and sign-off's
   `electrical` does not list them, but the partition was signed off with a BUFx4 driving each input.
-- The partition's channel between its register file stacks is 44.5% full against the 45% target only after the hold
-  trim pass on the routed partition (runs/lane_trim_1.rst); the clock tree stage's hold repair fills it to 46.8%, and
+- The partition's channel between its register file stacks is within the 45% target only after the hold trim pass on
+  the routed partition (44.5% in runs/lane_trim_1.rst; 42.4% on the partition as signed off now, runs/signoff_23.rst); the clock tree stage's hold repair fills it to 46.8%, and
   the pass's allowance for a removed buffer fell short by up to 6.4 ps, so trimmed bits keep 13.6 ps of hold at FF
   rather than the pass's 20 ps. The stage now checks the pass's result before it hands it on (review case D5): the
   trimmed layout extracted again, setup at SS, hold at SS and FF, at least the repair's 12 ps on every changed
   endpoint, the router's and antenna checker's counts and the floorplan check (`flow/cdr_lane/trim_check.tcl`,
   `make test-trim-check`), and passed on the clean-checkout partition (runs/lane_trim_2.rst). A shallower lane tree (eight stages from the pin to the word's registers, 134 ps at
   FF) would need less hold delay there to begin with.
-- The partition passes with thin margins: setup +0.6 ps at SS and its drop 0.044% under its share on VDD
-  (runs/signoff_15.rst).
+- The partition passes with thin margins: setup +1.5 ps at SS, hold +4.9 ps at FF, and its drop 0.044% under its
+  share on VDD (0.656% against 0.7%, runs/signoff_22.rst).
 - `make signoff` from a clean checkout ran in pieces: a clone with an empty build folder rebuilt the partition from its
   RTL at 94bfd1f (runs/signoff_17.rst) and, moved to a1c2708 (which changes only documents and run records), the top
   from its detailed route on, with `make -j 2 signoff`; after the top's GDS its last two steps ran as their own targets
