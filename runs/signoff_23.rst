@@ -110,3 +110,16 @@ failed: its input, the partition's trim pass log, had been cut short by an
 interrupted start of the trim pass in the same session (the partition's
 databases were put back), and the check's third case found no routing
 count in it ("the log with routing violations failed, but not on them").
+
+Release run
+-----------
+
+``signoff run signoff/cdr_top.toml --release -j 6 --out
+build/signoff/cdr_top_release`` on the same layout, after the checks above
+had started::
+
+    SIGNOFF FAIL cdr_top (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars read the two open 'tool:' rows as failed; every other
+group passes, the record group among them (its figures equal those of the
+run above within 0.001 ns and 5 um of wire).

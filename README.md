@@ -235,8 +235,8 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
 Release 1.0 is **not signed off**: `cdr_top` reads SIGNOFF OPEN on two faults of the sign-off command, which the
 release bars read as failed. On the RTL of 00fc5a1, `cdr_lane` passes the release bars (`signoff run
 signoff/cdr_lane.toml --release`, SIGNOFF PASS with 29 groups, runs/signoff_22.rst). The top's release run on its
-layout of 00fc5a1 is not done; the last complete one, on the layout of 3a62f38, read SIGNOFF FAIL with 28 groups
-passed and only the same two 'tool:' rows failing (runs/release_3.rst). The views of the release are those that `make
+layout of 00fc5a1 reads SIGNOFF FAIL with 28 groups passed and only the same two 'tool:' rows failing
+(runs/signoff_23.rst). The views of the release are those that `make
 views` builds from the routed levels.
 
 ## RTL freeze
