@@ -121,5 +121,5 @@ had started::
     SIGNOFF FAIL cdr_top (not signed off): 28 passed; failed: parasitics, electrical; not applicable: frozen, antenna, rebuilt, faults
 
 The release bars read the two open 'tool:' rows as failed; every other
-group passes, the record group among them (its figures equal those of the
-run above within 0.001 ns and 5 um of wire).
+group passes, the record group among them (18 of 18: every figure within
+its tolerance of those that the run above recorded).
