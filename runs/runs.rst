@@ -498,3 +498,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      - 6,868.3
+   * - :doc:`signoff_23`
+     - ``cdr_top``
+     - sign-off of :doc:`top_route_8` after its chain end pass (SIGNOFF OPEN: 27 groups pass, parasitics and electrical open on their 'tool:' rows; release run 28 of 30 with the same two failing); the project's checks, of which the flat clock trees miss at SS
+     - +12.5 (sign-off)
+     -
+     - +5.7 (sign-off)
+     -
+     - 0 (DRC)
+     - 73,504 (cells and macros)
