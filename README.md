@@ -164,8 +164,9 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
   tree runs late at SS alone. The earlier layout met these targets only after its third change pass swapped the
   trunk's two buffers and two delay cells of lane 3's interface branch to SLVT (runs/top_eco3_1.rst); the same
   pass made those four swaps on this layout, but the trunk's two buffers clock the partitions and the top alike, and
-  no other branch's cells are on its list. Building the branches in SLVT, or a change pass that swaps each interface branch's delay cells, are
-  the known mends; neither is done.
+  no other branch's cells are on its list. Building the branches in SLVT, or a change pass that swaps each interface
+  branch's delay cells (4 to 11 a branch, all LVT but two of lane 3's, which misses least), are the known
+  mends; neither is done.
 - Setup at the top rests on the stream inputs' reference register: sign-off picks the register nearest the mean
   arrival at each corner on its own, and its choice at SS arrives 11.3 ps after the one that the flow's sessions make,
   so the third change pass swapped cells to +20 ps in its own reading to leave +9.5 ps at sign-off
@@ -179,13 +180,14 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
   The partition's timing view has no slew limit on those pins and takes the edge into its tables, and sign-off's
   `electrical` does not list them, but the partition was signed off with a BUFx4 driving each input.
 - The partition's channel between its register file stacks is within the 45% target only after the hold trim pass on
-  the routed partition (44.5% in runs/lane_trim_1.rst; 42.4% on the partition as signed off now, runs/signoff_23.rst); the clock tree stage's hold repair fills it to 46.8%, and
+  the routed partition (44.5% in runs/lane_trim_1.rst; 42.4% on the partition as signed off now, runs/signoff_23.rst);
+  the clock tree stage's hold repair fills it to 46.8%, and
   the pass's allowance for a removed buffer fell short by up to 6.4 ps, so trimmed bits keep 13.6 ps of hold at FF
   rather than the pass's 20 ps. The stage now checks the pass's result before it hands it on (review case D5): the
   trimmed layout extracted again, setup at SS, hold at SS and FF, at least the repair's 12 ps on every changed
   endpoint, the router's and antenna checker's counts and the floorplan check (`flow/cdr_lane/trim_check.tcl`,
-  `make test-trim-check`), and passed on the clean-checkout partition (runs/lane_trim_2.rst). A shallower lane tree (eight stages from the pin to the word's registers, 134 ps at
-  FF) would need less hold delay there to begin with.
+  `make test-trim-check`), and passed on the clean-checkout partition (runs/lane_trim_2.rst). A shallower lane tree
+  (eight stages from the pin to the word's registers, 134 ps at FF) would need less hold delay there to begin with.
 - The partition passes with thin margins: setup +1.5 ps at SS, hold +4.9 ps at FF, and its drop 0.044% under its
   share on VDD (0.656% against 0.7%, runs/signoff_22.rst).
 - `make signoff` from a clean checkout ran in pieces: a clone with an empty build folder rebuilt the partition from its
@@ -194,7 +196,7 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
   (`make -o lane-signoff top-signoff`, `make checks`). The partition reads SIGNOFF PASS, the top SIGNOFF OPEN on its two
   'tool:' rows alone, and every check passed (runs/signoff_18.rst). The top's first sign-off there was killed for
   memory beside its release run, and the release run was stopped before its `drc` ended, having failed only the two
-  'tool:' rows in 25 groups (runs/release_4.rst); the top's release run on this layout is still to do. The top's clock
+  'tool:' rows in 25 groups (runs/release_4.rst); the current layout's release run is in runs/signoff_23.rst. The top's clock
   slew at TT keeps 0.9 ps of margin on this layout (59.1 ps against 60 ps).
 - The 1,036 lane-side nets connect by abutment and have no wire, which sign-off's `parasitics` reads as unrouted, and
   the 1,032 abutted lane inputs read as bare ports in `port_buffers`; both are pending rows that start with 'tool:',
