@@ -110,6 +110,11 @@ failed: its input, the partition's trim pass log, had been cut short by an
 interrupted start of the trim pass in the same session (the partition's
 databases were put back), and the check's third case found no routing
 count in it ("the log with routing violations failed, but not on them").
+The trim pass then ran again in a scratch folder from the same change stage
+database (``make -o lane-eco lane-trim LANE=...``): its trimmed database is
+byte for byte the one that the partition was signed off with, its own check
+passed, and with its log and reports put back, ``make test-trim-check``
+passed, all three bad inputs caught (83 s).
 
 Release run
 -----------

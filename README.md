@@ -16,8 +16,10 @@ route, 0 router violations after detailed route, three change passes and a chain
 +5.7 ps at FF, and the only groups not passed are two faults of the sign-off command, listed as 'tool:' rows (the
 1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics`, and the
 1,032 abutted inputs as bare ports in `port_buffers`), with the project's abutment check standing in. Only SIGNOFF
-PASS signs a level off. The top's logic cells miss the plan (59,253 against 48,000), listed in the table below. The
-project's own checks on these layouts are in the table, each row naming its run.
+PASS signs a level off. Two targets of the plan are missed, each listed in the table below with its cause: the top's
+logic cells (59,253 against 48,000), and the flat `core_clk` tree at SS (insertion 600.4 ps against 595 ps, skew
+103.4 ps against 100 ps, interface registers up to 59.0 ps from their partition's port registers against 30 ps; every
+clock target is met at FF). The project's other checks on these layouts pass, each row naming its run.
 Every open item is in the table below and in `signoff/pending`.
 
 ![cdr_top on the RTL of 00fc5a1 after its chain end pass (runs/top_route_8.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
