@@ -47,13 +47,13 @@ project's checks cover what `signoff` does not measure:
 
 | check | command | what it fails on |
 |---|---|---|
-| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +6.3 ps, hold +11.2 ps; func FF setup +209.3 ps, hold +3.0 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +11.2 and +6.0 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_22.rst and runs/signoff_23.rst (build/checks, flow 9b271bf) |
+| flat timing, both modes, SS and FF | `make flat-checks` (`scripts/flat_run.py`) | negative slack anywhere in the flat design (both netlists, a SPEF per partition copy) |
 | flat clock trees | same, `scripts/clock_tree.tcl` | `core_clk` insertion over 595 ps or skew over 100 ps flat, a lane clock over 350 ps or 80 ps, an interface register over 30 ps from its partition's port registers |
 | Gray pointer table | same, `scripts/gray_pointers.tcl` | a pointer bit over 600 ps or a spread over 200 ps, in any partition copy, at SS or FF |
-| SLVT share | at most 35% | lane 15.3%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, same layouts |
+| SLVT share | `make slvt-check` | more than 35% SLVT cells at a level or flat |
 | floorplan and scan targets | `make floorplan-final`, `make check-floorplan`, `make test-floorplan-final` | utilization, keep-outs, pin sides, macro orientation, channels, the M7 reservation, chains (followed through BUF and HB cells), routing layers |
-| scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
-| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 00fc5a1 (runs/signoff_23.rst) |
+| scan shift | `make scan-shift`, `make test-scan-shift` | a chain that does not shift a pattern through in exactly its length, mixes clocks, or ends on a synchronizer |
+| four-state reset | `make fourstate` | any control output or control register unknown two cycles after reset, lanes enabled or all disabled |
 | crossbar equivalence | `make crossbar-equivalence` | any cycle where the lane crossbar and its pre-restructure copy differ |
 | partition hold trim | `make lane-trim` (`flow/cdr_lane/trim_check.tcl`), `make test-trim-check` | setup at SS or hold at SS or FF below 0, a changed endpoint under 12 ps of hold at either corner, a routing or antenna violation left by the pass, or a floorplan target missed, on the trimmed partition |
 | abutment | `make abutment-check` (`scripts/check_abutment.py`) | a signal net of the routed top without a wire that is not one port lying on its partition's pin; stands in for sign-off's `parasitics` on those nets |
@@ -97,21 +97,21 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_22.rst |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
-| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +12.7 ps, hold +18.9 ps; func FF setup +181.3 ps, hold +7.3 ps; shift met at SS and FF (setup +321.1 and +461.0 ps, hold +18.9 and +7.5 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +6.3 ps, hold +11.2 ps; func FF setup +209.3 ps, hold +3.0 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +11.2 and +6.0 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_22.rst and runs/signoff_23.rst (build/checks, flow 9b271bf) |
 | `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | **missed at SS**: 600.4 ps and 103.4 ps at SS (the top's registers 520.4 to 600.4 ps, the partitions' 497.1 to 571.7 ps); met at FF, 369.8 ps and 58.2 ps. Cause under Open work | `scripts/clock_tree.tcl`, same layouts |
-| `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 240.2 ps and 40.2 ps flat at SS, 145.0 ps and 30.0 ps at FF | `scripts/clock_tree.tcl`, same layouts |
+| `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e; not measured again on the current layouts |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 240.2 ps and 40.2 ps flat at SS, 145.0 ps and 30.0 ps at FF | `scripts/clock_tree.tcl`, layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | interface registers to their partition's port registers | within 30 ps | **missed at SS**: 55.6, 59.0, 51.3 and 34.9 ps (`u_lane0` to `u_lane3`); met at FF, 9.8, 13.3, 9.5 and 9.9 ps. Cause under Open work | same |
 | Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF: slowest bit 152.6 ps, widest spread 63.9 ps (both at SS); table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
-| SLVT share | at most 35% | lane 14.7%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| SLVT share | at most 35% | lane 15.3%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, same layouts |
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
-| scan shift | every chain | 5 of 5 chains and 5,159 flops on the partition (103 s), 24 of 24 and 26,965 flops on the top (557 s) | `tests/scan/run.sh` (`make scan-shift`), layouts of the clean checkout of a1c2708 (runs/signoff_18.rst) |
+| scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, same layouts |
-| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh`, RTL 1b22d17 |
+| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 00fc5a1 (runs/signoff_23.rst) |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route, the three change passes and the chain end pass | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_8.rst |
 | DRC and LVS | pass | both pass on the partition (36 of 168 windows) and on the top (226 of 1,127 windows) | sign-off `drc`, `lvs`, runs/signoff_22.rst, runs/signoff_23.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | sign-off `placement`, runs/signoff_22.rst, runs/signoff_23.rst |
-| `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3 |
+| `core_clk` trunk to the partition pins | at most 270 ps at SS | 242.9 to 244.0 ps at SS, 152.6 to 153.5 ps at FF, on placement parasitics | runs/top_route_4.rst, flow aa5a4a3; not measured again on the current layouts |
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.953% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_22.rst, runs/signoff_23.rst |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 289.8 ps at SS (`_066407_/Y`) | sign-off `electrical`, runs/signoff_23.rst |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 38.8 ps at SS, 32.5 at TT, 28.1 at FF; clock slew at TT 54.8 ps against 60 ps | sign-off `clocks`, runs/signoff_23.rst |
