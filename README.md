@@ -169,8 +169,9 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
   no other branch's cells are on its list. Building the branches in SLVT, or a change pass that swaps each interface
   branch's delay cells (4 to 11 a branch, all LVT but two of lane 3's, which misses least), are the known
   mends; neither is done. A probe session of the flat clock check with those 34 delay cells taken to their SLVT twins
-  in the session alone, not in the layout, read the interface registers within 19.7 ps at SS and 14.1 ps at FF; it
-  did not read that change's effect on timing. The insertion and skew at SS stay as they are there: the latest sinks
+  in the session alone, not in the layout, read the interface registers within 19.7 ps at SS and 14.1 ps at FF, and the same swaps in flat timing's
+  functional sessions left setup as it was and hold met with less margin (+0.9 ps at FF from +3.0 ps, +6.3 ps at SS
+  from +11.2 ps); the shift mode and sign-off's reading were not run. The insertion and skew at SS stay as they are there: the latest sinks
   are 171 registers of the crossbar's phase store for buffer 3 (`u_crossbar.start_phase[3][*]`, 16 stages, up to
   600.4 ps), and the earliest are registers of `u_lane1` at 497.1 ps.
 - Setup at the top rests on the stream inputs' reference register: sign-off picks the register nearest the mean
