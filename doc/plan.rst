@@ -572,15 +572,30 @@ is the fill less its deskew d(L) (``DESKEWL``, 0 to 64). A lane is included
 in the common advance, or it is filling.
 
 * In each cycle the common count c is the smallest available count of the
-  included lanes, at most 12 (0 when no lane is included). Every included
-  lane outputs its next c bits and advances by c.
-* The oldest lane is the included lane that joined first, the lower index
-  first among lanes that joined in one cycle. A filling lane joins when it
-  holds at least one bit and its available count reaches the oldest lane's
-  available count m, while the oldest lane stays in the cycle and m + d(L) is
-  at most 104; with no lane included it joins at m = 0. Its oldest bits
-  beyond m are discarded, so that its newest bit lines up with the oldest
-  lane's. It then sets its sticky realign bit and marks the entry.
+  included lanes and, as below, of the reference count m, at most 12 (0
+  when no lane is included). Every included lane outputs its next c bits
+  and advances by c.
+* Joins are made against a reference count m, the available count that one
+  physical lane, the reference lane, would have if it were included with no
+  deskew. In every cycle m grows by the bits that the reference lane decides
+  and falls by c, whether or not a logical lane on it is included, so
+  ``LANE_MAP`` and ``DESKEW`` writes never move it. The oldest kept lane is
+  the included lane that joined first and stays in the cycle, the lower
+  index first among lanes that joined in one cycle. The reference holds
+  while the reference lane's ``dec_running`` is high and m lies within 40 of
+  the oldest kept lane's available count. In a cycle in which it does not
+  hold, no lane joins, and the reference passes to the oldest kept lane's
+  physical lane, with m set to that lane's available count at the end of
+  the cycle. While the reference holds and no overflow is near, m counts in
+  c as an included lane's count would, taken as 0 while it is negative, so
+  c never passes m and a lane in step can always join at m.
+* A filling lane joins when it holds at least one bit and its available
+  count reaches m, while the reference holds, m is at least c and m + d(L)
+  is at most 104. Its oldest bits beyond m are discarded, so that its newest
+  bit lines up with the reference lane's. With no lane kept, a filling lane
+  joins at m = 0, and the first lane to join, the lowest index among those
+  that join in one cycle, becomes the reference lane. A lane that joins sets
+  its sticky realign bit and marks the entry.
 * A lane whose ``dec_running`` is low is left out: its buffer is emptied and
   it is filling.
 * When an included lane's fill exceeds 104, an overflow is near. An included
@@ -621,17 +636,30 @@ are kept free for the word written in a cycle, which gives the limit of 116,
 and 12 more for a word written in a cycle in which the common count is 0,
 which gives the limit of 104 at which an overflow is near. A lane at a
 deskew of 64 holds 64 bits of deskew, so its count can lead s by
-104 - 64 = 40 bits before it is ahead. For two lanes in step, the
-difference of the bits landed moves within one word as the phases of their
-words and their idle cycles turn. A join sets the joining lane's count to
-the oldest lane's at one point of that movement, so the count of a lane in
-step stays within one word of the oldest lane's, and the counts of two lanes
-in step within two words, however many joins came before, since every join
-is made against the same lane while it stays. At ten slots two words are 20
-bits, which leaves a margin of 20 bits before a lane in step is left out. At
-twelve slots the margin is 16 bits. A lane that is left out this way
-refills and rejoins with its realign bit set. A filling lane whose deskew
-is too large for the oldest lane's count waits until that count falls.
+104 - 64 = 40 bits before it is ahead. For a lane in step with the
+reference lane, the difference of the bits landed moves within one word as
+the phases of their words and their idle cycles turn. A join sets the
+joining lane's count to m at one point of that movement, so the count of a
+lane in step stays within one word of m, and the counts of two lanes in
+step within two words. Because m follows the reference lane's own bits
+while logical lanes leave and join again, the error of one join never
+carries into a later join, whichever lane leaves, and a lane on the
+reference lane's physical lane joins at m exactly. The reference moves only
+when its lane stops running, when m strays more than 40 from the oldest kept
+lane's count, or when no lane is kept, and each move can shift m by up to a
+word against the lanes in step. At ten slots two words are 20 bits, which
+leaves a margin of 20 bits before a lane in step is left out. At twelve
+slots the margin is 16 bits. A lane that is left out this way refills and
+rejoins with its realign bit set.
+
+A lane at a deskew of 64 joins only while m is at most 40. The common
+advance takes the smallest count of the included lanes below a word, and m
+stays within two words of that count for lanes in step, so m stays below
+three words, 30 bits at ten slots and 36 at twelve, and the lane joins once
+it holds m + 64 bits. In the crossbar unit test, with every lane in turn
+leaving and joining again 120 times, lanes in step stayed within 20 bits of
+one another at ten slots, and a lane given a deskew of 64 joined within 13
+cycles. A filling lane whose deskew is too large for m waits until m falls.
 
 Within a cycle the crossbar works on the fills at the start of the cycle in
 this order: lanes that are not running are left out, the overflow rule is
@@ -640,7 +668,7 @@ bits are written. A lane that is left out is emptied and cannot join in the
 same cycle. A filling lane keeps only its newest 116 bits, so that the word
 written in its join cycle cannot reach the bits being read. Every join,
 including the first after a reset, sets the realign bit, because a lane that
-joins is aligned only to within one word of the oldest lane.
+joins is aligned only to within one word of the reference lane.
 
 The phase travels with the word's first bit. For each word with n > 0, the
 lane queues the index of its first bit, ``dec_phase`` and ``dec_slip``. This

@@ -593,7 +593,7 @@ def test_crossbar_aligns_lanes_idling_on_different_cycles():
                 assert index % 10 == 0 and content.phase == (index + WORD) & 0x1FF
 
 
-@pytest.mark.xfail(strict=True, reason="lane 3 joins against the oldest lane, lane 1, a word below it: "
+@pytest.mark.xfail(strict=True, reason="lane 3 joins against the reference lane, lane 1, a word below it: "
                    "lanes 0 and 3 had their idle cycle and lanes 1 and 2 not; the specification "
                    "aligns a join only to within one word")
 def test_crossbar_deskew():

@@ -153,7 +153,9 @@ class Crossbar:
         # last cycle, which still count as included in the cycle that follows
         self.cycle = 0
         self.joined_at = [0] * LANES
-        self.leaving = 0
+        # the physical lane whose bits carry the reference count of the joins, and that count
+        self.reference_lane = None
+        self.reference_count = 0
 
     def available(self, lane):
         return self.buffers[lane].fill - self.deskew[lane]
@@ -176,8 +178,6 @@ class Crossbar:
             self.leave(lane)
 
     def leave(self, lane):
-        if self.buffers[lane].included:
-            self.leaving |= 1 << lane
         self.buffers[lane].empty()
 
     def clear_realign(self, mask):
@@ -190,12 +190,6 @@ class Crossbar:
         left_out = [False] * LANES
         running = [decisions[self.lane_map[lane]].dec_running for lane in range(LANES)]
         self.running = sum(1 << p for p in range(LANES) if decisions[p].dec_running)
-
-        # the included lane that joined first, the lower index on a tie
-        started = [lane for lane in range(LANES)
-                   if buffers[lane].included or self.leaving >> lane & 1]
-        oldest = min(started, key=lambda lane: (self.joined_at[lane], lane), default=None)
-        self.leaving = 0
 
         # leave out lanes that are not running
         for lane in range(LANES):
@@ -212,7 +206,8 @@ class Crossbar:
         # When an overflow is near, leave out the starving lanes, however many, and of the
         # supplied lanes the lanes ahead or the others.
         included = [lane for lane in range(LANES) if buffers[lane].included]
-        if any(buffers[lane].fill > OVERFLOW_NEAR for lane in included):
+        near = any(buffers[lane].fill > OVERFLOW_NEAR for lane in included)
+        if near:
             starving = [lane for lane in included
                         if not self.fed[lane] and not (landing[lane] and self.fed_before[lane])]
             supplied = [lane for lane in included if lane not in starving]
@@ -229,14 +224,27 @@ class Crossbar:
         self.fed_before = self.fed
         self.fed = landing
 
-        # Join filling lanes at the oldest included lane's count while that lane stays, if the
-        # count with the joining lane's deskew is at most 104; with no lane included, at 0.
+        # The reference count follows its physical lane's bits, included or not, and holds
+        # while that lane runs and the count stays within 40 of the oldest kept lane's.
+        # While it holds and no overflow is near, the reference lane counts in the common
+        # count as an included lane would, its count taken as 0 when below.
         included = [lane for lane in range(LANES) if buffers[lane].included]
+        oldest = min(included, key=lambda lane: (self.joined_at[lane], lane), default=None)
+        reference = self.reference_count
+        holds = (self.reference_lane is not None and oldest is not None
+                 and decisions[self.reference_lane].dec_running
+                 and abs(reference - self.available(oldest)) <= AHEAD_LEAD)
+        counts = [self.available(lane) for lane in included]
+        if holds and not near:
+            counts.append(max(0, reference))
+        count = min(COUNT_MAX, min(counts, default=0))
+
+        # Join filling lanes at the reference count while it holds and is at least the common
+        # count, if the count with the joining lane's deskew is at most 104; with no lane
+        # included, at 0.
         if not included:
             reference = 0
-        elif oldest in included:
-            reference = self.available(oldest)
-        else:
+        elif not holds or reference < count:
             reference = None
         joined = [False] * LANES
         for lane in range(LANES):
@@ -253,9 +261,23 @@ class Crossbar:
                 self.realign |= 1 << lane
         self.cycle += 1
 
+        # Carry the reference count on its lane's bits; when it does not hold it passes to
+        # the oldest kept lane, and with no lane included to the first lane that joins.
+        def landed(physical):
+            decision = decisions[physical]
+            return decision.dec_count if decision.dec_running and decision.dec_valid else 0
+        if not included:
+            first = next((lane for lane in range(LANES) if joined[lane]), None)
+            self.reference_lane = None if first is None else self.lane_map[first]
+            self.reference_count = 0 if first is None else landed(self.lane_map[first])
+        elif holds:
+            self.reference_count += landed(self.reference_lane) - count
+        else:
+            self.reference_lane = self.lane_map[oldest]
+            self.reference_count = self.available(oldest) + landed(self.reference_lane) - count
+
         # advance the included lanes by the common count
         included = [lane for lane in range(LANES) if buffers[lane].included]
-        count = min(COUNT_MAX, min((self.available(lane) for lane in included), default=0))
         result = Entry(count)
         for lane in included:
             result.lanes[lane] = buffers[lane].read(count)

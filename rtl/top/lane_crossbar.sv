@@ -91,8 +91,7 @@ module lane_crossbar
   logic [LANES-1:0]                     kept;
   logic [LANES-1:0]                     minimum;
   logic [LANES-1:0]                     earlier [LANES];
-  logic [LANES-1:0]                     oldest;
-  logic [FILL_BITS-1:0]                 oldest_count;
+  logic [LANES-1:0]                     oldest_kept;
   logic [LANES-1:0]                     fits;
   logic [LANES-1:0]                     reached;
   logic [LANES-1:0]                     joining;
@@ -125,6 +124,38 @@ module lane_crossbar
   logic                                 near;
   logic                                 none_kept;
   logic [3:0]                           common;
+
+  // reference of the joins
+  logic [LANES-1:0]                     stream_valid;
+  logic [LANES-1:0]                     stream_running;
+  logic [COUNT_BITS-1:0]                stream_count [LANES];
+  logic [LANES-1:0]                     stream_landing;
+  logic [COUNT_BITS-1:0]                stream_landed [LANES];
+  logic                                 reference_valid;
+  logic [1:0]                           reference_lane;
+  logic signed [FILL_BITS:0]            reference_count;
+  logic [FILL_BITS-1:0]                 reference_landed;
+  logic signed [FILL_BITS+1:0]          spread [LANES];
+  logic [LANES-1:0]                     near_reference;
+  logic [LANES-1:0]                     oldest_active;
+  logic [LANES-1:0]                     below;
+  logic                                 counted;
+  logic                                 reference_least;
+  logic [3:0]                           capped_reference;
+  logic [FILL_BITS-1:0]                 reference_excess;
+  logic [FILL_BITS-1:0]                 reference_fill [LANES];
+  logic signed [FILL_BITS:0]            reference_available [LANES];
+  logic [POINTER_BITS-1:0]              reference_pointer [LANES];
+  logic [POINTER_BITS-1:0]              reference_position [LANES];
+  logic                                 reference_above;
+  logic                                 holds;
+  logic [LANES-1:0]                     first_joining;
+  logic signed [FILL_BITS:0]            reference_candidate [LANES];
+  logic signed [FILL_BITS:0]            held_reference;
+  logic signed [FILL_BITS:0]            passed_reference;
+  logic [1:0]                           passed_lane;
+  logic signed [FILL_BITS:0]            first_reference;
+  logic [1:0]                           first_lane;
 
   // reads
   logic [LANES*POINTER_BITS-1:0]        r_bits_position;
@@ -176,6 +207,27 @@ module lane_crossbar
       x_bits[lane] <= dec_bits[lane_map[2*lane+:2]];
       x_phase[lane] <= dec_phase[lane_map[2*lane+:2]];
       x_slip[lane] <= dec_slip[lane_map[2*lane+:2]];
+    end
+  end
+
+  // Count each physical lane's decided bits in step with the mapped words. The reference
+  // of the joins runs on these, so that map and deskew writes never move it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_valid <= '0;
+      stream_running <= '0;
+      stream_landing <= '0;
+    end else begin
+      stream_valid <= dec_valid & dec_running;
+      stream_running <= dec_running;
+      stream_landing <= stream_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_count[lane] <= dec_count[lane];
+      stream_landed[lane] <= stream_count[lane];
     end
   end
 
@@ -336,6 +388,37 @@ module lane_crossbar
   assign kept = active & ~dropped;
   assign none_kept = ~|kept;
 
+  // The reference lane counts in the common advance as an included lane would, while no
+  // overflow is near and m lies within 40 of the oldest active lane's count, so that c
+  // never passes m and a lane can always join at m. With no overflow near, the active lanes
+  // are the kept ones, which keeps this test off the overflow rule's path.
+  always_comb begin
+    counted = 1'b0;
+    reference_least = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      oldest_active[lane] = active[lane];
+      for (int other = 0; other < LANES; other++) begin
+        if (other != lane) begin
+          oldest_active[lane] = oldest_active[lane] && !(active[other] && earlier[other][lane]);
+        end
+      end
+      spread[lane] = (FILL_BITS+2)'(reference_count) - (FILL_BITS+2)'(available[lane]);
+      near_reference[lane] = (spread[lane] <= AHEAD_LEAD) && (spread[lane] >= -AHEAD_LEAD);
+      below[lane] = (reference_count < available[lane]);
+      counted = counted || (oldest_active[lane] && near_reference[lane]);
+      reference_least = reference_least && (!active[lane] || below[lane]);
+    end
+    counted = counted && !near && reference_valid && stream_running[reference_lane];
+    reference_least = reference_least && counted;
+    if (reference_count[FILL_BITS]) begin
+      capped_reference = '0;
+    end else if (reference_count > signed'((FILL_BITS+1)'(COMMON_MAX))) begin
+      capped_reference = 4'(COMMON_MAX);
+    end else begin
+      capped_reference = reference_count[3:0];
+    end
+  end
+
   // compare all pairs of available counts
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
@@ -345,10 +428,10 @@ module lane_crossbar
     end
   end
 
-  // take the kept lane with the smallest count, the lower index on a tie
+  // take the kept lane with the smallest count, the lower index on a tie, unless m is smaller
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      minimum[lane] = kept[lane];
+      minimum[lane] = kept[lane] && !(counted && below[lane]);
       for (int other = 0; other < LANES; other++) begin
         if (other < lane) begin
           minimum[lane] = minimum[lane] && !(kept[other] && at_most[other][lane]);
@@ -361,15 +444,14 @@ module lane_crossbar
 
   // cap each count at 12, then select the common count
   always_comb begin
-    common = '0;
+    common = {4{reference_least}} & capped_reference;
     for (int lane = 0; lane < LANES; lane++) begin
       capped[lane] = (available[lane][FILL_BITS-1:0] > COMMON_MAX) ? 4'(COMMON_MAX) : available[lane][3:0];
       common = common | ({4{minimum[lane]}} & capped[lane]);
     end
   end
 
-  // The included lane that joined first is the reference of every join, so that the error
-  // of one join never carries into the next. earlier[a][b] is set when lane a joined before
+  // Order the lanes by their last join. earlier[a][b] is set when lane a joined before
   // lane b, the lower index first when both joined in one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -389,35 +471,45 @@ module lane_crossbar
     end
   end
 
+  // take the kept lane that joined first
   always_comb begin
-    oldest_count = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      oldest[lane] = included[lane];
+      oldest_kept[lane] = kept[lane];
       for (int other = 0; other < LANES; other++) begin
         if (other != lane) begin
-          oldest[lane] = oldest[lane] && !(included[other] && earlier[other][lane]);
+          oldest_kept[lane] = oldest_kept[lane] && !(kept[other] && earlier[other][lane]);
         end
       end
-      oldest_count = oldest_count | ({FILL_BITS{oldest[lane]}} & available[lane][FILL_BITS-1:0]);
     end
   end
 
-  // Join a filling lane once it holds as many bits as the oldest included lane, dropping its
-  // oldest bits beyond that, while that lane stays and the count with the joining lane's
-  // deskew is at most 104, so that the lane ends its join cycle with at most 116 bits. An
-  // empty lane waits for its first word, because a lane that joined before its decisions
-  // arrive would stall the others by its pipeline delay. An included lane never has a
-  // negative count, so the join test reuses the pairwise compares, and with no lane kept it
-  // only needs the sign.
+  // The reference count m is the count that the reference lane's bits would give it in
+  // the common advance, kept whether or not a logical lane on it is included. It holds
+  // while that lane runs and m stays within 40 of the oldest kept lane's count, and it
+  // must be at least the common count for a join, so that the joining lane's count is
+  // never negative. The kept lanes' counts and m stand in for the common count there.
+  always_comb begin
+    reference_landed = stream_landing[reference_lane] ? FILL_BITS'(stream_landed[reference_lane]) : '0;
+    reference_above = (reference_count >= signed'((FILL_BITS+1)'(COMMON_MAX))) || (counted && !reference_count[FILL_BITS]);
+    holds = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      reference_above = reference_above || (kept[lane] && (available[lane] <= reference_count));
+      fits[lane] = (signed'((FILL_BITS+2)'(reference_count)) + signed'((FILL_BITS+2)'(deskew_copy[lane])))
+                   <= signed'((FILL_BITS+2)'(NEAR_FILL));
+      holds = holds || (oldest_kept[lane] && near_reference[lane]);
+    end
+    holds = holds && reference_valid && stream_running[reference_lane];
+  end
+
+  // Join a filling lane once its count reaches m, dropping its oldest bits beyond that,
+  // while the reference holds and m + d(L) is at most 104, so that the lane ends its join
+  // cycle with at most 116 bits. With no lane kept it joins at 0. An empty lane waits for
+  // its first word, because a lane that joined before its decisions arrive would stall
+  // the others by its pipeline delay.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      fits[lane] = ({1'b0, oldest_count} + (FILL_BITS+1)'(deskew_copy[lane])) <= {1'b0, NEAR_FILL};
-      reached[lane] = none_kept && !available[lane][FILL_BITS];
-      for (int other = 0; other < LANES; other++) begin
-        if (other != lane) begin
-          reached[lane] = reached[lane] || (oldest[other] && kept[other] && fits[lane] && at_most[other][lane]);
-        end
-      end
+      reached[lane] = (none_kept && !available[lane][FILL_BITS])
+                      || (holds && reference_above && fits[lane] && (available[lane] >= reference_count));
       joining[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0) && reached[lane];
       advancing[lane] = kept[lane] || joining[lane];
     end
@@ -425,10 +517,10 @@ module lane_crossbar
 
   // Form the next fill, count and pointers of an advancing lane for each lane that can be
   // the minimum. The bits of a lane end at the previous write pointer, so a joining lane
-  // reads from that pointer less its deskew and the oldest lane's count.
+  // reads from that pointer less its deskew and m.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      join_excess[lane] = oldest_count - FILL_BITS'(capped[lane]);
+      join_excess[lane] = reference_count[FILL_BITS-1:0] - FILL_BITS'(capped[lane]);
     end
     for (int lane = 0; lane < LANES; lane++) begin
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
@@ -445,8 +537,26 @@ module lane_crossbar
           candidate_fill[lane][other] = deskew_landed[lane] + join_excess[other];
           candidate_available[lane][other] = signed'({1'b0, landed[lane]}) + signed'({1'b0, join_excess[other]});
           candidate_pointer[lane][other] = deskew_pointer[lane] - join_excess[other][POINTER_BITS-1:0];
-          candidate_position[lane][other] = deskew_pointer[lane] - oldest_count[POINTER_BITS-1:0];
+          candidate_position[lane][other] = deskew_pointer[lane] - reference_count[POINTER_BITS-1:0];
         end
+      end
+    end
+  end
+
+  // the same, for a common count taken from m
+  always_comb begin
+    reference_excess = reference_count[FILL_BITS-1:0] - FILL_BITS'(capped_reference);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (included_copy[lane]) begin
+        reference_fill[lane] = fill_landed[lane] - FILL_BITS'(capped_reference);
+        reference_available[lane] = available_landed[lane] - signed'((FILL_BITS+1)'(capped_reference));
+        reference_pointer[lane] = read_pointer[lane] + POINTER_BITS'(capped_reference);
+        reference_position[lane] = read_pointer[lane];
+      end else begin
+        reference_fill[lane] = deskew_landed[lane] + reference_excess;
+        reference_available[lane] = signed'({1'b0, landed[lane]}) + signed'({1'b0, reference_excess});
+        reference_pointer[lane] = deskew_pointer[lane] - reference_excess[POINTER_BITS-1:0];
+        reference_position[lane] = deskew_pointer[lane] - reference_count[POINTER_BITS-1:0];
       end
     end
   end
@@ -454,10 +564,14 @@ module lane_crossbar
   // select the advancing candidate by the one-hot minimum
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      advanced_fill[lane] = {FILL_BITS{none_kept}} & deskew_landed[lane];
-      advanced_available[lane] = {(FILL_BITS+1){none_kept}} & signed'({1'b0, landed[lane]});
-      advanced_pointer[lane] = {POINTER_BITS{none_kept}} & deskew_pointer[lane];
-      advanced_position[lane] = {POINTER_BITS{none_kept}} & deskew_pointer[lane];
+      advanced_fill[lane] = ({FILL_BITS{none_kept}} & deskew_landed[lane])
+                            | ({FILL_BITS{reference_least}} & reference_fill[lane]);
+      advanced_available[lane] = ({(FILL_BITS+1){none_kept}} & signed'({1'b0, landed[lane]}))
+                                 | ({(FILL_BITS+1){reference_least}} & reference_available[lane]);
+      advanced_pointer[lane] = ({POINTER_BITS{none_kept}} & deskew_pointer[lane])
+                               | ({POINTER_BITS{reference_least}} & reference_pointer[lane]);
+      advanced_position[lane] = ({POINTER_BITS{none_kept}} & deskew_pointer[lane])
+                                | ({POINTER_BITS{reference_least}} & reference_position[lane]);
       for (int other = 0; other < LANES; other++) begin
         advanced_fill[lane] = advanced_fill[lane] | ({FILL_BITS{minimum[other]}} & candidate_fill[lane][other]);
         advanced_available[lane] = advanced_available[lane]
@@ -506,6 +620,52 @@ module lane_crossbar
         read_next[lane] = read_pointer[lane];
         position_next[lane] = read_pointer[lane];
       end
+    end
+  end
+
+  // Carry m on the reference lane's bits. When it no longer holds, it passes to the oldest
+  // kept lane with that lane's next count, and with no lane kept to the first lane that
+  // joins at 0.
+  always_comb begin
+    held_reference = {(FILL_BITS+1){reference_least}}
+                     & (reference_count + signed'({1'b0, reference_landed}) - signed'((FILL_BITS+1)'(capped_reference)));
+    passed_reference = '0;
+    passed_lane = '0;
+    first_reference = '0;
+    first_lane = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_joining[lane] = joining[lane];
+      for (int other = 0; other < lane; other++) begin
+        first_joining[lane] = first_joining[lane] && !joining[other];
+      end
+      reference_candidate[lane] = reference_count + signed'({1'b0, reference_landed})
+                                  - signed'((FILL_BITS+1)'(capped[lane]));
+      held_reference = held_reference | ({(FILL_BITS+1){minimum[lane]}} & reference_candidate[lane]);
+      for (int other = 0; other < LANES; other++) begin
+        passed_reference = passed_reference
+                           | ({(FILL_BITS+1){oldest_kept[lane] && minimum[other]}} & candidate_available[lane][other]);
+      end
+      passed_lane = passed_lane | ({2{oldest_kept[lane]}} & lane_map[2*lane+:2]);
+      first_reference = first_reference | ({(FILL_BITS+1){first_joining[lane]}} & signed'({1'b0, landed[lane]}));
+      first_lane = first_lane | ({2{first_joining[lane]}} & lane_map[2*lane+:2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference_valid <= 1'b0;
+      reference_lane <= '0;
+      reference_count <= '0;
+    end else if (none_kept) begin
+      reference_valid <= |joining;
+      reference_lane <= first_lane;
+      reference_count <= first_reference;
+    end else if (holds) begin
+      reference_count <= held_reference;
+    end else begin
+      reference_valid <= 1'b1;
+      reference_lane <= passed_lane;
+      reference_count <= passed_reference;
     end
   end
 

@@ -98,10 +98,23 @@ module lane_crossbar_reference
   logic [31:0]                          cycle;
   logic [31:0]                          join_cycle [LANES];
   logic                                 have_oldest;
-  logic                                 oldest_kept;
   logic [1:0]                           oldest_lane;
-  logic [FILL_BITS-1:0]                 reference_count;
   logic [FILL_BITS-1:0]                 common;
+
+  // reference of the joins
+  logic [LANES-1:0]                     stream_valid;
+  logic [LANES-1:0]                     stream_running;
+  logic [LANES-1:0]                     stream_landing;
+  logic [COUNT_BITS-1:0]                stream_count [LANES];
+  logic [COUNT_BITS-1:0]                stream_landed [LANES];
+  logic                                 reference_valid;
+  logic [1:0]                           reference_lane;
+  logic signed [FILL_BITS+1:0]          reference_count;
+  logic                                 holds;
+  logic                                 counted;
+  logic signed [FILL_BITS+1:0]          join_count;
+  logic                                 have_first;
+  logic [1:0]                           first_lane;
 
   // reads
   logic [LANES*POINTER_BITS-1:0]        r_bits_position;
@@ -153,6 +166,26 @@ module lane_crossbar_reference
       x_bits[lane] <= dec_bits[lane_map[2*lane+:2]];
       x_phase[lane] <= dec_phase[lane_map[2*lane+:2]];
       x_slip[lane] <= dec_slip[lane_map[2*lane+:2]];
+    end
+  end
+
+  // decided bits of each physical lane, in step with the mapped words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_valid <= '0;
+      stream_running <= '0;
+      stream_landing <= '0;
+    end else begin
+      stream_valid <= dec_valid & dec_running;
+      stream_running <= dec_running;
+      stream_landing <= stream_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      stream_count[lane] <= dec_count[lane];
+      stream_landed[lane] <= stream_count[lane];
     end
   end
 
@@ -311,10 +344,18 @@ module lane_crossbar_reference
     end
   end
 
-  assign common = (smallest > COMMON_MAX) ? COMMON_MAX : smallest;
+  // The reference lane counts in the common count as an included lane would while the
+  // reference holds and no overflow is near, its count taken as 0 when below.
+  assign counted = holds && !near;
 
-  // the cycle of each lane's last join; the included lane with the earliest is the oldest,
-  // the lower index on a tie
+  always_comb begin
+    common = (smallest > COMMON_MAX) ? COMMON_MAX : smallest;
+    if (counted && int'(reference_count) < int'(common)) begin
+      common = (reference_count < 0) ? '0 : FILL_BITS'(reference_count);
+    end
+  end
+
+  // the cycle of each lane's last join
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cycle <= '0;
@@ -331,37 +372,45 @@ module lane_crossbar_reference
     end
   end
 
+  // the kept lane that joined first, the lower index on a tie
   always_comb begin
     have_oldest = 1'b0;
     oldest_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (included[lane] && (!have_oldest || join_cycle[lane] < join_cycle[oldest_lane])) begin
+      if (kept[lane] && (!have_oldest || join_cycle[lane] < join_cycle[oldest_lane])) begin
         have_oldest = 1'b1;
         oldest_lane = 2'(lane);
       end
     end
-    oldest_kept = have_oldest && kept[oldest_lane];
-    reference_count = oldest_kept ? available[oldest_lane][FILL_BITS-1:0] : '0;
   end
 
-  // Join a filling lane once it holds as many bits as the oldest included lane, while that
-  // lane is kept and its count with the joining lane's deskew is at most 104, dropping its
-  // oldest bits beyond that; with no lane kept, at a count of 0. An empty lane waits for its first word, because a lane that
-  // joined before its decisions arrive would stall the others by its pipeline delay.
-  // A filling lane keeps its newest 116 bits rather than 128, so that the word landing in
-  // a join cycle never wraps onto the bits being read.
+  // The reference count follows the reference lane's own bits, whether or not a lane on it
+  // is included. It holds while that lane runs and stays within 40 of the oldest kept
+  // lane's count.
+  assign holds = reference_valid && stream_running[reference_lane] && have_oldest
+                 && (int'(reference_count) - int'(available[oldest_lane]) <= 40)
+                 && (int'(available[oldest_lane]) - int'(reference_count) <= 40);
+
+  // Join a filling lane once its count reaches the reference count, while that holds, is
+  // at least the common count and with the joining lane's deskew is at most 104, dropping
+  // its oldest bits beyond it; with no lane kept, at a count of 0. An empty lane waits for
+  // its first word, because a lane that joined before its decisions arrive would stall
+  // the others by its pipeline delay. A filling lane keeps its newest 116 bits rather than
+  // 128, so that the word landing in a join cycle never wraps onto the bits being read.
   always_comb begin
+    join_count = (kept == '0) ? '0 : reference_count;
     for (int lane = 0; lane < LANES; lane++) begin
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
       joining[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0)
-                      && ((oldest_kept && int'(reference_count) + int'(deskew_copy[lane]) <= 104)
-                          || (kept == '0))
-                      && (available[lane] >= signed'({1'b0, reference_count}));
+                      && ((kept == '0)
+                          || (holds && int'(reference_count) >= int'(common)
+                              && int'(reference_count) + int'(deskew_copy[lane]) <= 104))
+                      && (int'(available[lane]) >= int'(join_count));
       trimming[lane] = !included[lane] && !leave[lane] && !joining[lane]
                        && (fill[lane] + landed[lane] > FILLING_MAX);
       advancing[lane] = kept[lane] || joining[lane];
       if (joining[lane]) begin
-        discard[lane] = available[lane][FILL_BITS-1:0] - reference_count;
+        discard[lane] = FILL_BITS'(int'(available[lane]) - int'(join_count));
       end else if (trimming[lane]) begin
         discard[lane] = fill[lane] + landed[lane] - FILLING_MAX;
       end else if (dropped[lane]) begin
@@ -370,6 +419,37 @@ module lane_crossbar_reference
         discard[lane] = '0;
       end
       step[lane] = advancing[lane] ? common : '0;
+    end
+    have_first = 1'b0;
+    first_lane = '0;
+    for (int lane = LANES - 1; lane >= 0; lane--) begin
+      if (joining[lane]) begin
+        have_first = 1'b1;
+        first_lane = 2'(lane);
+      end
+    end
+  end
+
+  // Carry the reference count on the reference lane's bits. When it no longer holds, it
+  // passes to the oldest kept lane, and with no lane kept to the first lane that joins.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference_valid <= 1'b0;
+      reference_lane <= '0;
+      reference_count <= '0;
+    end else if (kept == '0) begin
+      reference_valid <= have_first;
+      reference_lane <= lane_map[2*first_lane+:2];
+      reference_count <= have_first ? (FILL_BITS+2)'(landed[first_lane]) : '0;
+    end else if (holds) begin
+      reference_count <= reference_count
+                         + (stream_landing[reference_lane] ? (FILL_BITS+2)'(stream_landed[reference_lane]) : '0)
+                         - (FILL_BITS+2)'(common);
+    end else begin
+      reference_valid <= 1'b1;
+      reference_lane <= lane_map[2*oldest_lane+:2];
+      reference_count <= (FILL_BITS+2)'(available[oldest_lane]) + (FILL_BITS+2)'(landed[oldest_lane])
+                         - (FILL_BITS+2)'(common);
     end
   end
 

@@ -90,6 +90,7 @@ module tb_lane_crossbar;
   int      starvations = 100;
   int      rounds = 120;
   int      lone_trials = 20;
+  int      rounds_per_trial = 24;
 
   // checker state per logical lane
   bit      tracking [LANES];
@@ -106,12 +107,20 @@ module tb_lane_crossbar;
   // must carry bits
   bit      check_anchor;
   int      anchor_lane;
+  int      first_joined;
   int      anchor_worst;
   bit      expect_bits;
   int      bits_seen;
   longint  lane_key [LANES];
   logic [6:0] join_deskew [LANES];
   bit      key_valid [LANES];
+
+  // every pair of lanes in step within two words, with the largest and the latest shift of
+  // each pair
+  bit      check_pairs;
+  int      pair_worst [LANES][LANES];
+  longint  pair_shift [LANES][LANES];
+  int      pair_misses;
 
   // print the first errors of each step
   int      printed = 0;
@@ -251,6 +260,9 @@ module tb_lane_crossbar;
         continue;
       end
       if (field[28]) begin
+        if (first_joined < 0) begin
+          first_joined = lane;
+        end
         joins[lane]++;
         tracking[lane] = 1'b0;
         join_deskew[lane] = deskew[lane];
@@ -351,6 +363,27 @@ module tb_lane_crossbar;
         end
       end
     end
+
+    // check every pair within two words
+    if (check_pairs) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int other = lane + 1; other < LANES; other++) begin
+          longint shift;
+          if (!key_valid[lane] || !key_valid[other]) begin
+            continue;
+          end
+          pair_shift[lane][other] = lane_key[other] - lane_key[lane];
+          shift = (pair_shift[lane][other] < 0) ? -pair_shift[lane][other] : pair_shift[lane][other];
+          if (shift > pair_worst[lane][other]) begin
+            pair_worst[lane][other] = int'(shift);
+          end
+          if (shift > 2 * DECISION_SLOTS) begin
+            pair_misses++;
+            error($sformatf("lanes %0d and %0d %0d bits apart", lane, other, pair_shift[lane][other]));
+          end
+        end
+      end
+    end
   endtask
 
   // check the trigger a cycle after its entry
@@ -424,6 +457,89 @@ module tb_lane_crossbar;
     realign_clear = 4'h0;
   endtask
 
+  // wait for a logical lane to leave and join again, counting the cycles from the write
+  task automatic time_rejoin(int lane, int limit, string label, output int cycles);
+    cycles = 0;
+    while (included[lane] && cycles < 20) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (included[lane]) begin
+      error($sformatf("%s: lane %0d did not leave", label, lane));
+    end
+    while (!included[lane] && cycles < limit) begin
+      @(negedge clk);
+      cycles++;
+    end
+  endtask
+
+  // stop every lane, then start all four from one stream position at random clock phases
+  task automatic restart_in_step(string label);
+    dec_running = 4'h0;
+    run(10);
+    for (int lane = 0; lane < LANES; lane++) begin
+      position[lane] = position[3];
+      lane_time[lane] = $urandom_range(LANE_PERIOD - 1, 0);
+    end
+    deskew = '0;
+    dec_running = 4'hF;
+    run(2);
+    wait_included(4'hF, 100, label);
+    run(40);
+  endtask
+
+  // raise each DESKEW in turn and lower it again, while the lanes not written stay
+  task automatic deskew_rounds(int first, int count);
+    for (int turn = first; turn < first + count; turn++) begin
+      int lane;
+      int raised;
+      lane = turn % LANES;
+      raised = $urandom_range(63, 20);
+      broken = '0;
+      watch_label = $sformatf("round %0d, DESKEW%0d raised to %0d", turn, lane, raised);
+      watched = ~(4'(1) << lane);
+      deskew[lane] = 7'(raised);
+      run(300);
+      deskew[lane] = '0;
+      run(300);
+      watched = 4'h0;
+      if (included != 4'hF) begin
+        error($sformatf("round %0d: included %b", turn, included));
+      end
+      failed_trials += int'(broken != 4'h0);
+    end
+  endtask
+
+  task automatic clear_pairs();
+    pair_misses = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = 0; other < LANES; other++) begin
+        pair_worst[lane][other] = 0;
+        pair_shift[lane][other] = 0;
+      end
+    end
+  endtask
+
+  function automatic int largest_shift();
+    int largest;
+    largest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int other = lane + 1; other < LANES; other++) begin
+        largest = (pair_worst[lane][other] > largest) ? pair_worst[lane][other] : largest;
+      end
+    end
+    return largest;
+  endfunction
+
+  task automatic report_pairs();
+    $display("  largest shift %0d bits, %0d allowed, %0d pair checks over", largest_shift(), 2 * DECISION_SLOTS,
+             pair_misses);
+    $display("  largest shift of lanes 0-1 0-2 0-3 1-2 1-3 2-3: %0d %0d %0d %0d %0d %0d bits", pair_worst[0][1],
+             pair_worst[0][2], pair_worst[0][3], pair_worst[1][2], pair_worst[1][3], pair_worst[2][3]);
+    $display("  last shift of lanes 0-1 0-2 0-3 1-2 1-3 2-3: %0d %0d %0d %0d %0d %0d bits", pair_shift[0][1],
+             pair_shift[0][2], pair_shift[0][3], pair_shift[1][2], pair_shift[1][3], pair_shift[2][3]);
+  endtask
+
   initial begin
     for (int bit_index = 0; bit_index < STREAM_BITS; bit_index++) begin
       stream[bit_index] = 1'($urandom);
@@ -449,7 +565,9 @@ module tb_lane_crossbar;
       $display("rounds: %0d", rounds);
     end
     check_anchor = 1'b0;
+    check_pairs = 1'b0;
     anchor_lane = 3;
+    first_joined = 0;
     anchor_worst = 0;
     expect_bits = 1'b0;
     bits_seen = 0;
@@ -695,10 +813,15 @@ module tb_lane_crossbar;
       lane_time[lane] = $urandom_range(LANE_PERIOD - 1, 0);
     end
     deskew = '0;
+    first_joined = -1;
     dec_running = 4'hF;
     run(2);
     wait_included(4'hF, 100, "same bits, deskew 0");
     run(40);
+
+    // The first lane to join after the restart carries the reference, and joins keep every
+    // lane within a word of it.
+    anchor_lane = first_joined;
     anchor_worst = 0;
     check_anchor = 1'b1;
     broken = '0;
@@ -717,7 +840,8 @@ module tb_lane_crossbar;
     end
     watched = 4'h0;
     check_anchor = 1'b0;
-    $display("  largest shift from lane 3: %0d bits, lane 3 left out: %0d", anchor_worst, int'(broken[3]));
+    $display("  largest shift from lane %0d, the reference: %0d bits, lane 3 left out: %0d", anchor_lane, anchor_worst,
+             int'(broken[3]));
 
     $display("step 12: three lanes starved at random deskews, %0d times", lone_trials);
     printed = 0;
@@ -762,6 +886,74 @@ module tb_lane_crossbar;
     end
     $display("  %0d of %0d trials with the running lane leaving or the starved lanes staying", failed_trials,
              lone_trials);
+
+    $display("step 13: lanes in step with the same bits, DESKEW0 to DESKEW3 in turn raised and lowered %0d times",
+             rounds);
+    printed = 0;
+    restart_in_step("same bits, every lane written");
+    clear_pairs();
+    check_pairs = 1'b1;
+    failed_trials = 0;
+    for (int first = 0; first < rounds; first += rounds_per_trial) begin
+      int count;
+      count = (rounds - first < rounds_per_trial) ? rounds - first : rounds_per_trial;
+      deskew_rounds(first, count);
+      $display("  after %0d rounds: largest shift %0d bits", first + count, largest_shift());
+    end
+    check_pairs = 1'b0;
+    report_pairs();
+    $display("  %0d of %0d rounds with another lane leaving", failed_trials, rounds);
+
+    $display("step 14: lanes in step, DESKEW0 to DESKEW3 in turn set to 64, each after at least %0d rounds",
+             rounds_per_trial);
+    printed = 0;
+    restart_in_step("same bits, before DESKEW 64");
+    clear_pairs();
+    check_pairs = 1'b1;
+    failed_trials = 0;
+    begin
+      int late;
+      int turn;
+      late = 0;
+      turn = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        int cycles;
+        int count;
+
+        // End the rounds on this lane, so that it is the youngest and writing it leaves the
+        // reference lane in place.
+        count = rounds_per_trial + (lane - (turn + rounds_per_trial - 1) % LANES + LANES) % LANES;
+        deskew_rounds(turn, count);
+        turn += count;
+        broken = '0;
+        watch_label = $sformatf("DESKEW%0d at 64 after round %0d", lane, turn - 1);
+        watched = ~(4'(1) << lane);
+        deskew[lane] = 7'd64;
+        time_rejoin(lane, 2000, watch_label, cycles);
+        if (included[lane]) begin
+          $display("  %s: joined after %0d cycles, largest shift so far %0d bits", watch_label, cycles,
+                   largest_shift());
+        end else begin
+          late++;
+          $display("  %s: not joined after %0d cycles, largest shift so far %0d bits", watch_label, cycles,
+                   largest_shift());
+          error($sformatf("%s: lane %0d not included after %0d cycles", watch_label, lane, cycles));
+        end
+        run(100);
+        deskew[lane] = '0;
+        wait_rejoin(lane, $sformatf("DESKEW%0d back to 0", lane));
+        run(100);
+        watched = 4'h0;
+        failed_trials += int'(broken != 4'h0);
+        if (included != 4'hF) begin
+          error($sformatf("DESKEW%0d back to 0: included %b", lane, included));
+        end
+      end
+      check_pairs = 1'b0;
+      report_pairs();
+      $display("  %0d of %0d lanes not joined at DESKEW 64, %0d of %0d rounds and trials with another lane leaving",
+               late, LANES, failed_trials, turn + LANES);
+    end
 
     $display("checked bits per lane: %0d %0d %0d %0d, joins %0d %0d %0d %0d, triggers %0d",
              checked_bits[0], checked_bits[1], checked_bits[2], checked_bits[3],
