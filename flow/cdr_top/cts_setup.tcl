@@ -4,49 +4,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Return a partition's own core_clk insertion at a corner, in ps: the middle
-# of the clock tree paths in its timing view, or the figure given when the
-# view comes from a partition without its tree.
-proc partition_insertion {corner fallback} {
-  set path build/cdr_lane/views/cdr_lane_$corner.lib
-  if {![file readable $path]} {
-    puts "cts_setup: no view $path, partition insertion at $corner taken as $fallback ps"
-    return $fallback
-  }
-  set file [open $path]
-  set text [read $file]
-  close $file
-  set scale [expr {[regexp {time_unit\s*:\s*"?1ns} $text] ? 1000.0 : 1.0}]
-  set values {}
-  if {[regexp -indices {pin\s*\(\s*"?core_clk"?\s*\)} $text found]} {
-    set group [string range $text [lindex $found 1] end]
-    if {[regexp -indices {\n\s*pin\s*\(} $group next]} {
-      set group [string range $group 0 [lindex $next 0]]
-    }
-    foreach kind {min max} {
-      if {[regexp -indices "timing_type\\s*:\\s*\"?${kind}_clock_tree_path" $group at]
-          && [regexp {values\s*\(\s*"\s*([-+0-9.eE]+)} \
-                [string range $group [lindex $at 1] end] -> value]} {
-        lappend values [expr {$value * $scale}]
-      }
-    }
-  }
-  # A placed partition's view gives its earliest register at 0 ps.
-  if {[llength $values] != 2 || [lindex $values 0] <= 0.0} {
-    puts "cts_setup: $path gives no built core_clk tree, partition insertion at $corner taken as $fallback ps"
-    return $fallback
-  }
-  set insertion [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-  puts [format "cts_setup: partition insertion at %s %.1f ps (tree paths %.1f to %.1f ps in %s)" \
-    $corner $insertion {*}$values $path]
-  return $insertion
-}
-
-# The figures that stand in are from the routed partition's sign-off: a
-# mean arrival of 314.3 ps at SS, and 60% of it at FF, the ratio that its
-# lane clock tree showed between the corners.
-set insertion_slow [partition_insertion slow 314.3]
-set insertion_fast [partition_insertion fast 188.6]
+# Mean core_clk arrival after a partition's pin, in ps, at its registers
+# and at its port registers, read from flat timing of the routed partition
+# (the flat clock check of runs/signoff_23.rst, less each pin's arrival; the
+# four copies agree within 0.3 ps). Its timing view can not give these,
+# because its clock tree paths are timed with an ideal slew at the pin and
+# run up to the register files. A partition laid out again needs them read
+# again.
+set partition_registers {slow 305.7 fast 190.9}
+set partition_ports {slow 298.1 fast 192.6}
 
 # Create a clock buffer at a point, driven from a net, and return it with
 # its own output net. Trunk and delay cells are marked as the tree's own, so
@@ -205,7 +171,8 @@ puts "cts_setup: [llength $stream] first flops of the stream inputs on branches 
 # Beside each tap, a buffer on the same net feeds the branches of that
 # partition. The tap drives the pin alone, because the stage later gives a
 # leaf buffer of its own to every sequential pin on a net with buffers, the
-# partition's clock pin among them.
+# partition's clock pin among them. The root and the centre, which every
+# sink shares, are SLVT to shorten the insertion delay.
 lassign [midpoint [lindex [$clock_port getBPins] 0]] port_x port_y
 set pin_points {}
 set pin_y 0
@@ -219,9 +186,9 @@ set west_x [expr {([lindex $pin_points 0 0] + [lindex $pin_points 1 0]) / 2}]
 set east_x [expr {([lindex $pin_points 2 0] + [lindex $pin_points 3 0]) / 2}]
 set centre_x [expr {($west_x + $east_x) / 2}]
 
-set root [clock_buffer clock_trunk_root BUFx12_ASAP7_75t_L $port_x [expr {$port_y - round(2.0 * $dbu)}] $root_net]
+set root [clock_buffer clock_trunk_root BUFx12_ASAP7_75t_SL $port_x [expr {$port_y - round(2.0 * $dbu)}] $root_net]
 set net [trunk_run clock_trunk_down [list $port_x $port_y] [list $centre_x $trunk_y] [output_net $root]]
-set centre [clock_buffer clock_trunk_centre BUFx12_ASAP7_75t_L $centre_x $trunk_y $net]
+set centre [clock_buffer clock_trunk_centre BUFx12_ASAP7_75t_SL $centre_x $trunk_y $net]
 set taps {}
 foreach side {west east} side_x [list $west_x $east_x] pair {{0 1} {2 3}} {
   set net [trunk_run clock_trunk_$side [list $centre_x $trunk_y] [list $side_x $trunk_y] [output_net $centre]]
@@ -245,6 +212,8 @@ puts [format "cts_setup: trunk from the port at %.1f %.1f um to taps %.1f um abo
 # buffer: a chain of delay cells, and then a driver at the sinks' centre,
 # below which the tree builder grows the leaf tree. A clock gate ends its
 # chain itself, so that the chain is tuned to the flops and SRAMs behind it.
+# Chain cells and drivers are SLVT, whose delays scale less than LVT ones
+# between SS and FF.
 proc nearest_lane {iterm} {
   global pin_points
   set x [lindex [midpoint $iterm] 0]
@@ -305,7 +274,7 @@ foreach lane {0 1 2 3} {
     if {[llength $sinks] == 0} continue
     set name ${kind}_lane$lane
     lassign [centroid $sinks] x y
-    set driver [clock_buffer clock_branch_$name BUFx6f_ASAP7_75t_L $x $y [output_net [dict get $taps $lane]] 0]
+    set driver [clock_buffer clock_branch_$name BUFx6f_ASAP7_75t_SL $x $y [output_net [dict get $taps $lane]] 0]
     foreach iterm $sinks {
       $iterm disconnect
       $iterm connect [output_net $driver]
@@ -333,21 +302,28 @@ foreach iterm $gates {
     end [midpoint $iterm] cells {} sinks [lmap sink $sinks {pin_name $sink}]]
 }
 
+# Chains mix two delay cells whose delays scale differently between the
+# corners: BUFx2, the steep cell, takes about 1.8 times as long at SS as at
+# FF, and BUFx24, the flat cell, lightly loaded, about 1.5. A branch's LVT
+# leaf tree scales by about 1.8 and the partition's tree by 1.6, so each
+# branch takes the number of each that meets its target at both corners.
+set steep_cell BUFx2_ASAP7_75t_SL
+set flat_cell BUFx24_ASAP7_75t_SL
+
 # Add delay cells at the head of a branch's chain, next to the tap, and
 # spread the whole chain evenly from the tap to the branch's end, first
 # along the row above the partitions, which no SRAM covers. Cells are
 # only ever added: the timer kept pins of removed cells and stopped the
 # stage's repair (ORD-2018).
-set delay_cell BUFx2_ASAP7_75t_L
-proc extend_chain {name count} {
-  global block branches delay_cell
+proc extend_chain {name count master} {
+  global block branches
   set branch [dict get $branches $name]
   set tap [dict get $branch tap]
   set cells [dict get $branch cells]
   for {set index 0} {$index < $count} {incr index} {
     set head [expr {[llength $cells] ? [[lindex $cells 0] findITerm A] : [dict get $branch input]}]
     lassign [midpoint $tap] x y
-    set cell [clock_buffer clock_delay_${name}_[expr {[llength $cells] + 1}] $delay_cell $x $y [output_net $tap]]
+    set cell [clock_buffer clock_delay_${name}_[expr {[llength $cells] + 1}] $master $x $y [output_net $tap]]
     $head disconnect
     $head connect [output_net $cell]
     set cells [linsert $cells 0 $cell]
@@ -365,14 +341,16 @@ proc extend_chain {name count} {
 # Give each clock gate a delay cell of its own.
 dict for {name branch} $branches {
   if {[string match gate_* $name]} {
-    extend_chain $name 1
+    extend_chain $name 1 $steep_cell
   }
 }
 puts "cts_setup: [dict size $branches] branches, leaf trees on [llength $leaf_nets] nets"
 
 # leaf trees
 # The options are the stage's own. The stage's later call then finds every
-# net below the port driven by a clock buffer and leaves it.
+# net below the port driven by a clock buffer and leaves it. Keep the leaf
+# trees LVT: that call takes only its own LVT buffers for clock buffers, and
+# grows a second tree below every SLVT leaf buffer.
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
@@ -416,20 +394,19 @@ proc arrival {pins} {
   dict map {corner sum} $total {expr {$sum / [llength $pins]}}
 }
 
-# Return each branch's targets: the partition's register arrival for
-# interface registers, the mean of the four for every other sink, and that
-# mean less stream_lead for the stream inputs' first flops.
+# Return each branch's targets: the partition's port registers for
+# interface registers, the mean of the four partitions' registers for every
+# other sink, and that mean less stream_lead for the stream inputs' first
+# flops.
 proc targets {} {
-  global insertion_slow insertion_fast stream_lead
+  global partition_registers partition_ports stream_lead
   set targets {}
   set total {slow 0.0 fast 0.0}
   foreach lane {0 1 2 3} {
     set pin [arrival [list u_lane$lane/core_clk]]
-    set registers [dict create slow [expr {[dict get $pin slow] + $insertion_slow}] \
-      fast [expr {[dict get $pin fast] + $insertion_fast}]]
-    dict set targets $lane $registers
-    dict for {corner time} $registers {
-      dict set total $corner [expr {[dict get $total $corner] + $time / 4}]
+    dict set targets $lane [dict map {corner time} $pin {expr {$time + [dict get $partition_ports $corner]}}]
+    dict for {corner time} $pin {
+      dict set total $corner [expr {[dict get $total $corner] + ($time + [dict get $partition_registers $corner]) / 4}]
     }
   }
   dict set targets all $total
@@ -437,12 +414,9 @@ proc targets {} {
   return $targets
 }
 
-# Return each branch's remaining delay, its target less the mean arrival
-# at its sinks, and the delay of one of its delay cells, both as the mean
-# of SS and FF. The delay cells scale less between the corners than the
-# partition's tree, so a branch matched at one corner alone misses the
-# other by some 20 ps. Every branch is measured before any change, so that
-# the timer updates once.
+# Return each branch's remaining delay at SS and FF, its target less the
+# mean arrival at its sinks. Every branch is measured before any change,
+# so that the timer updates once.
 proc branch_errors {} {
   global branches
   set targets [targets]
@@ -450,35 +424,93 @@ proc branch_errors {} {
   dict for {name branch} $branches {
     set sinks [arrival [dict get $branch sinks]]
     set target [dict get $targets [dict get $branch lane]]
-    set error [expr {([dict get $target slow] - [dict get $sinks slow]
-                      + [dict get $target fast] - [dict get $sinks fast]) / 2}]
-    set cells [dict get $branch cells]
-    set step 20.0
-    if {[llength $cells] > 0} {
-      set head [arrival [list [[lindex $cells 0] getName]/A]]
-      set tail [arrival [list [pin_name [dict get $branch input]]]]
-      set step [expr {max(4.0, ([dict get $tail slow] - [dict get $head slow]
-                                + [dict get $tail fast] - [dict get $head fast]) / 2 / [llength $cells])}]
-    }
-    dict set errors $name [list $error $step]
+    dict set errors $name [list [expr {[dict get $target slow] - [dict get $sinks slow]}] \
+      [expr {[dict get $target fast] - [dict get $sinks fast]}]]
   }
   return $errors
 }
 
+# Return the mean delay of each kind of delay cell at SS and FF, measured
+# on the chains, or its Liberty delay at a light load until three are
+# placed.
+proc cell_delays {} {
+  global branches steep_cell flat_cell
+  set sums [dict create $steep_cell {0.0 0.0 0} $flat_cell {0.0 0.0 0}]
+  dict for {name branch} $branches {
+    foreach cell [dict get $branch cells] {
+      set master [[$cell getMaster] getName]
+      if {![dict exists $sums $master]} continue
+      set input [arrival [list [$cell getName]/A]]
+      set output [arrival [list [$cell getName]/Y]]
+      lassign [dict get $sums $master] slow fast count
+      dict set sums $master [list [expr {$slow + [dict get $output slow] - [dict get $input slow]}] \
+        [expr {$fast + [dict get $output fast] - [dict get $input fast]}] [incr count]]
+    }
+  }
+  set delays [dict create $steep_cell {30.0 16.0} $flat_cell {45.0 28.0}]
+  dict for {master sum} $sums {
+    lassign $sum slow fast count
+    if {$count >= 3} {
+      dict set delays $master [list [expr {$slow / $count}] [expr {$fast / $count}]]
+    }
+  }
+  return $delays
+}
+
 # tune the chains
-# Each round lengthens every chain by the cells that its remaining delay
-# needs at the measured delay of its own cells, until none is short. A
-# long way off, a round goes only part of the way, because a chain can not
-# be shortened.
+# Each round adds to every chain the cells of each kind that its remaining
+# delay at both corners needs, until none is short. Where no mix meets
+# both, the one kind that best meets their mean is added. A long way off,
+# a round goes only part of the way, because a chain can not be shortened.
+# Close to the target, a round takes the whole numbers of cells that leave
+# the smallest error at the worse corner.
 for {set round 1} {$round <= 8} {incr round} {
   detailed_placement
   estimate_parasitics -placement
+  set delays [cell_delays]
+  lassign [dict get $delays $steep_cell] steep_slow steep_fast
+  lassign [dict get $delays $flat_cell] flat_slow flat_fast
+  puts [format "cts_setup: delay cells %.1f and %.1f ps (%s), %.1f and %.1f ps (%s) at SS and FF" \
+    $steep_slow $steep_fast $steep_cell $flat_slow $flat_fast $flat_cell]
+  set determinant [expr {$steep_slow * $flat_fast - $steep_fast * $flat_slow}]
+  if {$determinant <= 0.0} {
+    error "cts_setup: $steep_cell and $flat_cell scale alike between the corners"
+  }
   set changed 0
-  dict for {name measured} [branch_errors] {
-    lassign $measured error step
-    set added [expr {$error > 2 * $step ? int(0.85 * $error / $step) : int(round($error / $step))}]
-    if {$added > 0} {
-      extend_chain $name $added
+  dict for {name errors} [branch_errors] {
+    lassign $errors error_slow error_fast
+    set mean [expr {($error_slow + $error_fast) / 2}]
+    set steep_count [expr {($error_slow * $flat_fast - $error_fast * $flat_slow) / $determinant}]
+    set flat_count [expr {($steep_slow * $error_fast - $steep_fast * $error_slow) / $determinant}]
+    if {$steep_count < 0} {
+      set steep_count 0.0
+      set flat_count [expr {2 * $mean / ($flat_slow + $flat_fast)}]
+    } elseif {$flat_count < 0} {
+      set flat_count 0.0
+      set steep_count [expr {2 * $mean / ($steep_slow + $steep_fast)}]
+    }
+    if {$mean > $steep_slow + $steep_fast} {
+      set counts [list [expr {int(0.85 * $steep_count)}] [expr {int(0.85 * $flat_count)}]]
+    } else {
+      set counts {0 0}
+      set best [expr {max(abs($error_slow), abs($error_fast))}]
+      foreach steep_try [list [expr {int($steep_count)}] [expr {int($steep_count) + 1}]] {
+        foreach flat_try [list [expr {int($flat_count)}] [expr {int($flat_count) + 1}]] {
+          set left [expr {max(abs($error_slow - $steep_try * $steep_slow - $flat_try * $flat_slow),
+                              abs($error_fast - $steep_try * $steep_fast - $flat_try * $flat_fast))}]
+          if {$left < $best - 1.0} {
+            set best $left
+            set counts [list $steep_try $flat_try]
+          }
+        }
+      }
+    }
+    foreach master [list $steep_cell $flat_cell] count $counts {
+      if {$count > 0} {
+        extend_chain $name $count $master
+      }
+    }
+    if {[tcl::mathop::+ {*}$counts] > 0} {
       incr changed
     }
   }
@@ -486,42 +518,52 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$changed == 0} break
 }
 
-# Trim each branch to within 2 ps by swapping its delay cells for other
-# buffers, one swap a branch in each round. Whether a swap makes a chain
-# faster or slower depends on the wire that its cell drives, so a swap that
-# does not bring the branch closer is undone, and its buffer is not tried
-# again on that branch.
+# Trim each branch by swapping its delay cells for other buffers, one swap
+# a branch in each round, to bring the larger of its SS and FF errors to
+# within 3 ps. Whether a swap makes a chain faster or slower depends on the
+# wire that its cell drives, so a swap that does not bring the branch
+# closer is undone, and its buffer is not tried again on that branch. The
+# swaps start at the end of the chain, because the first cells share the
+# branch buffer's net with the other branches of the partition.
+set trim_cells [dict create \
+  $steep_cell {BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL} \
+  $flat_cell {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}]
 detailed_placement
 estimate_parasitics -placement
 set trials {}
 set failed {}
-for {set round 1} {$round <= 12} {incr round} {
+set rounds 16
+for {set round 1} {$round <= $rounds} {incr round} {
   set swapped 0
-  dict for {name measured} [branch_errors] {
-    set error [lindex $measured 0]
+  dict for {name errors} [branch_errors] {
+    set error [tcl::mathfunc::max {*}[lmap value $errors {expr {abs($value)}}]]
     if {[dict exists $trials $name]} {
-      lassign [dict get $trials $name] cell before
+      lassign [dict get $trials $name] cell master before
       dict unset trials $name
-      if {abs($error) >= abs($before)} {
+      if {$error >= $before} {
         dict lappend failed $name [[$cell getMaster] getName]
-        $cell swapMaster [$db findMaster $delay_cell]
+        $cell swapMaster [$db findMaster $master]
         set error $before
       }
     }
-    if {abs($error) <= 2.0} continue
+    if {$error <= 3.0 || $round == $rounds} continue
     set tried [expr {[dict exists $failed $name] ? [dict get $failed $name] : {}}]
-    set masters [lmap master {BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
-      if {$master in $tried} continue
-      set master
-    }]
-    set cells [lmap cell [dict get $branches $name cells] {
-      if {[[$cell getMaster] getName] ne $delay_cell} continue
-      set cell
-    }]
-    if {[llength $masters] == 0 || [llength $cells] == 0} continue
-    set cell [lindex $cells 0]
-    $cell swapMaster [$db findMaster [lindex $masters 0]]
-    dict set trials $name [list $cell $error]
+    set choice {}
+    foreach cell [lreverse [dict get $branches $name cells]] {
+      set master [[$cell getMaster] getName]
+      if {![dict exists $trim_cells $master]} continue
+      foreach other [dict get $trim_cells $master] {
+        if {$other ni $tried} {
+          set choice [list $cell $master $other]
+          break
+        }
+      }
+      if {[llength $choice]} break
+    }
+    if {[llength $choice] == 0} continue
+    lassign $choice cell master other
+    $cell swapMaster [$db findMaster $other]
+    dict set trials $name [list $cell $master $error]
     incr swapped
   }
   puts "cts_setup: trimming round $round swapped $swapped cells"
@@ -535,7 +577,7 @@ estimate_parasitics -placement
 set targets [targets]
 foreach lane {0 1 2 3} {
   set pin [arrival [list u_lane$lane/core_clk]]
-  puts [format "cts_setup: u_lane%d pin %.1f ps at SS and %.1f ps at FF, its registers about %.1f and %.1f ps" \
+  puts [format "cts_setup: u_lane%d pin %.1f ps at SS and %.1f ps at FF, its port registers about %.1f and %.1f ps" \
     $lane [dict get $pin slow] [dict get $pin fast] {*}[dict values [dict get $targets $lane]]]
 }
 dict for {name branch} $branches {

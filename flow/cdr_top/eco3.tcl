@@ -14,21 +14,15 @@
 #   extraction gives the cuts no resistance (flow/cdr_top/extract.tcl).
 # - Clock slew at TT, 75.4 ps against 60 ps, at two port registers that sit
 #   85 um from their leaf buffer on a net that the router ran on M2 and M3.
-# - In the flat clock check at SS, the lane 3 interface branch arrives 20 ps
-#   after its partition's port registers on average (worst 36.4 ps against
-#   30 ps, the two far sinks above), while at FF it is 5 ps early: its four
-#   LVT delay cells scale 1.8 to 1.9 times from FF to SS, more than the
-#   partition's tree (review case C2, runs/top_cts_1.rst). The flat
-#   insertion at SS, 599.8 ps against 595 ps, is the same two sinks.
 #
 # The fixes, in order: the far clock sinks move to the nearest leaf buffer
-# of their own branch; two of the branch's delay cells and the two trunk
-# buffers that every sink shares take the SLVT twin of their cell, which has
-# the same footprint and pins, so that no wire changes; cells on paths with
-# less than the setup target at SS take their SLVT twin, each kept only
-# where hold at every corner keeps its floor; and slew is repaired on the
-# extraction with cut resistance. Only new and resized cells move, and only
-# their nets and the moved sinks' nets are routed again.
+# of their own branch; cells on paths with less than the setup target at SS
+# take their SLVT twin, which has the same footprint and pins, each kept
+# only where hold at every corner keeps its floor; and slew is repaired on
+# the extraction with cut resistance. Only new and resized cells move, and
+# only their nets and the moved sinks' nets are routed again. The clock
+# tree stage builds the trunk's shared buffers and the branches' chains in
+# SLVT itself (flow/cdr_top/cts_setup.tcl).
 
 set build $::env(BUILD_DIR)
 read_db $build/route.odb
@@ -200,36 +194,7 @@ proc slvt_twin {master} {
   return ${stem}SL
 }
 
-# 2. Named clock cells to their SLVT twin. A missing name stops the pass,
-# since the arrivals above were read on these cells.
-set clock_swaps {
-  clock_trunk_root
-  clock_trunk_centre
-  clock_delay_interface_lane3_2
-  clock_delay_interface_lane3_3
-}
-foreach name $clock_swaps {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco3: no clock cell $name"
-  }
-  set old [[$inst getMaster] getName]
-  set new [slvt_twin $old]
-  if {$new eq ""} {
-    error "eco3: $name ($old) has no SLVT twin"
-  }
-  set hold_before [corner_slack fast min]
-  replace_cell [get_cells $name] $new
-  set hold_after [corner_slack fast min]
-  puts "eco3: clock cell $name $old -> $new; hold at FF $hold_before -> $hold_after ps"
-  if {$hold_after < $hold_before - 0.5 && $hold_after < $hold_floor} {
-    replace_cell [get_cells $name] $old
-    puts "eco3: clock cell $name back to $old, since hold fell under the floor"
-  }
-}
-report_state "after the clock cells"
-
-# 3. Setup: data cells on paths short of the target at SS take their SLVT
+# 2. Setup: data cells on paths short of the target at SS take their SLVT
 # twin, the cells with the most hold slack first, each kept only where its
 # output keeps the hold floor at every corner (the stream floor on paths
 # from the stream inputs).
@@ -323,7 +288,7 @@ if {[catch {
 }
 report_tns
 
-# 4. Slew on the extraction with cut resistance. The resizer's own repair
+# 3. Slew on the extraction with cut resistance. The resizer's own repair
 # estimates the wires it reads (EST-0027 without estimated parasitics), so
 # the drivers of standard-cell pins over 95% of the 320 ps limit at any
 # corner are sized here on the extracted wires: first the SLVT twin, then
