@@ -91,6 +91,7 @@ module tb_lane_crossbar;
   int      rounds = 120;
   int      lone_trials = 20;
   int      rounds_per_trial = 24;
+  int      reference_rounds = 40;
 
   // checker state per logical lane
   bit      tracking [LANES];
@@ -486,6 +487,46 @@ module tb_lane_crossbar;
     run(2);
     wait_included(4'hF, 100, label);
     run(40);
+  endtask
+
+  // Restart every lane in step under a new map, with the words of all but one logical lane
+  // held back at their physical lanes until that lane has joined alone. The lane clocks are
+  // set a quarter period apart, because lanes on close phases decide their bits in the same
+  // cycles and a join against the wrong lane's count would then still look exact.
+  task automatic restart_led(int lead, logic [7:0] map, string label);
+    int start;
+    dec_running = 4'h0;
+    run(10);
+    start = $urandom_range(LANE_PERIOD - 1, 0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      position[lane] = position[3];
+      lane_time[lane] = (start + lane * LANE_PERIOD / 4) % LANE_PERIOD;
+      starve[lane] = (lane != int'(map[2*lead+:2]));
+    end
+    lane_map = map;
+    deskew = '0;
+    first_joined = -1;
+    dec_running = 4'hF;
+    wait_included(4'(1 << lead), 20, label);
+    for (int lane = 0; lane < LANES; lane++) begin
+      starve[lane] = 1'b0;
+    end
+    wait_included(4'hF, 100, label);
+    run(40);
+  endtask
+
+  // take one lane's key less another's, from the latest entry that carries both
+  task automatic relative_key(int lane, int other, string label, output longint key);
+    int cycles;
+    cycles = 0;
+    while (!(key_valid[lane] && key_valid[other]) && cycles < 20) begin
+      @(negedge clk);
+      cycles++;
+    end
+    if (!(key_valid[lane] && key_valid[other])) begin
+      error($sformatf("%s: no entry carries lanes %0d and %0d", label, lane, other));
+    end
+    key = lane_key[lane] - lane_key[other];
   endtask
 
   // raise each DESKEW in turn and lower it again, while the lanes not written stay
@@ -953,6 +994,100 @@ module tb_lane_crossbar;
       report_pairs();
       $display("  %0d of %0d lanes not joined at DESKEW 64, %0d of %0d rounds and trials with another lane leaving",
                late, LANES, failed_trials, turn + LANES);
+    end
+
+    $display("step 15: maps E4 and 1B, each lane in turn first to join, then its DESKEW raised and lowered %0d times",
+             reference_rounds / LANES);
+    printed = 0;
+    begin
+      logic [7:0] maps [2];
+      string map_name;
+      string led_label;
+      int exact_total;
+      int worst_total;
+      exact_total = 0;
+      worst_total = 0;
+
+      // Repeat the restarts with the lanes reversed. A map entry that leaks into the reference
+      // lane while another lane joins first shows only in the bits where that entry holds a
+      // 1, and E4 and 1B between them hold a 1 in every bit of every entry.
+      maps = '{8'hE4, 8'h1B};
+      foreach (maps[pass]) begin
+        map_name = $sformatf("%h", maps[pass]);
+        map_name = map_name.toupper();
+        for (int lead = 0; lead < LANES; lead++) begin
+          int reference_lane;
+          int exact;
+          int worst;
+          int rejoins;
+          restart_led(lead, maps[pass], $sformatf("map %s, lane %0d led the restart", map_name, lead));
+          if (first_joined != lead) begin
+            error($sformatf("map %s: lane %0d joined first, expected lane %0d", map_name, first_joined, lead));
+          end
+          reference_lane = (first_joined < 0) ? lead : first_joined;
+          led_label = $sformatf("map %s, lane %0d led", map_name, reference_lane);
+          exact = 0;
+          worst = 0;
+          rejoins = 0;
+
+          // The reference lane must rejoin at m exactly, at its raised deskew and back at 0,
+          // while one other lane leaves and joins again a few cycles ahead of it.
+          for (int turn = 0; turn < reference_rounds / LANES; turn++) begin
+            int other;
+            int untouched;
+            int reference_raised;
+            int other_raised;
+            do begin
+              other = $urandom_range(LANES - 1, 0);
+            end while (other == reference_lane);
+            untouched = 0;
+            while (untouched == reference_lane || untouched == other) begin
+              untouched++;
+            end
+            reference_raised = $urandom_range(63, 20);
+            other_raised = $urandom_range(63, 20);
+            for (int half = 0; half < 2; half++) begin
+              longint left_key;
+              longint joined_key;
+              longint shift;
+              int gap;
+              gap = $urandom_range(8, 0);
+              broken = '0;
+              watch_label = $sformatf("%s, round %0d, DESKEW%0d to %0d, DESKEW%0d to %0d %0d cycles before", led_label,
+                                      turn, reference_lane, (half == 0) ? reference_raised : 0, other,
+                                      (half == 0) ? other_raised : 0, gap);
+              watched = ~((4'(1) << reference_lane) | (4'(1) << other));
+              relative_key(reference_lane, untouched, watch_label, left_key);
+
+              deskew[other] = (half == 0) ? 7'(other_raised) : '0;
+              run(gap);
+              deskew[reference_lane] = (half == 0) ? 7'(reference_raised) : '0;
+              wait_rejoin(reference_lane, watch_label);
+              wait_included(4'hF, 200, watch_label);
+              run(30);
+
+              relative_key(reference_lane, untouched, watch_label, joined_key);
+              watched = 4'h0;
+              shift = joined_key - left_key;
+              rejoins++;
+              if (shift == 0) begin
+                exact++;
+              end else begin
+                error($sformatf("%s: lane %0d rejoined %0d bits from where it left", watch_label, reference_lane,
+                                shift));
+              end
+              shift = (shift < 0) ? -shift : shift;
+              worst = (shift > longint'(worst)) ? int'(shift) : worst;
+            end
+          end
+          $display("  map %s, lane %0d first to join: %0d of %0d rejoins exact, largest shift %0d bits", map_name,
+                   reference_lane, exact, rejoins, worst);
+          exact_total += exact;
+          worst_total = (worst > worst_total) ? worst : worst_total;
+        end
+      end
+      $display("  %0d of %0d rejoins of the reference lane exact, largest shift %0d bits", exact_total,
+               $size(maps) * 2 * (reference_rounds / LANES) * LANES, worst_total);
     end
 
     $display("checked bits per lane: %0d %0d %0d %0d, joins %0d %0d %0d %0d, triggers %0d",
