@@ -507,3 +507,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (DRC)
      - 73,504 (cells and macros)
+   * - :doc:`top_route_9`
+     - ``cdr_top``
+     - synthesis to global route on the RTL of 6102a9c with the clock branches of 2146fd3, then detailed route started
+     - 0.00 (global route, after repair)
+     - 0.00
+     - 0.00 (clock tree stage, after repair)
+     - 0
+     - not routed
+     - 73,870 (global route)

@@ -1,0 +1,137 @@
+The top from the RTL of 6102a9c, with branches tuned at both corners
+====================================================================
+
+``make top-groute`` and then ``make top-gds`` on the RTL of 6102a9c (the
+crossbar's joins against a reference count carried on one physical lane's
+bits) with the flow of 2146fd3 (the clock branches in SLVT, each chain a
+mix of BUFx2 and BUFx24 solved for its target at SS and FF, the targets
+taken from the partition's flat arrival), on the partition of
+:doc:`signoff_22`, at 8 threads, from synthesis.
+
+Why
+---
+
+The flat clock check on the top of :doc:`top_route_8` missed at SS
+(insertion 600.4 ps against 595 ps, skew 103.4 ps against 100 ps,
+interface registers up to 59.0 ps from their partitions' port registers
+against 30 ps) while FF met every target. Read on that layout, the
+partition's registers arrive 305.7 ps after its pin at SS and 190.9 ps at
+FF in flat timing, and its port registers 298.1 and 192.6 ps, where the
+earlier set-up took 322.6 and 214.4 ps from the midpoint of the timing
+view's clock tree paths, which the view times with an ideal slew at the
+pin. On top of that, each branch was tuned on the mean of its SS and FF
+errors while its LVT cells scale 1.8 to 1.9 times between the corners and
+the partition's tree about 1.6 times. Both errors put the top's branches
+late at SS.
+
+Clock tree stage trials
+-----------------------
+
+Ten runs of the clock tree stage alone, at 4 threads, on the placed top of
+:doc:`top_route_8` and then on the placed top of this run, led to the
+set-up of 2146fd3:
+
+* Every cell of the branches in SLVT, leaf trees included: the stage's own
+  tree builder took the SLVT leaf buffers for sinks and grew a second tree
+  below each, which moved the partition pins from 230 to 341 to 369 ps at
+  SS and left hold at -57.7 ps. The leaf trees stay LVT. The earlier trial
+  in :doc:`top_cts_1`, with SLVT leaf trees and hold at -69.8 ps, was
+  probably hit the same way.
+* Splitting the two large register branches in halves gave no gain.
+* SLVT BUFx2 chains tuned on the mean left each branch's SS and FF errors
+  10 to 21 ps apart. A chain of BUFx2 (27.5 ps at SS, 15.4 ps at FF, a
+  ratio of 1.8) and lightly loaded BUFx24 (23.6 and 15.4 ps, 1.5) solved
+  for both corners brought them within 7 ps of each other; choosing the
+  whole counts that leave the smaller error at the worse corner, and trim
+  swaps from the chain's end that shrink the larger of the two errors,
+  put every branch within 9 ps at both.
+
+Synthesis to global route
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 67,512 cells (60,869 without buffers and ties), up from 65,544 and
+       59,253 on the RTL of 00fc5a1
+   * - placement, after repair
+     - setup WNS -20.4 ps, TNS -80.5 ps at SS before the tree, on the
+       lane chains' scan inputs as before; 73,319 um2 (66%)
+   * - clock tree, before its repair
+     - setup -53.6 ps, hold -47.2 ps
+   * - clock tree, after its repair
+     - setup 0.00 ps, hold 0.00 ps (hold was -27.2 ps on
+       :doc:`top_route_8`)
+   * - global route, before repair
+     - setup -34.5 ps (TNS -2,225 ps), hold 0.00 ps
+   * - global route, after repair
+     - setup 0.00 ps, hold 0.00 ps; 73,870 um2
+   * - ``mend_hold``
+     - 6 hold cells on 6 endpoints under 12 ps (24 ps from the stream
+       inputs), every endpoint reached in its second pass
+
+Global route ended with 0 overflow (17.06% of the resources used, 820,740
+um of wire). The figures are estimates on placement and global-route
+parasitics.
+
+The clock tree stage's branches, on placement parasitics (arrival at SS
+and FF against the target):
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - sinks
+     - SS (target), ps
+     - FF (target), ps
+   * - ``interface_lane0``
+     - 77
+     - 530.5 (527.7)
+     - 344.5 (341.3)
+   * - ``interface_lane1``
+     - 78
+     - 518.9 (527.5)
+     - 337.7 (341.1)
+   * - ``interface_lane2``
+     - 77
+     - 525.9 (526.9)
+     - 342.5 (340.7)
+   * - ``interface_lane3``
+     - 150
+     - 521.9 (526.5)
+     - 335.8 (340.3)
+   * - ``registers_lane1``
+     - 3,259
+     - 534.5 (534.8)
+     - 342.5 (339.2)
+   * - ``registers_lane2``
+     - 5,465
+     - 535.3 (534.8)
+     - 342.7 (339.2)
+   * - ``registers_lane3``
+     - 89
+     - 527.2 (534.8)
+     - 337.7 (339.2)
+   * - ``stream_lane1``
+     - 66
+     - 495.9 (504.8)
+     - 317.9 (321.2)
+   * - ``stream_lane2``
+     - 131
+     - 504.7 (504.8)
+     - 322.3 (321.2)
+   * - capture path gate
+     - 632
+     - 528.6 (534.8)
+     - 333.6 (339.2)
+   * - bank gates 0 to 3
+     - 1 each
+     - 532.6 to 538.7 (534.8)
+     - 338.3 to 346.1 (339.2)
+
+Every branch is within 9 ps of its target at both corners; on the earlier
+flow the branches ran 11 to 30 ps late at SS and up to 33 ps early at FF
+(``build/cdr_top/cts.log`` of :doc:`top_route_8`).
