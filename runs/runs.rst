@@ -516,3 +516,12 @@ sign-off figure is the worst over both modes and corners.
      - 0
      - not routed
      - 73,870 (global route)
+   * - :doc:`signoff_24`
+     - ``cdr_lane``
+     - sign-off of the partition of :doc:`signoff_19` on the RTL of 6102a9c (SIGNOFF PASS, 29 groups)
+     - +1.5 (sign-off)
+     -
+     - +4.9 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 6,868.3
