@@ -153,7 +153,10 @@ of the hold trim pass on the routed partition against the requirements.
      - bench run ``stop``; model tests of a stopped lane and of a lane
        that runs ahead; crossbar unit test steps 6, 9, 10, 11 and 12 (three
        starved lanes, lanes in step never left out, one or two starved lanes,
-       joins of lanes that carry the same bits, a single running lane)
+       joins of lanes that carry the same bits, a single running lane), and
+       13 to 15 (every lane in turn rejoining, the reference lane too, lanes
+       in step within two words, a deskew of 64 after such rejoins, the
+       reference lane's rejoins exact)
    * - S2
      - At the rated speed, jitter at a word boundary selects an eleventh
        center that ten slots cannot decide.
@@ -195,7 +198,11 @@ of the hold trim pass on the routed partition against the requirements.
        pass on the routed top"); on the top of 00fc5a1 met at FF (9.5 to
        13.3 ps) and **missed** at SS (34.9 to 59.0 ps, run record "Top
        sign-off of the RTL of 00fc5a1 after the chain end pass", listed in
-       the README's open work)
+       the README's open work); the clock tree set-up of 2146fd3 tunes
+       each branch at SS and FF from the partition's flat arrival, within
+       9 ps at both at the clock tree stage of the top from 6102a9c (run
+       record "The top from the RTL of 6102a9c, with branches tuned at both
+       corners"), not yet measured flat on a routed top
    * - C1
      - The ``core_clk`` budgets of the partition allowed 30 ps between the
        two clocks, while an interface register may also sit up to 30 ps
@@ -226,7 +233,9 @@ of the hold trim pass on the routed partition against the requirements.
        balanced. The gating check is budgeted on the enable.
      - flat clock tree script (``scripts/clock_tree.tcl``) at SS and FF, in
        ``make flat-checks``; on the top of 00fc5a1 the insertion is 369.8 ps
-       at FF and **600.4 ps at SS**, a miss listed in the README's open work
+       at FF and **600.4 ps at SS**, a miss listed in the README's open work;
+       at the clock tree stage of the top from 6102a9c the top's sinks lie
+       at most 549.9 ps at SS, not yet measured flat on a routed top
    * - C3
      - The first flops of the command stream and the flat reference register
        in a partition share only the clock root. The 5% variation on about

@@ -465,31 +465,28 @@ of each partition, the top's other registers grouped by the nearest
 partition, and each clock gate. A branch is a chain of delay cells from the
 branch buffer, ending in a driver at its sinks' centre below which the tree
 builder grows the leaf tree. The chains are tuned to the partitions' own
-register arrival, read from the partitions' timing views (the pin arrival
-plus the partition's insertion), averaged over SS and FF. Interface
-registers are matched to their partition's registers, so paths across the
-boundary share the trunk, and the two private branches are allowed 30 ps of
-on-chip variation in the boundary budgets of the integration notes. Each lane
-clock has its tree inside its partition only, with insertion delay at most
-350 ps and skew at most 80 ps.
+register arrival, the pin arrival plus the partition's mean arrival after
+its pin in flat timing of the routed partition (305.7 ps at SS and 190.9 ps
+at FF for its registers, 298.1 and 192.6 ps for its port registers). The
+partition's timing view can not give these figures, because it times its
+clock tree paths with an ideal slew at the pin. Interface registers are
+matched to their partition's port registers, so paths across the boundary
+share the trunk, and the two private branches are allowed 30 ps of on-chip
+variation in the boundary budgets of the integration notes. Each lane clock
+has its tree inside its partition only, with insertion delay at most 350 ps
+and skew at most 80 ps.
 
-A branch matched on the mean of the two corners is matched at each only if
-it scales between them as the partition's tree does. The partition's tree
-takes 1.56 times as long at SS as at FF; the branches as built, of LVT
-BUFx2 delay cells and LVT leaf buffers, take 1.8 to 1.9 times as long, so
-each ends about 15 to 25 ps late at SS and as much early at FF (run record
-"Top clock branches in SLVT, judged at the clock tree stage"). The kit's
-SLVT buffers scale 1.58 to 1.73 times, and branches built of them came
-within 10 to 14 ps of each other at the two corners in that trial. The
-routed top keeps the LVT branches, with two changes that its third change
-pass made on the routed database (run record "Third change pass on the
-routed top"): the trunk's first two buffers, which every sink shares, and
-two of the four delay cells of the lane 3 interface branch are the SLVT
-twins of their cells, which have the same footprint, and two port registers
-of ``u_port3`` that lay 85 um from their leaf buffer hang on a leaf 32 um
-away. With them the flat tree meets every target at both corners: 584.4 ps
-insertion and 73.4 ps skew at SS, interface registers within 22.6 ps of
-their partitions' port registers at SS and 28.1 ps at FF.
+A branch is matched at both corners only if it scales between them as the
+partition's tree does, which takes about 1.6 times as long at SS as at FF.
+The leaf trees are LVT and scale about 1.8 times, as does an SLVT BUFx2
+delay cell, while a lightly loaded SLVT BUFx24 scales about 1.5 times (run
+record "Top clock branches in SLVT, judged at the clock tree stage" for the
+LVT figures). Each chain is therefore a mix of the two, its count of each
+solved for its target at SS and at FF together. The trunk's root and
+centre, which every sink shares, are SLVT too, to shorten the insertion
+delay. The leaf trees stay LVT, because the stage's tree builder takes only
+its own LVT buffers for clock buffers and grows a second tree below an SLVT
+leaf buffer.
 
 Clock gates
 -----------

@@ -69,3 +69,5 @@ Other checks on the RTL of 6102a9c:
   one of the eight single-bit mutants of that mask fails it.
 * Synthesis of the top: 67,512 cells, 60,869 without buffers and ties
   (:doc:`top_route_9`).
+* Four-state reset simulation (``tests/fourstate/run.sh``): passes with
+  lanes enabled and with all disabled.

@@ -8,18 +8,24 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**. On the current RTL (00fc5a1), the partition `cdr_lane` reads **SIGNOFF PASS**
-(28 groups, setup +1.5 ps at SS, hold +4.9 ps at FF, runs/signoff_22.rst; its release run passes with 29 groups). The
-top `cdr_top`, laid out once from that RTL on the signed-off partition (runs/top_route_8.rst: 0 overflow at global
-route, 0 router violations after detailed route, three change passes and a chain end pass), reads **SIGNOFF OPEN**
-(runs/signoff_23.rst): 27 groups pass, DRC, LVS, crossings and levels among them, setup +12.5 ps at SS and hold
-+5.7 ps at FF, and the only groups not passed are two faults of the sign-off command, listed as 'tool:' rows (the
-1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics`, and the
-1,032 abutted inputs as bare ports in `port_buffers`), with the project's abutment check standing in. Only SIGNOFF
-PASS signs a level off. Two targets of the plan are missed, each listed in the table below with its cause: the top's
-logic cells (59,253 against 48,000), and the flat `core_clk` tree at SS (insertion 600.4 ps against 595 ps, skew
-103.4 ps against 100 ps, interface registers up to 59.0 ps from their partition's port registers against 30 ps; every
-clock target is met at FF). The project's other checks on these layouts pass, each row naming its run.
+The block is **not signed off**. The current RTL is 6102a9c, at which the crossbar's joins take a reference count
+carried on one physical lane's own bits (runs/rtl_mends_3.rst). On it, the partition `cdr_lane` reads **SIGNOFF
+PASS** (29 groups, setup +1.5 ps at SS, hold +4.9 ps at FF, runs/signoff_24.rst; its layout is that of
+runs/signoff_19.rst). The top `cdr_top` is being laid out again from that RTL with the clock tree set-up of 2146fd3,
+whose branches are tuned at SS and FF alike (runs/top_route_9.rst): every branch within 9 ps of its target at both
+corners at the clock tree stage, setup and hold met after the global route's repair, 0 overflow. Its detailed route,
+change passes and sign-off have not run to their end, so no layout of the top from the current RTL exists yet.
+
+The last top laid out to GDS, from the RTL of 00fc5a1 with the earlier clock set-up (runs/top_route_8.rst), read
+**SIGNOFF OPEN** (runs/signoff_23.rst): 27 groups passed, DRC, LVS, crossings and levels among them, setup +12.5 ps at
+SS and hold +5.7 ps at FF, and the only groups not passed were two faults of the sign-off command, listed as 'tool:'
+rows (the 1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics`,
+and the 1,032 abutted inputs as bare ports in `port_buffers`), with the project's abutment check standing in. That
+layout missed the flat `core_clk` tree at SS (insertion 600.4 ps against 595 ps, skew 103.4 ps against 100 ps,
+interface registers up to 59.0 ps from their partition's port registers against 30 ps; every clock target met at FF),
+the miss that the new clock set-up is built to mend; it is not measured on a routed top yet. Only SIGNOFF PASS signs a level off. The top's logic cells miss the plan
+(60,869 against 48,000 on the current RTL). The project's other checks on the layouts of 00fc5a1 pass, each row naming
+its run.
 Every open item is in the table below and in `signoff/pending`.
 
 ![cdr_top on the RTL of 00fc5a1 after its chain end pass (runs/top_route_8.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
@@ -80,21 +86,22 @@ the partitions as views or flat.
 Timing rests on the SRAMs' typical views, so every timing figure is an estimate. Each figure names the run or record
 that made it and the commit of the layout it ran on.
 
-The figures are of the RTL of 00fc5a1: the partition as laid out from 76a5998 (its RTL has not changed since) and
-signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00fc5a1 with the flow of 78b814c
-(runs/top_route_8.rst, runs/signoff_23.rst), except where a row names another run.
+The layout figures are of the partition as laid out from 76a5998 (its RTL has not changed since), signed off again on
+the RTL of 6102a9c (runs/signoff_24.rst), and of the top laid out from 00fc5a1 with the flow of 78b814c
+(runs/top_route_8.rst, runs/signoff_23.rst), the last top laid out to GDS. Rows of the RTL alone (bench, coverage,
+mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_3.rst or runs/signoff_24.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | sign-off bench `workload` at both levels, runs/signoff_22.rst and runs/signoff_23.rst |
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | runs/signoff_23.rst |
-| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_22.rst and runs/signoff_23.rst |
+| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_24.rst and runs/rtl_mends_3.rst (RTL 6102a9c) |
 | gate-level bench | all pass | 24 of 24 items on the routed partition and on the routed top | sign-off `gatesim`, same runs |
-| coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.6% and 98.9% | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 100% and 100%; top 93.3% and 95.0% (survivors 11, 18 and 104, listed under Open work) | sign-off `mutants`, same runs |
-| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 44,076 logic cells (48,102 synthesized with buffers and ties) | sign-off `size`, runs/signoff_22.rst |
-| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 59,253 logic cells (65,544 synthesized with buffers) on the RTL of 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | synthesis of runs/top_route_8.rst (counted from `synth_stat.txt`); runs/signoff_9.rst for the earlier figure |
-| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_22.rst |
+| coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.4% and 98.6% | sign-off `coverage`, same runs |
+| mutants caught | 85% all, 70% control | lane 100% and 100%; top 90.0% and 95.0% (survivors 11, 18, 28 and 102, listed under Open work) | sign-off `mutants`, same runs |
+| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 44,076 logic cells (48,102 synthesized with buffers and ties) | sign-off `size`, runs/signoff_24.rst |
+| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 60,869 logic cells (67,512 synthesized with buffers) on the RTL of 6102a9c, whose reference count for the crossbar's joins added 1,616; 59,253 on 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | synthesis of runs/top_route_9.rst (counted from `synth_stat.txt`); runs/top_route_8.rst and runs/signoff_9.rst for the earlier figures |
+| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_24.rst |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
 | flat timing, both modes, SS and FF | 0 or better | met: func SS setup +6.3 ps, hold +11.2 ps; func FF setup +209.3 ps, hold +3.0 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +11.2 and +6.0 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_22.rst and runs/signoff_23.rst (build/checks, flow 9b271bf) |
@@ -107,7 +114,7 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
 | scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, same layouts |
-| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 00fc5a1 (runs/signoff_23.rst) |
+| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 6102a9c (runs/rtl_mends_3.rst) |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route, the three change passes and the chain end pass | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_8.rst |
 | DRC and LVS | pass | both pass on the partition (36 of 168 windows) and on the top (226 of 1,127 windows) | sign-off `drc`, `lvs`, runs/signoff_22.rst, runs/signoff_23.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | sign-off `placement`, runs/signoff_22.rst, runs/signoff_23.rst |
@@ -115,7 +122,7 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.953% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_22.rst, runs/signoff_23.rst |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 289.8 ps at SS (`_066407_/Y`) | sign-off `electrical`, runs/signoff_23.rst |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 38.8 ps at SS, 32.5 at TT, 28.1 at FF; clock slew at TT 54.8 ps against 60 ps | sign-off `clocks`, runs/signoff_23.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane` **SIGNOFF PASS**, 28 groups (29 in its release run), on the RTL of 00fc5a1 (runs/signoff_22.rst); `cdr_top` **SIGNOFF OPEN**, not signed off: 27 groups pass and only its two 'tool:' rows are open (`parasitics`, `electrical:port_buffers`) (runs/signoff_23.rst). Before the chain end pass the top failed `crossings` on a scan chain that ended on the core reset's first stage (runs/signoff_21.rst) | runs/signoff_22.rst, runs/signoff_23.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane` **SIGNOFF PASS**, 29 groups, on the RTL of 6102a9c (runs/signoff_24.rst; 28 groups and 29 in its release run on 00fc5a1, runs/signoff_22.rst); `cdr_top` not signed off: on the RTL of 6102a9c its layout has not reached sign-off; the top of 00fc5a1 read **SIGNOFF OPEN**, 27 groups passed and only its two 'tool:' rows open (`parasitics`, `electrical:port_buffers`) (runs/signoff_23.rst) | runs/signoff_24.rst, runs/signoff_23.rst |
 
 ## Open work
 
@@ -142,38 +149,43 @@ signed off again on 00fc5a1 (runs/signoff_22.rst), and the top laid out from 00f
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
   starving. A lane at its rating idles for one cycle in about 16, but a synchronizer that resolves late can make two
   idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills.
-- A join lines a lane up with the oldest included lane only to within one word. In the crossbar unit test's step 11
-  (lanes in step carrying the same bits, 240 joins) the largest shift from the untouched lane is 10 bits, the whole
-  word. The model test `test_crossbar_deskew` is kept as an expected failure: with idle cycles at different phases,
-  lane 3 joins a word below the oldest lane, where the rule of joining at the smallest count had lined it up exactly.
-- A filling lane joins only while the oldest lane's count plus its own deskew is at most 104; a lane with a large
-  deskew waits while the oldest lane's count is high. No test measures how long it can wait.
-- Mutant survivors at the top on the RTL of 00fc5a1 (runs/rtl_mends_2.rst): `running` without its enable and halt
-  terms (caught by the partition's unit test, not by the top bench), besides the two clock enables below. The
-  pattern trigger's history left uncleared by the core reset survived too, until the bench's check of it after a reset
-  that follows ones (mutants then 93.3% and 95.0%).
+- A join lines a lane up with the reference lane only to within one word, so lanes in step can be two words apart.
+  In the crossbar unit test (default seed) the largest shift from the reference lane is 10 bits in step 11, and
+  the largest between two lanes 10 bits in step 13 and 20 bits in step 14, where a lane given a deskew of 64 joins
+  within 12 cycles. The reference moves, with up to a word of error, when its lane stops running, strays 40 bits
+  from the oldest kept lane, or when no lane is kept; no test counts how far repeated moves can take lanes apart.
+  The model test `test_crossbar_deskew` is kept as an expected failure: with idle cycles at different phases, lane
+  3 joins a word below the reference lane.
+- The crossbar unit test passes on its default seed, which CI runs. Of seeds 1 to 40, seed 17 fails step 6 ("all
+  back: included 0111", before and after 6102a9c): the three starved lanes catch up at a full word a cycle, lead
+  lane 3 by more than 40 bits when an overflow nears and outnumber it, so lane 3 is left out as the specification
+  says, and the step's 200 cycles end before it joins again.
+- A filling lane joins only while m plus its own deskew is at most 104; a lane with a large deskew waits while m is
+  high. Step 14 of the crossbar unit test measures the wait at a deskew of 64 after rounds of rejoins (11 to 13
+  cycles on seeds 1 to 20); no test measures it with lanes out of step.
+- Mutant survivors at the top on the RTL of 6102a9c (runs/rtl_mends_3.rst, 90.0% and 95.0% caught): `running`
+  without its enable and halt terms (11, caught by the partition's unit test, not by the top bench); bit 1 of the mask
+  that picks the crossbar's reference lane for lane 2 stuck at 1 (28), which puts the reference on another lane in
+  step and keeps lanes within the two words that the top bench checks, caught by step 15 of the crossbar unit test
+  (9d2fb46), not by the top bench; and the two clock enables below (18, 102).
 - After a core reset of one cycle, a command presented in the cycle after the release can still be accepted while
   `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
   `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
 
-- The flat clock check misses at SS on the top of 00fc5a1 (`make flat-checks`, build/checks): `core_clk` insertion
-  600.4 ps against 595 ps, skew 103.4 ps against 100 ps, and the interface registers 34.9 to 59.0 ps from their
-  partition's port registers against 30 ps. At FF every target is met (the interface registers within 13.3 ps), and
-  sign-off's `clocks` passes (port registers within 38.8 ps of the mean at SS). The top's registers arrive at 562.5 ps
-  mean at SS against the partitions' 536.5 to 542.5 ps, and at 343.1 ps at FF against 338.1 to 342.9 ps: the clock
-  tree stage tunes each branch on the mean of its SS and FF errors, and the top's LVT branch and delay cells scale
-  more from FF to SS than the partition's tree (1.8 to 1.9 times against 1.56, runs/top_cts_1.rst), so the routed
-  tree runs late at SS alone. The earlier layout met these targets only after its third change pass swapped the
-  trunk's two buffers and two delay cells of lane 3's interface branch to SLVT (runs/top_eco3_1.rst); the same
-  pass made those four swaps on this layout, but the trunk's two buffers clock the partitions and the top alike, and
-  no other branch's cells are on its list. Building the branches in SLVT, or a change pass that swaps each interface
-  branch's delay cells (4 to 11 a branch, all LVT but two of lane 3's, which misses least), are the known
-  mends; neither is done. A probe session of the flat clock check with those 34 delay cells taken to their SLVT twins
-  in the session alone, not in the layout, read the interface registers within 19.7 ps at SS and 14.1 ps at FF, and the same swaps in flat timing's
-  functional sessions left setup as it was and hold met with less margin (+0.9 ps at FF from +3.0 ps, +6.3 ps at SS
-  from +11.2 ps); the shift mode and sign-off's reading were not run. The insertion and skew at SS stay as they are there: the latest sinks
-  are 171 registers of the crossbar's phase store for buffer 3 (`u_crossbar.start_phase[3][*]`, 16 stages, up to
-  600.4 ps), and the earliest are registers of `u_lane1` at 497.1 ps.
+- The flat clock check missed at SS on the top of 00fc5a1 (`make flat-checks`, build/checks, and the `flat-checks`
+  row of `signoff/pending`): `core_clk` insertion 600.4 ps against 595 ps, skew 103.4 ps against 100 ps, and the
+  interface registers 34.9 to 59.0 ps from their partition's port registers against 30 ps, with every target met at
+  FF. Two causes were read on that layout: the clock tree stage took the partition's register arrival from the
+  midpoint of its timing view's clock tree paths, which the view times with an ideal slew at the pin, 17 to 25 ps
+  later at both corners than flat timing of the routed partition gives; and it tuned each branch on the mean of its
+  SS and FF errors while its LVT cells scale 1.8 to 1.9 times between the corners and the partition's tree about 1.6
+  times. The set-up of 2146fd3 takes the flat figures as its targets and builds each chain of SLVT BUFx2 and BUFx24,
+  solved for both corners; at the clock tree stage of the top from 6102a9c every branch is within 9 ps of its target
+  at SS and FF (runs/top_route_9.rst). The flat check has not run on a routed top with it, so the row stays in
+  `signoff/pending`. The target figures are constants read from the routed partition, and a partition laid out again
+  needs them read again. The third change pass's swaps of four named clock cells to SLVT, which the layout of 00fc5a1
+  took, are kept outside the build in `flow/cdr_top/eco3_clock_swaps.tcl`; they run in `flow/cdr_top/eco3.tcl` at
+  c938b19.
 - Setup at the top rests on the stream inputs' reference register: sign-off picks the register nearest the mean
   arrival at each corner on its own, and its choice at SS arrives 11.3 ps after the one that the flow's sessions make,
   so the third change pass swapped cells to +20 ps in its own reading to leave +9.5 ps at sign-off
@@ -250,7 +262,7 @@ views` builds from the routed levels.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 00fc5a1. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 6102a9c. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
@@ -263,6 +275,7 @@ Changes after the freeze:
 | d739109 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: words of three bits or fewer reported the next word's phase (step 8); with one or two lanes starved a running lane was left out (step 10) |
 | 18ea470 | `cdr_top`, `command_parser`, `capture_ring` | sign-off `crossings` on the top laid out from d739109 (runs/signoff_20.rst): the reset synchronizer's first stage fed `cmd_ready` as well as the second stage. The top's logic now resets one flop after the synchronizer's output, which drops `cmd_ready` at once and `cap_valid` at the next edge; `tb_top_control.sv` steps 10 and 11 pass unchanged |
 | 00fc5a1 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and 240 joins of three of them, the untouched lane was left out and drifted 100 bits from the others, since each join took the smallest count as its reference (step 11); with three lanes starved, the running lane was left out and the starved ones kept (step 12, and step 6 now expects the running lane alone). Joins now take the oldest included lane as their reference, and starving lanes are left out however many |
+| 6102a9c | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and every lane in turn, the oldest too, leaving and joining again by `DESKEW` writes, lanes ended 30 bits apart after 120 rounds (40 in step 14) against the two words allowed, since each join took the oldest included lane as its reference and that lane's join error passed on when it left (steps 13 and 14). Joins now take a reference count carried on one physical lane's own bits, which counts in the common count while it holds; step 11 measures against the lane that carries it |
 
 ## Contents
 
