@@ -509,12 +509,12 @@ sign-off figure is the worst over both modes and corners.
      - 73,504 (cells and macros)
    * - :doc:`top_route_9`
      - ``cdr_top``
-     - synthesis to global route on the RTL of 6102a9c with the clock branches of 2146fd3, then detailed route started
+     - synthesis to detailed route on the RTL of 6102a9c with the clock branches of 2146fd3, then the change passes started
      - 0.00 (global route, after repair)
      - 0.00
      - 0.00 (clock tree stage, after repair)
      - 0
-     - not routed
+     - 0 (router)
      - 73,870 (global route)
    * - :doc:`signoff_24`
      - ``cdr_lane``

@@ -135,3 +135,11 @@ and FF against the target):
 Every branch is within 9 ps of its target at both corners; on the earlier
 flow the branches ran 11 to 30 ps late at SS and up to 33 ps early at FF
 (``build/cdr_top/cts.log`` of :doc:`top_route_8`).
+
+Detailed route
+--------------
+
+``make top-gds`` from the global-route database above, at 8 threads:
+0 violations after the route's optimization iterations, 0 antenna
+violations, 688,106 um of wire, 59 min 46 s (peak 23.8 GB), beside the
+partition's sign-off (:doc:`signoff_24`) and a CI run in a clean clone.
