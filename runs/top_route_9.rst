@@ -143,3 +143,40 @@ Detailed route
 0 violations after the route's optimization iterations, 0 antenna
 violations, 688,106 um of wire, 59 min 46 s (peak 23.8 GB), beside the
 partition's sign-off (:doc:`signoff_24`) and a CI run in a clean clone.
+
+The flat clock check of ``scripts/flat_run.py`` (``clock_tree`` alone, 2
+sessions), run on a copy of the routed database and its extraction before
+the change passes (the flow's extraction, whose cuts have no resistance),
+with the signed-off partition's netlist and SPEF for each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - :doc:`signoff_23` (top of 00fc5a1, final)
+     - this run, routed, before the change passes
+   * - ``core_clk`` insertion, flat, SS
+     - 595 ps
+     - 600.4 ps
+     - 586.9 ps (latest sinks in ``u_lane2``)
+   * - ``core_clk`` skew, flat, SS
+     - 100 ps
+     - 103.4 ps
+     - 83.2 ps
+   * - ``core_clk`` insertion and skew, flat, FF
+     - 595 and 100 ps
+     - 369.8 and 58.2 ps
+     - 381.3 and 65.2 ps
+   * - interface registers from their partition's port registers, SS
+     - 30 ps
+     - 34.9 to 59.0 ps
+     - 6.8 to 19.6 ps
+   * - the same, FF
+     - 30 ps
+     - 9.5 to 13.3 ps
+     - 5.9 to 13.5 ps
+
+The top's registers lie at 506.2 to 564.7 ps at SS (mean 548.7 ps) and the
+partitions' at 503.8 to 586.9 ps. Every target is met at both corners on
+this reading; ``make flat-checks`` on the final layout is the measure.
