@@ -180,3 +180,45 @@ with the signed-off partition's netlist and SPEF for each copy:
 The top's registers lie at 506.2 to 564.7 ps at SS (mean 548.7 ps) and the
 partitions' at 503.8 to 586.9 ps. Every target is met at both corners on
 this reading; ``make flat-checks`` on the final layout is the measure.
+
+Change passes
+-------------
+
+``make top-gds`` went on from the routed database, at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - first change pass, on its extraction, before its repair
+     - setup 0.00 ps, hold -5.20 ps; slew up to 389.8 ps at SS on a few
+       pins against 320 ps
+   * - first change pass
+     - 18 cells added or changed, 17 nets routed again; 0 violations, 0
+       antenna violations, 688,197 um of wire
+   * - second change pass, on its extraction, before its repair
+     - setup -2.54 ps, hold 0.00 ps
+   * - second change pass
+     - 1 cell changed; route 0 violations, 0 antenna violations
+   * - third change pass, on the extraction with the cuts' resistance,
+       before its edits
+     - setup +0.5 ps at SS, hold +5.3 ps at FF, +18.5 ps at TT, +30.0 ps
+       at SS
+   * - third change pass
+     - one far clock sink (``u_capture.bank_enable[2]``, 86.7 um from its
+       leaf) given a leaf buffer of its own, and four port registers of
+       ``u_port3`` moved to a leaf 22 to 29 um away (from 61 to 69 um);
+       35 data cells to SLVT (85 endpoints under the pass's 20 ps setup
+       target, none after); four inverters over 304 ps of slew to SLVT
+       (215 to 233 ps after); setup +20.2 ps at SS in the pass's reading,
+       and hold at FF -4.6 ps after the clock sinks moved, read before
+       their new nets are routed; route 0 violations
+   * - chain end pass
+     - chain 20 again ended on the core reset synchronizer's first stage
+       (``u_core_reset.early_rst_n``); it now ends on
+       ``u_crossbar.buffer_bits[3][54]``, 3 nets routed again
+
+The first two passes made few edits, since the clock tree stage had left
+hold met. The third pass no longer swaps named clock cells, which the
+clock tree stage builds in SLVT.
