@@ -486,7 +486,11 @@ solved for its target at SS and at FF together. The trunk's root and
 centre, which every sink shares, are SLVT too, to shorten the insertion
 delay. The leaf trees stay LVT, because the stage's tree builder takes only
 its own LVT buffers for clock buffers and grows a second tree below an SLVT
-leaf buffer.
+leaf buffer. On the top of 6102a9c the flat tree meets every target at both
+corners: 585.0 ps insertion and 81.2 ps skew at SS, interface registers
+within 16.1 ps of their partitions' port registers at SS and 14.1 ps at FF
+(run record "The top from the RTL of 6102a9c, with branches tuned at both
+corners").
 
 Clock gates
 -----------

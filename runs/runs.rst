@@ -509,12 +509,12 @@ sign-off figure is the worst over both modes and corners.
      - 73,504 (cells and macros)
    * - :doc:`top_route_9`
      - ``cdr_top``
-     - synthesis to detailed route on the RTL of 6102a9c with the clock branches of 2146fd3, then the change passes started
-     - 0.00 (global route, after repair)
+     - synthesis to GDS on the RTL of 6102a9c with the clock branches of 2146fd3, three change passes and the chain end pass; flat clock trees met at SS and FF
+     - +18.8 (final report, cut resistance)
      - 0.00
-     - 0.00 (clock tree stage, after repair)
+     - +3.9 (final report)
      - 0
-     - 0 (router)
+     - 0 (router, after every pass)
      - 73,870 (global route)
    * - :doc:`signoff_24`
      - ``cdr_lane``

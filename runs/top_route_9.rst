@@ -222,3 +222,64 @@ Change passes
 The first two passes made few edits, since the clock tree stage had left
 hold met. The third pass no longer swaps named clock cells, which the
 clock tree stage builds in SLVT.
+
+Final stage and GDS
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - final stage, on the extraction with the cuts' resistance, SS and FF
+       loaded
+     - setup +18.8 ps at SS (``u_crossbar.fill[1][1]`` to
+       ``u_crossbar.fill[2][3]``), hold +3.9 ps at FF
+       (``u_port3.dec_phase[3]/SI``), no negative slack in any group
+   * - GDS
+     - ``build/cdr_top/final.gds`` written with the partitions' GDS merged
+
+The -4.6 ps of hold at FF that the third pass read on its estimate of the
+moved clock sinks' unrouted nets is +3.9 ps after their route. Detailed
+route to GDS took 3 h 47 min (19:49 to 23:36), of which the three change
+passes and the chain end pass 2 h 40 min.
+
+.. image:: cdr_top_final.png
+
+Flat clock trees on the final layout
+------------------------------------
+
+``scripts/flat_run.py clock_tree`` with the arguments of ``make
+flat-checks`` (the final database and SPEF of both levels), 2 sessions,
+beside the top's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - SS
+     - FF
+   * - ``core_clk`` insertion, flat
+     - 595 ps
+     - 585.0 ps
+     - 380.1 ps
+   * - ``core_clk`` skew, flat
+     - 100 ps
+     - 81.2 ps
+     - 64.0 ps
+   * - interface registers from their partition's port registers,
+       ``u_lane0`` to ``u_lane3``
+     - 30 ps
+     - 7.7, 13.5, 16.1, 10.4 ps
+     - 14.1, 6.5, 8.9, 13.3 ps
+   * - lane clocks, insertion and skew
+     - 350 and 80 ps
+     - 240.2 and 40.2 ps
+     - 145.0 and 30.0 ps
+
+The top's registers lie at 506.1 to 564.9 ps at SS and the partitions' at
+503.8 to 585.0 ps; the latest sinks are in ``u_lane2``, whose registers
+start 12.6 ps later than ``u_lane0``'s. The rest of ``make flat-checks``
+(flat timing in both modes, the Gray pointer script) was not run on this
+layout.

@@ -105,10 +105,10 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
 | flat timing, both modes, SS and FF | 0 or better | met: func SS setup +6.3 ps, hold +11.2 ps; func FF setup +209.3 ps, hold +3.0 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +11.2 and +6.0 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_22.rst and runs/signoff_23.rst (build/checks, flow 9b271bf) |
-| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | **missed at SS**: 600.4 ps and 103.4 ps at SS (the top's registers 520.4 to 600.4 ps, the partitions' 497.1 to 571.7 ps); met at FF, 369.8 ps and 58.2 ps. Cause under Open work | `scripts/clock_tree.tcl`, same layouts |
+| `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | met on the top of 6102a9c: 585.0 ps and 81.2 ps at SS (the top's registers 506.1 to 564.9 ps, the partitions' 503.8 to 585.0 ps), 380.1 ps and 64.0 ps at FF. The top of 00fc5a1 missed at SS (600.4 ps and 103.4 ps, runs/signoff_23.rst) | `scripts/clock_tree.tcl` through `scripts/flat_run.py` on the final layout of runs/top_route_9.rst (flow 2146fd3) |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e; not measured again on the current layouts |
-| lane clock insertion and skew | at most 350 ps and 80 ps | 240.2 ps and 40.2 ps flat at SS, 145.0 ps and 30.0 ps at FF | `scripts/clock_tree.tcl`, layouts of runs/signoff_22.rst and runs/signoff_23.rst |
-| interface registers to their partition's port registers | within 30 ps | **missed at SS**: 55.6, 59.0, 51.3 and 34.9 ps (`u_lane0` to `u_lane3`); met at FF, 9.8, 13.3, 9.5 and 9.9 ps. Cause under Open work | same |
+| lane clock insertion and skew | at most 350 ps and 80 ps | 240.2 ps and 40.2 ps flat at SS, 145.0 ps and 30.0 ps at FF | `scripts/clock_tree.tcl`, layouts of runs/signoff_22.rst and runs/signoff_23.rst; 240.2 ps and 40.2 ps at SS on the top of runs/top_route_9.rst |
+| interface registers to their partition's port registers | within 30 ps | met on the top of 6102a9c: 7.7, 13.5, 16.1 and 10.4 ps at SS (`u_lane0` to `u_lane3`), 14.1, 6.5, 8.9 and 13.3 ps at FF. The top of 00fc5a1 missed at SS (34.9 to 59.0 ps) | same as the row above |
 | Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF: slowest bit 152.6 ps, widest spread 63.9 ps (both at SS); table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | SLVT share | at most 35% | lane 15.3%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, same layouts |
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
@@ -172,20 +172,20 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
   `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
   `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
 
-- The flat clock check missed at SS on the top of 00fc5a1 (`make flat-checks`, build/checks, and the `flat-checks`
-  row of `signoff/pending`): `core_clk` insertion 600.4 ps against 595 ps, skew 103.4 ps against 100 ps, and the
-  interface registers 34.9 to 59.0 ps from their partition's port registers against 30 ps, with every target met at
-  FF. Two causes were read on that layout: the clock tree stage took the partition's register arrival from the
-  midpoint of its timing view's clock tree paths, which the view times with an ideal slew at the pin, 17 to 25 ps
-  later at both corners than flat timing of the routed partition gives; and it tuned each branch on the mean of its
-  SS and FF errors while its LVT cells scale 1.8 to 1.9 times between the corners and the partition's tree about 1.6
-  times. The set-up of 2146fd3 takes the flat figures as its targets and builds each chain of SLVT BUFx2 and BUFx24,
-  solved for both corners; at the clock tree stage of the top from 6102a9c every branch is within 9 ps of its target
-  at SS and FF (runs/top_route_9.rst). The flat check has not run on a routed top with it, so the row stays in
-  `signoff/pending`. The target figures are constants read from the routed partition, and a partition laid out again
-  needs them read again. The third change pass's swaps of four named clock cells to SLVT, which the layout of 00fc5a1
-  took, are kept outside the build in `flow/cdr_top/eco3_clock_swaps.tcl`; they run in `flow/cdr_top/eco3.tcl` at
-  c938b19.
+- The flat clock check missed at SS on the top of 00fc5a1 (insertion 600.4 ps, skew 103.4 ps, interface registers
+  34.9 to 59.0 ps from their partition's port registers; every target met at FF). Two causes were read on that
+  layout: the clock tree stage took the partition's register arrival from the midpoint of its timing view's clock
+  tree paths, which the view times with an ideal slew at the pin, 17 to 25 ps later at both corners than flat timing
+  of the routed partition gives; and it tuned each branch on the mean of its SS and FF errors while its LVT cells
+  scale 1.8 to 1.9 times between the corners and the partition's tree about 1.6 times. The set-up of 2146fd3 takes
+  the flat figures as its targets and builds each chain of SLVT BUFx2 and BUFx24, solved for both corners. On the top
+  laid out from 6102a9c with it (runs/top_route_9.rst) the flat clock script meets every target at SS and FF (585.0 ps
+  insertion and 81.2 ps skew at SS, interface registers within 16.1 ps at SS and 14.1 ps at FF). The rest of `make
+  flat-checks` (flat timing in both modes, the Gray pointer script), `make checks`, `make gray-table` and `make views`
+  have not run on that layout, so the `flat-checks` row stays in `signoff/pending`. The target figures are constants
+  read from the routed partition, and a partition laid out again needs them read again. The third change pass's swaps
+  of four named clock cells to SLVT, which the layout of 00fc5a1 took, are kept outside the build in
+  `flow/cdr_top/eco3_clock_swaps.tcl`; they run in `flow/cdr_top/eco3.tcl` at c938b19.
 - Setup at the top rests on the stream inputs' reference register: sign-off picks the register nearest the mean
   arrival at each corner on its own, and its choice at SS arrives 11.3 ps after the one that the flow's sessions make,
   so the third change pass swapped cells to +20 ps in its own reading to leave +9.5 ps at sign-off
