@@ -11,24 +11,26 @@ placed four times, and the top `cdr_top`.
 The block is **not signed off**. The current RTL is 6102a9c, at which the crossbar's joins take a reference count
 carried on one physical lane's own bits (runs/rtl_mends_3.rst). On it, the partition `cdr_lane` reads **SIGNOFF
 PASS** (29 groups, setup +1.5 ps at SS, hold +4.9 ps at FF, runs/signoff_24.rst; its layout is that of
-runs/signoff_19.rst). The top `cdr_top` is being laid out again from that RTL with the clock tree set-up of 2146fd3,
-whose branches are tuned at SS and FF alike (runs/top_route_9.rst): every branch within 9 ps of its target at both
-corners at the clock tree stage, setup and hold met after the global route's repair, 0 overflow. Its detailed route,
-change passes and sign-off have not run to their end, so no layout of the top from the current RTL exists yet.
+runs/signoff_19.rst). The top `cdr_top` was laid out again from that RTL with the clock tree set-up of 2146fd3,
+whose branches are tuned at SS and FF alike (runs/top_route_9.rst): 0 overflow at global route, 0 router violations
+after detailed route, three change passes and the chain end pass, setup +18.8 ps at SS and hold +3.9 ps at FF in the
+final stage's reading, and the flat clock trees meet every target at both corners (585.0 ps insertion and 81.2 ps
+skew at SS, interface registers within 16.1 ps of their partitions' port registers). Its sign-off has not run to its
+end, and the rest of the project's checks have not run on it.
 
-The last top laid out to GDS, from the RTL of 00fc5a1 with the earlier clock set-up (runs/top_route_8.rst), read
+The top laid out before it, from the RTL of 00fc5a1 with the earlier clock set-up (runs/top_route_8.rst), read
 **SIGNOFF OPEN** (runs/signoff_23.rst): 27 groups passed, DRC, LVS, crossings and levels among them, setup +12.5 ps at
 SS and hold +5.7 ps at FF, and the only groups not passed were two faults of the sign-off command, listed as 'tool:'
 rows (the 1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics`,
 and the 1,032 abutted inputs as bare ports in `port_buffers`), with the project's abutment check standing in. That
 layout missed the flat `core_clk` tree at SS (insertion 600.4 ps against 595 ps, skew 103.4 ps against 100 ps,
 interface registers up to 59.0 ps from their partition's port registers against 30 ps; every clock target met at FF),
-the miss that the new clock set-up is built to mend; it is not measured on a routed top yet. Only SIGNOFF PASS signs a level off. The top's logic cells miss the plan
+the miss that the new clock set-up mends. Only SIGNOFF PASS signs a level off. The top's logic cells miss the plan
 (60,869 against 48,000 on the current RTL). The project's other checks on the layouts of 00fc5a1 pass, each row naming
 its run.
 Every open item is in the table below and in `signoff/pending`.
 
-![cdr_top on the RTL of 00fc5a1 after its chain end pass (runs/top_route_8.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
+![cdr_top on the RTL of 6102a9c after its chain end pass (runs/top_route_9.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
 
 ![cdr_lane as signed off (runs/signoff_19.rst, runs/signoff_22.rst): the register file stacks in the south half, the lane word's pins under the channel between them](runs/cdr_lane_final.png)
 
@@ -88,7 +90,8 @@ that made it and the commit of the layout it ran on.
 
 The layout figures are of the partition as laid out from 76a5998 (its RTL has not changed since), signed off again on
 the RTL of 6102a9c (runs/signoff_24.rst), and of the top laid out from 00fc5a1 with the flow of 78b814c
-(runs/top_route_8.rst, runs/signoff_23.rst), the last top laid out to GDS. Rows of the RTL alone (bench, coverage,
+(runs/top_route_8.rst, runs/signoff_23.rst), the last top signed off with the command, except the clock rows that
+name runs/top_route_9.rst, the top laid out from 6102a9c. Rows of the RTL alone (bench, coverage,
 mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_3.rst or runs/signoff_24.rst.
 
 | target | limit | measured | run, commit |
