@@ -90,7 +90,7 @@ that made it and the commit of the layout it ran on.
 
 The layout figures are of the partition as laid out from 76a5998 (its RTL has not changed since), signed off again on
 the RTL of 6102a9c (runs/signoff_24.rst), and of the top laid out from 00fc5a1 with the flow of 78b814c
-(runs/top_route_8.rst, runs/signoff_23.rst), the last top signed off with the command, except the clock rows that
+(runs/top_route_8.rst, runs/signoff_23.rst), the last top that sign-off has read, except the clock rows that
 name runs/top_route_9.rst, the top laid out from 6102a9c. Rows of the RTL alone (bench, coverage,
 mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_3.rst or runs/signoff_24.rst.
 
