@@ -280,6 +280,33 @@ beside the top's sign-off:
 
 The top's registers lie at 506.1 to 564.9 ps at SS and the partitions' at
 503.8 to 585.0 ps; the latest sinks are in ``u_lane2``, whose registers
-start 12.6 ps later than ``u_lane0``'s. The rest of ``make flat-checks``
-(flat timing in both modes, the Gray pointer script) was not run on this
-layout.
+start 12.6 ps later than ``u_lane0``'s.
+
+The other two scripts of ``make flat-checks`` ran after it, with the same
+arguments, one session at a time beside the sign-off (``scripts/flat_run.py
+flat_timing gray_pointers``): every session passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ps)
+     - hold (ps)
+   * - func, SS
+     - +6.13
+     - +28.88
+   * - func, FF
+     - +199.49
+     - +2.90
+   * - shift, SS
+     - +343.15
+     - +31.00
+   * - shift, FF
+     - +468.21
+     - +3.93
+
+The Gray pointer script found every crossing within its limits (600 ps,
+200 ps of spread); ``make gray-table`` was not run, so
+``doc/gray_pointers.rst`` is still that of :doc:`signoff_23`. In shift mode
+the timer's set-up check lists unconstrained endpoints, as on the earlier
+layouts.

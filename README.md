@@ -15,8 +15,8 @@ runs/signoff_19.rst). The top `cdr_top` was laid out again from that RTL with th
 whose branches are tuned at SS and FF alike (runs/top_route_9.rst): 0 overflow at global route, 0 router violations
 after detailed route, three change passes and the chain end pass, setup +18.8 ps at SS and hold +3.9 ps at FF in the
 final stage's reading, and the flat clock trees meet every target at both corners (585.0 ps insertion and 81.2 ps
-skew at SS, interface registers within 16.1 ps of their partitions' port registers). Its sign-off has not run to its
-end, and the rest of the project's checks have not run on it.
+skew at SS, interface registers within 16.1 ps of their partitions' port registers), as does flat timing in both
+modes. Its sign-off has not run to its end, and the project's other checks have not run on it.
 
 The top laid out before it, from the RTL of 00fc5a1 with the earlier clock set-up (runs/top_route_8.rst), read
 **SIGNOFF OPEN** (runs/signoff_23.rst): 27 groups passed, DRC, LVS, crossings and levels among them, setup +12.5 ps at
@@ -107,12 +107,12 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_24.rst |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
-| flat timing, both modes, SS and FF | 0 or better | met: func SS setup +6.3 ps, hold +11.2 ps; func FF setup +209.3 ps, hold +3.0 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +11.2 and +6.0 ps) | `scripts/flat_run.py` (`make flat-checks`), layouts of runs/signoff_22.rst and runs/signoff_23.rst (build/checks, flow 9b271bf) |
+| flat timing, both modes, SS and FF | 0 or better | met on the top of 6102a9c: func SS setup +6.1 ps, hold +28.9 ps; func FF setup +199.5 ps, hold +2.9 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +31.0 and +3.9 ps) | `scripts/flat_run.py` with the arguments of `make flat-checks`, final layouts of runs/signoff_24.rst and runs/top_route_9.rst |
 | `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | met on the top of 6102a9c: 585.0 ps and 81.2 ps at SS (the top's registers 506.1 to 564.9 ps, the partitions' 503.8 to 585.0 ps), 380.1 ps and 64.0 ps at FF. The top of 00fc5a1 missed at SS (600.4 ps and 103.4 ps, runs/signoff_23.rst) | `scripts/clock_tree.tcl` through `scripts/flat_run.py` on the final layout of runs/top_route_9.rst (flow 2146fd3) |
 | `core_clk` insertion inside a partition | at most 320 ps | 297.2 ps mean at SS, tree paths 258.9 to 335.5 ps (the partition's slow view) | runs/top_route_4.rst, flow 30da56e; not measured again on the current layouts |
 | lane clock insertion and skew | at most 350 ps and 80 ps | 240.2 ps and 40.2 ps flat at SS, 145.0 ps and 30.0 ps at FF | `scripts/clock_tree.tcl`, layouts of runs/signoff_22.rst and runs/signoff_23.rst; 240.2 ps and 40.2 ps at SS on the top of runs/top_route_9.rst |
 | interface registers to their partition's port registers | within 30 ps | met on the top of 6102a9c: 7.7, 13.5, 16.1 and 10.4 ps at SS (`u_lane0` to `u_lane3`), 14.1, 6.5, 8.9 and 13.3 ps at FF. The top of 00fc5a1 missed at SS (34.9 to 59.0 ps) | same as the row above |
-| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF: slowest bit 152.6 ps, widest spread 63.9 ps (both at SS); table in `doc/gray_pointers.rst` | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
+| Gray pointer bits | at most 600 ps, spread at most 200 ps | all four copies within the limits at SS and FF: slowest bit 152.6 ps, widest spread 63.9 ps (both at SS); table in `doc/gray_pointers.rst`. On the top of 6102a9c the script finds every crossing within its limits; the table was not written again from it | `scripts/gray_pointers.tcl` (`make gray-table`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | SLVT share | at most 35% | lane 15.3%, top 4.7%, flat 12.6% | `scripts/slvt_share.py`, same layouts |
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
 | scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
@@ -183,9 +183,9 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
   scale 1.8 to 1.9 times between the corners and the partition's tree about 1.6 times. The set-up of 2146fd3 takes
   the flat figures as its targets and builds each chain of SLVT BUFx2 and BUFx24, solved for both corners. On the top
   laid out from 6102a9c with it (runs/top_route_9.rst) the flat clock script meets every target at SS and FF (585.0 ps
-  insertion and 81.2 ps skew at SS, interface registers within 16.1 ps at SS and 14.1 ps at FF). The rest of `make
-  flat-checks` (flat timing in both modes, the Gray pointer script), `make checks`, `make gray-table` and `make views`
-  have not run on that layout, so the `flat-checks` row stays in `signoff/pending`. The target figures are constants
+  insertion and 81.2 ps skew at SS, interface registers within 16.1 ps at SS and 14.1 ps at FF), and flat timing in both
+  modes and the Gray pointer script pass as well, so its row left `signoff/pending`. `make checks`, `make gray-table`
+  and `make views` have not run on that layout. The target figures are constants
   read from the routed partition, and a partition laid out again needs them read again. The third change pass's swaps
   of four named clock cells to SLVT, which the layout of 00fc5a1 took, are kept outside the build in
   `flow/cdr_top/eco3_clock_swaps.tcl`; they run in `flow/cdr_top/eco3.tcl` at c938b19.
