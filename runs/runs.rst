@@ -525,3 +525,12 @@ sign-off figure is the worst over both modes and corners.
      -
      - 0 (router and DRC)
      - 6,868.3
+   * - :doc:`signoff_25`
+     - ``cdr_top``
+     - sign-off of :doc:`top_route_9`, ended with the session after 20 groups passed and its two 'tool:' rows read open; routing, drc, mutants, gatesim and the last groups did not report
+     - passed (slack group)
+     -
+     - passed (slack group)
+     -
+     - not reported
+     - 73,870 (global route)

@@ -16,7 +16,9 @@ whose branches are tuned at SS and FF alike (runs/top_route_9.rst): 0 overflow a
 after detailed route, three change passes and the chain end pass, setup +18.8 ps at SS and hold +3.9 ps at FF in the
 final stage's reading, and the flat clock trees meet every target at both corners (585.0 ps insertion and 81.2 ps
 skew at SS, interface registers within 16.1 ps of their partitions' port registers), as does flat timing in both
-modes. Its sign-off has not run to its end, and the project's other checks have not run on it.
+modes. Its sign-off (runs/signoff_25.rst) had passed 20 groups, slack, clocks, crossings, LVS and IR among them, with
+only the two 'tool:' rows open, when it was stopped before its routing, DRC, mutant and gate-level groups reported, so
+its verdict is not known; `make checks`, `make gray-table` and `make views` have not run on it.
 
 The top laid out before it, from the RTL of 00fc5a1 with the earlier clock set-up (runs/top_route_8.rst), read
 **SIGNOFF OPEN** (runs/signoff_23.rst): 27 groups passed, DRC, LVS, crossings and levels among them, setup +12.5 ps at
@@ -125,7 +127,7 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.953% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_22.rst, runs/signoff_23.rst |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 289.8 ps at SS (`_066407_/Y`) | sign-off `electrical`, runs/signoff_23.rst |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 38.8 ps at SS, 32.5 at TT, 28.1 at FF; clock slew at TT 54.8 ps against 60 ps | sign-off `clocks`, runs/signoff_23.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane` **SIGNOFF PASS**, 29 groups, on the RTL of 6102a9c (runs/signoff_24.rst; 28 groups and 29 in its release run on 00fc5a1, runs/signoff_22.rst); `cdr_top` not signed off: on the RTL of 6102a9c its layout has not reached sign-off; the top of 00fc5a1 read **SIGNOFF OPEN**, 27 groups passed and only its two 'tool:' rows open (`parasitics`, `electrical:port_buffers`) (runs/signoff_23.rst) | runs/signoff_24.rst, runs/signoff_23.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane` **SIGNOFF PASS**, 29 groups, on the RTL of 6102a9c (runs/signoff_24.rst; 28 groups and 29 in its release run on 00fc5a1, runs/signoff_22.rst); `cdr_top` not signed off: on the RTL of 6102a9c its sign-off was stopped with 20 groups passed and the two 'tool:' rows open, before routing, DRC, mutants and gate-level simulation reported (runs/signoff_25.rst); the top of 00fc5a1 read **SIGNOFF OPEN**, 27 groups passed and only its two 'tool:' rows open (`parasitics`, `electrical:port_buffers`) (runs/signoff_23.rst) | runs/signoff_24.rst, runs/signoff_23.rst |
 
 ## Open work
 
