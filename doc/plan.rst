@@ -590,13 +590,20 @@ in the common advance, or it is filling.
   the cycle. While the reference holds and no overflow is near, m counts in
   c as an included lane's count would, taken as 0 while it is negative, so
   c never passes m and a lane in step can always join at m.
+* The middle count h is the mean of the smallest and the largest of the
+  kept lanes' available counts and, while the reference holds, m, rounded
+  down, taken at the end of the previous cycle. A lane's target is m until
+  the reference first passes, and from then on h, except for a lane on the
+  reference lane's physical lane, whose target stays m. A cycle with no
+  lane kept sets the target of every lane back to m.
 * A filling lane joins when it holds at least one bit and its available
-  count reaches m, while the reference holds, m is at least c and m + d(L)
-  is at most 104. Its oldest bits beyond m are discarded, so that its newest
-  bit lines up with the reference lane's. With no lane kept, a filling lane
-  joins at m = 0, and the first lane to join, the lowest index among those
-  that join in one cycle, becomes the reference lane. A lane that joins sets
-  its sticky realign bit and marks the entry.
+  count reaches its target, while the reference holds, the target is at
+  least c and the target + d(L) is at most 104. Its oldest bits beyond the
+  target are discarded, so that its newest bit lines up with the lanes in
+  step. With no lane kept, a filling lane joins at 0, and the first lane to
+  join, the lowest index among those that join in one cycle, becomes the
+  reference lane. A lane that joins sets its sticky realign bit and marks
+  the entry.
 * A lane whose ``dec_running`` is low is left out: its buffer is emptied and
   it is filling.
 * When an included lane's fill exceeds 104, an overflow is near. An included
@@ -637,30 +644,37 @@ are kept free for the word written in a cycle, which gives the limit of 116,
 and 12 more for a word written in a cycle in which the common count is 0,
 which gives the limit of 104 at which an overflow is near. A lane at a
 deskew of 64 holds 64 bits of deskew, so its count can lead s by
-104 - 64 = 40 bits before it is ahead. For a lane in step with the
-reference lane, the difference of the bits landed moves within one word as
-the phases of their words and their idle cycles turn. A join sets the
-joining lane's count to m at one point of that movement, so the count of a
-lane in step stays within one word of m, and the counts of two lanes in
-step within two words. Because m follows the reference lane's own bits
-while logical lanes leave and join again, the error of one join never
-carries into a later join, whichever lane leaves, and a lane on the
-reference lane's physical lane joins at m exactly. The reference moves only
-when its lane stops running, when m strays more than 40 from the oldest kept
-lane's count, or when no lane is kept, and each move can shift m by up to a
-word against the lanes in step. At ten slots two words are 20 bits, which
-leaves a margin of 20 bits before a lane in step is left out. At twelve
-slots the margin is 16 bits. A lane that is left out this way refills and
-rejoins with its realign bit set.
+104 - 64 = 40 bits before it is ahead.
 
-A lane at a deskew of 64 joins only while m is at most 40. The common
-advance takes the smallest count of the included lanes below a word, and m
-stays within two words of that count for lanes in step, so m stays below
-three words, 30 bits at ten slots and 36 at twelve, and the lane joins once
-it holds m + 64 bits. In the crossbar unit test, with every lane in turn
-leaving and joining again 120 times, lanes in step stayed within 20 bits of
-one another at ten slots, and a lane given a deskew of 64 joined within 13
-cycles. A filling lane whose deskew is too large for m waits until m falls.
+Lanes carry the same bits in step when each lane's newest bit lies within
+one word of every other lane's, as the phases of their words and their idle
+cycles turn. The bits of two lanes in step line up to within two words,
+however many lanes stop, leave and join again, in any order, the reference
+lane included. While the reference lane runs from the first join on, a join
+sets the joining lane's count to m at one point of that movement, so its
+bits line up with the reference lane's to within one word. A lane on the
+reference lane's physical lane joins at m exactly. A pass sets m to a kept
+lane's own count and moves no lane. A lane that joins at h lines up to
+within one word with the middle of the lanes in step, so if those lie
+within two words of one another it lies within two words of each of them.
+A lane that leaves only narrows the spread. A move of the reference thus
+never carries a join's error into the later joins.
+
+The available counts of two lanes in step differ by the shift of their bits
+and by at most one more word, so by at most three words, 30 bits at ten
+slots, which leaves a margin of 10 bits before a lane in step is left out.
+At twelve slots the margin is 4 bits. Until the reference first passes the
+counts stay within two words, a margin of 20 bits at ten slots. A lane that
+is left out this way refills and rejoins with its realign bit set.
+
+A lane at a deskew of 64 joins only while its target is at most 40. The
+common advance takes the smallest count of the included lanes below a word.
+Until the first pass m stays within two words of that count, so below three
+words, 30 bits at ten slots and 36 at twelve. After it h lies at most one
+and a half words above that count, so below two and a half words, 25 bits
+at ten slots and 30 at twelve. The lane joins once it holds its target + 64
+bits. A filling lane whose deskew is too large for its target waits until
+the target falls.
 
 Within a cycle the crossbar works on the fills at the start of the cycle in
 this order: lanes that are not running are left out, the overflow rule is
@@ -669,7 +683,7 @@ bits are written. A lane that is left out is emptied and cannot join in the
 same cycle. A filling lane keeps only its newest 116 bits, so that the word
 written in its join cycle cannot reach the bits being read. Every join,
 including the first after a reset, sets the realign bit, because a lane that
-joins is aligned only to within one word of the reference lane.
+joins is aligned only to within the bound above.
 
 The phase travels with the word's first bit. For each word with n > 0, the
 lane queues the index of its first bit, ``dec_phase`` and ``dec_slip``. This

@@ -156,6 +156,10 @@ class Crossbar:
         # the physical lane whose bits carry the reference count of the joins, and that count
         self.reference_lane = None
         self.reference_count = 0
+        # set once the reference has passed to another lane; joins then take the middle of
+        # the counts in step, found in the cycle before
+        self.reference_passed = False
+        self.middle = None
 
     def available(self, lane):
         return self.buffers[lane].fill - self.deskew[lane]
@@ -239,22 +243,26 @@ class Crossbar:
             counts.append(max(0, reference))
         count = min(COUNT_MAX, min(counts, default=0))
 
-        # Join filling lanes at the reference count while it holds and is at least the common
-        # count, if the count with the joining lane's deskew is at most 104; with no lane
-        # included, at 0.
-        if not included:
-            reference = 0
-        elif not holds or reference < count:
-            reference = None
+        # Join filling lanes at their target while the reference holds and the target is at
+        # least the common count, if the target with the joining lane's deskew is at most
+        # 104; with no lane included, at 0. The target is the reference count, or once the
+        # reference has passed, the middle of the counts in step for a lane that is not on
+        # the reference lane's physical lane.
         joined = [False] * LANES
         for lane in range(LANES):
             buffer = buffers[lane]
-            if buffer.included or left_out[lane] or reference is None:
+            if buffer.included or left_out[lane]:
                 continue
-            if included and reference + self.deskew[lane] > OVERFLOW_NEAR:
-                continue
-            if buffer.fill > 0 and self.available(lane) >= reference:
-                buffer.drop_oldest(self.available(lane) - reference)
+            if not included:
+                target = 0
+            else:
+                on_reference = (not self.reference_passed or self.middle is None
+                                or self.lane_map[lane] == self.reference_lane)
+                target = reference if on_reference else self.middle
+                if not holds or target < count or target + self.deskew[lane] > OVERFLOW_NEAR:
+                    continue
+            if buffer.fill > 0 and self.available(lane) >= target:
+                buffer.drop_oldest(self.available(lane) - target)
                 buffer.included = True
                 joined[lane] = True
                 self.joined_at[lane] = self.cycle
@@ -270,11 +278,19 @@ class Crossbar:
             first = next((lane for lane in range(LANES) if joined[lane]), None)
             self.reference_lane = None if first is None else self.lane_map[first]
             self.reference_count = 0 if first is None else landed(self.lane_map[first])
+            self.reference_passed = False
         elif holds:
             self.reference_count += landed(self.reference_lane) - count
         else:
             self.reference_lane = self.lane_map[oldest]
             self.reference_count = self.available(oldest) + landed(self.reference_lane) - count
+            self.reference_passed = True
+
+        # the middle of the next counts of the kept lanes and, while it holds, of m
+        members = [self.available(lane) + landed(self.lane_map[lane]) - count for lane in included]
+        if holds:
+            members.append(self.reference_count)
+        self.middle = (min(members) + max(members)) // 2 if members else None
 
         # advance the included lanes by the common count
         included = [lane for lane in range(LANES) if buffers[lane].included]

@@ -99,7 +99,7 @@ module lane_crossbar
   logic [LANES-1:0]                     included_copy;
   logic [LANES-1:0]                     at_most [LANES];
   logic [3:0]                           capped [LANES];
-  logic [FILL_BITS-1:0]                 join_excess [LANES];
+  logic [FILL_BITS-1:0]                 join_excess [LANES][LANES];
   logic [FILL_BITS-1:0]                 landed [LANES];
   logic [FILL_BITS-1:0]                 fill_landed [LANES];
   logic [FILL_BITS-1:0]                 deskew_landed [LANES];
@@ -142,7 +142,7 @@ module lane_crossbar
   logic                                 counted;
   logic                                 reference_least;
   logic [3:0]                           capped_reference;
-  logic [FILL_BITS-1:0]                 reference_excess;
+  logic [FILL_BITS-1:0]                 reference_excess [LANES];
   logic [FILL_BITS-1:0]                 reference_fill [LANES];
   logic signed [FILL_BITS:0]            reference_available [LANES];
   logic [POINTER_BITS-1:0]              reference_pointer [LANES];
@@ -156,6 +156,23 @@ module lane_crossbar
   logic [1:0]                           passed_lane;
   logic signed [FILL_BITS:0]            first_reference;
   logic [1:0]                           first_lane;
+
+  // middle of the counts in step, the target of joins once the reference has passed
+  logic                                 reference_passed;
+  logic signed [FILL_BITS+1:0]          member_count [LANES+1];
+  logic [LANES:0]                       member;
+  logic [LANES:0]                       lowest;
+  logic [LANES:0]                       highest;
+  logic signed [FILL_BITS+1:0]          lowest_count;
+  logic signed [FILL_BITS+1:0]          highest_count;
+  logic signed [FILL_BITS+1:0]          middle_sum;
+  logic                                 middle_valid;
+  logic signed [FILL_BITS:0]            middle_count;
+  logic signed [FILL_BITS:0]            middle;
+  logic                                 middle_above;
+  logic [LANES-1:0]                     on_reference;
+  logic signed [FILL_BITS:0]            target [LANES];
+  logic [LANES-1:0]                     above;
 
   // reads
   logic [LANES*POINTER_BITS-1:0]        r_bits_position;
@@ -494,22 +511,40 @@ module lane_crossbar
     holds = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       reference_above = reference_above || (kept[lane] && (available[lane] <= reference_count));
-      fits[lane] = (signed'((FILL_BITS+2)'(reference_count)) + signed'((FILL_BITS+2)'(deskew_copy[lane])))
-                   <= signed'((FILL_BITS+2)'(NEAR_FILL));
       holds = holds || (oldest_kept[lane] && near_reference[lane]);
     end
     holds = holds && reference_valid && stream_running[reference_lane];
   end
 
-  // Join a filling lane once its count reaches m, dropping its oldest bits beyond that,
-  // while the reference holds and m + d(L) is at most 104, so that the lane ends its join
-  // cycle with at most 116 bits. With no lane kept it joins at 0. An empty lane waits for
+  // Once the reference has passed to another lane, m carries that lane's own join error, so
+  // lanes join at the middle of the counts in step instead, the lowest and highest of the
+  // kept lanes and m in the last cycle, less its common count. A lane on the reference
+  // lane's physical lane still joins at m, and before any pass every lane does.
+  always_comb begin
+    middle = middle_count - signed'((FILL_BITS+1)'(r_count));
+    middle_above = (middle >= signed'((FILL_BITS+1)'(COMMON_MAX)))
+                   || (counted && !middle[FILL_BITS] && (reference_count <= middle));
+    for (int lane = 0; lane < LANES; lane++) begin
+      middle_above = middle_above || (kept[lane] && (available[lane] <= middle));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      on_reference[lane] = !reference_passed || !middle_valid || (lane_map[2*lane+:2] == reference_lane);
+      target[lane] = on_reference[lane] ? reference_count : middle;
+      above[lane] = on_reference[lane] ? reference_above : middle_above;
+      fits[lane] = (signed'((FILL_BITS+2)'(target[lane])) + signed'((FILL_BITS+2)'(deskew_copy[lane])))
+                   <= signed'((FILL_BITS+2)'(NEAR_FILL));
+    end
+  end
+
+  // Join a filling lane once its count reaches its target, dropping its oldest bits beyond
+  // that, while the reference holds and the target + d(L) is at most 104, so that the lane
+  // ends its join cycle with at most 116 bits. With no lane kept it joins at 0. An empty lane waits for
   // its first word, because a lane that joined before its decisions arrive would stall
   // the others by its pipeline delay.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       reached[lane] = (none_kept && !available[lane][FILL_BITS])
-                      || (holds && reference_above && fits[lane] && (available[lane] >= reference_count));
+                      || (holds && above[lane] && fits[lane] && (available[lane] >= target[lane]));
       joining[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0) && reached[lane];
       advancing[lane] = kept[lane] || joining[lane];
     end
@@ -517,10 +552,12 @@ module lane_crossbar
 
   // Form the next fill, count and pointers of an advancing lane for each lane that can be
   // the minimum. The bits of a lane end at the previous write pointer, so a joining lane
-  // reads from that pointer less its deskew and m.
+  // reads from that pointer less its deskew and its target.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      join_excess[lane] = reference_count[FILL_BITS-1:0] - FILL_BITS'(capped[lane]);
+      for (int other = 0; other < LANES; other++) begin
+        join_excess[lane][other] = target[lane][FILL_BITS-1:0] - FILL_BITS'(capped[other]);
+      end
     end
     for (int lane = 0; lane < LANES; lane++) begin
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
@@ -534,10 +571,10 @@ module lane_crossbar
           candidate_pointer[lane][other] = read_pointer[lane] + POINTER_BITS'(capped[other]);
           candidate_position[lane][other] = read_pointer[lane];
         end else begin
-          candidate_fill[lane][other] = deskew_landed[lane] + join_excess[other];
-          candidate_available[lane][other] = signed'({1'b0, landed[lane]}) + signed'({1'b0, join_excess[other]});
-          candidate_pointer[lane][other] = deskew_pointer[lane] - join_excess[other][POINTER_BITS-1:0];
-          candidate_position[lane][other] = deskew_pointer[lane] - reference_count[POINTER_BITS-1:0];
+          candidate_fill[lane][other] = deskew_landed[lane] + join_excess[lane][other];
+          candidate_available[lane][other] = signed'({1'b0, landed[lane]}) + signed'({1'b0, join_excess[lane][other]});
+          candidate_pointer[lane][other] = deskew_pointer[lane] - join_excess[lane][other][POINTER_BITS-1:0];
+          candidate_position[lane][other] = deskew_pointer[lane] - target[lane][POINTER_BITS-1:0];
         end
       end
     end
@@ -545,18 +582,18 @@ module lane_crossbar
 
   // the same, for a common count taken from m
   always_comb begin
-    reference_excess = reference_count[FILL_BITS-1:0] - FILL_BITS'(capped_reference);
     for (int lane = 0; lane < LANES; lane++) begin
+      reference_excess[lane] = target[lane][FILL_BITS-1:0] - FILL_BITS'(capped_reference);
       if (included_copy[lane]) begin
         reference_fill[lane] = fill_landed[lane] - FILL_BITS'(capped_reference);
         reference_available[lane] = available_landed[lane] - signed'((FILL_BITS+1)'(capped_reference));
         reference_pointer[lane] = read_pointer[lane] + POINTER_BITS'(capped_reference);
         reference_position[lane] = read_pointer[lane];
       end else begin
-        reference_fill[lane] = deskew_landed[lane] + reference_excess;
-        reference_available[lane] = signed'({1'b0, landed[lane]}) + signed'({1'b0, reference_excess});
-        reference_pointer[lane] = deskew_pointer[lane] - reference_excess[POINTER_BITS-1:0];
-        reference_position[lane] = deskew_pointer[lane] - reference_count[POINTER_BITS-1:0];
+        reference_fill[lane] = deskew_landed[lane] + reference_excess[lane];
+        reference_available[lane] = signed'({1'b0, landed[lane]}) + signed'({1'b0, reference_excess[lane]});
+        reference_pointer[lane] = deskew_pointer[lane] - reference_excess[lane][POINTER_BITS-1:0];
+        reference_position[lane] = deskew_pointer[lane] - target[lane][POINTER_BITS-1:0];
       end
     end
   end
@@ -654,18 +691,61 @@ module lane_crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reference_valid <= 1'b0;
+      reference_passed <= 1'b0;
       reference_lane <= '0;
       reference_count <= '0;
     end else if (none_kept) begin
       reference_valid <= |joining;
+      reference_passed <= 1'b0;
       reference_lane <= first_lane;
       reference_count <= first_reference;
     end else if (holds) begin
       reference_count <= held_reference;
     end else begin
       reference_valid <= 1'b1;
+      reference_passed <= 1'b1;
       reference_lane <= passed_lane;
       reference_count <= passed_reference;
+    end
+  end
+
+  // Find the lowest and highest of the kept lanes' counts and m, with this cycle's bits and
+  // before the common count, the lower index first on a tie. Every count in step goes down
+  // by the same common count, which the next cycle takes off the middle.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      member[lane] = kept[lane];
+      member_count[lane] = (FILL_BITS+2)'(available_landed[lane]);
+    end
+    member[LANES] = holds;
+    member_count[LANES] = (FILL_BITS+2)'(reference_count) + signed'((FILL_BITS+2)'({1'b0, reference_landed}));
+    lowest_count = '0;
+    highest_count = '0;
+    for (int index = 0; index <= LANES; index++) begin
+      lowest[index] = member[index];
+      highest[index] = member[index];
+      for (int other = 0; other <= LANES; other++) begin
+        if (other < index) begin
+          lowest[index] = lowest[index] && !(member[other] && (member_count[other] <= member_count[index]));
+          highest[index] = highest[index] && !(member[other] && (member_count[other] >= member_count[index]));
+        end else if (other > index) begin
+          lowest[index] = lowest[index] && !(member[other] && (member_count[other] < member_count[index]));
+          highest[index] = highest[index] && !(member[other] && (member_count[other] > member_count[index]));
+        end
+      end
+      lowest_count = lowest_count | ({(FILL_BITS+2){lowest[index]}} & member_count[index]);
+      highest_count = highest_count | ({(FILL_BITS+2){highest[index]}} & member_count[index]);
+    end
+    middle_sum = lowest_count + highest_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+      middle_count <= '0;
+    end else begin
+      middle_valid <= |member;
+      middle_count <= (FILL_BITS+1)'(middle_sum >>> 1);
     end
   end
 

@@ -112,7 +112,15 @@ module lane_crossbar_reference
   logic signed [FILL_BITS+1:0]          reference_count;
   logic                                 holds;
   logic                                 counted;
-  logic signed [FILL_BITS+1:0]          join_count;
+  logic signed [FILL_BITS+1:0]          join_count [LANES];
+  logic signed [FILL_BITS+1:0]          target [LANES];
+  logic                                 reference_passed;
+  logic                                 middle_valid;
+  logic signed [FILL_BITS+1:0]          middle;
+  logic                                 have_member;
+  int                                   lowest;
+  int                                   highest;
+  int                                   next_count;
   logic                                 have_first;
   logic [1:0]                           first_lane;
 
@@ -397,20 +405,24 @@ module lane_crossbar_reference
   // its first word, because a lane that joined before its decisions arrive would stall
   // the others by its pipeline delay. A filling lane keeps its newest 116 bits rather than
   // 128, so that the word landing in a join cycle never wraps onto the bits being read.
+  // Once the reference has passed, a lane that is not on the reference lane's physical lane
+  // joins at the middle of the counts in step, taken in the last cycle.
   always_comb begin
-    join_count = (kept == '0) ? '0 : reference_count;
     for (int lane = 0; lane < LANES; lane++) begin
+      target[lane] = (!reference_passed || !middle_valid || lane_map[2*lane+:2] == reference_lane)
+                     ? reference_count : middle;
+      join_count[lane] = (kept == '0) ? '0 : target[lane];
       landed[lane] = w_valid[lane] ? FILL_BITS'(w_count[lane]) : '0;
       joining[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0)
                       && ((kept == '0)
-                          || (holds && int'(reference_count) >= int'(common)
-                              && int'(reference_count) + int'(deskew_copy[lane]) <= 104))
-                      && (int'(available[lane]) >= int'(join_count));
+                          || (holds && int'(target[lane]) >= int'(common)
+                              && int'(target[lane]) + int'(deskew_copy[lane]) <= 104))
+                      && (int'(available[lane]) >= int'(join_count[lane]));
       trimming[lane] = !included[lane] && !leave[lane] && !joining[lane]
                        && (fill[lane] + landed[lane] > FILLING_MAX);
       advancing[lane] = kept[lane] || joining[lane];
       if (joining[lane]) begin
-        discard[lane] = FILL_BITS'(int'(available[lane]) - int'(join_count));
+        discard[lane] = FILL_BITS'(int'(available[lane]) - int'(join_count[lane]));
       end else if (trimming[lane]) begin
         discard[lane] = fill[lane] + landed[lane] - FILLING_MAX;
       end else if (dropped[lane]) begin
@@ -435,10 +447,12 @@ module lane_crossbar_reference
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reference_valid <= 1'b0;
+      reference_passed <= 1'b0;
       reference_lane <= '0;
       reference_count <= '0;
     end else if (kept == '0) begin
       reference_valid <= have_first;
+      reference_passed <= 1'b0;
       reference_lane <= lane_map[2*first_lane+:2];
       reference_count <= have_first ? (FILL_BITS+2)'(landed[first_lane]) : '0;
     end else if (holds) begin
@@ -447,9 +461,40 @@ module lane_crossbar_reference
                          - (FILL_BITS+2)'(common);
     end else begin
       reference_valid <= 1'b1;
+      reference_passed <= 1'b1;
       reference_lane <= lane_map[2*oldest_lane+:2];
       reference_count <= (FILL_BITS+2)'(available[oldest_lane]) + (FILL_BITS+2)'(landed[oldest_lane])
                          - (FILL_BITS+2)'(common);
+    end
+  end
+
+  // the middle of the next counts of the kept lanes and, while it holds, of m
+  always_comb begin
+    have_member = 1'b0;
+    lowest = 0;
+    highest = 0;
+    for (int index = 0; index <= LANES; index++) begin
+      if (index < LANES ? kept[index] : holds) begin
+        if (index < LANES) begin
+          next_count = int'(available[index]) + int'(landed[index]) - int'(common);
+        end else begin
+          next_count = int'(reference_count) - int'(common)
+                       + (stream_landing[reference_lane] ? int'(stream_landed[reference_lane]) : 0);
+        end
+        lowest = (!have_member || next_count < lowest) ? next_count : lowest;
+        highest = (!have_member || next_count > highest) ? next_count : highest;
+        have_member = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+      middle <= '0;
+    end else begin
+      middle_valid <= have_member;
+      middle <= (FILL_BITS+2)'((lowest + highest) >>> 1);
     end
   end
 

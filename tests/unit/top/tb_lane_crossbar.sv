@@ -123,6 +123,13 @@ module tb_lane_crossbar;
   longint  pair_shift [LANES][LANES];
   int      pair_misses;
 
+  // reference lane as it should pass on, and the order of the joins that picks its next lane
+  int      reference_physical;
+  int      reference_stops;
+  int      first_miss;
+  longint  core_cycles = 0;
+  longint  joined_cycle [LANES];
+
   // print the first errors of each step
   int      printed = 0;
 
@@ -398,6 +405,16 @@ module tb_lane_crossbar;
     end
   end
 
+  // stamp each logical lane's latest join
+  always @(posedge clk) begin
+    core_cycles++;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (entry[30*lane+29] && entry[30*lane+28]) begin
+        joined_cycle[lane] = core_cycles;
+      end
+    end
+  end
+
   // drive a word on every cycle out of reset
   bit driving = 1'b0;
 
@@ -579,6 +596,74 @@ module tb_lane_crossbar;
              pair_worst[0][2], pair_worst[0][3], pair_worst[1][2], pair_worst[1][3], pair_worst[2][3]);
     $display("  last shift of lanes 0-1 0-2 0-3 1-2 1-3 2-3: %0d %0d %0d %0d %0d %0d bits", pair_shift[0][1],
              pair_shift[0][2], pair_shift[0][3], pair_shift[1][2], pair_shift[1][3], pair_shift[2][3]);
+  endtask
+
+  function automatic int logical_lane(int physical);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (int'(lane_map[2*lane+:2]) == physical) begin
+        return lane;
+      end
+    end
+    return 0;
+  endfunction
+
+  // included lane that joined first, the lower index first, leaving one lane out
+  function automatic int oldest_kept(int left);
+    int oldest;
+    oldest = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane == left || !included[lane]) begin
+        continue;
+      end
+      if (oldest < 0 || joined_cycle[lane] < joined_cycle[oldest]) begin
+        oldest = lane;
+      end
+    end
+    return oldest;
+  endfunction
+
+  // stop each physical lane in turn and run it again once it has left
+  task automatic stop_rounds(int first, int count);
+    for (int turn = first; turn < first + count; turn++) begin
+      int physical;
+      int lane;
+      int cycles;
+      physical = turn % LANES;
+      lane = logical_lane(physical);
+      cycles = $urandom_range(60, 10);
+
+      // follow the reference to the oldest kept lane
+      if (physical == reference_physical) begin
+        int next;
+        reference_stops++;
+        next = oldest_kept(lane);
+        if (next < 0) begin
+          error($sformatf("round %0d: no lane kept when physical lane %0d stopped", turn, physical));
+        end else begin
+          reference_physical = int'(lane_map[2*next+:2]);
+        end
+      end
+
+      broken = '0;
+      watch_label = $sformatf("round %0d, physical lane %0d stopped for %0d cycles", turn, physical, cycles);
+      watched = ~(4'(1) << lane);
+      dec_running[physical] = 1'b0;
+      run(cycles);
+      if (included[lane]) begin
+        error($sformatf("%s: lane %0d still included", watch_label, lane));
+      end
+      dec_running[physical] = 1'b1;
+      wait_rejoin(lane, watch_label);
+      run(300);
+      watched = 4'h0;
+      if (included != 4'hF) begin
+        error($sformatf("round %0d: included %b", turn, included));
+      end
+      failed_trials += int'(broken != 4'h0);
+      if (pair_misses != 0 && first_miss < 0) begin
+        first_miss = turn;
+      end
+    end
   endtask
 
   initial begin
@@ -1089,6 +1174,44 @@ module tb_lane_crossbar;
       $display("  %0d of %0d rejoins of the reference lane exact, largest shift %0d bits", exact_total,
                $size(maps) * 2 * (reference_rounds / LANES) * LANES, worst_total);
     end
+
+    $display("step 16: lanes in step with the same bits, physical lanes 0 to 3 in turn stopped and run again %0d times",
+             rounds);
+    printed = 0;
+    traffic = LANE_CLOCKED;
+    first_joined = -1;
+    restart_in_step("same bits, before the stops");
+    if (first_joined < 0) begin
+      error("no lane joined after the restart");
+      first_joined = 0;
+    end
+    reference_physical = int'(lane_map[2*first_joined+:2]);
+    reference_stops = 0;
+    first_miss = -1;
+    begin
+      string map_name;
+      map_name = $sformatf("%h", lane_map);
+      map_name = map_name.toupper();
+      $display("  map %s, reference at the start: logical lane %0d on physical lane %0d", map_name, first_joined,
+               reference_physical);
+    end
+    clear_pairs();
+    check_pairs = 1'b1;
+    failed_trials = 0;
+    for (int first = 0; first < rounds; first += rounds_per_trial) begin
+      int count;
+      count = (rounds - first < rounds_per_trial) ? rounds - first : rounds_per_trial;
+      stop_rounds(first, count);
+      $display("  after %0d rounds: largest shift %0d bits, %0d rounds stopped the reference lane", first + count,
+               largest_shift(), reference_stops);
+    end
+    check_pairs = 1'b0;
+    report_pairs();
+    if (first_miss >= 0) begin
+      $display("  first shift over %0d bits in round %0d", 2 * DECISION_SLOTS, first_miss);
+    end
+    $display("  %0d of %0d rounds stopped the reference lane, %0d with another lane leaving", reference_stops, rounds,
+             failed_trials);
 
     $display("checked bits per lane: %0d %0d %0d %0d, joins %0d %0d %0d %0d, triggers %0d",
              checked_bits[0], checked_bits[1], checked_bits[2], checked_bits[3],
