@@ -156,7 +156,11 @@ of the hold trim pass on the routed partition against the requirements.
        joins of lanes that carry the same bits, a single running lane), and
        13 to 15 (every lane in turn rejoining, the reference lane too, lanes
        in step within two words, a deskew of 64 after such rejoins, the
-       reference lane's rejoins exact)
+       reference lane's rejoins exact) and 16 (every physical lane in turn
+       stopped and run again 120 times, the reference lane too, lanes in
+       step within two words); ``tb_lane_stops`` (the whole top with its
+       partitions, every lane in turn stopped 120 times by a lane reset or
+       a disable, every pair of lanes within two words in 11 captures)
    * - S2
      - At the rated speed, jitter at a word boundary selects an eleventh
        center that ten slots cannot decide.

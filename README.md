@@ -41,7 +41,7 @@ Every open item is in the table below and in `signoff/pending`.
     bash .ci/run
 
 This runs the reference model's tests, the unit tests (lane shell, lane datapath, which also compares the datapath
-with the reference model at periods that only `FREQ_INIT` can load, top control and crossbar, the clock gates of the
+with the reference model at periods that only `FREQ_INIT` can load, top control and crossbar, the lane stop test on the whole top with its real partitions, the clock gates of the
 lane partition and the capture ring, and the crossbar against its pre-restructure copy), the four-state reset simulation, the sign-off groups `lock`, `design`,
 `bench`, `coverage` and `mutants` at both levels, the layout flow of `cdr_lane` through global placement,
 `signoff run --early` on both levels, the scan shift simulation of the placed partition with its self-test, and the
@@ -144,8 +144,9 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
   pass again.
 - The top's sign-off needs most of the machine's memory: beside another sign-off's function groups its process was
   killed at 25.6 GB while DRC ran (runs/signoff_20.rst). The runs since had only the partition's sign-off beside them.
-- Every change pass in `flow/` still runs in the top's and the partition's builds; none is kept only for an earlier
-  layout.
+- Every change pass in `flow/` runs in the top's and the partition's builds but one: the third change pass's swaps
+  of four named clock cells to SLVT, which the top of 00fc5a1 took, are kept outside the build and CI in
+  `flow/cdr_top/eco3_clock_swaps.tcl`, and run in `flow/cdr_top/eco3.tcl` at c938b19.
 - `reset_sync` keeps an `early_rst_n` output (its first stage), which both levels leave open, since the partition's
   layout was signed off with it; a synchronizer's first stage must feed its second stage alone.
 - The crossbar keeps a phase for every buffer bit (5,120 flops), and the top synthesizes to 65,544 cells (59,253
@@ -154,19 +155,17 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 - The crossbar's starving test takes a lane with no decided bit in two consecutive cycles of the last three as
   starving. A lane at its rating idles for one cycle in about 16, but a synchronizer that resolves late can make two
   idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills.
-- A join lines a lane up with the reference lane only to within one word, so lanes in step can be two words apart.
-  In the crossbar unit test (default seed) the largest shift from the reference lane is 10 bits in step 11, and
-  the largest between two lanes 10 bits in step 13 and 20 bits in step 14, where a lane given a deskew of 64 joins
-  within 12 cycles. The reference moves, with up to a word of error, when its lane stops running, strays 40 bits
-  from the oldest kept lane, or when no lane is kept; no test counts how far repeated moves can take lanes apart.
-  The model test `test_crossbar_deskew` is kept as an expected failure: with idle cycles at different phases, lane
+- A join lines a lane up with the lanes in step only to within the specification's bound of two words. In the
+  crossbar unit test (default seed, RTL 1c8abb3) the largest shift from the reference lane is 10 bits in step 11,
+  and the largest between two lanes 10 bits in step 13, 20 bits in step 14, where a lane given a deskew of 64 joins
+  within 12 cycles, and 16 bits in step 16, where every physical lane in turn stops and runs again 120 times (11 to
+  20 bits on seeds 1 to 40). After the reference has passed, the counts of lanes in step can differ by three words,
+  which leaves 10 bits of margin at ten slots before a lane in step is left out and 4 bits at twelve; no test drives
+  lanes to that worst case. The model test `test_crossbar_deskew` is kept as an expected failure: with idle cycles at different phases, lane
   3 joins a word below the reference lane.
-- The crossbar unit test passes on its default seed, which CI runs. Of seeds 1 to 40, seed 17 fails step 6 ("all
-  back: included 0111", before and after 6102a9c): the three starved lanes catch up at a full word a cycle, lead
-  lane 3 by more than 40 bits when an overflow nears and outnumber it, so lane 3 is left out as the specification
-  says, and the step's 200 cycles end before it joins again.
-- A filling lane joins only while m plus its own deskew is at most 104; a lane with a large deskew waits while m is
-  high. Step 14 of the crossbar unit test measures the wait at a deskew of 64 after rounds of rejoins (11 to 13
+- The crossbar unit test passes on its default seed, which CI runs, and on seeds 1 to 40 (RTL 1c8abb3).
+- A filling lane joins only while its target plus its own deskew is at most 104; a lane with a large deskew waits
+  while the target is high. Step 14 of the crossbar unit test measures the wait at a deskew of 64 after rounds of rejoins (11 to 13
   cycles on seeds 1 to 20); no test measures it with lanes out of step.
 - Mutant survivors at the top on the RTL of 6102a9c (runs/rtl_mends_3.rst, 90.0% and 95.0% caught): `running`
   without its enable and halt terms (11, caught by the partition's unit test, not by the top bench); bit 1 of the mask
@@ -267,7 +266,7 @@ views` builds from the routed levels.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 6102a9c. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 1c8abb3. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
@@ -281,6 +280,7 @@ Changes after the freeze:
 | 18ea470 | `cdr_top`, `command_parser`, `capture_ring` | sign-off `crossings` on the top laid out from d739109 (runs/signoff_20.rst): the reset synchronizer's first stage fed `cmd_ready` as well as the second stage. The top's logic now resets one flop after the synchronizer's output, which drops `cmd_ready` at once and `cap_valid` at the next edge; `tb_top_control.sv` steps 10 and 11 pass unchanged |
 | 00fc5a1 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and 240 joins of three of them, the untouched lane was left out and drifted 100 bits from the others, since each join took the smallest count as its reference (step 11); with three lanes starved, the running lane was left out and the starved ones kept (step 12, and step 6 now expects the running lane alone). Joins now take the oldest included lane as their reference, and starving lanes are left out however many |
 | 6102a9c | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and every lane in turn, the oldest too, leaving and joining again by `DESKEW` writes, lanes ended 30 bits apart after 120 rounds (40 in step 14) against the two words allowed, since each join took the oldest included lane as its reference and that lane's join error passed on when it left (steps 13 and 14). Joins now take a reference count carried on one physical lane's own bits, which counts in the common count while it holds; step 11 measures against the lane that carries it |
+| 1c8abb3 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and every physical lane in turn, the reference lane too, stopped and run again 120 times, lanes ended 50 bits apart against the two words allowed (step 16), since each stop of the reference lane passed the reference to a kept lane with that lane's own join error. After the first pass, joins now take the middle of the counts in step, and a lane on the reference lane's physical lane still joins at m |
 
 ## Contents
 
