@@ -100,12 +100,12 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | sign-off bench `workload` at both levels, runs/signoff_22.rst and runs/signoff_23.rst |
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | runs/signoff_23.rst |
-| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_24.rst and runs/rtl_mends_3.rst (RTL 6102a9c) |
+| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_24.rst and runs/rtl_mends_4.rst (RTL 1c8abb3) |
 | gate-level bench | all pass | 24 of 24 items on the routed partition and on the routed top | sign-off `gatesim`, same runs |
-| coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.4% and 98.6% | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 100% and 100%; top 90.0% and 95.0% (survivors 11, 18, 28 and 102, listed under Open work) | sign-off `mutants`, same runs |
+| coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.4% and 98.7% | sign-off `coverage`, same runs |
+| mutants caught | 85% all, 70% control | lane 100% and 100%; top 90.0% and 90.0% (survivors 11, 18, 28, 103 and 104, listed under Open work) | sign-off `mutants`, same runs |
 | cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 44,076 logic cells (48,102 synthesized with buffers and ties) | sign-off `size`, runs/signoff_24.rst |
-| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 60,869 logic cells (67,512 synthesized with buffers) on the RTL of 6102a9c, whose reference count for the crossbar's joins added 1,616; 59,253 on 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | synthesis of runs/top_route_9.rst (counted from `synth_stat.txt`); runs/top_route_8.rst and runs/signoff_9.rst for the earlier figures |
+| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 62,229 logic cells (68,874 synthesized with buffers) on the RTL of 1c8abb3, whose middle count for the crossbar's joins added 1,360; 60,869 on 6102a9c, whose reference count added 1,616; 59,253 on 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | top synthesis of runs/rtl_mends_4.rst (counted from `synth_stat.txt`); runs/top_route_9.rst, runs/top_route_8.rst and runs/signoff_9.rst for the earlier figures |
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_24.rst |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
@@ -119,7 +119,7 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
 | scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, same layouts |
-| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 6102a9c (runs/rtl_mends_3.rst) |
+| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 1c8abb3 (runs/rtl_mends_4.rst) |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route, the three change passes and the chain end pass | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_8.rst |
 | DRC and LVS | pass | both pass on the partition (36 of 168 windows) and on the top (226 of 1,127 windows) | sign-off `drc`, `lvs`, runs/signoff_22.rst, runs/signoff_23.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | sign-off `placement`, runs/signoff_22.rst, runs/signoff_23.rst |
@@ -167,11 +167,13 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 - A filling lane joins only while its target plus its own deskew is at most 104; a lane with a large deskew waits
   while the target is high. Step 14 of the crossbar unit test measures the wait at a deskew of 64 after rounds of rejoins (11 to 13
   cycles on seeds 1 to 20); no test measures it with lanes out of step.
-- Mutant survivors at the top on the RTL of 6102a9c (runs/rtl_mends_3.rst, 90.0% and 95.0% caught): `running`
-  without its enable and halt terms (11, caught by the partition's unit test, not by the top bench); bit 1 of the mask
-  that picks the crossbar's reference lane for lane 2 stuck at 1 (28), which puts the reference on another lane in
-  step and keeps lanes within the two words that the top bench checks, caught by step 15 of the crossbar unit test
-  (9d2fb46), not by the top bench; and the two clock enables below (18, 102).
+- Mutant survivors at the top on the RTL of 1c8abb3 (runs/rtl_mends_4.rst, 90.0% and 90.0% caught): `running`
+  without its enable and halt terms (11, caught by the partition's unit test, not by the top bench); bit 1 of the
+  crossbar's reference lane pick for lane 2 stuck at 1 (28), which puts the reference on another lane in step and
+  keeps lanes within the two words that the top bench checks, caught by step 15 of the crossbar unit test, not by the
+  top bench; the middle target's test against the common count inverted in its counted term (104), which lets a lane
+  join below the common count while an overflow is near, caught by the crossbar equivalence test, not by the top
+  bench; and the two clock enables below (18, 103).
 - After a core reset of one cycle, a command presented in the cycle after the release can still be accepted while
   `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
   `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
