@@ -160,14 +160,14 @@ module lane_crossbar
   // middle of the counts in step, the target of joins once the reference has passed
   logic                                 reference_passed;
   logic signed [FILL_BITS+1:0]          member_count [LANES+1];
+  logic [LANES-1:0]                     member_kept;
+  logic                                 member_holds;
   logic [LANES:0]                       member;
   logic [LANES:0]                       lowest;
   logic [LANES:0]                       highest;
-  logic signed [FILL_BITS+1:0]          lowest_count;
-  logic signed [FILL_BITS+1:0]          highest_count;
+  logic signed [FILL_BITS+1:0]          pair_sum [LANES+1][LANES+1];
   logic signed [FILL_BITS+1:0]          middle_sum;
   logic                                 middle_valid;
-  logic signed [FILL_BITS:0]            middle_count;
   logic signed [FILL_BITS:0]            middle;
   logic                                 middle_above;
   logic [LANES-1:0]                     on_reference;
@@ -517,11 +517,9 @@ module lane_crossbar
   end
 
   // Once the reference has passed to another lane, m carries that lane's own join error, so
-  // lanes join at the middle of the counts in step instead, the lowest and highest of the
-  // kept lanes and m in the last cycle, less its common count. A lane on the reference
-  // lane's physical lane still joins at m, and before any pass every lane does.
+  // lanes join at the middle of the counts in step instead. A lane on the reference lane's
+  // physical lane still joins at m, and before any pass every lane does.
   always_comb begin
-    middle = middle_count - signed'((FILL_BITS+1)'(r_count));
     middle_above = (middle >= signed'((FILL_BITS+1)'(COMMON_MAX)))
                    || (counted && !middle[FILL_BITS] && (reference_count <= middle));
     for (int lane = 0; lane < LANES; lane++) begin
@@ -709,18 +707,36 @@ module lane_crossbar
     end
   end
 
-  // Find the lowest and highest of the kept lanes' counts and m, with this cycle's bits and
-  // before the common count, the lower index first on a tie. Every count in step goes down
-  // by the same common count, which the next cycle takes off the middle.
+  // Keep the last cycle's kept lanes and whether the reference held. Their counts now are
+  // the counts in step, since each of them advanced by the same common count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      member_kept <= '0;
+      member_holds <= 1'b0;
+    end else begin
+      member_kept <= kept;
+      member_holds <= holds;
+    end
+  end
+
+  // Take the middle of the lowest and highest of those counts, the lower index first on a
+  // tie. The sum of every pair is formed beside the comparisons, which then select one.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      member[lane] = kept[lane];
-      member_count[lane] = (FILL_BITS+2)'(available_landed[lane]);
+      member[lane] = member_kept[lane];
+      member_count[lane] = (FILL_BITS+2)'(available[lane]);
     end
-    member[LANES] = holds;
-    member_count[LANES] = (FILL_BITS+2)'(reference_count) + signed'((FILL_BITS+2)'({1'b0, reference_landed}));
-    lowest_count = '0;
-    highest_count = '0;
+    member[LANES] = member_holds;
+    member_count[LANES] = (FILL_BITS+2)'(reference_count);
+    for (int index = 0; index <= LANES; index++) begin
+      for (int other = 0; other <= LANES; other++) begin
+        if (other >= index) begin
+          pair_sum[index][other] = member_count[index] + member_count[other];
+        end else begin
+          pair_sum[index][other] = pair_sum[other][index];
+        end
+      end
+    end
     for (int index = 0; index <= LANES; index++) begin
       lowest[index] = member[index];
       highest[index] = member[index];
@@ -733,20 +749,15 @@ module lane_crossbar
           highest[index] = highest[index] && !(member[other] && (member_count[other] > member_count[index]));
         end
       end
-      lowest_count = lowest_count | ({(FILL_BITS+2){lowest[index]}} & member_count[index]);
-      highest_count = highest_count | ({(FILL_BITS+2){highest[index]}} & member_count[index]);
     end
-    middle_sum = lowest_count + highest_count;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      middle_valid <= 1'b0;
-      middle_count <= '0;
-    end else begin
-      middle_valid <= |member;
-      middle_count <= (FILL_BITS+1)'(middle_sum >>> 1);
+    middle_sum = '0;
+    for (int index = 0; index <= LANES; index++) begin
+      for (int other = 0; other <= LANES; other++) begin
+        middle_sum = middle_sum | ({(FILL_BITS+2){lowest[index] && highest[other]}} & pair_sum[index][other]);
+      end
     end
+    middle_valid = |member;
+    middle = (FILL_BITS+1)'(middle_sum >>> 1);
   end
 
   // advance the pointers
