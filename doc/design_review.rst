@@ -118,9 +118,11 @@ of the hold trim pass on the routed partition against the requirements.
        partition and the routed top (run record "Top after the second
        change pass"): missed, 713.5 ps flat at SS; met after the designed
        trunk and the third change pass, 584.4 ps flat at SS (run record
-       "Third change pass on the routed top"); inside the partition the
-       tree meets 320 ps (314 ps, run record "Partition sign-off from a
-       clean checkout")
+       "Third change pass on the routed top"); 585.0 ps flat at SS and
+       380.1 ps at FF on the final top of 6102a9c (run record "The top from
+       the RTL of 6102a9c, with branches tuned at both corners"); inside the
+       partition the tree meets 320 ps (314 ps, run record "Partition
+       sign-off from a clean checkout")
    * - R13
      - Two stacked 28 um register files and 256 read bits overflowed the
        south half of the partition.
@@ -206,7 +208,9 @@ of the hold trim pass on the routed partition against the requirements.
        each branch at SS and FF from the partition's flat arrival, within
        9 ps at both at the clock tree stage of the top from 6102a9c (run
        record "The top from the RTL of 6102a9c, with branches tuned at both
-       corners"), not yet measured flat on a routed top
+       corners"), and on that top's final layout met flat at both (7.7 to
+       16.1 ps at SS, 6.5 to 14.1 ps at FF, same record); the top of the
+       current RTL is not yet routed
    * - C1
      - The ``core_clk`` budgets of the partition allowed 30 ps between the
        two clocks, while an interface register may also sit up to 30 ps
@@ -239,7 +243,11 @@ of the hold trim pass on the routed partition against the requirements.
        ``make flat-checks``; on the top of 00fc5a1 the insertion is 369.8 ps
        at FF and **600.4 ps at SS**, a miss listed in the README's open work;
        at the clock tree stage of the top from 6102a9c the top's sinks lie
-       at most 549.9 ps at SS, not yet measured flat on a routed top
+       at most 549.9 ps at SS, and on that top's final layout the flat
+       insertion is 585.0 ps at SS and 380.1 ps at FF, with the top's
+       registers at 506.1 to 564.9 ps at SS (run record "The top from the
+       RTL of 6102a9c, with branches tuned at both corners"); the top of
+       the current RTL is not yet routed
    * - C3
      - The first flops of the command stream and the flat reference register
        in a partition share only the clock root. The 5% variation on about

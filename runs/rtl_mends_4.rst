@@ -93,3 +93,14 @@ Other checks on the RTL of 1c8abb3:
   common count while an overflow is near. The top bench catches neither.
 * Synthesis of the top: 68,874 cells, 62,229 without buffers and ties, up
   from 67,512 and 60,869 on 6102a9c.
+
+The top placed from 1c8abb3 missed setup on the middle count's register
+(:doc:`top_place_5`), so 2f698c0 forms the middle from the registered
+counts of the lanes kept in the last cycle, the same value in every cycle.
+On 2f698c0 the crossbar unit test gives the same 322,478 entries and step
+16 the same 16 bits, the equivalence run against the unchanged reference
+copy passes (4 x 2,000,000 cycles), ``tb_lane_stops`` passes seeds 1 to 5
+with the same shifts, and the top's function groups give the same figures
+(design 14 of 14, bench 19 of 19, coverage 99.45% and 98.68%, mutants
+90.0% and 90.0%, the same five survivors). Its synthesis has 69,644 cells,
+62,897 without buffers and ties.

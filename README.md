@@ -8,28 +8,26 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**. The current RTL is 6102a9c, at which the crossbar's joins take a reference count
-carried on one physical lane's own bits (runs/rtl_mends_3.rst). On it, the partition `cdr_lane` reads **SIGNOFF
-PASS** (29 groups, setup +1.5 ps at SS, hold +4.9 ps at FF, runs/signoff_24.rst; its layout is that of
-runs/signoff_19.rst). The top `cdr_top` was laid out again from that RTL with the clock tree set-up of 2146fd3,
-whose branches are tuned at SS and FF alike (runs/top_route_9.rst): 0 overflow at global route, 0 router violations
-after detailed route, three change passes and the chain end pass, setup +18.8 ps at SS and hold +3.9 ps at FF in the
-final stage's reading, and the flat clock trees meet every target at both corners (585.0 ps insertion and 81.2 ps
-skew at SS, interface registers within 16.1 ps of their partitions' port registers), as does flat timing in both
-modes. Its sign-off (runs/signoff_25.rst) had passed 20 groups, slack, clocks, crossings, LVS and IR among them, with
-only the two 'tool:' rows open, when it was stopped before its routing, DRC, mutant and gate-level groups reported, so
-its verdict is not known; `make checks`, `make gray-table` and `make views` have not run on it.
+The block is **not signed off**. The current RTL is 2f698c0. Since 1c8abb3 the crossbar's joins take the middle of
+the counts in step once the reference has passed to another lane, so that lanes carrying the same bits stay within two
+words however many lanes stop and run again (runs/rtl_mends_4.rst). On it, the partition `cdr_lane`, laid out again
+from an empty build folder with the same figures, reads **SIGNOFF PASS** (29 groups, setup +1.5 ps at SS, hold +4.9 ps
+at FF, runs/signoff_26.rst, on the top's RTL of 1c8abb3 in its bench). The top `cdr_top` of the current RTL has only
+been placed (runs/top_place_5.rst): setup misses by 72.4 ps at SS on the crossbar's join paths at placement, and its
+clock tree stage was stopped before its repair ended. It has no routed layout, no sign-off and none of the
+project's checks; each stands in `signoff/pending`.
 
-The top laid out before it, from the RTL of 00fc5a1 with the earlier clock set-up (runs/top_route_8.rst), read
-**SIGNOFF OPEN** (runs/signoff_23.rst): 27 groups passed, DRC, LVS, crossings and levels among them, setup +12.5 ps at
-SS and hold +5.7 ps at FF, and the only groups not passed were two faults of the sign-off command, listed as 'tool:'
-rows (the 1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics`,
-and the 1,032 abutted inputs as bare ports in `port_buffers`), with the project's abutment check standing in. That
-layout missed the flat `core_clk` tree at SS (insertion 600.4 ps against 595 ps, skew 103.4 ps against 100 ps,
-interface registers up to 59.0 ps from their partition's port registers against 30 ps; every clock target met at FF),
-the miss that the new clock set-up mends. Only SIGNOFF PASS signs a level off. The top's logic cells miss the plan
-(60,869 against 48,000 on the current RTL). The project's other checks on the layouts of 00fc5a1 pass, each row naming
-its run.
+The last top whose sign-off ran to its end is that of 00fc5a1 (runs/top_route_8.rst), which read **SIGNOFF OPEN**
+(runs/signoff_23.rst): 27 groups passed, DRC, LVS, crossings and levels among them, setup +12.5 ps at SS and hold
++5.7 ps at FF, and the only groups not passed were two faults of the sign-off command, listed as 'tool:' rows (the
+1,036 lane-side nets that join a port to its partition's pin by abutment read as unrouted in `parasitics`, and the
+1,032 abutted inputs as bare ports in `port_buffers`), with the project's abutment check standing in. That layout
+missed the flat `core_clk` tree at SS (insertion 600.4 ps against 595 ps, skew 103.4 ps against 100 ps, interface
+registers up to 59.0 ps from their partition's port registers against 30 ps). The top laid out from 6102a9c with the
+clock tree set-up of 2146fd3 (runs/top_route_9.rst) met every flat clock target at SS and FF (585.0 ps insertion and
+81.2 ps skew at SS) and flat timing in both modes, but its sign-off (runs/signoff_25.rst) ended with its session after
+20 groups, and its build did not survive to the next. Only SIGNOFF PASS signs a level off. The top's logic cells miss
+the plan (62,897 against 48,000 on the current RTL).
 Every open item is in the table below and in `signoff/pending`.
 
 ![cdr_top on the RTL of 6102a9c after its chain end pass (runs/top_route_9.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
@@ -90,22 +88,24 @@ the partitions as views or flat.
 Timing rests on the SRAMs' typical views, so every timing figure is an estimate. Each figure names the run or record
 that made it and the commit of the layout it ran on.
 
-The layout figures are of the partition as laid out from 76a5998 (its RTL has not changed since), signed off again on
-the RTL of 6102a9c (runs/signoff_24.rst), and of the top laid out from 00fc5a1 with the flow of 78b814c
-(runs/top_route_8.rst, runs/signoff_23.rst), the last top that sign-off has read, except the clock rows that
-name runs/top_route_9.rst, the top laid out from 6102a9c. Rows of the RTL alone (bench, coverage,
-mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_3.rst or runs/signoff_24.rst.
+The layout figures are of the partition as laid out from 76a5998 (its RTL has not changed since), laid out again from
+an empty build folder with the same figures and signed off on the RTL of 1c8abb3 (runs/signoff_26.rst), and of the top
+laid out from 00fc5a1 with the flow of 78b814c (runs/top_route_8.rst, runs/signoff_23.rst), the last top whose
+sign-off ran to its end, except the clock and flat timing rows that name runs/top_route_9.rst, the top laid out from
+6102a9c. No row is of a top of the current RTL, which is placed only (runs/top_place_5.rst). Rows of the RTL alone
+(bench, coverage, mutants, cells, four-state) are of the current RTL, 2f698c0, where they name runs/rtl_mends_4.rst
+or runs/top_place_5.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | sign-off bench `workload` at both levels, runs/signoff_22.rst and runs/signoff_23.rst |
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | runs/signoff_23.rst |
-| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_24.rst and runs/rtl_mends_4.rst (RTL 1c8abb3) |
+| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_26.rst and runs/rtl_mends_4.rst (RTL 2f698c0) |
 | gate-level bench | all pass | 24 of 24 items on the routed partition and on the routed top | sign-off `gatesim`, same runs |
 | coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.4% and 98.7% | sign-off `coverage`, same runs |
 | mutants caught | 85% all, 70% control | lane 100% and 100%; top 90.0% and 90.0% (survivors 11, 18, 28, 103 and 104, listed under Open work) | sign-off `mutants`, same runs |
 | cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 44,076 logic cells (48,102 synthesized with buffers and ties) | sign-off `size`, runs/signoff_24.rst |
-| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 62,229 logic cells (68,874 synthesized with buffers) on the RTL of 1c8abb3, whose middle count for the crossbar's joins added 1,360; 60,869 on 6102a9c, whose reference count added 1,616; 59,253 on 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | top synthesis of runs/rtl_mends_4.rst (counted from `synth_stat.txt`); runs/top_route_9.rst, runs/top_route_8.rst and runs/signoff_9.rst for the earlier figures |
+| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 62,897 logic cells (69,644 synthesized with buffers) on the RTL of 2f698c0, whose middle count for the crossbar's joins added 2,028; 60,869 on 6102a9c, whose reference count added 1,616; 59,253 on 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | top synthesis of runs/top_place_5.rst (counted from `synth_stat.txt`); runs/top_route_9.rst, runs/top_route_8.rst and runs/signoff_9.rst for the earlier figures |
 | setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_24.rst |
 | setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
@@ -119,7 +119,7 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
 | scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, same layouts |
-| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 1c8abb3 (runs/rtl_mends_4.rst) |
+| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 2f698c0 |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route, the three change passes and the chain end pass | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_8.rst |
 | DRC and LVS | pass | both pass on the partition (36 of 168 windows) and on the top (226 of 1,127 windows) | sign-off `drc`, `lvs`, runs/signoff_22.rst, runs/signoff_23.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | sign-off `placement`, runs/signoff_22.rst, runs/signoff_23.rst |
@@ -156,18 +156,18 @@ mutants, cells) are of the current RTL, 6102a9c, where they name runs/rtl_mends_
   starving. A lane at its rating idles for one cycle in about 16, but a synchronizer that resolves late can make two
   idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills.
 - A join lines a lane up with the lanes in step only to within the specification's bound of two words. In the
-  crossbar unit test (default seed, RTL 1c8abb3) the largest shift from the reference lane is 10 bits in step 11,
+  crossbar unit test (default seed, RTL 2f698c0) the largest shift from the reference lane is 10 bits in step 11,
   and the largest between two lanes 10 bits in step 13, 20 bits in step 14, where a lane given a deskew of 64 joins
   within 12 cycles, and 16 bits in step 16, where every physical lane in turn stops and runs again 120 times (11 to
   20 bits on seeds 1 to 40). After the reference has passed, the counts of lanes in step can differ by three words,
   which leaves 10 bits of margin at ten slots before a lane in step is left out and 4 bits at twelve; no test drives
   lanes to that worst case. The model test `test_crossbar_deskew` is kept as an expected failure: with idle cycles at different phases, lane
   3 joins a word below the reference lane.
-- The crossbar unit test passes on its default seed, which CI runs, and on seeds 1 to 40 (RTL 1c8abb3).
+- The crossbar unit test passes on its default seed, which CI runs, and on seeds 1 to 40 (RTL 1c8abb3, whose crossbar outputs 2f698c0 gives in every cycle).
 - A filling lane joins only while its target plus its own deskew is at most 104; a lane with a large deskew waits
   while the target is high. Step 14 of the crossbar unit test measures the wait at a deskew of 64 after rounds of rejoins (11 to 13
   cycles on seeds 1 to 20); no test measures it with lanes out of step.
-- Mutant survivors at the top on the RTL of 1c8abb3 (runs/rtl_mends_4.rst, 90.0% and 90.0% caught): `running`
+- Mutant survivors at the top on the RTL of 2f698c0 (runs/rtl_mends_4.rst, 90.0% and 90.0% caught): `running`
   without its enable and halt terms (11, caught by the partition's unit test, not by the top bench); bit 1 of the
   crossbar's reference lane pick for lane 2 stuck at 1 (28), which puts the reference on another lane in step and
   keeps lanes within the two words that the top bench checks, caught by step 15 of the crossbar unit test, not by the
@@ -268,7 +268,7 @@ views` builds from the routed levels.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 1c8abb3. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 2f698c0. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
@@ -283,6 +283,7 @@ Changes after the freeze:
 | 00fc5a1 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and 240 joins of three of them, the untouched lane was left out and drifted 100 bits from the others, since each join took the smallest count as its reference (step 11); with three lanes starved, the running lane was left out and the starved ones kept (step 12, and step 6 now expects the running lane alone). Joins now take the oldest included lane as their reference, and starving lanes are left out however many |
 | 6102a9c | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and every lane in turn, the oldest too, leaving and joining again by `DESKEW` writes, lanes ended 30 bits apart after 120 rounds (40 in step 14) against the two words allowed, since each join took the oldest included lane as its reference and that lane's join error passed on when it left (steps 13 and 14). Joins now take a reference count carried on one physical lane's own bits, which counts in the common count while it holds; step 11 measures against the lane that carries it |
 | 1c8abb3 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and every physical lane in turn, the reference lane too, stopped and run again 120 times, lanes ended 50 bits apart against the two words allowed (step 16), since each stop of the reference lane passed the reference to a kept lane with that lane's own join error. After the first pass, joins now take the middle of the counts in step, and a lane on the reference lane's physical lane still joins at m |
+| 2f698c0 | `lane_crossbar` | placement report of the top on 1c8abb3 (runs/top_place_5.rst): setup at SS missed by 131.4 ps on the middle count's register, through the late kept flags and a 10-bit add. The middle is now taken from the registered counts of the last cycle's kept lanes, the same value in every cycle (the crossbar unit test and the equivalence run unchanged) |
 
 ## Contents
 
