@@ -160,15 +160,17 @@ module lane_crossbar
   // middle of the counts in step, the target of joins once the reference has passed
   logic                                 reference_passed;
   logic signed [FILL_BITS+1:0]          member_count [LANES+1];
-  logic [LANES-1:0]                     member_kept;
-  logic                                 member_holds;
   logic [LANES:0]                       member;
+  logic [LANES:0]                       no_greater [LANES+1];
   logic [LANES:0]                       lowest;
   logic [LANES:0]                       highest;
   logic signed [FILL_BITS+1:0]          pair_sum [LANES+1][LANES+1];
   logic signed [FILL_BITS+1:0]          middle_sum;
+  logic signed [FILL_BITS+1:0]          middle_before;
   logic                                 middle_valid;
   logic signed [FILL_BITS:0]            middle;
+  logic [LANES-1:0]                     joining_first;
+  logic signed [FILL_BITS:0]            kept_available [LANES][LANES];
   logic                                 middle_above;
   logic [LANES-1:0]                     on_reference;
   logic signed [FILL_BITS:0]            target [LANES];
@@ -660,7 +662,10 @@ module lane_crossbar
 
   // Carry m on the reference lane's bits. When it no longer holds, it passes to the oldest
   // kept lane with that lane's next count, and with no lane kept to the first lane that
-  // joins at 0.
+  // joins at 0. A kept lane is included, so its next count is its available count with the
+  // landed bits less the common count; and with no lane kept, holds is clear, so a lane
+  // joins exactly when it is filling with a count of at least 0. Both are formed here
+  // apart from the join, so that the reference does not wait for the join's targets.
   always_comb begin
     held_reference = {(FILL_BITS+1){reference_least}}
                      & (reference_count + signed'({1'b0, reference_landed}) - signed'((FILL_BITS+1)'(capped_reference)));
@@ -669,16 +674,20 @@ module lane_crossbar
     first_reference = '0;
     first_lane = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      first_joining[lane] = joining[lane];
+      joining_first[lane] = !included[lane] && !leave[lane] && (fill[lane] != '0) && !available[lane][FILL_BITS];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_joining[lane] = joining_first[lane];
       for (int other = 0; other < lane; other++) begin
-        first_joining[lane] = first_joining[lane] && !joining[other];
+        first_joining[lane] = first_joining[lane] && !joining_first[other];
       end
       reference_candidate[lane] = reference_count + signed'({1'b0, reference_landed})
                                   - signed'((FILL_BITS+1)'(capped[lane]));
       held_reference = held_reference | ({(FILL_BITS+1){minimum[lane]}} & reference_candidate[lane]);
       for (int other = 0; other < LANES; other++) begin
+        kept_available[lane][other] = available_landed[lane] - signed'((FILL_BITS+1)'(capped[other]));
         passed_reference = passed_reference
-                           | ({(FILL_BITS+1){oldest_kept[lane] && minimum[other]}} & candidate_available[lane][other]);
+                           | ({(FILL_BITS+1){oldest_kept[lane] && minimum[other]}} & kept_available[lane][other]);
       end
       passed_lane = passed_lane | ({2{oldest_kept[lane]}} & lane_map[2*lane+:2]);
       first_reference = first_reference | ({(FILL_BITS+1){first_joining[lane]}} & signed'({1'b0, landed[lane]}));
@@ -693,7 +702,7 @@ module lane_crossbar
       reference_lane <= '0;
       reference_count <= '0;
     end else if (none_kept) begin
-      reference_valid <= |joining;
+      reference_valid <= |joining_first;
       reference_passed <= 1'b0;
       reference_lane <= first_lane;
       reference_count <= first_reference;
@@ -707,29 +716,22 @@ module lane_crossbar
     end
   end
 
-  // Keep the last cycle's kept lanes and whether the reference held. Their counts now are
-  // the counts in step, since each of them advanced by the same common count.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      member_kept <= '0;
-      member_holds <= 1'b0;
-    end else begin
-      member_kept <= kept;
-      member_holds <= holds;
-    end
-  end
-
-  // Take the middle of the lowest and highest of those counts, the lower index first on a
-  // tie. The sum of every pair is formed beside the comparisons, which then select one.
+  // The counts in step are those of the lanes kept in the last cycle, and m if it held
+  // then: each of them is its count before that cycle's advance with the landed bits, less
+  // the common count of that cycle. Their middle is the middle of the lowest and highest
+  // counts before the advance, the lower index first on a tie, less that common count, so
+  // the comparisons and the sum of every pair are formed a cycle ahead from the registered
+  // counts, the late kept flags select one pair, and the half sum is registered.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      member[lane] = member_kept[lane];
-      member_count[lane] = (FILL_BITS+2)'(available[lane]);
+      member[lane] = kept[lane];
+      member_count[lane] = (FILL_BITS+2)'(available_landed[lane]);
     end
-    member[LANES] = member_holds;
-    member_count[LANES] = (FILL_BITS+2)'(reference_count);
+    member[LANES] = holds;
+    member_count[LANES] = (FILL_BITS+2)'(reference_count + signed'({1'b0, reference_landed}));
     for (int index = 0; index <= LANES; index++) begin
       for (int other = 0; other <= LANES; other++) begin
+        no_greater[other][index] = (member_count[other] <= member_count[index]);
         if (other >= index) begin
           pair_sum[index][other] = member_count[index] + member_count[other];
         end else begin
@@ -742,11 +744,11 @@ module lane_crossbar
       highest[index] = member[index];
       for (int other = 0; other <= LANES; other++) begin
         if (other < index) begin
-          lowest[index] = lowest[index] && !(member[other] && (member_count[other] <= member_count[index]));
-          highest[index] = highest[index] && !(member[other] && (member_count[other] >= member_count[index]));
+          lowest[index] = lowest[index] && !(member[other] && no_greater[other][index]);
+          highest[index] = highest[index] && !(member[other] && no_greater[index][other]);
         end else if (other > index) begin
-          lowest[index] = lowest[index] && !(member[other] && (member_count[other] < member_count[index]));
-          highest[index] = highest[index] && !(member[other] && (member_count[other] > member_count[index]));
+          lowest[index] = lowest[index] && !(member[other] && !no_greater[index][other]);
+          highest[index] = highest[index] && !(member[other] && !no_greater[other][index]);
         end
       end
     end
@@ -756,9 +758,20 @@ module lane_crossbar
         middle_sum = middle_sum | ({(FILL_BITS+2){lowest[index] && highest[other]}} & pair_sum[index][other]);
       end
     end
-    middle_valid = |member;
-    middle = (FILL_BITS+1)'(middle_sum >>> 1);
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      middle_valid <= 1'b0;
+      middle_before <= '0;
+    end else begin
+      middle_valid <= !none_kept;
+      middle_before <= middle_sum >>> 1;
+    end
+  end
+
+  // r_count holds the last cycle's common count
+  assign middle = (FILL_BITS+1)'(middle_before - signed'((FILL_BITS+2)'(r_count)));
 
   // advance the pointers
   always_ff @(posedge clk) begin
