@@ -284,7 +284,7 @@ Changes after the freeze:
 | 6102a9c | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and every lane in turn, the oldest too, leaving and joining again by `DESKEW` writes, lanes ended 30 bits apart after 120 rounds (40 in step 14) against the two words allowed, since each join took the oldest included lane as its reference and that lane's join error passed on when it left (steps 13 and 14). Joins now take a reference count carried on one physical lane's own bits, which counts in the common count while it holds; step 11 measures against the lane that carries it |
 | 1c8abb3 | `lane_crossbar` | `tests/unit/top/tb_lane_crossbar.sv`: with lanes in step carrying the same bits and every physical lane in turn, the reference lane too, stopped and run again 120 times, lanes ended 50 bits apart against the two words allowed (step 16), since each stop of the reference lane passed the reference to a kept lane with that lane's own join error. After the first pass, joins now take the middle of the counts in step, and a lane on the reference lane's physical lane still joins at m |
 | 2f698c0 | `lane_crossbar` | placement report of the top on 1c8abb3 (runs/top_place_5.rst): setup at SS missed by 131.4 ps on the middle count's register, through the late kept flags and a 10-bit add. The middle is now taken from the registered counts of the last cycle's kept lanes, the same value in every cycle (the crossbar unit test and the equivalence run unchanged) |
-| (this commit) | `lane_crossbar` | placement report of the top on 2f698c0 (runs/top_place_5.rst): setup at SS missed by 72.4 ps on the join paths, the reference lane and count among them. The middle's comparisons and pair sums are now formed a cycle ahead from the counts before the advance, with the half sum registered and the common count taken off after; the reference's pass takes the kept lane's own next count, and its first join the join at 0, neither through the join's targets. The outputs are the same in every cycle (the crossbar unit test's 322,478 entries and the equivalence run unchanged) |
+| 973490b | `lane_crossbar` | placement report of the top on 2f698c0 (runs/top_place_5.rst): setup at SS missed by 72.4 ps on the join paths, the reference lane and count among them. The middle's comparisons and pair sums are now formed a cycle ahead from the counts before the advance, with the half sum registered and the common count taken off after; the reference's pass takes the kept lane's own next count, and its first join the join at 0, neither through the join's targets. The outputs are the same in every cycle (the crossbar unit test's 322,478 entries and the equivalence run unchanged) |
 
 ## Contents
 
