@@ -35,7 +35,7 @@ retry_route = rm -f $(2) && for attempt in 1 2 3 4; do $(1) && break; \
   grep -q "route_changes: torn up next time" $(3) && [ $$attempt -lt 4 ] || exit 1; done
 
 .PHONY: lane-synth lane-floorplan lane-pdn lane-scan lane-place lane-cts lane-groute lane-droute lane-eco
-.PHONY: lane-trim lane-clock lane-final lane-gds lane-views lane-views-place top-synth top-floorplan top-pdn top-scan top-place top-cts
+.PHONY: lane-trim lane-clock lane-final lane-gds lane-views top-synth top-floorplan top-pdn top-scan top-place top-cts
 .PHONY: top-groute top-droute top-eco top-eco2 top-eco3 top-scan-end top-final top-gds
 .PHONY: ci-flow test-ci-flow check-floorplan test-check-floorplan lane-image top-image clean-lane clean-top
 
@@ -155,32 +155,35 @@ lane-views: lane-final
 	  constraints/cdr_lane_func.sdc -- \
 	  '$(foreach view,lef slow typical fast,VIEW=$(view) $(call stage,cdr_lane,flow/views.tcl,views_$(view)) && ) true'
 
-# ports of the placed partition, for the top's synthesis
-lane-views-place: lane-place
-	@mkdir -p $(LANE)/views_place
-	@$(STAMP) $(LANE)/views_place.stamp $(LANE)/place.odb flow/views.tcl flow/libraries.tcl \
-	  constraints/cdr_lane_func.sdc -- \
-	  '$(foreach view,lef slow fast,VIEW_STAGE=place VIEW=$(view) $(call stage,cdr_lane,flow/views.tcl,views_place_$(view)) && ) true'
+# The partition's released views: its abstract and one timing view per
+# corner, written by flow/views.tcl from the routed partition and committed
+# under partition/cdr_lane as copies, so that the top is laid out while the
+# partition is built beside it. lane-release copies them again after the
+# partition changes; the partition's sign-off (rebuilt, in
+# signoff/cdr_lane.toml) fails unless each equals the view as built.
+RELEASE = partition/cdr_lane
+.PHONY: lane-release
+lane-release: lane-views
+	cp $(LANE)/views/cdr_lane.lef $(foreach corner,slow typical fast,$(LANE)/views/cdr_lane_$(corner).lib) $(RELEASE)/
 
 # top, with cdr_lane as a hardened macro
-# Every top stage after synthesis reads the partition's timing view of each
-# corner that it loads (flow/libraries.tcl), so its stamp hashes those views
-# with the script: a partition laid out again with the same abstract but
-# other timing redoes the top's layout.
-TOP_LIBRARIES = flow/libraries.tcl $(foreach corner,slow typical fast,$(LANE)/views/cdr_lane_$(corner).lib)
+# Every top stage after synthesis reads the partition's released timing view
+# of each corner that it loads (flow/libraries.tcl), so its stamp hashes
+# those views with the script: a partition released again with the same
+# abstract but other timing redoes the top's layout.
+TOP_LIBRARIES = flow/libraries.tcl $(foreach corner,slow typical fast,$(RELEASE)/cdr_lane_$(corner).lib)
 
 # Synthesis reads the partition as a black box: its ports count, and the
 # timing view's arcs do not, since no cell of the partition is mapped. The
-# stamp hashes the abstract, which carries the same ports, so that a
-# partition laid out again with the same pins leaves the top's netlist.
-top-synth: lane-views-place
+# stamp hashes the abstract, which carries the same ports.
+top-synth:
 	@mkdir -p $(TOP)
 	@$(STAMP) $(TOP)/synth.stamp $(TOP_RTL) flow/cdr_top/config.mk \
-	  constraints/cdr_top_func.sdc $(LANE)/views_place/cdr_lane.lef -- \
+	  constraints/cdr_top_func.sdc $(RELEASE)/cdr_lane.lef $(RELEASE)/cdr_lane_slow.lib -- \
 	  '$(call synthesize,cdr_top)'
 
-top-floorplan: top-synth lane-views
-	@$(STAMP) $(TOP)/floorplan.stamp $(TOP)/synth.v $(LANE)/views/cdr_lane.lef \
+top-floorplan: top-synth
+	@$(STAMP) $(TOP)/floorplan.stamp $(TOP)/synth.v $(RELEASE)/cdr_lane.lef \
 	  flow/cdr_top/floorplan.tcl $(TOP_LIBRARIES) constraints/cdr_top_func.sdc -- \
 	  '$(call stage,cdr_top,flow/cdr_top/floorplan.tcl,floorplan)'
 
@@ -257,7 +260,7 @@ top-final: top-scan-end
 	  constraints/cdr_top_func.sdc -- 'ROUTED_DB=scan_end/eco.odb $(call stage,cdr_top,flow/final.tcl,final)'
 
 top-gds: top-final lane-gds
-	@$(STAMP) $(TOP)/gds.stamp $(TOP)/final.def $(LANE)/final.gds flow/gds.sh -- 'flow/gds.sh cdr_top'
+	@$(STAMP) $(TOP)/gds.stamp $(TOP)/final.def $(LANE)/final.gds $(RELEASE)/cdr_lane.lef flow/gds.sh -- 'flow/gds.sh cdr_top'
 
 # CI: the lane partition through placement. The stages stop on an
 # unconstrained endpoint, an illegal macro or an unconnected supply; a
@@ -402,7 +405,7 @@ handoff = LEVEL=$(1) VIEW=$(2) BUILD_DIR=build/$(1) VIEWS_DIR=$(VIEWS)/$(1) \
   openroad -no_splash -threads 4 -exit flow/handoff_views.tcl > build/$(1)/handoff_$(2).log 2>&1
 
 # The top's timing views read the partition's own view of each corner.
-lane_library = $(if $(filter cdr_top,$(1)),$(foreach corner,$(2),$(LANE)/views/cdr_lane_$(corner).lib))
+lane_library = $(if $(filter cdr_top,$(1)),$(foreach corner,$(2),$(RELEASE)/cdr_lane_$(corner).lib))
 timing_inputs = build/$(1)/final.odb build/$(1)/final.spef flow/handoff_views.tcl flow/libraries.tcl \
   /opt/signoff/sdc.tcl $(call lane_library,$(1),$(2))
 
@@ -429,7 +432,7 @@ views: views-lane views-top
 views-lane: lane-final lane-gds lane-views
 	$(call level_views,cdr_lane)
 
-views-top: top-final top-gds lane-views
+views-top: top-final top-gds
 	$(call level_views,cdr_top)
 
 # Gray pointer table of the routed levels, from a fresh report, so that a

@@ -744,9 +744,12 @@ Partition views
 ---------------
 
 The top reads an abstract LEF and one Liberty view per corner of the routed
-partition (``make lane-views``, written to ``build/cdr_lane/views``). The
-top's synthesis reads the placed partition's LEF and slow view
-(``build/cdr_lane/views_place``), since it needs the ports alone. Each
+partition (``make lane-views``, written to ``build/cdr_lane/views``), as
+released under ``partition/cdr_lane`` (``make lane-release`` copies them),
+so that the top's layout starts from a clean checkout without waiting for
+the partition's. The partition's sign-off (``rebuilt``) fails unless every
+released view equals the view of the partition as built. The top's synthesis reads the released LEF and
+slow view, of which it needs the ports alone. Each
 view is written in an OpenROAD session with only its own corner loaded,
 because with several corners loaded every view gets the slow
 clock-to-output. The constraints are read without their driving cells

@@ -16,7 +16,7 @@ gds_files="$platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_
 if [ "$level" = cdr_lane ]; then
   lefs="$lefs $platform/lef/fakeregfile_64x64.lef"
 else
-  lefs="$lefs $platform/lef/fakeram_256x128.lef build/cdr_lane/views/cdr_lane.lef"
+  lefs="$lefs $platform/lef/fakeram_256x128.lef partition/cdr_lane/cdr_lane.lef"
   gds_files="$gds_files $(realpath build/cdr_lane/final.gds)"
 fi
 

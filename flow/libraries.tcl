@@ -22,6 +22,6 @@ foreach corner $corners {
     read_liberty -corner $corner $liberty_dir/fakeregfile_64x64.lib
   } else {
     read_liberty -corner $corner $liberty_dir/fakeram_256x128.lib
-    read_liberty -corner $corner build/cdr_lane/views/cdr_lane_$corner.lib
+    read_liberty -corner $corner partition/cdr_lane/cdr_lane_$corner.lib
   }
 }

@@ -5,11 +5,9 @@
 set build $::env(BUILD_DIR)
 set view $::env(VIEW)
 
-# The routed partition gives the hand-off views. Views of the placed one
-# serve only the top's synthesis, which needs the ports alone.
-set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
-set folder [dict get {final views place views_place} $stage]
-read_db $build/$stage.odb
+# views of the routed partition
+set folder views
+read_db $build/final.odb
 
 if {$view eq "lef"} {
   # abstract: pins, and every used layer blocked
@@ -22,16 +20,10 @@ if {$view eq "lef"} {
   # write_timing_model would count the driver into every arc, and the top
   # drives the pins itself.
   proc set_driving_cell {args} {}
-  if {$stage eq "final"} {
-    set ::clock_tree_built 1
-    read_sdc constraints/cdr_lane_func.sdc
-    set_propagated_clock [all_clocks]
-    read_spef $build/final.spef
-  } else {
-    read_sdc constraints/cdr_lane_func.sdc
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    estimate_parasitics -placement
-  }
+  set ::clock_tree_built 1
+  read_sdc constraints/cdr_lane_func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build/final.spef
 
   write_timing_model -library_name cdr_lane_$view -cell_name cdr_lane $build/$folder/cdr_lane_$view.lib
 

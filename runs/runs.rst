@@ -534,3 +534,21 @@ sign-off figure is the worst over both modes and corners.
      -
      - not reported
      - 73,870 (global route)
+   * - :doc:`signoff_26`
+     - ``cdr_lane``
+     - the partition laid out again from an empty build folder on the flow of 2146fd3, and signed off on the RTL of 1c8abb3 (SIGNOFF PASS, 29 groups); figures equal to :doc:`signoff_24`'s
+     - +1.5 (sign-off)
+     -
+     - +4.9 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 6,868.3
+   * - :doc:`top_place_5`
+     - ``cdr_top``
+     - placement on the RTL of 1c8abb3 and of 2f698c0; the clock tree stage of 2f698c0 stopped in its repair
+     - -72.4 (2f698c0, placement)
+     - -11,805.5
+     -
+     - not routed
+     - not routed
+     - 73,728

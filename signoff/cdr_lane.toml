@@ -115,3 +115,14 @@ reason = "the lane reset is asynchronous from the PHY and released through reset
 what = "unread_input"
 names = ["cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]", "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]", "cfg_data[16]", "cfg_data[17]", "cfg_data[18]", "cfg_data[19]", "cfg_data[20]", "cfg_data[21]", "cfg_data[22]", "cfg_data[23]", "cfg_data[24]", "cfg_data[25]", "cfg_data[26]", "cfg_data[27]", "cfg_data[28]", "cfg_data[29]", "cfg_data[30]", "cfg_data[31]"]
 reason = "lane configuration registers are at most 8 bits wide (THRESHOLD, KP); bits 31:8 of the 32-bit write word are unused in the partition"
+
+# The top is laid out on the partition's released views (Makefile,
+# lane-release), each a copy of the view that flow/views.tcl writes of the
+# routed partition.
+[[rebuilt]]
+committed = "partition/cdr_lane/*.lef"
+built = "build/cdr_lane/views/*.lef"
+
+[[rebuilt]]
+committed = "partition/cdr_lane/*.lib"
+built = "build/cdr_lane/views/*.lib"

@@ -25,9 +25,9 @@ model = ["sim/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "cdr_lane"
-lef = "build/cdr_lane/views/cdr_lane.lef"
+lef = "partition/cdr_lane/cdr_lane.lef"
 gds = "build/cdr_lane/final.gds"
-lib = { slow = "build/cdr_lane/views/cdr_lane_slow.lib", fast = "build/cdr_lane/views/cdr_lane_fast.lib", typical = "build/cdr_lane/views/cdr_lane_typical.lib" }
+lib = { slow = "partition/cdr_lane/cdr_lane_slow.lib", fast = "partition/cdr_lane/cdr_lane_fast.lib", typical = "partition/cdr_lane/cdr_lane_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

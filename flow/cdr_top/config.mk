@@ -16,10 +16,10 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/cdr_pkg.sv \
 export SDC_FILE = $(PROJECT_ROOT)/constraints/cdr_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# Capture SRAMs, and the partition's abstract and slow view from its
-# placement, since synthesis needs only its ports. The partition's RTL is
-# left out, so that cdr_lane elaborates as the black box of its view.
-LANE_VIEWS = build/cdr_lane/views_place
+# Capture SRAMs, and the partition's released abstract and slow view, of
+# which synthesis needs only the ports. The partition's RTL is left out, so
+# that cdr_lane elaborates as the black box of its view.
+LANE_VIEWS = partition/cdr_lane
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
   $(PROJECT_ROOT)/$(LANE_VIEWS)/cdr_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \

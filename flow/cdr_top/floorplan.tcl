@@ -9,7 +9,7 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x128.lef
-read_lef build/cdr_lane/views/cdr_lane.lef
+read_lef partition/cdr_lane/cdr_lane.lef
 set corners {slow}
 source flow/libraries.tcl
 read_verilog $build/synth.v

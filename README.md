@@ -297,6 +297,7 @@ Changes after the freeze:
 | `constraints/` | SDC for each level and mode |
 | `flow/` | ORFS synthesis settings and the project's own floorplan, power grid, scan, placement, clock tree, routing, extraction, GDS and view stages |
 | `scripts/` | the project's checks on layouts, the feed point generator and build helpers |
+| `partition/cdr_lane/` | the partition's released abstract and timing views, copies of the views of the routed partition (generated, `make lane-release`), on which the top is laid out |
 | `signoff/` | sign-off configuration of each level, the locked limits, the top's generated feed points and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | the run table, run records, sign-off record and layout pictures |
@@ -307,11 +308,12 @@ Changes after the freeze:
 |---|---|
 | `make lane-place` | `cdr_lane` synthesized, floorplanned, power grid, scan and placed in `build/cdr_lane/` |
 | `make lane-gds lane-views` | `cdr_lane` through clock tree, global and detailed route, a change stage and a hold trim pass on extracted wires (`lane-eco`, `lane-trim`), GDS, and its hand-off views |
-| `make top-gds` | `cdr_top` with the partition's views, routed, three change passes on extracted wires (`top-eco`, `top-eco2`, and `top-eco3` on an extraction with the cuts' resistance), the chain end pass (`top-scan-end`, no scan chain ends on a synchronizer's first stage), to GDS |
+| `make lane-release` | the views of `make lane-views` copied to `partition/cdr_lane/`, to be committed after the partition changes; the partition's sign-off (`rebuilt`) fails while the copies and the built views differ |
+| `make top-gds` | `cdr_top` on the partition's released views, routed, three change passes on extracted wires (`top-eco`, `top-eco2`, and `top-eco3` on an extraction with the cuts' resistance), the chain end pass (`top-scan-end`, no scan chain ends on a synchronizer's first stage), to GDS |
 | `make signoff` | both levels from the RTL to GDS, `signoff run` on each, and the project's checks |
 | `make lane-eco` | the change stage on the routed partition (extraction, repairs, reroute of the changed nets) |
 | `make views` | the hand-off views of both levels in `build/views/` (`make views-lane`, `make views-top` for one level) |
 | `make gray-table` | the Gray pointer table, `doc/gray_pointers.rst`, from the routed levels |
 | `make ci-flow` | the CI's flow step |
 
-`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes.
+`build/` may be a link to a cache folder. Every stage is redone when the content of its inputs changes. The top's stages read only the released views of the partition until its GDS, which merges the partition's own, so `make top-final` and `make lane-gds lane-views` can run side by side from a clean checkout, and `make top-gds` then merges the two.
