@@ -552,3 +552,21 @@ sign-off figure is the worst over both modes and corners.
      - not routed
      - not routed
      - 73,728
+   * - :doc:`top_place_6`
+     - ``cdr_top``
+     - the crossbar alone placed on 6102a9c, 2f698c0 and 973490b; the top of 973490b on the partition's released views through the clock tree stage and global route, whose repair was still running when the session's work landed
+     - -19.0 (placement); 0.00 (clock tree stage); -57.1 (global route, before repair)
+     - -101.2 (placement)
+     - 0.00 (clock tree stage)
+     - 0
+     - not routed
+     - 73,655 (placement)
+   * - :doc:`signoff_27`
+     - ``cdr_lane``
+     - the partition laid out again from an empty build folder, its views released, signed off on the RTL of 973490b (SIGNOFF PASS, 30 groups)
+     - +1.5 (sign-off)
+     -
+     - +4.9 (sign-off)
+     -
+     - 0 (router and DRC)
+     - 6,868.3

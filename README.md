@@ -8,14 +8,17 @@ multi-lane pattern and keeps 1,024 cycles of aligned bits and phase in a capture
 stream. It is built in ASAP7 for a 1.0 GHz core clock, in two levels: the lane partition `cdr_lane`, hardened once and
 placed four times, and the top `cdr_top`.
 
-The block is **not signed off**. The current RTL is 2f698c0. Since 1c8abb3 the crossbar's joins take the middle of
+The block is **not signed off**. The current RTL is 973490b. Since 1c8abb3 the crossbar's joins take the middle of
 the counts in step once the reference has passed to another lane, so that lanes carrying the same bits stay within two
-words however many lanes stop and run again (runs/rtl_mends_4.rst). On it, the partition `cdr_lane`, laid out again
-from an empty build folder with the same figures, reads **SIGNOFF PASS** (29 groups, setup +1.5 ps at SS, hold +4.9 ps
-at FF, runs/signoff_26.rst, on the top's RTL of 1c8abb3 in its bench). The top `cdr_top` of the current RTL has only
-been placed (runs/top_place_5.rst): setup misses by 72.4 ps at SS on the crossbar's join paths at placement, and its
-clock tree stage was stopped before its repair ended. It has no routed layout, no sign-off and none of the
-project's checks; each stands in `signoff/pending`.
+words however many lanes stop and run again (runs/rtl_mends_4.rst); 973490b forms that middle a cycle ahead, with the
+same outputs in every cycle, so that it leaves the join's late path (runs/top_place_6.rst). On it, the partition
+`cdr_lane`, laid out again from an empty build folder with the same figures, reads **SIGNOFF PASS** (30 groups, setup
++1.5 ps at SS, hold +4.9 ps at FF, runs/signoff_27.rst), and its released views in `partition/cdr_lane` equal those of
+the build. The top `cdr_top` of the current RTL has been laid out on those views through global route only
+(runs/top_place_6.rst): setup -19.0 ps at placement on the partitions' scan inputs (`core_clk` -5.1 ps), and after the
+clock tree stage's repair no setup or hold miss, with every clock branch within 9.8 ps of its target at SS; global
+route has 0 overflow and -57.1 ps before its repair, which had not ended when this was written. It has no detailed
+route, no sign-off and none of the project's checks; each stands in `signoff/pending`.
 
 The last top whose sign-off ran to its end is that of 00fc5a1 (runs/top_route_8.rst), which read **SIGNOFF OPEN**
 (runs/signoff_23.rst): 27 groups passed, DRC, LVS, crossings and levels among them, setup +12.5 ps at SS and hold
@@ -27,7 +30,7 @@ registers up to 59.0 ps from their partition's port registers against 30 ps). Th
 clock tree set-up of 2146fd3 (runs/top_route_9.rst) met every flat clock target at SS and FF (585.0 ps insertion and
 81.2 ps skew at SS) and flat timing in both modes, but its sign-off (runs/signoff_25.rst) ended with its session after
 20 groups, and its build did not survive to the next. Only SIGNOFF PASS signs a level off. The top's logic cells miss
-the plan (62,897 against 48,000 on the current RTL).
+the plan (62,888 against 48,000 on the current RTL).
 Every open item is in the table below and in `signoff/pending`.
 
 ![cdr_top on the RTL of 6102a9c after its chain end pass (runs/top_route_9.rst): the four partitions along the south edge under the top's M7 pairs, the top's logic and capture RAMs in the north strip](runs/cdr_top_final.png)
@@ -89,25 +92,25 @@ Timing rests on the SRAMs' typical views, so every timing figure is an estimate.
 that made it and the commit of the layout it ran on.
 
 The layout figures are of the partition as laid out from 76a5998 (its RTL has not changed since), laid out again from
-an empty build folder with the same figures and signed off on the RTL of 1c8abb3 (runs/signoff_26.rst), and of the top
+an empty build folder with the same figures and signed off on the RTL of 973490b (runs/signoff_27.rst), and of the top
 laid out from 00fc5a1 with the flow of 78b814c (runs/top_route_8.rst, runs/signoff_23.rst), the last top whose
 sign-off ran to its end, except the clock and flat timing rows that name runs/top_route_9.rst, the top laid out from
-6102a9c. No row is of a top of the current RTL, which is placed only (runs/top_place_5.rst). Rows of the RTL alone
-(bench, coverage, mutants, cells, four-state) are of the current RTL, 2f698c0, where they name runs/rtl_mends_4.rst
-or runs/top_place_5.rst.
+6102a9c, and the placed row, which names runs/top_place_6.rst. No other row is of a top of the current RTL, which is
+laid out through global route only (runs/top_place_6.rst). Rows of the RTL alone (bench, coverage, mutants, cells,
+four-state) are of the current RTL, 973490b, where they name runs/top_place_6.rst or runs/signoff_27.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | lane throughput at the workload | at least 8.4 Gb/s | 9.360 Gb/s | sign-off bench `workload` at both levels, runs/signoff_22.rst and runs/signoff_23.rst |
 | throughput per decision slot | at least 0.935 Gb/s | 0.936 Gb/s | runs/signoff_23.rst |
-| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_26.rst and runs/rtl_mends_4.rst (RTL 2f698c0) |
-| gate-level bench | all pass | 24 of 24 items on the routed partition and on the routed top | sign-off `gatesim`, same runs |
-| coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.4% and 98.7% | sign-off `coverage`, same runs |
-| mutants caught | 85% all, 70% control | lane 100% and 100%; top 90.0% and 90.0% (survivors 11, 18, 28, 103 and 104, listed under Open work) | sign-off `mutants`, same runs |
-| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 44,076 logic cells (48,102 synthesized with buffers and ties) | sign-off `size`, runs/signoff_24.rst |
-| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 62,897 logic cells (69,644 synthesized with buffers) on the RTL of 2f698c0, whose middle count for the crossbar's joins added 2,028; 60,869 on 6102a9c, whose reference count added 1,616; 59,253 on 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | top synthesis of runs/top_place_5.rst (counted from `synth_stat.txt`); runs/top_route_9.rst, runs/top_route_8.rst and runs/signoff_9.rst for the earlier figures |
-| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_24.rst |
-| setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` +3.8 ps | runs/lane_route_7.rst, runs/top_route_8.rst |
+| bench runs | all pass | all pass: 16 of 16 bench items at the partition, 19 of 19 at the top | sign-off `bench`, runs/signoff_27.rst and runs/top_place_6.rst (RTL 973490b) |
+| gate-level bench | all pass | 24 of 24 items on the routed partition and on the routed top of 00fc5a1; not run on a top of the current RTL | sign-off `gatesim`, runs/signoff_27.rst and runs/signoff_23.rst |
+| coverage, lines and branches | at least 90% | lane 100% and 98.8%; top 99.4% and 98.7% | sign-off `coverage`, runs/signoff_27.rst and runs/top_place_6.rst |
+| mutants caught | 85% all, 70% control | lane 100% and 95.0% (survivor 105); top 90.0% and 90.0% (survivors 11, 18, 28, 103 and 104); all listed under Open work | sign-off `mutants`, runs/signoff_27.rst and runs/top_place_6.rst |
+| cells, partition | at most 48,000 planned, as synthesized at RTL freeze | 44,076 logic cells (48,102 synthesized with buffers and ties) | sign-off `size`, runs/signoff_27.rst |
+| cells, top | at most 48,000 planned (buffers and ties aside) | **missed**: 62,888 logic cells (69,634 synthesized with buffers) on the RTL of 973490b, whose middle count for the crossbar's joins added 2,019 (62,897 on 2f698c0); 60,869 on 6102a9c, whose reference count added 1,616; 59,253 on 00fc5a1. The crossbar keeps a phase for every bit of its four buffers (5,120 flops and their write logic, d739109), which took the top from 52,064 to 66,325 synthesized cells; 47,147 logic cells before it | top synthesis of runs/top_place_6.rst (counted from `synth_stat.txt`); runs/top_route_9.rst, runs/top_route_8.rst and runs/signoff_9.rst for the earlier figures |
+| setup and hold, `cdr_lane`, both modes, SS to FF, extracted | 0 or better | +1.5 ps setup (func SS), +4.9 ps hold (FF) | sign-off `slack`, runs/signoff_27.rst |
+| setup WNS at SS, placed | at least -50 ps | `cdr_lane` -4.9 ps (flow 30da56e); `cdr_top` of 973490b -19.0 ps on the lane chains' scan inputs before the tree, `core_clk` -5.1 ps | runs/lane_route_7.rst, runs/top_place_6.rst |
 | setup and hold, `cdr_top`, both modes, SS to FF, extracted | 0 or better | +12.5 ps setup (func SS, `cap_ready`), +5.7 ps hold (func FF) | sign-off `slack`, runs/signoff_23.rst |
 | flat timing, both modes, SS and FF | 0 or better | met on the top of 6102a9c: func SS setup +6.1 ps, hold +28.9 ps; func FF setup +199.5 ps, hold +2.9 ps; shift met at SS and FF (setup +343.2 and +468.2 ps, hold +31.0 and +3.9 ps) | `scripts/flat_run.py` with the arguments of `make flat-checks`, final layouts of runs/signoff_24.rst and runs/top_route_9.rst |
 | `core_clk` insertion and skew, flat | at most 595 ps and 100 ps | met on the top of 6102a9c: 585.0 ps and 81.2 ps at SS (the top's registers 506.1 to 564.9 ps, the partitions' 503.8 to 585.0 ps), 380.1 ps and 64.0 ps at FF. The top of 00fc5a1 missed at SS (600.4 ps and 103.4 ps, runs/signoff_23.rst) | `scripts/clock_tree.tcl` through `scripts/flat_run.py` on the final layout of runs/top_route_9.rst (flow 2146fd3) |
@@ -119,7 +122,7 @@ or runs/top_place_5.rst.
 | floorplan, scan and M7 targets | as `scripts/check_floorplan.py` lists them | top: all met, M7 33.8% reserved, 24 of 24 chains whole; partition: all met, utilization 55.0%, channel density 42.4% against 45% | `scripts/check_floorplan.py` (`make floorplan-final`), same layouts |
 | scan shift | every chain | 5 of 5 chains and 5,166 flops on the partition (46 s), 24 of 24 and 30,630 flops on the top with its four partitions (679 s in all) | `tests/scan/run.sh` (`make scan-shift`), layouts of runs/signoff_22.rst and runs/signoff_23.rst |
 | lane-side nets joined by abutment | every net without a wire | 1,036 of 1,036 | `scripts/check_abutment.py`, same layouts |
-| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 2f698c0 |
+| four-state reset | no unknown control output | passes with lanes enabled and all disabled | `tests/fourstate/run.sh` (`make fourstate`), RTL 973490b |
 | global route overflow, router violations | 0 | partition: 2 overflows on M2 at global route, 0 router violations after detailed route, the change stage and the hold trim; top: 0 overflow at global route, 0 router violations after detailed route, the three change passes and the chain end pass | runs/lane_route_7.rst, runs/lane_trim_1.rst, runs/top_route_8.rst |
 | DRC and LVS | pass | both pass on the partition (36 of 168 windows) and on the top (226 of 1,127 windows) | sign-off `drc`, `lvs`, runs/signoff_22.rst, runs/signoff_23.rst |
 | outline | partition at most 14,900 um2, top at most 118,000 um2 | 111.46 x 130.95 um (14,596 um2); 487.30 x 228.96 um (111,571 um2) | sign-off `placement`, runs/signoff_22.rst, runs/signoff_23.rst |
@@ -127,12 +130,18 @@ or runs/top_place_5.rst.
 | IR drop | 0.7% partition, 1.3% top | partition 0.66% VDD and 0.59% VSS, fed at the 528 and 552 points where the top's four M7 pairs a band period meet its pins; top 0.765% VDD and 0.953% VSS with 840 feed points a rail | sign-off `ir`, runs/signoff_22.rst, runs/signoff_23.rst |
 | slew and capacitance, `cdr_top`, extracted | 320 ps at SS and the pins' capacitance | no pin over; worst slew 289.8 ps at SS (`_066407_/Y`) | sign-off `electrical`, runs/signoff_23.rst |
 | port registers to the mean `core_clk` arrival, `cdr_top` | within 50 ps | 38.8 ps at SS, 32.5 at TT, 28.1 at FF; clock slew at TT 54.8 ps against 60 ps | sign-off `clocks`, runs/signoff_23.rst |
-| full sign-off | SIGNOFF PASS at both levels | `cdr_lane` **SIGNOFF PASS**, 29 groups, on the RTL of 6102a9c (runs/signoff_24.rst; 28 groups and 29 in its release run on 00fc5a1, runs/signoff_22.rst); `cdr_top` not signed off: on the RTL of 6102a9c its sign-off was stopped with 20 groups passed and the two 'tool:' rows open, before routing, DRC, mutants and gate-level simulation reported (runs/signoff_25.rst); the top of 00fc5a1 read **SIGNOFF OPEN**, 27 groups passed and only its two 'tool:' rows open (`parasitics`, `electrical:port_buffers`) (runs/signoff_23.rst) | runs/signoff_24.rst, runs/signoff_23.rst |
+| full sign-off | SIGNOFF PASS at both levels | `cdr_lane` **SIGNOFF PASS**, 30 groups, on the RTL of 973490b (runs/signoff_27.rst; 29 in its release run on 00fc5a1, runs/signoff_22.rst); `cdr_top` **not signed off**: the top of the current RTL is laid out through global route only, and its sign-off has not run (every group stands in `signoff/pending`); the last top whose sign-off ran to its end, that of 00fc5a1, read **SIGNOFF OPEN**, 27 groups passed and only its two 'tool:' rows open (`parasitics`, `electrical:port_buffers`) (runs/signoff_23.rst); the top of 6102a9c was stopped after 20 groups (runs/signoff_25.rst) | runs/signoff_27.rst, runs/signoff_23.rst |
 
 ## Open work
 
-- The top is not signed off: its sign-off reads SIGNOFF OPEN, with every group passed but `parasitics` and
-  `electrical:port_buffers`, whose pending rows start with 'tool:' (runs/signoff_23.rst, and below).
+- The top of the current RTL (973490b) is laid out through global route only (runs/top_place_6.rst): its detailed
+  route, change passes, chain end pass, GDS, sign-off, `make checks`, `make gray-table` and `make views` have not run,
+  and each stands in `signoff/pending`. The last top whose sign-off ran to its end is that of 00fc5a1
+  (runs/signoff_23.rst), which read SIGNOFF OPEN with every group passed but `parasitics` and
+  `electrical:port_buffers`, whose pending rows start with 'tool:' (below); the top of 6102a9c met its flat clock
+  targets but its sign-off ended after 20 groups (runs/signoff_25.rst). From an empty build folder the top's route
+  to GDS took 3 h 47 min on 6102a9c (runs/top_route_9.rst), of which the three change passes and the chain end pass
+  2 h 40 min; with the released views the top no longer waits for the partition's 3 to 4 hours.
 - The scan stage's stitcher (`flow/scan.tcl`) knows a synchronizer's first stage by the name `stage1` alone. In the
   top's netlist the core reset's first stage takes the name of `reset_sync`'s `early_rst_n` output, and the top's
   chain 20 ended on it, which sign-off's `crossings` failed (runs/signoff_21.rst). The chain end pass
@@ -156,24 +165,28 @@ or runs/top_place_5.rst.
   starving. A lane at its rating idles for one cycle in about 16, but a synchronizer that resolves late can make two
   idle cycles, and a healthy lane that meets that while an overflow is near is left out and refills.
 - A join lines a lane up with the lanes in step only to within the specification's bound of two words. In the
-  crossbar unit test (default seed, RTL 2f698c0) the largest shift from the reference lane is 10 bits in step 11,
+  crossbar unit test (default seed, RTL 973490b) the largest shift from the reference lane is 10 bits in step 11,
   and the largest between two lanes 10 bits in step 13, 20 bits in step 14, where a lane given a deskew of 64 joins
   within 12 cycles, and 16 bits in step 16, where every physical lane in turn stops and runs again 120 times (11 to
   20 bits on seeds 1 to 40). After the reference has passed, the counts of lanes in step can differ by three words,
   which leaves 10 bits of margin at ten slots before a lane in step is left out and 4 bits at twelve; no test drives
   lanes to that worst case. The model test `test_crossbar_deskew` is kept as an expected failure: with idle cycles at different phases, lane
   3 joins a word below the reference lane.
-- The crossbar unit test passes on its default seed, which CI runs, and on seeds 1 to 40 (RTL 1c8abb3, whose crossbar outputs 2f698c0 gives in every cycle).
+- The crossbar unit test passes on its default seed, which CI runs, and on seeds 1 to 40 (RTL 1c8abb3, whose crossbar outputs 2f698c0 and 973490b give in every cycle, by the equivalence run against the reference copy).
 - A filling lane joins only while its target plus its own deskew is at most 104; a lane with a large deskew waits
   while the target is high. Step 14 of the crossbar unit test measures the wait at a deskew of 64 after rounds of rejoins (11 to 13
   cycles on seeds 1 to 20); no test measures it with lanes out of step.
-- Mutant survivors at the top on the RTL of 2f698c0 (runs/rtl_mends_4.rst, 90.0% and 90.0% caught): `running`
+- Mutant survivors at the top on the RTL of 973490b (runs/top_place_6.rst, 90.0% and 90.0% caught): `running`
   without its enable and halt terms (11, caught by the partition's unit test, not by the top bench); bit 1 of the
   crossbar's reference lane pick for lane 2 stuck at 1 (28), which puts the reference on another lane in step and
   keeps lanes within the two words that the top bench checks, caught by step 15 of the crossbar unit test, not by the
   top bench; the middle target's test against the common count inverted in its counted term (104), which lets a lane
   join below the common count while an overflow is near, caught by the crossbar equivalence test, not by the top
   bench; and the two clock enables below (18, 103).
+- Mutant survivor at the partition on its sign-off of runs/signoff_27.rst (100% and 95.0% caught): `lane_enable`
+  stuck at 0 in `enable_next | lane_enable` (105), the term that keeps a lane's datapath clocked for one cycle after a
+  disable. The partition's earlier sign-offs caught it with the same partition RTL and bench (runs/signoff_26.rst);
+  why this run did not was not found.
 - After a core reset of one cycle, a command presented in the cycle after the release can still be accepted while
   `cmd_ready` is 1 and is lost with the reset; the documents state it. A clear of the overflow flag that waits while
   `core_clk` is stopped also clears an overflow that happens before the clock returns; the specification states it.
@@ -187,11 +200,10 @@ or runs/top_place_5.rst.
   the flat figures as its targets and builds each chain of SLVT BUFx2 and BUFx24, solved for both corners. On the top
   laid out from 6102a9c with it (runs/top_route_9.rst) the flat clock script meets every target at SS and FF (585.0 ps
   insertion and 81.2 ps skew at SS, interface registers within 16.1 ps at SS and 14.1 ps at FF), and flat timing in both
-  modes and the Gray pointer script pass as well, so its row left `signoff/pending`. `make checks`, `make gray-table`
-  and `make views` have not run on that layout. The target figures are constants
-  read from the routed partition, and a partition laid out again needs them read again. The third change pass's swaps
-  of four named clock cells to SLVT, which the layout of 00fc5a1 took, are kept outside the build in
-  `flow/cdr_top/eco3_clock_swaps.tcl`; they run in `flow/cdr_top/eco3.tcl` at c938b19.
+  modes and the Gray pointer script pass as well. `make checks`, `make gray-table` and `make views` did not run on that
+  layout, and the top of the current RTL has not been routed, so the flat clock check stands in `signoff/pending`
+  until it runs on the new layout. The target figures are constants read from the routed partition, whose layout of
+  runs/signoff_27.rst gives the same figures as the one they were read from.
 - Setup at the top rests on the stream inputs' reference register: sign-off picks the register nearest the mean
   arrival at each corner on its own, and its choice at SS arrives 11.3 ps after the one that the flow's sessions make,
   so the third change pass swapped cells to +20 ps in its own reading to leave +9.5 ps at sign-off
@@ -268,7 +280,7 @@ views` builds from the routed levels.
 
 ## RTL freeze
 
-The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 2f698c0. From here on an
+The RTL is frozen at commit 9f276a9. The partition's RTL last changed at 76a5998 (below), the top's at 973490b. From here on an
 RTL change needs a reason from a report, a review finding or a failing test, named in its commit message.
 
 Changes after the freeze:
