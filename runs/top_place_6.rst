@@ -125,11 +125,18 @@ reports:
      - setup -34.5 ps (TNS -2,225 ps)
      - setup -57.1 ps (``u_crossbar.s_started[3]``, TNS -2,442.7 ps),
        385 endpoints
+   * - global route, after its setup repair
+     - setup 0.00 ps
+     - setup **-12.8 ps** (``u_crossbar.r_start_position[19]``, a read
+       position of the join path), 227 endpoints, TNS -143.4 ps; hold repair
+       still running
 
 The crossbar's join paths, which missed by 72.4 ps at placement on
-2f698c0, are off the worst paths at placement. The global route's own
-repair was still running when this record was written, and the top was not
-taken further in this session: no detailed route, change pass, GDS,
+2f698c0, are off the worst paths at placement. Global route's setup
+repair left -12.8 ps on a crossbar read position, where 6102a9c met, so the
+join path still costs about 13 ps at global route; its hold repair was
+still running when this record was written, and the top was not taken
+further in this session: no detailed route, change pass, GDS,
 sign-off or project check ran on it. Global route gives 11% more wire
 than on 6102a9c, and its worst path before repair is a crossbar read path
 (``s_started``), 22.6 ps worse than the worst on 6102a9c; neither was

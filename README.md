@@ -17,7 +17,8 @@ same outputs in every cycle, so that it leaves the join's late path (runs/top_pl
 the build. The top `cdr_top` of the current RTL has been laid out on those views through global route only
 (runs/top_place_6.rst): setup -19.0 ps at placement on the partitions' scan inputs (`core_clk` -5.1 ps), and after the
 clock tree stage's repair no setup or hold miss, with every clock branch within 9.8 ps of its target at SS; global
-route has 0 overflow and -57.1 ps before its repair, which had not ended when this was written. It has no detailed
+route has 0 overflow, and its setup repair left -12.8 ps on a crossbar read position (`u_crossbar.r_start_position`),
+where the top of 6102a9c met; its hold repair had not ended when this was written. It has no detailed
 route, no sign-off and none of the project's checks; each stands in `signoff/pending`.
 
 The last top whose sign-off ran to its end is that of 00fc5a1 (runs/top_route_8.rst), which read **SIGNOFF OPEN**
